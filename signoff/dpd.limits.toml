@@ -100,3 +100,9 @@ max = 11
 figure = "latency_spread_samples"
 value = "bench_max_latency_samples - bench_min_latency_samples"
 max = 0
+
+# Outline frozen with the RTL: a die of 263.844 x 177.120 um (46,732.05 um2), sized at the
+# 66% starting utilization and widened to the coefficient band's least width
+[[goal]]
+figure = "die_area_um2"
+max = 46733
