@@ -656,6 +656,27 @@ The feature register and the activation registers launch on a phase-0 edge, and 
 
 The launching flop's clock-to-output (about 35 ps at FF) counts toward the 100 ps. Hold buffers go on the operand side, so that they add nothing to the setup paths out of the activation registers. The macros' data inputs need about 50 ps of hold at every corner. The 1,024 capture data inputs take it from buffers on the logic side or from useful skew on the capture macros' clock. The coefficient data inputs come from the line buffer, which is held stable during a command, and need none.
 
+Known risks
+~~~~~~~~~~~
+
+Three paths carry the least margin by construction, and the closure record reports each of them on its own row with its full worst path at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Check
+     - Budget
+   * - Weight path: coefficient SRAM read data to the pin-side register and on to the multipliers' weight registers
+     - setup at SS
+     - about 280 ps of wire (Weight path)
+   * - Accumulator-to-activation transfer from clk_core into clk_div2 (and into clk_div4)
+     - setup at SS
+     - about 430 ps of logic (Transfers into the divided clocks)
+   * - Same-edge returns from the feature and activation registers into clk_core operand registers
+     - hold at FF
+     - about 100 ps of minimum path (Same-edge hold)
+
 Clock tree
 ~~~~~~~~~~
 
