@@ -49,5 +49,10 @@ unexpected = [name for name in abstract if not name.startswith("fakeram")]
 if unexpected:
     print(f"GDS: standard cells without a layout: {', '.join(unexpected)}")
     sys.exit(1)
-layout.write(gds_file)
+
+# Write without time stamps, so that a rebuild gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"GDS: wrote {gds_file}")
