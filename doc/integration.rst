@@ -1,12 +1,14 @@
 Campobasso-DPD integration notes
 ================================
 
-Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what the chip around the block must provide. The ports and registers are in the *Campobasso-DPD interface*, and the block's structure is in the *Campobasso-DPD specification*.
+Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what you need to place, connect, time and test the block from its hand-off views. The ports and registers are described in the *Campobasso-DPD interface*, and the block's structure in the *Campobasso-DPD specification*.
+
+Unless a row says otherwise, every figure comes from run 7, the layout of commit 0941522, which passed the whole sign-off run. Where a column names the release run, its figures come from that run.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 263.844 x 177.120 um, with the core 2.16 um inside the die edge on every side. Pins sit on three edges, so that the block can be placed in the transmit chain's data flow.
+The block is a rectangle of 263.844 x 177.120 um (46,732 um²). The core lies 2.16 um inside the die edge on every side. Signal pins sit on the west, east and south edges, and the north edge has none, because the coefficient memories fill it.
 
 .. list-table::
    :header-rows: 1
@@ -28,58 +30,490 @@ The block is a rectangle of 263.844 x 177.120 um, with the core 2.16 um inside t
      - M5
      - fabric, clock and reset controller, test controller
 
-The stream pins lie between y = 86.16 um and y = 128.16 um, and the south pins between x = 89.04 um and x = 174.80 um, with ``clk_core``, ``hclk`` and ``scan_clk`` at the middle of the edge. Signals inside the block use M1 to M7. M8 and M9 carry only the block's power grid, so the chip may route over the block on M8 and M9 only where it joins the block's power straps.
+The table below is taken from the routed layout by ``make pin-list``. The *Campobasso-DPD pin list* gives the coordinates of every pin and supply strap. The M5 pins are 0.024 x 0.084 um and the M6 pins 0.070 x 0.032 um, each touching the die edge.
+
+.. include:: pins.rst
+   :start-after: .. pin groups start
+   :end-before: .. pin groups end
+
+``clk_core``, ``hclk`` and ``scan_clk`` stand at the middle of the south edge, next to the clock root inside the block. The insertion figures below start at these pins.
 
 Clocks
 ------
 
-Drive ``clk_core`` from the radio PLL at 1474.56 MHz. The block makes clk_div2 and clk_div4 from it and forwards clk_div4 on ``clk_div4_out``. Neighbours that exchange stream data with the block must clock those transfers from ``clk_div4_out``, not from a divider of their own, because the block's divider phase is set by its own reset. The stream budgets below count from the mean arrival of clk_div4 at the block's port registers.
+You bring three clocks to the block. It makes clk_div2 and clk_div4 from ``clk_core`` with two clock gates and forwards clk_div4 on ``clk_div4_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Source
+     - Frequency
+     - Period (ps)
+     - Setup uncertainty (ps)
+   * - ``clk_core``
+     - radio PLL
+     - 1474.56 MHz
+     - 678.168
+     - 20 (41 on clk_div2, 81 on clk_div4)
+   * - ``hclk``
+     - fabric, no phase relation to ``clk_core``
+     - 400 MHz
+     - 2,500
+     - 75
+   * - ``scan_clk``
+     - test controller, scan shift only
+     - 100 MHz
+     - 10,000
+     - 100
+
+The hold uncertainty is 10 ps on every clock. The block was closed with these uncertainties and with 5% OCV derates (10% on the SRAM macros), and the jitter of the clocks that you bring must fit within them. Every path between ``hclk`` and the core clocks passes through synchronizers inside the block.
+
+The port budgets in the next section count from the mean arrival of each clock at the block's own registers, not from the clock pin. Balance your tree against these arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS (ps)
+     - At TT (ps)
+     - At FF (ps)
+   * - clk_core
+     - 211.8
+     - 162.5
+     - 136.0
+   * - clk_div2
+     - 208.2
+     - 156.8
+     - 128.9
+   * - clk_div4
+     - 213.7
+     - 161.1
+     - 132.7
+   * - hclk
+     - 192.7
+     - 145.9
+     - 120.7
+   * - scan_clk, scan shift
+     - 239.8
+     - 178.1
+     - 144.9
+
+These arrivals come from the sign-off run. The project's own clock report gives the latest arrival at SS as 239.2 ps on clk_core and 234.9 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 152.3 ps and 144.1 ps at FF.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+Neighbours that exchange stream data with the block must clock those transfers from ``clk_div4_out``, not from a divider of their own, because the block's divider phase is set by its own reset. Inside the block, ``clk_div4_out`` is driven from the clk_div4 gate through a short chain of delay buffers beside the pin, apart from the clk_div4 tree. The clock-tree stage adds buffers until the early edge at the pin lies at least 10 ps after the late mean arrival of the clk_core and clk_div4 registers at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_div4_out`` after the clk_div4 mean, clock-tree stage of run 7 (ps)
+     - The same on the routed layout of the release run (ps)
+   * - SS
+     - 69.2
+     - RELEASE-FIGURE
+   * - FF
+     - 36.1
+     - RELEASE-FIGURE
+
+The run 7 figures are the clock-tree stage's report, with wires estimated from placement, and they compare the middle of the early and late edge at the pin with the mean register arrival. The stage used two delay cells.
+
+The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF, sign-off measured an output hold slack of +59.7 ps on ``tx_out_data[15]`` against that mean, with a minimum output delay of 0 and 10 ps of hold uncertainty, so the data at the pins changes no earlier than about 70 ps after the mean. ``clk_div4_out`` reaches its pin about 36 ps after the mean, which leaves roughly 30 ps for your wires, your clock insertion after the pin and the hold time of your flops. Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
+
+``clk_div4_out`` can show one irregular period at the end of every core reset and when ``scan_en`` falls (see Resets and Scan test). Every rising edge of ``clk_div4_out`` lands on a rising edge of ``clk_core``. In scan shift the divider gates are held open, so ``clk_div4_out`` follows ``scan_clk``.
+
+Eight copies
+~~~~~~~~~~~~
+
+Each copy synchronizes ``rst_core_n`` to its own ``clk_core``. Two copies released by one reset can therefore settle on phase-0 edges one clk_core cycle apart, and the eight copies do not share a slot phase. Clock each chain's neighbours from that copy's own ``clk_div4_out``. If the chains must be aligned to one slot, the alignment has to be made outside the block.
+
+Port timing
+-----------
+
+Every input is driven by a BUFx2_ASAP7_75t_R and every output is loaded with 5 fF, in both modes. Each delay counts from the mean arrival of the named clock at the block's registers (see Clocks). An input delay is the time after that edge at which the data reaches the pin, and an output delay is the time that the data must be valid at the pin before the next edge. The minimum delay is 0 on every port.
+
+Functional mode
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Dir
      - Clock
-     - Input delay (max)
-     - Output delay (max)
-   * - ``tx_in_*``
+     - Max input delay (ps)
+     - Max output delay (ps)
+   * - ``tx_in_valid``, ``tx_in_data[31:0]``
+     - in
      - clk_div4
-     - 1,085 ps
+     - 1,085
      -
-   * - ``fb_in_*``
+   * - ``fb_in_valid``, ``fb_in_data[31:0]``
+     - in
      - clk_div4
-     - 1,220 ps
+     - 1,220
      -
-   * - ``tx_out_*``
+   * - ``tx_out_valid``, ``tx_out_data[31:0]``
+     - out
      - clk_div4
      -
-     - 1,356 ps
-   * - ``ahb_*``, ``hresetn``
+     - 1,356
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hready``, ``ahb_hwdata[31:0]``, ``hresetn``
+     - in
      - hclk
-     - 1,250 ps
-     - 1,250 ps
+     - 1,250
+     -
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - hclk
+     -
+     - 1,250
+   * - ``scan_in[15:0]``
+     - in
+     - clk_core
+     - 339
+     -
 
-Every port is specified with a BUFx2 driver and a 5 fF load. Inside the block, ``clk_div4_out`` is driven from the divider gate through a short chain of buffers that puts its edge a little after the mean clk_div4 arrival at the block's own registers (about 40 to 70 ps later in the last routed run, at FF and SS). A neighbour that clocks its capture of ``tx_out_*`` from ``clk_div4_out`` therefore sees the data launched by the block's registers slightly before its own clock edge, and must take that offset from its hold margin. ``hclk`` (400 MHz) has no fixed phase to ``clk_core``, and every path between them crosses through synchronizers inside the block.
+The other ports carry no budget in this mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Timing
+   * - ``clk_core``, ``hclk``
+     - clocks
+   * - ``clk_div4_out``
+     - generated clock, a copy of clk_div4
+   * - ``rst_core_n``
+     - asynchronous, at most 678.168 ps from the pin to the reset synchronizer inside the block, no hold check
+   * - ``slot_strobe``
+     - asynchronous, at most 2,712.672 ps from the pin to its synchronizer inside the block, no hold check
+   * - ``scan_mode``, ``scan_en``
+     - held at 0
+   * - ``scan_clk``
+     - not selected
+   * - ``scan_out[15:0]``
+     - constant 0
+
+``scan_in`` reaches only the scan inputs of the flops, which ``scan_en`` = 0 deselects, so the 339 ps budget only gives every input a delay. You can tie ``scan_in`` in the mission configuration.
+
+Scan shift mode
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max input delay (ps)
+     - Max output delay (ps)
+   * - ``scan_in[15:0]``, ``rst_core_n``, ``hresetn``, ``slot_strobe``, ``tx_in_*``, ``fb_in_*`` and the AHB-Lite inputs
+     - in
+     - scan_clk
+     - 3,000
+     -
+   * - every output, ``scan_out[15:0]`` and ``clk_div4_out`` among them
+     - out
+     - scan_clk
+     -
+     - 3,000
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - held at 1
+     -
+     -
+   * - ``clk_core``, ``hclk``
+     - in
+     - not selected
+     -
+     -
+
+Margins at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gave these worst port figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst slack
+     - Where
+   * - output setup, functional, SS
+     - +801.9 ps
+     - ``ahb_hrdata[14]``
+   * - output hold, functional, SS and FF
+     - +131.6 ps and +59.7 ps
+     - ``tx_out_data[15]``
+   * - recovery of ``rst_core_n``, SS
+     - +533.6 ps
+     - core reset synchronizer
+   * - hold, scan shift, FF
+     - +6.0 ps
+     - ``scan_in[0]`` to the first flop of chain 0
+   * - output hold, scan shift, SS and FF
+     - +58.1 ps and +23.3 ps
+     - ``clk_div4_out``
+
+Note that the scan-shift hold at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (144.9 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty models refer the stream ports to ``clk_core``, because clk_div4 is made inside the block. The arcs of ``tx_in_*``, ``fb_in_*`` and ``tx_out_*`` are therefore checked by your timing tool against the next clk_core edge, while the block captures and launches them only on the phase-0 edge of each slot. Define a generated clock on the block's ``clk_div4_out`` pin and give the paths between the stream pins and the neighbours a multicycle of 4 for setup and 3 for hold, counted in clk_core cycles. This was not tried at the chip level.
 
 Resets
 ------
 
-``rst_core_n`` may be asserted and released at any time, with no relation to either clock. The block synchronizes it and leaves reset on a phase-0 edge at most 12 clk_core cycles after the release. ``hresetn`` must be asserted asynchronously and released synchronously to ``hclk``, as AHB-Lite prescribes, because the slave is out of reset on the first hclk edge that samples it high. The two resets are independent. Software must poll STATUS.CORE_RESET before it issues a command after a core reset.
+The block has two independent resets. ``hresetn`` resets the AHB-Lite side on hclk. ``rst_core_n`` resets the core, which runs on clk_core, clk_div2 and clk_div4. The *Campobasso-DPD interface* (section Resets) gives the outcome of every reset at the registers.
+
+Power-up
+~~~~~~~~
+
+1. Hold ``rst_core_n`` and ``hresetn`` low, and ``scan_mode`` and ``scan_en`` low, from power-up.
+2. Start ``clk_core`` and ``hclk``, in either order.
+3. Keep ``hresetn`` low for at least two hclk rising edges, then release it synchronously to hclk within the AHB-Lite input budget. Two edges also clear the hclk side's scan reset synchronizer, whose state at power-up is unknown.
+4. Keep ``rst_core_n`` low for at least eight clk_core cycles with ``clk_core`` running, so that ``tx_out_valid`` is low, then release it at any time.
+5. Poll STATUS.CORE_RESET until it reads 0 before you issue a command. Commands that reach the core while it is in reset end with ERROR.
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` may be asserted and released with no relation to any clock. It runs through these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Inside the block
+   * - ``rst_core_n`` falls
+     - The reset synchronizer on clk_core asserts at once. The domain reset registers of clk_core, clk_div2 and clk_div4 assert at their next edges, and ``tx_out_valid`` is low from the second clk_div4 edge. The divider counter keeps running, so every domain keeps its clock.
+   * - ``rst_core_n`` rises
+     - The release leaves the synchronizer after two clk_core edges.
+   * - next clk_core edge
+     - The divider counter loads phase 0, whatever value it held. clk_div2, clk_div4 and ``clk_div4_out`` can show one irregular period here, while the core is still held in reset.
+   * - the second phase-0 edge after the load
+     - The three domains leave reset together. This is edge 0, at most 12 clk_core cycles after ``rst_core_n`` rose, and the sample captured on it is slot 0.
+
+Logic that you clock from ``clk_div4_out`` must tolerate the irregular period, for example by being held in reset with the block or by ignoring the stream until ``tx_out_valid`` rises. After a core reset no coefficient bank is active, and ``tx_out_data`` stays zero until four slots after the boundary of the first activation. The SRAM contents and the AHB-Lite side are kept.
+
+Bus reset
+~~~~~~~~~
+
+``hresetn`` is used directly as the synchronous reset of the hclk flops, without a synchronizer, because the fabric releases it synchronously to hclk. It is timed like the AHB-Lite inputs. The slave is out of reset on the first hclk edge that samples ``hresetn`` high, and accepts the address phase that ends on that edge. ``hresetn`` alone leaves the datapath running with its active bank, and a command in flight is carried out whole or not at all.
 
 ``slot_strobe`` is asynchronous and must stay high for at least four clk_div4 cycles.
 
-Test
-----
+Scan test
+---------
 
-Scan shift uses ``scan_clk`` at up to 100 MHz with ``scan_mode`` and ``scan_en`` both high. The block has 16 chains from ``scan_in[k]`` to ``scan_out[k]``. ``scan_out`` is held at 0 while ``scan_mode`` is low, so the outputs can be left unconnected in the mission configuration. Change ``scan_mode`` and ``scan_en`` only while ``clk_core`` and ``scan_clk`` are low. Leaving scan shift resets the block, and the dividers then start in the same phase as after a port reset.
+The block has a functional mode and a scan shift mode. You select scan shift with ``scan_mode`` and ``scan_en`` both high. ``scan_mode`` switches the roots of the core and hclk trees to ``scan_clk``, holds both internal resets asserted and holds every SRAM chip enable off. ``scan_en`` holds both divider gates open and makes every flop take its scan input. The block defines no capture mode. With ``scan_mode`` high the internal resets are held, and only shifting is constrained and signed off, so the chains serve the chain test.
+
+Mode changes
+~~~~~~~~~~~~
+
+The clock muxes at the roots of the core and hclk trees are plain logic, so a mode change while a selected clock is high moves or adds a clock edge. Change ``scan_mode`` and ``scan_en`` only while ``clk_core`` and ``scan_clk`` are low. Keep ``hclk`` low too, because its mux is built the same way. Follow this order:
+
+1. Stop ``clk_core`` and ``hclk`` low, with ``scan_clk`` low.
+2. Raise ``scan_mode``. Both internal resets assert at once.
+3. Raise ``scan_en``.
+4. Shift with ``scan_clk`` at up to 100 MHz. Each rising edge moves every chain by one flop.
+5. Stop ``scan_clk`` low and lower ``scan_en``. The divider gates change from open to counted here, and ``clk_div4_out`` can show one irregular period, while the core is still held in reset.
+6. Lower ``scan_mode`` and restart ``clk_core`` and ``hclk``.
+
+Give no ``scan_clk`` edge while only one of ``scan_mode`` and ``scan_en`` is high, because that state is neither mode and is not timed.
+
+Leaving scan shift acts as a reset of both sides. The core leaves reset as after ``rst_core_n``, on a phase-0 edge, and the hclk side two hclk edges after ``scan_mode`` falls. ``scan_out`` is held at 0 while ``scan_mode`` is low, by an AND2 at the end of each chain, so you can leave it unconnected in the mission configuration.
+
+Chains
+~~~~~~
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by location after global placement, and ``build/layout/scan_chains.txt``, written by ``flow/scan_stitch.tcl``, lists every flop in shift order. The scan flop (SDFHx1) has only an inverting output, so a chain of odd length delivers the complement of what entered it. A lockup latch adds no shift cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Lockup latches
+     - Output
+     - Clock tree
+   * - 0, 1, 3, 4, 5, 6, 9, 10, 11, 12, 14, 15
+     - 557
+     - 0
+     - inverted
+     - core
+   * - 2, 8, 13
+     - 556
+     - 0
+     - not inverted
+     - core
+   * - 7
+     - 557
+     - 1
+     - inverted
+     - hclk, then core
+
+The 16 chains hold 8,909 flops. Chain 7 is the only one that crosses between the trees. It starts with the 413 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_7_0`` (DLLx1), and ends with 144 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from run 7's stitching, and a layout rebuilt from a new placement can distribute them differently.
+
+In scan shift the block was timed at 100 MHz with the budgets of the previous section. The worst setup slack was +1.80 ns at SS and the worst hold slack +6.0 ps at FF.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the slow corner). Its pins are the M9 straps of its power grid: 1.6 um wide, every 10.8 um, running north to south over the whole block, VDD and VSS alternating 3.6 um apart. Connect the chip's bumps or top grid to these straps.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the M9 straps of its grid, 24 for each rail, 1.6 um wide and 10.8 um apart. They run north to south over the whole core, VDD and VSS alternating 3.6 um apart. The first VSS strap is centred at x = 7.56 um and the first VDD strap at x = 11.16 um. Connect your bumps or top grid to these straps.
 
-The block's static IR-drop budget is 3% of the supply on each rail, measured from the feed points below to the farthest cell. The chip's own grid, from its bumps to these feed points, adds to that drop and needs a budget of its own at the chip level.
+.. list-table::
+   :header-rows: 1
 
-The IR-drop analysis of the block assumes a flip-chip bump array over the block with a 50 um pitch, VDD and VSS bumps alternating like a checkerboard, and a 16 um pad at each bump. Each rail is fed at every point where one of its M9 straps passes under one of its pads. ``flow/power_sources.py`` writes these points from the routed layout into the sign-off configuration. If the chip's bumps sit elsewhere, repeat the analysis with their real positions, since the drop depends strongly on them.
+   * - Corner
+     - Supply
+     - Power (mW)
+     - Macros (mW)
+     - Source
+   * - SS, 100 C
+     - 0.63 V
+     - 126.3
+     - 91.7
+     - ``make ir-corners``
+   * - TT, 25 C
+     - 0.70 V
+     - 134.0
+     - 91.7
+     - sign-off
+   * - FF, 0 C
+     - 0.77 V
+     - 146.8
+     - 91.8
+     - ``make ir-corners``
 
-For IR analysis each coefficient SRAM draws 4 mW and each capture SRAM 1.5 mW, 48 mW for the 22 macros together. The logic's power comes from the sustained workload of the testbench.
+Eight copies draw about 1.07 W at TT and 1.17 W at FF. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The macros are taken from their typical-only Liberty view and from the specification's macro powers (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), so their share hardly moves between corners. Every power figure is therefore an estimate.
+
+IR drop
+~~~~~~~
+
+The specification's limit for static IR drop is 3% of the supply on each rail, counted from the bump to the farthest cell. The block's analysis starts at feed points on its M9 straps, so the drop of your grid between the bumps and those points adds to the block's, and the 3% is shared between the two levels.
+
+The analysis assumes a flip-chip bump array over the block with a 50 um pitch, VDD and VSS alternating like a checkerboard, and a 16 um pad at each bump. Over this die that gives 5 columns at x = 31.92 um plus multiples of 50 um and 4 rows at y = 13.56 um plus multiples of 50 um, with VDD at the lower-left bump, 10 bumps for each rail. Each rail is fed at every point where one of its M9 straps passes under one of its pads, every 2 um along the pad (126 points for VDD, 108 for VSS). ``flow/power_sources.py`` writes these points from the routed layout into the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Limit (mV)
+     - Block VDD
+     - Block VSS
+     - Left for your grid, VDD and VSS
+     - Source
+   * - SS
+     - 18.9
+     - 2.81%, 17.7 mV
+     - 2.55%, 16.1 mV
+     - 1.2 mV and 2.8 mV
+     - ``make ir-corners``
+   * - TT
+     - 21.0
+     - 2.31%, 16.2 mV
+     - 2.12%, 14.8 mV
+     - 4.8 mV and 6.2 mV
+     - sign-off
+   * - FF
+     - 23.1
+     - 2.00%, 15.4 mV
+     - 1.86%, 14.3 mV
+     - 7.7 mV and 8.8 mV
+     - ``make ir-corners``
+
+The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 1.2 mV at SS, which at about 20 mA for each VDD bump means about 60 mOhm. At SS and TT the worst drop in the block lies under the layer 1 coefficient macros at the north-west. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7 and carries its power grid on M1, M2 and M5 to M9. M7 holds vertical power straps every 10.8 um next to the block's signal wires, M8 holds horizontal straps every 10.8 um, and M9 holds the supply pins. Route none of your signals over the block. Use M8 and M9 over it only where your grid joins the block's straps, and reach the block's pins from outside its edge on their own layers.
+
+The abstract LEF obstructs the block's own shapes, not whole layers, so a router sees free tracks between them. Put a routing blockage over the whole block on M1 to M7, and on M8 and M9 everywhere except where your grid joins the straps.
+
+Memories
+--------
+
+The block contains 22 SRAM macros of the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Instances
+   * - fakeram7_64x256
+     - 6
+     - 33.25 x 46.8
+     - ``u_datapath.u_layer{1,2,3}.u_bank_{a,b}.u_macro``
+   * - fakeram_256x64
+     - 16
+     - 16.72 x 42.0
+     - ``u_capture.g_macro[0..7].u_output.u_macro`` and ``u_capture.g_macro[0..7].u_feedback.u_macro``
+
+The kit gives these macros as LEF and a typical-only Liberty view, with no layout. The block's GDS therefore holds them as empty cells named after the macros (6 instances of fakeram7_64x256 and 16 of fakeram_256x64), which you must replace with the macros' own layouts when you merge the chip's GDS. The kit also ships no usable simulation model of either macro, and the project's behavioural models in ``sim/`` stand in for them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into ``build/layout/views/``. ``make views-release`` copies the abstract and the four Liberty models into ``views/`` in the repository and lists the size and SHA-256 of the larger views in ``views/MANIFEST.txt``, which the *Campobasso-DPD release notes* reproduce. ``make pin-list`` writes the pin list into ``doc/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - abstract
+     - ``dpd.lef``
+     - outline, pins, supply straps and obstructions
+   * - timing, functional, SS
+     - ``dpd_ss.lib``
+     - Liberty model at 0.63 V, 100 C
+   * - timing, functional, TT
+     - ``dpd_tt.lib``
+     - Liberty model at 0.70 V, 25 C
+   * - timing, functional, FF
+     - ``dpd_ff.lib``
+     - Liberty model at 0.77 V, 0 C
+   * - timing, scan shift, SS
+     - ``dpd_scan_shift_ss.lib``
+     - Liberty model of scan shift at 0.63 V, 100 C
+   * - netlist
+     - ``dpd.v``
+     - routed netlist, with scan flops, chains and fill cells
+   * - parasitics
+     - ``dpd_ss.spef``, ``dpd_tt.spef``, ``dpd_ff.spef``
+     - extracted wires. The kit has one set of extraction rules, so the files are the same.
+   * - layout
+     - ``dpd.gds``
+     - layout, with the macros as empty cells
+   * - placement and routing
+     - ``dpd.def``
+     - routed DEF
+   * - constraints
+     - ``dpd_func.sdc``, ``dpd_scan_shift.sdc``
+     - the block's constraints of both modes
+   * - pins
+     - ``doc/pins.rst``
+     - every pin and strap, from the routed DEF
+
+Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The SDC files source a script of the sign-off tools (``/opt/signoff/sdc.tcl``), which places each port budget at the mean clock arrival of the block's registers, so they do not read without it. At the chip level you time the block through its Liberty models.
+
+Open items
+----------
+
+These points are open or rest on estimates at this release.
+
+- Power and IR drop rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out, so both are estimates.
+- The IR-drop analysis assumes the 50 um checkerboard of bumps described above. Real bump positions need the analysis again.
+- Three mutants of the RTL survive the testbench, two in the enable of the conv layer's scale register and one in the command unit's acknowledge. Tests aimed at them were added and did not catch them.
+- The design has 48,717 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
