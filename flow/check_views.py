@@ -9,8 +9,14 @@ from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 TOP = "dpd"
-CORNERS = ("ss", "ff")
+CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "scan_shift")
+
+# Timing models: file, mode, corner
+MODELS = [(f"{TOP}_{corner}.lib", "func", corner) for corner in CORNERS] + [(f"{TOP}_scan_shift_ss.lib", "scan_shift", "ss")]
+
+# Clock ports that the arcs of each mode's model may name
+MODEL_CLOCKS = {"func": {"clk_core", "hclk"}, "scan_shift": {"scan_clk"}}
 
 failures = []
 
@@ -75,6 +81,27 @@ def kit_corner(corner):
     return liberty_corner(read_text(files[0]))
 
 
+def def_pins(path):
+    """Design name and pin names of a DEF, read up to the end of its PINS section"""
+    design = None
+    pins = set()
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "DESIGN" and len(words) > 1:
+                design = words[1]
+            elif words[0] == "PINS":
+                inside = True
+            elif inside and words[:2] == ["END", "PINS"]:
+                return design, pins
+            elif inside and words[0] == "-" and len(words) > 1:
+                pins.add(words[1].replace("\\", ""))
+    return design, None
+
+
 def main():
     if len(sys.argv) != 2:
         print(__doc__)
@@ -83,8 +110,8 @@ def main():
     print(f"Views: checking {views}")
 
     # Check that every view exists
-    names = [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.gds"]
-    names += [f"{TOP}_{corner}.lib" for corner in CORNERS]
+    names = [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.gds", f"{TOP}.def"]
+    names += [model for model, mode, corner in MODELS]
     names += [f"{TOP}_{corner}.spef" for corner in CORNERS]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
     for name in names:
@@ -105,9 +132,29 @@ def main():
         check(not missing, f"every netlist port has a LEF pin ({len(ports)} ports; missing {missing[:5]})")
         check(not extra, f"every LEF signal pin is a netlist port ({len(pins)} pins; extra {extra[:5]})")
 
-    # Check each Liberty view against its corner in the kit
-    for corner in CORNERS:
-        name = f"{TOP}_{corner}.lib"
+    # Check that the DEF holds the block with every port
+    design, def_pin_names = def_pins(views / f"{TOP}.def")
+    check(design == TOP, f"{TOP}.def holds design {TOP} (found {design})")
+    check(def_pin_names is not None, f"{TOP}.def has a PINS section")
+    if ports is not None and def_pin_names is not None:
+        missing = sorted(ports - def_pin_names)
+        check(not missing, f"every netlist port has a DEF pin ({len(def_pin_names)} pins; missing {missing[:5]})")
+
+    # The kit has one set of extraction rules, so every corner's SPEF is the same extraction
+    spefs = [views / f"{TOP}_{corner}.spef" for corner in CORNERS]
+    same = all(spef.read_bytes() == spefs[0].read_bytes() for spef in spefs[1:])
+    check(same, f"the SPEF of every corner is the same extraction ({', '.join(spef.name for spef in spefs)})")
+
+    # Check that each view names the command that wrote it, and a model its mode and corner, on its first line
+    titles = [(f"{TOP}.lef", "# ", "written by make views")]
+    titles += [(model, "/* ", f"of the {mode} mode at the {corner} corner, written by make views") for model, mode, corner in MODELS]
+    for name, opening, text in titles:
+        with open(views / name) as handle:
+            first = handle.readline()
+        check(first.startswith(opening) and text in first, f"{name} begins with its title line ({text})")
+
+    # Check each Liberty view against its corner in the kit and its mode's clocks
+    for name, mode, corner in MODELS:
         text = read_text(views / name)
         expected = kit_corner(corner)
         found = liberty_corner(text)
@@ -115,6 +162,9 @@ def main():
         check(re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)" % TOP, text) is not None, f"{name} has cell {TOP}")
         if expected is not None:
             check(found == expected, f"{name} is at {corner.upper()}: found {found}, kit {expected}")
+        related = set(re.findall(r"\brelated_pin\s*:\s*\"?([^\s\";]+)\"?\s*;", text))
+        check(bool(related) and related <= MODEL_CLOCKS[mode],
+              f"{name} times its arcs from the {mode} clocks only ({', '.join(sorted(related)) or 'none'})")
         if ports is not None:
             lib_pins = {pin.replace("\\", "") for pin in re.findall(r"\bpin\s*\(\s*\"?([^\s\")]+)\"?\s*\)", text)}
             buses = re.findall(r"\bbus\s*\(\s*\"?([^\s\")]+)\"?\s*\)", text)

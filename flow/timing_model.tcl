@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] parasitics.tcl]
 set corner [lindex $corners 0]
 read_spef $layout_dir/6_final_$corner.spef
 
-# Write the Liberty view
+# Write the Liberty view, named after its file
 # The session holds one corner, since with several every view gets the slow corner's delays.
-write_timing_model -library_name dpd_$corner -cell_name dpd $::env(VIEW_FILE)
-puts "Views: timing model $corner $::env(VIEW_FILE)"
+set library [file rootname [file tail $::env(VIEW_FILE)]]
+write_timing_model -library_name $library -cell_name dpd $::env(VIEW_FILE)
+puts "Views: timing model $library $::env(VIEW_FILE)"

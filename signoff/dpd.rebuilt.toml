@@ -1,0 +1,20 @@
+# Committed hand-off views, each equal to the one that make views writes
+[[rebuilt]]
+committed = "views/dpd.lef"
+built = "build/layout/views/dpd.lef"
+
+[[rebuilt]]
+committed = "views/dpd_ss.lib"
+built = "build/layout/views/dpd_ss.lib"
+
+[[rebuilt]]
+committed = "views/dpd_tt.lib"
+built = "build/layout/views/dpd_tt.lib"
+
+[[rebuilt]]
+committed = "views/dpd_ff.lib"
+built = "build/layout/views/dpd_ff.lib"
+
+[[rebuilt]]
+committed = "views/dpd_scan_shift_ss.lib"
+built = "build/layout/views/dpd_scan_shift_ss.lib"
