@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci cases check-cases test-model bench early check-floorplan check-vt power-sources ir-corners signoff clean
+.PHONY: all ci cases check-cases test-model bench early check-floorplan check-vt power-sources pin-list ir-corners signoff clean
 
 all: synth layout
 
@@ -42,6 +42,22 @@ check-floorplan: build/layout/3_place.def
 power-sources: build/layout/6_final.def
 	$(PYTHON) flow/power_sources.py $< signoff/dpd.power.toml
 
+# Pin list of the routed layout as it stands, for the integration notes
+# It reads the final DEF and netlist and never starts a layout stage, so run make layout first.
+pin-list:
+	$(PYTHON) flow/pin_list.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v doc/pins.rst
+
+# List the large views, which stay build products, with their sizes and checksums
+views: $(VIEWS_DIR)/MANIFEST.txt
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_LARGE) flow/views_manifest.py
+	$(PYTHON) flow/views_manifest.py --command "make views" -o $@ $(VIEW_LARGE)
+
+# Copy the abstract, the models and the manifest into views/ for commit
+.PHONY: views-release
+views-release: views
+	@mkdir -p views
+	cp $(VIEWS_DIR)/dpd.lef $(VIEW_MODELS) $(VIEWS_DIR)/MANIFEST.txt views/
+
 # Static IR drop at the slow and fast corners
 # The sign-off run takes its power at the typical corner, so each corner gets a copy of
 # the configuration that names it.
@@ -60,8 +76,37 @@ check-vt:
 # Everything CI runs
 ci: test-model check-cases sim sim-four-state-rtl bench synth layout check-floorplan early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt
 
-signoff:
-	$(SIGNOFF) run signoff/dpd.toml
+# Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt and faults checks
+SIGNOFF_ARGS ?=
+signoff: views check-liberty
+	$(SIGNOFF) run signoff/dpd.toml $(SIGNOFF_ARGS)
+
+# Release: everything from an empty build folder, then the sign-off with its release bars
+.PHONY: release distclean
+release:
+	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "Release: build/ must start empty, run make distclean"; exit 1; fi
+	$(MAKE) synth layout views check-liberty closure clock-table
+	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
+
+distclean:
+	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 
 clean:
 	rm -rf build/synth build/layout build/sim build/signoff* build/cases build/equivalence
+
+# Proof that the scale sample register's enable is not seen at the layer's result
+# The bad and during_reset tasks must fail, which shows that the proof can.
+.PHONY: prove-scale
+prove-scale:
+	@mkdir -p build/proofs
+	@cp tests/proofs/scale_sample.sby tests/proofs/scale_shadow.sv build/proofs/
+	@cd build/proofs && sed -i 's|\.\./\.\./rtl/|$(CURDIR)/rtl/|; s|^scale_shadow.sv|$(CURDIR)/tests/proofs/scale_shadow.sv|' scale_sample.sby
+	@cd build/proofs && for task in layer1 layer2 layer3; do \
+	  sby -f scale_sample.sby $$task > $$task.log 2>&1 && echo "Proof $$task: PASS" \
+	    || { echo "Proof $$task: FAIL, see build/proofs/$$task.log"; exit 1; }; \
+	done
+	@cd build/proofs && for task in bad during_reset; do \
+	  sby -f scale_sample.sby $$task > $$task.log 2>&1; \
+	  if grep -q 'DONE (FAIL' $$task.log && grep -q 'Assert failed' $$task.log; then echo "Proof $$task: fails as it must"; \
+	  else echo "Proof $$task: no counterexample, see build/proofs/$$task.log"; exit 1; fi; \
+	done

@@ -18,3 +18,7 @@ built = "build/layout/views/dpd_ff.lib"
 [[rebuilt]]
 committed = "views/dpd_scan_shift_ss.lib"
 built = "build/layout/views/dpd_scan_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/MANIFEST.txt"
+built = "build/layout/views/MANIFEST.txt"

@@ -1,5 +1,5 @@
 # Campobasso-DPD sign-off configuration
-include = ["signoff/dpd.limits.toml", "signoff/dpd.power.toml"]
+include = ["signoff/dpd.limits.toml", "signoff/dpd.power.toml", "signoff/dpd.rebuilt.toml", "signoff/dpd.faults.toml"]
 design = "design.json"
 patience = 3
 
