@@ -201,6 +201,7 @@ module dpd_tb;
   // until edge 0, one at the divider load and one more at a scan exit, where the gates change from
   // open to counted. Every other period is four clk_core cycles.
   localparam int RELEASE_LIMIT = 12;
+  localparam int RELEASE_EDGE = 11;
 
   bit      divider_check = 0;
   bit      divider_skip = 1;
@@ -267,6 +268,14 @@ module dpd_tb;
     if (irregular_edge >= 0)
       note($sformatf("one %0d-cycle clk_div4_out period at the release, %0d slots before edge 0", irregular_gap,
                      zero_edge - irregular_edge));
+
+    // Check the phase load behind edge 0
+    // The request leaves the synchronizer on the second clk_core edge after the release, the
+    // counter loads phase 0 on the third, and edge 0 is the second phase-0 edge after that load.
+    // Whatever the counter held, edge 0 is therefore clk_core edge 11 after the release.
+    if (core_cycles != RELEASE_EDGE)
+      fail($sformatf("edge 0 comes %0d clk_core cycles after the release, not on edge %0d after a phase-0 load",
+                     core_cycles, RELEASE_EDGE));
   endtask
 
   function automatic logic [31:0] feedback_pattern(int edge_index);

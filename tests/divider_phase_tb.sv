@@ -219,6 +219,39 @@ module divider_phase_tb;
     check(div4_edges - div4_before >= longint'(cycles / 4 - 1), {name, ": clk_div4 keeps running"});
   endtask
 
+  // Check the phase load and the release edge of every reset request
+  // The counter loads phase 0 on the clk_core edge after the synchronized request falls,
+  // and the core leaves reset on the second phase-0 edge after that load, 9 edges after
+  // the fall. A release that a force made, with the request still high, is not judged.
+  longint request_fall_edge = -1;
+  int     loads_checked = 0;
+
+  always @(posedge dut.u_clock_reset.core_reset_request) begin
+    request_fall_edge = -1;
+  end
+
+  always @(negedge dut.u_clock_reset.core_reset_request) begin
+    request_fall_edge = core_edges;
+    @(posedge dut.clk_core_tree);
+    #0.01;
+    loads_checked++;
+    check(dut.phase == 2'd0, $sformatf("phase 0 loaded on the edge after the reset request falls (phase %0d)",
+                                       dut.phase));
+  end
+
+  always @(negedge dut.rst_core) begin
+    if (request_fall_edge >= 0) begin
+      check(core_edges - request_fall_edge == 9,
+            $sformatf("release %0d clk_core edges after the reset request falls, expected 9",
+                      core_edges - request_fall_edge));
+      request_fall_edge = -1;
+    end
+  end
+
+  always @(negedge scan_mode) begin
+    check(dut.u_clock_reset.core_reset_request === 1'b1, "core reset request held until scan_mode falls");
+  end
+
   // Core reset pulse
   task automatic port_reset(input string name, input real offset, input int low_cycles);
     longint start_edge;
@@ -302,6 +335,7 @@ module divider_phase_tb;
     $display("divider phase: scan exits done");
 
     check(cycles_watched > 2500, "enough cycles watched");
+    check(loads_checked == 13, $sformatf("phase load checked after every reset (%0d of 13)", loads_checked));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "divider phase check failed");
