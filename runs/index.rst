@@ -86,3 +86,13 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - 0
      - 8,339
      - Sign-off pass
+   * - 8
+     - 161e546
+     - GDS, sign-off
+     - +14.3
+     - 0
+     - +6.0 (FF, scan shift)
+     - 0
+     - 0
+     - 8,339
+     - Sign-off under the frozen outline
