@@ -3,7 +3,7 @@
 set layout_dir $::env(LAYOUT_DIR)
 set platform $::env(PLATFORM_DIR)
 source [file join [file dirname [info script]] corners.tcl]
-read_db $layout_dir/5_route.odb
+read_db $layout_dir/5_3_eco.odb
 
 # Write the database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
