@@ -110,6 +110,58 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/picture.md5
 	  -r flow/shrink_picture.py >> $(LAYOUT_LOGS)/picture.log 2>&1
 	@tail -1 $(LAYOUT_LOGS)/picture.log
 
+# Pictures of the routed layout, its clock trees and the global-route congestion before detailed routing
+ROUTE_PICTURE ?= doc/layout_route.png
+CLOCK_PICTURE ?= doc/clock_trees.png
+CONGESTION_PICTURE ?= doc/congestion.png
+PICTURE_DIR ?= $(LAYOUT_DIR)/pictures
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM)
+LAYOUT_INPUTS_route_picture = flow/picture.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
+LAYOUT_INPUTS_clock_picture = flow/clock_picture.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
+LAYOUT_INPUTS_congestion = flow/congestion.tcl flow/congestion_picture.py flow/corners.tcl $(LAYOUT_SDC_INPUTS) \
+  $(LAYOUT_DIR)/4_2_scan_hold.def
+$(LAYOUT_DIR)/route_picture.md5 $(LAYOUT_DIR)/clock_picture.md5: $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/congestion.md5: $(LAYOUT_DIR)/4_2_scan_hold.odb
+
+.PHONY: pictures
+pictures: $(LAYOUT_PICTURE) $(ROUTE_PICTURE) $(CLOCK_PICTURE) $(CONGESTION_PICTURE)
+
+# Scale a full-size picture to 800 px with an 8-bit palette: source, target, legend entries
+define finish_picture
+	$(PICTURE_ENV) $(KLAYOUT) -z -nc -rx -rd source=$(1) -rd target=$(2) -rd width=800 -rd "legend=$(3)" \
+	  -r flow/finish_picture.py
+endef
+
+$(ROUTE_PICTURE): $(LAYOUT_DIR)/route_picture.md5
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	$(PICTURE_ENV) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$(PICTURE_DIR)/6_final_full.png \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/route_picture.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/route_picture.log; exit 1; }
+	$(call finish_picture,$(PICTURE_DIR)/6_final_full.png,$@,)
+
+# Red clk_core, cyan clk_div2 and yellow clk_div4, the colours of the picture's highlight groups
+$(CLOCK_PICTURE): $(LAYOUT_DIR)/clock_picture.md5
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	$(PICTURE_ENV) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE=$(PICTURE_DIR)/clock_trees_full.png \
+	  $(OPENROAD) -no_splash -exit flow/clock_picture.tcl > $(PICTURE_DIR)/clock_picture.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/clock_picture.log; exit 1; }
+	@grep -E '^Clock picture' $(PICTURE_DIR)/clock_picture.log
+	$(call finish_picture,$(PICTURE_DIR)/clock_trees_full.png,$@,clk_core=#ff0000;clk_div2=#00ffff;clk_div4=#ffff00)
+
+# Route once with the nets and once without, then draw the share of the free tracks in use
+$(CONGESTION_PICTURE): $(LAYOUT_DIR)/congestion.md5
+	@mkdir -p $(PICTURE_DIR) $(@D)
+	@for pass in routed blocked; do \
+	  echo "Congestion: $$pass pass, log $(PICTURE_DIR)/congestion_$$pass.log"; \
+	  $(PICTURE_ENV) CORNERS=ss SDC_FILE=$(LAYOUT_SDC) CONGESTION_DEF=$(LAYOUT_DIR)/4_2_scan_hold.def \
+	    CONGESTION_PASS=$$pass CONGESTION_MAP=$(PICTURE_DIR)/congestion_$$pass.csv \
+	    $(OPENROAD) -no_splash -exit flow/congestion.tcl > $(PICTURE_DIR)/congestion_$$pass.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/congestion_$$pass.log; exit 1; }; \
+	done
+	$(PICTURE_ENV) $(KLAYOUT) -z -nc -rx -rd routed_map=$(PICTURE_DIR)/congestion_routed.csv \
+	  -rd blocked_map=$(PICTURE_DIR)/congestion_blocked.csv -rd target=$@ -rd width=800 \
+	  -r flow/congestion_picture.py
+
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
 
@@ -125,13 +177,17 @@ LAYOUT_INPUTS_cts = flow/cts.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/3_2_stitc
 LAYOUT_INPUTS_report_clocks = flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/4_cts.odb
 LAYOUT_INPUTS_scan_hold = flow/scan_hold.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_cts.odb
 LAYOUT_INPUTS_route = flow/route.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_2_scan_hold.odb
-LAYOUT_INPUTS_finish = flow/finish.tcl flow/corners.tcl $(LAYOUT_DIR)/5_route.odb
+LAYOUT_INPUTS_eco = flow/eco.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/5_route.odb
+LAYOUT_INPUTS_finish = flow/finish.tcl flow/corners.tcl $(LAYOUT_DIR)/5_3_eco.odb
 LAYOUT_INPUTS_gds = flow/gds.py $(LAYOUT_DIR)/6_final.def
 LAYOUT_INPUTS_report_final = flow/report_final.tcl flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) \
   $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
 
 .PHONY: layout-cts layout-scan-hold layout-route layout-final layout-gds layout-clocks layout-final-report layout-route-check
 layout: layout-gds layout-clocks layout-final-report layout-route-check
+.PHONY: layout-eco layout-eco-check
+layout: layout-eco-check
+layout-eco: $(LAYOUT_DIR)/5_3_eco.odb
 layout-cts: $(LAYOUT_DIR)/4_cts.odb
 layout-scan-hold: $(LAYOUT_DIR)/4_2_scan_hold.odb
 layout-route: $(LAYOUT_DIR)/5_route.odb
@@ -144,7 +200,8 @@ $(LAYOUT_DIR)/cts.md5: $(LAYOUT_DIR)/3_2_stitch.odb
 $(LAYOUT_DIR)/report_clocks.md5: $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/scan_hold.md5: $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/route.md5: $(LAYOUT_DIR)/4_2_scan_hold.odb
-$(LAYOUT_DIR)/finish.md5: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/eco.md5: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/finish.md5: $(LAYOUT_DIR)/5_3_eco.odb
 $(LAYOUT_DIR)/gds.md5: $(LAYOUT_DIR)/6_final.def
 $(LAYOUT_DIR)/report_final.md5: $(LAYOUT_DIR)/6_final.odb
 
@@ -165,12 +222,19 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.md5
 	$(call run_laypnr,route,$(ROUTE_THREADS))
 	@grep -aE '^(Global route|Detailed route|Design area)|GRT-9011|ANT-000' $(LAYOUT_LOGS)/route.log
 
+# Lift hold margins on the routed layout with delay cells
+$(LAYOUT_DIR)/5_3_eco.odb: export SCAN_SDC_FILE := $(LAYOUT_SCAN_SDC)
+$(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.md5
+	$(call run_laypnr,eco,$(ROUTE_THREADS))
+	@grep -aE '^ECO( (before|after|detailed route)|:)' $(LAYOUT_LOGS)/eco.log
+
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.md5
 	$(call run_laypnr,finish,$(ROUTE_THREADS))
 
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/4_2_scan_hold.def: $(LAYOUT_DIR)/4_2_scan_hold.odb
 $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/5_3_eco.def $(LAYOUT_DIR)/reports/5_3_eco.rpt: $(LAYOUT_DIR)/5_3_eco.odb
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef: \
   $(LAYOUT_DIR)/6_final.odb
 
@@ -179,6 +243,13 @@ layout-route-check: $(LAYOUT_DIR)/5_route.odb
 	@grep -aE '^Detailed route: [0-9]+ violations' $(LAYOUT_LOGS)/route.log
 	@grep -aqE '^Detailed route: 0 violations' $(LAYOUT_LOGS)/route.log \
 	  || { echo "Layout: the router left violations, see $(LAYOUT_DIR)/reports/5_2_route_drc.rpt"; exit 1; }
+
+# Fail on any violation that the ECO's routing left, or on a log without the count
+layout-eco-check: $(LAYOUT_DIR)/5_3_eco.odb
+	@grep -aE '^ECO detailed route: [0-9]+ violations' $(LAYOUT_LOGS)/eco.log \
+	  || { echo "Layout: no violation count in $(LAYOUT_LOGS)/eco.log"; exit 1; }
+	@grep -aqE '^ECO detailed route: 0 violations' $(LAYOUT_LOGS)/eco.log \
+	  || { echo "Layout: the ECO left routing violations, see $(LAYOUT_DIR)/reports/5_3_eco_drc.rpt"; exit 1; }
 
 # Stream the GDS from the final DEF and the cells' own layouts
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.md5
@@ -219,48 +290,157 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	@cat $(LAYOUT_LOGS)/report_final_ss.log $(LAYOUT_LOGS)/report_final_ff.log \
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
+# Tabulate insertion and skew of the routed trees, one corner a session
+CLOCK_TABLE ?= runs/clock-table.txt
+CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
+.PHONY: clock-table
+clock-table: $(CLOCK_TABLE)
+$(CLOCK_TABLE): flow/clock_table.tcl flow/clock_table.py $(LAYOUT_CORNER_INPUTS) \
+  $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
+	@mkdir -p $(CLOCK_TABLE_DIR)
+	@status=0; for corner in ss ff; do \
+	  $(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/6_final.odb SPEF_FILE=$(LAYOUT_DIR)/6_final_$$corner.spef CORNERS=$$corner \
+	    CLOCK_TABLE_FILE=$(CLOCK_TABLE_DIR)/clocks_$$corner.tsv \
+	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/clock_table.tcl > $(CLOCK_TABLE_DIR)/clock_table_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -aE '^(Insertion|Skew|Clocks|FAIL|Error)' $(CLOCK_TABLE_DIR)/clock_table_$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "Layout: clock table failed, logs in $(CLOCK_TABLE_DIR)"; exit 1; fi
+	$(PYTHON) flow/clock_table.py --command "make clock-table" -o $@ \
+	  $(CLOCK_TABLE_DIR)/clocks_ss.tsv $(CLOCK_TABLE_DIR)/clocks_ff.tsv
+
 # Hand-off views of the block
 VIEWS_DIR = $(LAYOUT_DIR)/views
-LAYOUT_VIEWS = $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd_ss.lib $(VIEWS_DIR)/dpd_ff.lib $(VIEWS_DIR)/dpd.v \
-  $(VIEWS_DIR)/dpd_ss.spef $(VIEWS_DIR)/dpd_ff.spef $(VIEWS_DIR)/dpd.gds \
-  $(VIEWS_DIR)/dpd_func.sdc $(VIEWS_DIR)/dpd_scan_shift.sdc
+VIEW_MODELS = $(VIEWS_DIR)/dpd_ss.lib $(VIEWS_DIR)/dpd_tt.lib $(VIEWS_DIR)/dpd_ff.lib $(VIEWS_DIR)/dpd_scan_shift_ss.lib
+VIEW_LARGE = $(VIEWS_DIR)/dpd.gds $(VIEWS_DIR)/dpd_ss.spef $(VIEWS_DIR)/dpd_tt.spef $(VIEWS_DIR)/dpd_ff.spef \
+  $(VIEWS_DIR)/dpd.def $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_func.sdc $(VIEWS_DIR)/dpd_scan_shift.sdc
+LAYOUT_VIEWS = $(VIEWS_DIR)/dpd.lef $(VIEW_MODELS) $(VIEW_LARGE)
 
 .PHONY: views
 views: $(LAYOUT_VIEWS)
 	$(PYTHON) flow/check_views.py $(VIEWS_DIR)
 
-$(VIEWS_DIR)/dpd.lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl
+$(VIEWS_DIR)/dpd.lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl flow/view_title.py
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	@echo "Views: abstract, log $(LAYOUT_LOGS)/views_abstract.log"
 	@$(LAYOUT_ENV) VIEW_FILE=$@ $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/abstract.tcl \
 	  > $(LAYOUT_LOGS)/views_abstract.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/views_abstract.log; exit 1; }
+	@$(PYTHON) flow/view_title.py $@ "dpd abstract, written by make views (flow/abstract.tcl)"
 
 # Time the models without the boundary driver, which would be counted into every arc
 $(LAYOUT_DIR)/views_model.sdc: $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-# Write each corner's model in a session of its own
-$(VIEWS_DIR)/dpd_%.lib: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_%.spef $(LAYOUT_DIR)/views_model.sdc \
-  flow/timing_model.tcl flow/corners.tcl flow/parasitics.tcl
+$(LAYOUT_DIR)/views_model_scan_shift.sdc: $(LAYOUT_SCAN_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# The kit has one set of extraction rules, so the typical corner takes the same extraction as SS and FF
+$(LAYOUT_DIR)/6_final_tt.spef: $(LAYOUT_DIR)/6_final_ss.spef
+	cp $< $@
+
+# Write one model: mode, corner, constraints
+VIEW_MODEL_INPUTS = $(LAYOUT_DIR)/6_final.odb flow/timing_model.tcl flow/corners.tcl flow/parasitics.tcl flow/view_title.py
+define run_timing_model
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
-	@echo "Views: timing model $*, log $(LAYOUT_LOGS)/views_model_$*.log"
-	@$(LAYOUT_ENV) SDC_FILE=$(LAYOUT_DIR)/views_model.sdc CORNERS=$* VIEW_FILE=$@ \
-	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/timing_model.tcl > $(LAYOUT_LOGS)/views_model_$*.log 2>&1 \
-	  || { tail -20 $(LAYOUT_LOGS)/views_model_$*.log; exit 1; }
+	@echo "Views: timing model $(1) $(2), log $(LAYOUT_LOGS)/views_model_$(1)_$(2).log"
+	@$(LAYOUT_ENV) SDC_FILE=$(3) CORNERS=$(2) VIEW_FILE=$@ \
+	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/timing_model.tcl > $(LAYOUT_LOGS)/views_model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/views_model_$(1)_$(2).log; exit 1; }
+	@$(PYTHON) flow/view_title.py $@ "dpd timing model of the $(1) mode at the $(2) corner, written by make views (flow/timing_model.tcl)"
+endef
+
+# Write each mode and corner's model in a session of its own
+$(VIEWS_DIR)/dpd_scan_shift_ss.lib: $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/views_model_scan_shift.sdc $(VIEW_MODEL_INPUTS)
+	$(call run_timing_model,scan_shift,ss,$(LAYOUT_DIR)/views_model_scan_shift.sdc)
+
+$(VIEWS_DIR)/dpd_%.lib: $(LAYOUT_DIR)/6_final_%.spef $(LAYOUT_DIR)/views_model.sdc $(VIEW_MODEL_INPUTS)
+	$(call run_timing_model,func,$*,$(LAYOUT_DIR)/views_model.sdc)
 
 $(VIEWS_DIR)/dpd_%.spef: $(LAYOUT_DIR)/6_final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dpd_%.sdc: constraints/dpd_%.sdc
+# Write each mode's constraints from the timer, so that the port budgets name their registers
+$(VIEWS_DIR)/dpd_%.sdc: constraints/dpd_%.sdc $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef \
+  flow/write_constraints.tcl flow/corners.tcl flow/parasitics.tcl
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	@$(LAYOUT_ENV) SDC_FILE=$< CORNERS=ss VIEW_FILE=$@ VIEW_MODE=$* \
+	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/write_constraints.tcl > $(LAYOUT_LOGS)/views_sdc_$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/views_sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/dpd.v: $(LAYOUT_DIR)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dpd.v: $(LAYOUT_DIR)/6_final.v
+$(VIEWS_DIR)/dpd.def: $(LAYOUT_DIR)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/dpd.gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Check the models against the flat routed timing, one mode and corner a session
+LIBERTY_MODELS ?= views
+LIBERTY_CHECK_DIR = $(LAYOUT_DIR)/liberty
+LIBERTY_FLAT = $(LIBERTY_CHECK_DIR)/flat_func_ss.txt $(LIBERTY_CHECK_DIR)/flat_func_tt.txt \
+  $(LIBERTY_CHECK_DIR)/flat_func_ff.txt $(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt
+LIBERTY_FLAT_INPUTS = $(LAYOUT_DIR)/6_final.odb flow/liberty_timing.tcl flow/corners.tcl flow/parasitics.tcl
+
+# The flat sessions set their own zero input delays, so the constraints' port budgets are dropped
+$(LIBERTY_CHECK_DIR)/func.sdc: $(LAYOUT_DIR)/views_model.sdc
+	@mkdir -p $(@D)
+	sed '/^set_input_delay/d' $< > $@
+
+$(LIBERTY_CHECK_DIR)/scan_shift.sdc: $(LAYOUT_DIR)/views_model_scan_shift.sdc
+	@mkdir -p $(@D)
+	sed '/^set_input_delay/d' $< > $@
+
+# Time one mode and corner flat: mode, corner
+define run_liberty_timing
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	@echo "Liberty check: flat timing $(1) $(2), log $(LAYOUT_LOGS)/liberty_$(1)_$(2).log"
+	@$(LAYOUT_ENV) MODE=$(1) CORNERS=$(2) SDC_FILE=$(LIBERTY_CHECK_DIR)/$(1).sdc \
+	  SPEF_FILE=$(LAYOUT_DIR)/6_final_$(2).spef FLAT_FILE=$@ \
+	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/liberty_timing.tcl > $(LAYOUT_LOGS)/liberty_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/liberty_$(1)_$(2).log; exit 1; }
+endef
+
+$(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt: $(LIBERTY_CHECK_DIR)/scan_shift.sdc $(LAYOUT_DIR)/6_final_ss.spef $(LIBERTY_FLAT_INPUTS)
+	$(call run_liberty_timing,scan_shift,ss)
+
+$(LIBERTY_CHECK_DIR)/flat_func_%.txt: $(LIBERTY_CHECK_DIR)/func.sdc $(LAYOUT_DIR)/6_final_%.spef $(LIBERTY_FLAT_INPUTS)
+	$(call run_liberty_timing,func,$*)
+
+LIBERTY_CHECK_RECORD ?= runs/liberty-check.txt
+.PHONY: check-liberty
+check-liberty: $(LIBERTY_FLAT)
+	@set -o pipefail; \
+	{ echo "# Written by make check-liberty, models from $(LIBERTY_MODELS), flat timing from $(LIBERTY_CHECK_DIR)"; \
+	  $(PYTHON) flow/check_liberty.py $(LIBERTY_MODELS) $(LIBERTY_CHECK_DIR); } | tee $(LIBERTY_CHECK_RECORD)
+
+# Closure record by class, one mode and corner a session
+# The TT session reads the SS SPEF, because the kit has one set of extraction rules. The
+# rule reads the routed layout as it stands and never starts a layout stage.
+CLOSURE_DIR ?= $(LAYOUT_DIR)/closure
+CLOSURE_MODES ?= func scan_shift
+CLOSURE_CORNERS ?= ss ff tt
+CLOSURE_EXCERPT ?=
+
+.PHONY: closure
+closure:
+	@mkdir -p $(CLOSURE_DIR)
+	@status=0; for mode in $(CLOSURE_MODES); do for corner in $(CLOSURE_CORNERS); do \
+	  spef=$(LAYOUT_DIR)/6_final_$$([ $$corner = tt ] && echo ss || echo $$corner).spef; \
+	  echo "Closure: $$mode $$corner, log $(CLOSURE_DIR)/$${mode}_$$corner.log"; \
+	  rm -f $(CLOSURE_DIR)/$${mode}_$$corner.tsv; \
+	  $(LAYOUT_ENV) SDC_FILE=constraints/dpd_$$mode.sdc SPEF_FILE=$$spef CORNERS=$$corner CLOSURE_MODE=$$mode \
+	    CLOSURE_FILE=$(CLOSURE_DIR)/$${mode}_$$corner.tsv \
+	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/closure_report.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(CLOSURE_DIR)/$${mode}_$$corner.log; echo "Closure: $$mode $$corner session failed"; status=1; }; \
+	done; done; \
+	$(PYTHON) flow/closure_record.py $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
+	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) || status=1; \
+	exit $$status
