@@ -37,6 +37,7 @@
       "+test=workload",
       "+test=swap",
       "+test=core_reset",
+      "+test=core_reset_activate",
       "+test=hclk_reset",
       "+test=scan_exit",
       "+test=capture",

@@ -139,3 +139,8 @@ These faults were found by the project's own simulations and the sign-off comman
      - The active-bank fields read 0 while CORE_RESET reads 1.
      - bench run core_reset
 
+   * - 20
+     - A core reset that began after the core had accepted an activation and raised its acknowledge, but before the AHB-Lite response, cleared the boundary register while the hclk side was still taking it. The write ended with OKAY and SWAP_SLOT read 0 instead of B. The interface did not say when a command's answer is fixed.
+     - serious
+     - The boundary register has no reset, so it holds B while the acknowledge is high. The interface now says that a command the core has finished keeps its answer, and that the reset then drops the activation like any pending one.
+     - bench run core_reset_activate, a core reset swept across an activation one clk_core cycle at a time; the fault that restores the old reset fails it

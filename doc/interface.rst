@@ -384,7 +384,7 @@ Requests that meet
    * - write line or read line to the active bank, or activate naming it
      - ERROR, nothing done
    * - command and core reset
-     - ERROR if the core is in reset when the command reaches it; a command in flight when the core reset begins ends with ERROR, and may or may not have been carried out
+     - ERROR if the core is in reset when the command reaches it. A command that the core has not finished when the core reset begins ends with ERROR, and may or may not have been carried out. A command that the core finished before then keeps its answer, even if the bus response comes after the reset has begun: an activation ends with OKAY and SWAP_SLOT holds its B, and the reset then drops the activation like any pending one.
    * - command and ``hresetn``
      - carried out whole or not at all
    * - capture write and capture read of one SRAM in one clk_div4 cycle

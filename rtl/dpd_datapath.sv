@@ -78,18 +78,24 @@ module dpd_datapath #(
   assign switch_done = activation_pending && phase == 2'd0 && switch_count == 4'd8;
 
   // Fix the boundary four slots after the accept, and start layer L in slot accept + 2L
+  // The boundary has no reset, because the hclk side may still be taking it under a raised
+  // acknowledge when a core reset begins.
+  always_ff @(posedge clk_core) begin
+    if (activate & ~rst_core) begin
+      boundary_slot <= slot + 16'd4;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       activation_pending <= 1'b0;
       switch_count <= 4'd0;
-      boundary_slot <= 16'd0;
       active_valid <= 1'b0;
       active_bank <= 1'b0;
       active_set <= 4'd0;
     end else if (activate) begin
       activation_pending <= 1'b1;
       switch_count <= (phase == 2'd3) ? 4'd1 : 4'd0;
-      boundary_slot <= slot + 16'd4;
       active_valid <= 1'b1;
       active_bank <= activate_bank;
       active_set <= activate_set;

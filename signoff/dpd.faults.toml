@@ -128,3 +128,9 @@ fails = "bench:run/test=workload"
 name = "rtl_output_enable_early"
 patch = "tests/faults/rtl_output_enable_early.patch"
 fails = "bench:run/test=core_reset"
+
+# Boundary slot through a core reset
+[[fault]]
+name = "rtl_boundary_cleared_by_reset"
+patch = "tests/faults/rtl_boundary_cleared_by_reset.patch"
+fails = "bench:run/test=core_reset_activate"

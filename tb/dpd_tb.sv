@@ -1451,6 +1451,174 @@ module dpd_tb;
     note($sformatf("activation, release %0d clk_core cycles after it: %s", offset, result.name()));
   endtask
 
+  // Core reset swept across an activation in mid-traffic
+  // Each step drops rst_core_n one clk_core cycle later against the activation, and its reset opens
+  // the segment of the next step. Offsets count from the first clk_core edge after the hclk edge that
+  // ends the first data-phase cycle, the earliest edge on which the command can reach the core.
+  localparam int SWEEP_FIRST = -6;
+  localparam int SWEEP_LAST  = 48;
+
+  realtime hclk_rise = -1.0;
+  realtime hclk_period = -1.0;
+
+  always @(posedge hclk) begin
+    if (hclk_rise >= 0.0) hclk_period = $realtime - hclk_rise;
+    hclk_rise = $realtime;
+  end
+
+  task automatic run_core_reset_activate();
+    segment_t segment;
+    int       late_steps;
+
+    load_case("swap");
+    power_on_reset();
+    load_set(first_bank, first_set, first_bank, first_set);
+    load_set(second_bank, second_set, second_bank, second_set);
+    open_segment(segment, case_length);
+
+    // Sweep until two resets have fallen after the bus response
+    late_steps = 0;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST && late_steps < 2; offset++) begin
+      activate_after_reset(segment);
+      reset_meets_activation(segment, offset, late_steps);
+    end
+    if (late_steps < 2)
+      fail($sformatf("a reset %0d clk_core cycles after the origin still fell before the bus response", SWEEP_LAST));
+    activate_after_reset(segment);
+  endtask
+
+  // Find edge 0, check that no bank is active, then activate bank A of the case and check the quiet outputs
+  task automatic activate_after_reset(inout segment_t segment);
+    logic [31:0] status;
+    locate_edge_zero(segment);
+    read_register(STATUS_ADDRESS, status);
+    if (status[ACTIVE_VALID] !== 1'b0 || status[BUSY] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h after a core reset, before any activation", status));
+    segment.check_to = edge_number + LATENCY;
+    first_activation(segment, first_bank, first_set);
+    if (segment.activated) begin
+      resolve_boundary(segment, segment.boundary_line[15:0]);
+      check_boundary_range(segment.boundary_line);
+      check_active(first_bank, first_set, "activation after a core reset");
+    end
+    check_quiet_outputs(segment);
+  endtask
+
+  // Outputs from the reset to the first activation carry no data, and the valid follows the input by the latency
+  task automatic check_quiet_outputs(input segment_t segment);
+    logic [32:0] expected;
+    int          mismatches;
+    int          valid_outputs;
+    int          latency;
+    bit          exact;
+    segment.activated = 0;
+    wait_until_edge(segment.check_to + 1);
+    mismatches = 0;
+    valid_outputs = 0;
+    for (int e = segment.check_from; e <= segment.check_to; e++) begin
+      expected = expected_output(segment, e - LATENCY);
+      if (expected[32] === 1'b1) valid_outputs++;
+      if (seen_log[e] !== expected) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("after a core reset: edge %0d (slot %0d): tx_out valid %b data %h, expected valid %b data %h",
+                         e, e - LATENCY - segment.zero_edge, seen_log[e][32], seen_log[e][31:0], expected[32],
+                         expected[31:0]));
+        else error_count++;
+      end
+    end
+    if (valid_outputs == 0) fail("after a core reset: no valid output was compared");
+    latency = measure_latency(segment, exact);
+    if (!exact || latency != LATENCY)
+      fail($sformatf("after a core reset: the valid pattern fits no single latency of 8 slots (best fit %0d slots)",
+                     latency));
+  endtask
+
+  // Activate bank B of the case with rst_core_n falling in the low phase before clk_core edge offset
+  task automatic reset_meets_activation(inout segment_t segment, input int offset, inout int late_steps);
+    logic [31:0] previous;
+    logic [31:0] swap_slot;
+    logic [31:0] status;
+    ahb_result_t result;
+    realtime     core_period;
+    realtime     origin;
+    realtime     fall_time;
+    realtime     data_time;
+    realtime     response_time;
+    int          issue_edge;
+    int          response_edge;
+    int          first_slot;
+    int          last_slot;
+    int          swap;
+
+    // Place the fall from the origin of this command
+    read_register(SWAP_SLOT_ADDRESS, previous);
+    ahb_align();
+    core_period = 2.0 * core_half_period;
+    origin = last_core_rise;
+    while (origin <= hclk_rise + 2.0 * hclk_period) origin += core_period;
+    fall_time = origin + (offset - 1) * core_period + 2.0 * core_period / 3.0;
+    if (fall_time <= $realtime) begin
+      fail($sformatf("the reset %0d clk_core cycles after the origin lies in the past", offset));
+      return;
+    end
+    issue_edge = edge_number;
+    if (issue_edge + 1 - segment.first_edge >= segment.length) fail("the stream ended before the activation");
+
+    fork
+      begin
+        issue_command(command_word(OP_ACTIVATE, 0, second_bank, 0, second_set), result);
+        response_time = $realtime - AHB_DRIVE;
+        response_edge = edge_number;
+      end
+      begin
+        wait (ahb_in_data_phase == 1'b1);
+        data_time = $realtime - AHB_DRIVE;
+      end
+      begin
+        #(fall_time - $realtime);
+        rst_core_n = 1'b0;
+        core_fall_edge = edge_number;
+      end
+    join
+
+    // Judge the answer by where the reset fell
+    read_register(SWAP_SLOT_ADDRESS, swap_slot);
+    if (swap_slot[31:16] !== 16'h0) fail($sformatf("SWAP_SLOT reads 0x%08h, bits 31:16 must be 0", swap_slot));
+    swap = unwrap16(swap_slot[15:0], edge_number - segment.zero_edge);
+    first_slot = issue_edge + 1 - segment.zero_edge;
+    last_slot = ((fall_time < response_time) ? core_fall_edge : response_edge) + 1 - segment.zero_edge + 4;
+    note($sformatf("offset %0d: rst_core_n fell %0.3f ns from the data phase, %0.3f ns from the response: %s, SWAP_SLOT %0d",
+                   offset, fall_time - data_time, fall_time - response_time, result.name(), swap));
+    if (fall_time < data_time && result != AHB_ERROR)
+      fail($sformatf("a core reset before the data phase: the activation ended with %s, expected ERROR", result.name()));
+    else if (fall_time > response_time && result != AHB_OKAY)
+      fail($sformatf("a core reset after the response: the activation ended with %s, expected OKAY", result.name()));
+    else if (result != AHB_OKAY && result != AHB_ERROR)
+      fail($sformatf("a core reset at offset %0d: the activation ended with %s", offset, result.name()));
+    if (result == AHB_OKAY && (swap < first_slot || swap > last_slot))
+      fail($sformatf("a core reset at offset %0d: the activation ended with OKAY, but SWAP_SLOT reads %0d, not %0d to %0d",
+                     offset, swap, first_slot, last_slot));
+    if (result == AHB_ERROR && swap_slot !== previous && (swap < first_slot || swap > last_slot))
+      fail($sformatf("a core reset at offset %0d: the activation ended with ERROR, and SWAP_SLOT changed to %0d",
+                     offset, swap));
+    if (fall_time > response_time) late_steps++;
+
+    // Release into the next segment
+    segment.activated = 0;
+    segment.block = 0;
+    segment.zero_edge = 0;
+    segment.record_edge = 0;
+    segment.check_from = core_fall_edge + 3;
+    wait_slots(4);
+    begin_stream(case_length);
+    core_reset_release();
+    stream_started(segment);
+    wait_status(CORE_RESET, 1'b0, "core out of reset", status);
+    if (status[ACTIVE_VALID] !== 1'b0)
+      fail($sformatf("STATUS 0x%08h after a core reset that met an activation, expected no active bank", status));
+  endtask
+
   // hresetn alone during a write line and during an activation, with accesses right after
   task automatic run_hclk_reset();
     segment_t     segment;
@@ -2002,6 +2170,7 @@ module dpd_tb;
       "invalid":    run_invalid();
       "saturation": run_saturation();
       "registers":  run_registers();
+      "core_reset_activate": run_core_reset_activate();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
