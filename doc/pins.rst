@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 4a3e0ec94af4483a91ee347d7a212a139064df943f1f1de629a7f3e3cd91ac61
-.. 6_final.v SHA-256 71bb1c7116c6044f77062a3e87941d0df5290acdaed6c0608b323bbdd3942c4c
+.. 6_final.def SHA-256 dd37615edc906a9499063bbbdd7a23b3acb0d86f6850a0d59402e5567a008eab
+.. 6_final.v SHA-256 0e535fee837bc0089156dc1c98878d91a85f932c048d9f2ff160d6cae7716c4f
 
 Campobasso-DPD pin list
 =======================
