@@ -74,7 +74,7 @@ check-vt:
 	$(PYTHON) flow/count_vt.py
 
 # Everything CI runs
-ci: test-model check-cases sim sim-four-state-rtl bench synth layout check-floorplan early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt
+ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure
 
 # Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt and faults checks
 SIGNOFF_ARGS ?=
