@@ -144,3 +144,48 @@ These faults were found by the project's own simulations and the sign-off comman
      - serious
      - The boundary register has no reset, so it holds B while the acknowledge is high. The interface now says that a command the core has finished keeps its answer, and that the reset then drops the activation like any pending one.
      - bench run core_reset_activate, a core reset swept across an activation one clk_core cycle at a time; the fault that restores the old reset fails it
+
+Found in closure
+----------------
+
+These findings come from the closure record, the clock table, the hand-off checks and the fault tests of the specification's rules, all run on the frozen outline. Figures name the run that gave them (runs 8 to 11 are in the run table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Hold at FF sat within 10 ps of the limit in both modes (+6.7 ps on a scan hop into a carry register, +6.0 ps from ``scan_in[0]`` in scan shift, run 8). A chip-level flat timing run reads hold inside a block a few ps worse than the block alone.
+     - moderate
+     - A hold ECO stage on the routed database puts delay cells at every FF hold endpoint under 18 ps where SS setup has room, and reroutes only the touched nets. Synchronizer stages and clock nets are left alone.
+     - hold ECO stage and its route check in the flow; sign-off slack check at FF (+14.6 ps in both modes on the run-9 layout)
+   * - 22
+     - The committed views could not be held equal to a rebuild, because the GDS carried the time of its writing.
+     - minor
+     - The GDS is streamed without time stamps. The manifest of the large views is built by make and held equal by sign-off like the LEF and Liberty files.
+     - sign-off rebuilt check
+   * - 23
+     - The hand-off SDC files sourced a script of the sign-off setup, so a chip team could not read them.
+     - moderate
+     - The hand-off SDC of each mode is written by the timer from the routed block, with each port budget's reference register named. It times the block to the same slack as the project's constraints.
+     - ``make views``
+   * - 24
+     - Neither the bench nor the divider phase simulation checked that the divider counter loads phase 0 at the end of a reset: a counter that never loaded passed both, because the release window allowed 1 to 12 cycles.
+     - serious
+     - The bench checks that edge 0 is clk_core edge 11 after every release, and the divider phase simulation checks the load on the edge after the synchronized request falls, and the release 9 edges later.
+     - faults ``rtl_divider_no_phase_load`` and ``rtl_divider_no_scan_reload``
+   * - 25
+     - The clk_core skew between launch and capture registers, with the 5% derates applied, reaches 56 ps at SS against the 60 ps limit (clock table). It is set by the coefficient macros, whose clock pins are reached about 37 ps before the registers that take their read data. Sign-off's own clock check reads less, because it counts the spread at the port registers.
+     - minor
+     - None yet. Delaying the macros' clock with a buffer on their leaf net would cut it, at the cost of setup on the SRAM read path (+39.9 ps at SS in the closure record), so it is left as it is.
+     - clock table, ``make clock-table``
+   * - 26
+     - The block's Liberty models give clock-to-output delays and clock insertion without derates, and leave out the latency-free maximum delays on ``rst_core_n`` and ``slot_strobe``. A chip team reading them as derated figures would be optimistic by up to 5%.
+     - minor
+     - The integration notes state how the models were written, and the Liberty check compares each arc with the flat routed timing of the block at SS, TT and FF.
+     - ``make check-liberty``
