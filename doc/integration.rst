@@ -506,7 +506,7 @@ Hand-off views
      - ``doc/pins.rst``
      - every pin and strap, from the routed DEF
 
-Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
+Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The setup and hold constraints of the inputs include the block's 5% derates (10% on the SRAM macros), while the clock-to-output delays, the forwarded clock's arc and the clock insertion are written without derates, so apply your own derates to those at the chip level. The models leave out the latency-free maximum delays on ``rst_core_n`` and ``slot_strobe`` and give recovery and setup arcs against ``clk_core`` instead, which are stricter. ``make check-liberty`` compares every port group's arcs with the flat routed timing of the block at each corner (``runs/liberty-check.txt``). The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
 
 Open items
 ----------
