@@ -134,3 +134,12 @@ fails = "bench:run/test=core_reset"
 name = "rtl_boundary_cleared_by_reset"
 patch = "tests/faults/rtl_boundary_cleared_by_reset.patch"
 fails = "bench:run/test=core_reset_activate"
+
+# Liberty models
+# A model with one arc moved by 10 ps must fail the Liberty check, which compares the committed
+# models with the flat timing that make check-liberty stored.
+[[fault]]
+name = "liberty_arc_changed"
+build = "python3 tests/faults/liberty_arc_changed.py views/dpd_ss.lib"
+command = "python3 flow/check_liberty.py views build/layout/liberty"
+says = "FAIL func ss: tx_in_data[5] setup rise"
