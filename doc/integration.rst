@@ -3,7 +3,7 @@ Campobasso-DPD integration notes
 
 Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what you need to place, connect, time and test the block from its hand-off views. The ports and registers are described in the *Campobasso-DPD interface*, and the block's structure in the *Campobasso-DPD specification*.
 
-Unless a row says otherwise, every figure comes from run 7, the layout of commit 0941522, which passed the whole sign-off run. Where a column names the release run, its figures come from that run.
+Unless a row says otherwise, every figure comes from run 10, the layout of commit 306da08, which passed the whole sign-off run. Release 1.0 is built from the same inputs, and the *Campobasso-DPD release notes* give its build. Where a column names run 7, the first layout that passed sign-off, its figures are given for comparison.
 
 Outline and pins
 ----------------
@@ -79,27 +79,27 @@ The port budgets in the next section count from the mean arrival of each clock a
      - At TT (ps)
      - At FF (ps)
    * - clk_core
-     - 211.8
-     - 162.5
-     - 136.0
+     - 214.9
+     - 163.9
+     - 136.5
    * - clk_div2
-     - 208.2
-     - 156.8
-     - 128.9
+     - 219.0
+     - 165.2
+     - 135.8
    * - clk_div4
-     - 213.7
-     - 161.1
-     - 132.7
+     - 216.3
+     - 162.5
+     - 133.6
    * - hclk
-     - 192.7
-     - 145.9
-     - 120.7
+     - 195.3
+     - 147.6
+     - 121.8
    * - scan_clk, scan shift
-     - 239.8
-     - 178.1
-     - 144.9
+     - 242.4
+     - 178.3
+     - 144.0
 
-These arrivals come from the sign-off run. The project's own clock report gives the latest arrival at SS as 239.2 ps on clk_core and 234.9 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 152.3 ps and 144.1 ps at FF.
+These arrivals come from the sign-off run. The clock table of the routed layout (``make clock-table``) gives the latest arrival with derates at SS as 241.7 ps on clk_core and 237.0 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 151.1 ps and 146.3 ps at FF.
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -111,17 +111,17 @@ Neighbours that exchange stream data with the block must clock those transfers f
 
    * - Corner
      - ``clk_div4_out`` after the clk_div4 mean, clock-tree stage of run 7 (ps)
-     - The same on the routed layout of the release run (ps)
+     - The same on the routed layout of run 10 (ps)
    * - SS
      - 69.2
-     - RELEASE-FIGURE
+     - 70.9
    * - FF
      - 36.1
-     - RELEASE-FIGURE
+     - 38.0
 
-The run 7 figures are the clock-tree stage's report, with wires estimated from placement, and they compare the middle of the early and late edge at the pin with the mean register arrival. The stage used two delay cells.
+The run 7 figures are the clock-tree stage's report, with wires estimated from placement, and they compare the middle of the early and late edge at the pin with the mean register arrival. The stage used two delay cells, in run 7 and in run 10. The run 10 figures come from the closure record of the routed block (``make closure``, section 2a), which times the 98 clk_div4 registers of the stream ports with extracted wires. Each is the middle of the early and late edge at the pin less the middle of the early and late mean register arrival. At TT the offset is 50.1 ps. The early edge at the pin trails the late mean by 29.5 ps at SS and 14.9 ps at FF.
 
-The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF, sign-off measured an output hold slack of +59.7 ps on ``tx_out_data[15]`` against that mean, with a minimum output delay of 0 and 10 ps of hold uncertainty, so the data at the pins changes no earlier than about 70 ps after the mean. ``clk_div4_out`` reaches its pin about 36 ps after the mean, which leaves roughly 30 ps for your wires, your clock insertion after the pin and the hold time of your flops. Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
+The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF, sign-off measured an output hold slack of +57.7 ps on ``tx_out_data[15]`` against that mean, with a minimum output delay of 0 and 10 ps of hold uncertainty, so the data at the pins changes no earlier than about 68 ps after the mean. ``clk_div4_out`` reaches its pin about 38 ps after the mean, which leaves roughly 30 ps for your wires, your clock insertion after the pin and the hold time of your flops. Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
 
 ``clk_div4_out`` can show one irregular period at the end of every core reset and when ``scan_en`` falls (see Resets and Scan test). Every rising edge of ``clk_div4_out`` lands on a rising edge of ``clk_core``. In scan shift the divider gates are held open, so ``clk_div4_out`` follows ``scan_clk``.
 
@@ -236,7 +236,7 @@ Scan shift mode
 Margins at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off gave these worst port figures.
+Sign-off gave these worst figures.
 
 .. list-table::
    :header-rows: 1
@@ -245,22 +245,25 @@ Sign-off gave these worst port figures.
      - Worst slack
      - Where
    * - output setup, functional, SS
-     - +801.9 ps
-     - ``ahb_hrdata[14]``
+     - +800.0 ps
+     - ``ahb_hrdata[19]``
    * - output hold, functional, SS and FF
-     - +131.6 ps and +59.7 ps
-     - ``tx_out_data[15]``
+     - +127.4 ps and +57.7 ps
+     - ``tx_out_data[20]`` at SS, ``tx_out_data[15]`` at FF
    * - recovery of ``rst_core_n``, SS
-     - +533.6 ps
+     - +533.5 ps
      - core reset synchronizer
    * - hold, scan shift, FF
-     - +6.0 ps
-     - ``scan_in[0]`` to the first flop of chain 0
+     - +13.9 ps
+     - inside the block, at the core reset synchronizer (``scan_in``: +20.8 ps in the closure record)
+   * - output setup, scan shift, SS
+     - +1,807.4 ps
+     - ``clk_div4_out``
    * - output hold, scan shift, SS and FF
-     - +58.1 ps and +23.3 ps
+     - +56.9 ps and +24.7 ps
      - ``clk_div4_out``
 
-Note that the scan-shift hold at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (144.9 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
+Note that the hold of ``scan_in`` in scan shift at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (144.0 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -359,9 +362,9 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
      - inverted
      - hclk, then core
 
-The 16 chains hold 8,909 flops. Chain 7 is the only one that crosses between the trees. It starts with the 413 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_7_0`` (DLLx1), and ends with 144 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from run 7's stitching, and a layout rebuilt from a new placement can distribute them differently.
+The 16 chains hold 8,909 flops. Chain 7 is the only one that crosses between the trees. It starts with the 413 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_7_0`` (DLLx1), and ends with 144 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from the stitching of run 10's layout, and a layout rebuilt from a new placement can distribute them differently.
 
-In scan shift the block was timed at 100 MHz with the budgets of the previous section. The worst setup slack was +1.80 ns at SS and the worst hold slack +6.0 ps at FF.
+In scan shift the block was timed at 100 MHz with the budgets of the previous section. The worst setup slack was +1.81 ns at SS and the worst hold slack +13.9 ps at FF.
 
 Power
 -----
@@ -378,21 +381,21 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
      - Source
    * - SS, 100 C
      - 0.63 V
-     - 126.3
+     - 127.3
      - 91.7
      - ``make ir-corners``
    * - TT, 25 C
      - 0.70 V
-     - 134.0
+     - 134.8
      - 91.7
      - sign-off
    * - FF, 0 C
      - 0.77 V
-     - 146.8
-     - 91.8
+     - 147.9
+     - 91.7
      - ``make ir-corners``
 
-Eight copies draw about 1.07 W at TT and 1.17 W at FF. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The macros are taken from their typical-only Liberty view and from the specification's macro powers (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), so their share hardly moves between corners. Every power figure is therefore an estimate.
+``make ir-corners`` runs the sign-off command's power and IR-drop checks at SS and FF, and it ran them on run 10's layout. Eight copies draw about 1.08 W at TT and 1.18 W at FF. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The macros are taken from their typical-only Liberty view and from the specification's macro powers (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), so their share hardly moves between corners. The 91.7 mW that the sign-off command reports for them is well above those 48 mW (see Open items). Every power figure is therefore an estimate.
 
 IR drop
 ~~~~~~~
@@ -412,24 +415,24 @@ The analysis assumes a flip-chip bump array over the block with a 50 um pitch, V
      - Source
    * - SS
      - 18.9
-     - 2.81%, 17.7 mV
-     - 2.55%, 16.1 mV
-     - 1.2 mV and 2.8 mV
+     - 2.82%, 17.8 mV
+     - 2.56%, 16.1 mV
+     - 1.1 mV and 2.8 mV
      - ``make ir-corners``
    * - TT
      - 21.0
      - 2.31%, 16.2 mV
-     - 2.12%, 14.8 mV
-     - 4.8 mV and 6.2 mV
+     - 2.12%, 14.9 mV
+     - 4.8 mV and 6.1 mV
      - sign-off
    * - FF
      - 23.1
-     - 2.00%, 15.4 mV
-     - 1.86%, 14.3 mV
-     - 7.7 mV and 8.8 mV
+     - 2.08%, 16.0 mV
+     - 1.99%, 15.3 mV
+     - 7.1 mV and 7.8 mV
      - ``make ir-corners``
 
-The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 1.2 mV at SS, which at about 20 mA for each VDD bump means about 60 mOhm. At SS and TT the worst drop in the block lies under the layer 1 coefficient macros at the north-west. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
+The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 1.1 mV at SS, which at about 20 mA for each VDD bump means about 55 mOhm. At SS and TT the worst drop in the block lies under the layer 1 coefficient macros at the north-west. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
 
 Routing over the block
 ----------------------
@@ -513,7 +516,10 @@ Open items
 
 These points are open or rest on estimates at this release.
 
-- Power and IR drop rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out, so both are estimates.
+- Power and IR drop are estimates. They rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out. The sign-off run's macro power of 91.7 mW at TT may hold the Liberty's internal power of the macros and the specification's macro powers added together. This was inferred from the figures and not checked.
 - The IR-drop analysis assumes the 50 um checkerboard of bumps described above. Real bump positions need the analysis again.
-- Three mutants of the RTL survive the testbench, two in the enable of the conv layer's scale register and one in the command unit's acknowledge. Tests aimed at them were added and did not catch them.
-- The design has 48,717 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
+- Three mutants of the RTL survive the testbench. Mutant 2 raises the command acknowledge one clk_core cycle early. It changes only the timing of the AHB-Lite response, which the interface leaves open, as port traces of every bench run and a core reset swept across an activation show. Mutants 105 and 114 change the enable of the scale sample register in layers 1 and 2, and ``make prove-scale`` proves that this enable cannot change a layer's result.
+- The design has 47,363 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
+- The block's GDS holds the SRAM macros as black boxes (see Memories).
+- Timing at the chip level with the block's Liberty models was not run.
+- The Liberty models give the clock-to-output delays, the forwarded clock's arc and the clock insertion without derates (see Hand-off views).

@@ -4,7 +4,7 @@ Campobasso-DPD release notes
 Release 1.0
 -----------
 
-Release 1.0 of Campobasso-DPD is built from commit RELEASE-FIGURE by run RELEASE-FIGURE, and the whole sign-off run on that layout gave RELEASE-FIGURE. The RTL is frozen with the outline of 263.844 x 177.120 um.
+Release 1.0 of Campobasso-DPD is commit dfd55c8, built and signed off by run 11 with ``make release``, which gave SIGNOFF PASS with 31 checks passed and nothing open. Commit dfd55c8 adds only the recorded sign-off figures and a CI target to commit 306da08, whose layout passed the whole sign-off run as run 10 (SIGNOFF PASS, 30 checks passed, with frozen, antenna, levels and record not applicable). The build is repeatable byte for byte, so run 11's figures equal run 10's, and the tables below name run 10. The RTL is frozen with the outline of 263.844 x 177.120 um.
 
 Function
 ~~~~~~~~
@@ -52,96 +52,101 @@ The *Campobasso-DPD interface* gives the ports, registers and arithmetic exactly
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-The release run column holds the figures of this release. Run 7 (commit 0941522) is the first layout that passed the whole sign-off run, and its figures are given for comparison. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, each with 5% OCV.
+The run 10 column holds the figures of this release. Run 7 (commit 0941522) is the first layout that passed the whole sign-off run, and its figures are given for comparison. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, each with 5% OCV.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Specification's limit
-     - Release run
+     - Run 10
      - Run 7
      - Source
    * - setup slack, functional, SS
      - at least 0, with 20 ps uncertainty on clk_core
-     - RELEASE-FIGURE
+     - +30.8 ps
      - +14.3 ps
      - sign-off
    * - setup slack, functional, TT and FF
      - at least 0
-     - RELEASE-FIGURE
+     - +124.0 and +153.8 ps
      - +139.7 and +183.9 ps
      - sign-off
    * - hold slack, functional, SS and FF
      - at least 0, with 10 ps uncertainty
-     - RELEASE-FIGURE
+     - +28.6 and +13.9 ps
      - +21.7 and +6.7 ps
      - sign-off
    * - hold slack, scan shift, FF
      - at least 0
-     - RELEASE-FIGURE
+     - +13.9 ps
      - +6.0 ps
      - sign-off
    * - clock insertion, latest register at SS
      - 380 ps on clk_core, 450 ps through the dividers
-     - RELEASE-FIGURE
+     - 241.7 ps on clk_core, 237.0 ps on clk_div4
      - 239.2 ps on clk_core, 234.9 ps on clk_div4
-     - ``flow/report_clocks.tcl``
+     - clock table, ``make clock-table``
    * - clock skew, within a domain and across crossings
      - 60 ps at SS and FF
-     - RELEASE-FIGURE
+     - 30.9 ps by sign-off, 56.0 ps with derates by the clock table
      - 34.3 ps by sign-off, 39.4 ps by the project's clock report
-     - sign-off and ``flow/report_clocks.tcl``
+     - sign-off, the clock table (run 10) and ``flow/report_clocks.tcl`` (run 7)
    * - SLVT share
      - at most 25% of cells
-     - RELEASE-FIGURE
+     - 9.0%
      - 7.0%
      - ``make check-vt``
    * - static IR drop, VDD and VSS
      - 3% per rail
-     - RELEASE-FIGURE
+     - 2.82% and 2.56% (SS), 2.31% and 2.12% (TT), 2.08% and 1.99% (FF)
      - 2.81% and 2.55% (SS), 2.31% and 2.12% (TT), 2.00% and 1.86% (FF)
      - sign-off at TT, ``make ir-corners`` at SS and FF
    * - power, sustained workload
      - none
-     - RELEASE-FIGURE
+     - 127.3 mW (SS), 134.8 mW (TT), 147.9 mW (FF)
      - 126.3 mW (SS), 134.0 mW (TT), 146.8 mW (FF)
      - sign-off at TT, ``make ir-corners`` at SS and FF
    * - latency
      - at most 11 slots, fixed
-     - RELEASE-FIGURE
+     - 8 slots in every run, spread 0
      - 8 slots in every run, spread 0
      - sign-off bench
    * - throughput
      - 368.64 Msample/s
-     - RELEASE-FIGURE
+     - 368.73 Msample/s over 5,000 valid samples
      - 368.73 Msample/s over 5,000 valid samples
      - sign-off bench
    * - router and DRC violations
      - none
-     - RELEASE-FIGURE
+     - 0 and 0
      - 0 and 0
      - sign-off
    * - line and branch coverage
      -
-     - RELEASE-FIGURE
+     - 99.1% and 99.1%
      - 99.1% and 99.1%
      - sign-off
    * - mutants caught, all and control
      -
-     - RELEASE-FIGURE
+     - 29 of 30 and 18 of 20
      - 29 of 30 and 18 of 20
      - sign-off
    * - cells after synthesis
      - about 81,000 planned
-     - RELEASE-FIGURE
+     - 47,363
      - 48,717
      - sign-off
    * - routed netlist equal to the synthesized netlist
      - proved
-     - RELEASE-FIGURE
+     - proved, 6 of 6 items
      - proved, 6 of 6 items
      - sign-off
+
+Changes since the first sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 7 was the first layout that passed the whole sign-off run. Since then the boundary slot of an activation is kept through a core reset, so a reset that falls between the core's acknowledge and the bus response no longer ends the activation with OKAY and SWAP_SLOT 0 (row 20 of the *Campobasso-DPD design review*, bench run core_reset_activate). A hold ECO stage between routing and finishing adds delay cells at the hold endpoints of the FF corner, which raised the worst hold at FF from +6.0 ps to +13.9 ps. The hand-off SDC of each mode is written by the timer from the routed block. The TT and scan-shift Liberty models were added, and sign-off holds the committed LEF, the four models and the manifest equal to the rebuilt views. Sign-off also runs 22 planted faults, 19 in the RTL and 3 in the constraints, and run 10 caught every one. The closure record of the routed block (``make closure``) and the clock table (``make clock-table``) give the margins by class and the insertion and skew of every clock.
 
 Views
 ~~~~~
@@ -170,19 +175,30 @@ Views
    * - pin list
      - ``doc/pins.rst``, from ``make pin-list``
 
-The manifest below, taken from ``views/MANIFEST.txt`` of the release run, gives the path, size in bytes and SHA-256 of the larger views.
+The manifest below is ``views/MANIFEST.txt``, which sign-off held equal to the one that run 10 rebuilt. It gives the path, size in bytes and SHA-256 of the larger views.
 
 ::
 
-    RELEASE-FIGURE
+    # Written by make views (flow/views_manifest.py)
+    Folder: build/layout/views
+
+    File                      Bytes  SHA-256
+    dpd.gds                84046618  2c88b85aa1015f84b177ed6e5bb1d98372d9613b6f21089782b534cae562f0d5
+    dpd_ss.spef            82063286  e10b36a8fe8594487673edcb9d5fade8c1a00969b2c55488619ad8780a5bed7b
+    dpd_tt.spef            82063286  e10b36a8fe8594487673edcb9d5fade8c1a00969b2c55488619ad8780a5bed7b
+    dpd_ff.spef            82063286  e10b36a8fe8594487673edcb9d5fade8c1a00969b2c55488619ad8780a5bed7b
+    dpd.def                78449120  dd37615edc906a9499063bbbdd7a23b3acb0d86f6850a0d59402e5567a008eab
+    dpd.v                  16056348  0e535fee837bc0089156dc1c98878d91a85f932c048d9f2ff160d6cae7716c4f
+    dpd_func.sdc              98800  574786fa1c6343405d04da38773170cd225746e995f81cf2f5a330ead9d57437
+    dpd_scan_shift.sdc       108270  51e5984e11037c2204555189d9395adb9257228ef4f2fe67eae1bd0f96d3b02f
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- Power and IR drop rest on the SRAM macros' typical-only Liberty and on the specification's macro powers, and glitch power is left out, so both are estimates.
+- Power and IR drop are estimates. They rest on the SRAM macros' typical-only Liberty and on the specification's macro powers, and glitch power is left out, because the activity comes from a simulation without cell delays. The sign-off run reports 91.7 mW for the macros at TT, which may hold the Liberty's internal power of the macros and the specification's macro powers added together. This was inferred from the figures and not checked.
 - The IR-drop analysis assumes flip-chip bumps on a 50 um checkerboard over the block. The chip's real bump positions need the analysis again, and the chip's own grid shares the 3% limit with the block.
-- Three mutants of the RTL survive the testbench, two in the enable of the conv layer's scale register and one in the command unit's acknowledge. Tests aimed at them were added and did not catch them.
-- The design has 48,717 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
-- The block's GDS holds the SRAM macros as empty cells, because the kit ships no layout for them. The chip's GDS merge must supply them.
-
-Chip-level timing with the block's Liberty models, and a GDS merge with real macro layouts, were not run for this release.
+- Three mutants of the RTL survive the testbench. Mutant 2 raises the command unit's acknowledge one clk_core cycle early. It changes only the timing of the AHB-Lite response, which the interface leaves open, as port traces of every bench run and a core reset swept across an activation show. Mutants 105 and 114 change the enable of the scale sample register in layers 1 and 2, and ``make prove-scale`` proves that this enable cannot change a layer's result.
+- The design has 47,363 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
+- The block's GDS holds the SRAM macros as black boxes, empty cells named after the macros, because the kit ships no layout for them. The chip's GDS merge must supply them.
+- Chip-level timing with the block's Liberty models was not run for this release.
+- The Liberty models give the clock-to-output delays, the forwarded clock's arc and the clock insertion without derates, so you must apply your own derates to them at the chip level.

@@ -96,3 +96,43 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - 0
      - 8,339
      - Sign-off under the frozen outline
+   * - 9
+     - 8a49a0e
+     - hold ECO, sign-off timing only
+     - +14.3
+     - 0
+     - +14.6 (FF, both modes)
+     - 0
+     - n/a
+     - 8,374
+     - Closure ECO
+   * - 10
+     - 306da08
+     - GDS, views, sign-off
+     - +30.8
+     - 0
+     - +13.9 (FF, both modes)
+     - 0
+     - 0
+     - 8,312
+     - Release
+   * - 11
+     - dfd55c8
+     - release, from an empty build folder
+     - +30.8
+     - 0
+     - +13.9 (FF, both modes)
+     - 0
+     - 0
+     - 8,312
+     - Release
+   * - 12
+     - dfd55c8 and the Liberty fault
+     - faults only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Release
