@@ -700,3 +700,5 @@ The RTL is frozen at the commit that this section first appears in. The first fu
      - 6
 
 From now on an RTL change needs a reason from a report, a review or a failing test, and keeps this outline.
+
+One change has been made since the freeze. The activation's boundary register keeps its value through a core reset, because a reset that fell between the core's acknowledge and the bus response cleared it while the hclk side was still taking it (row 20 of the design review).

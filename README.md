@@ -4,7 +4,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 
 ![Routed layout](doc/layout_route.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit `dfd55c8`. `make release` rebuilt it from an empty build folder and ran the whole sign-off command with its release bars on it (run 11, 42 minutes), which gave SIGNOFF PASS with 31 checks passed, nothing open, and frozen, antenna and levels not applicable. The figures below come from run 10, the whole sign-off run (`--record`) on the layout of commit `306da08`, whose inputs differ from the release commit's only in the recorded figures and the CI target. Run 11 rebuilt the same layout byte for byte and repeated them. The RTL is frozen with the outline below. The one change since the freeze (review row 20) is named in the design review.
+**Status: release 1.0, signed off.** Release 1.0 is commit `dfd55c8` (tag `v1.0`). `make release` rebuilt it from an empty build folder and ran the whole sign-off command with its release bars on it (run 11, 42 minutes), which gave SIGNOFF PASS with 31 checks passed, nothing open, and frozen, antenna and levels not applicable. The figures below come from run 10, the whole sign-off run (`--record`) on the layout of commit `306da08`, whose inputs differ from the release commit's only in the recorded figures and the CI target. Run 11 rebuilt the same layout byte for byte and repeated them. The RTL is frozen with the outline below. The one change since the freeze (review row 20) is named in the design review.
 
 | Target | Specification | Measured, run 10 | Source |
 |---|---|---|---|
@@ -26,7 +26,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 
 ## Clock trees at SS and FF
 
-From `make clock-table` on the release layout (`runs/clock-table.txt`). Insertion is from the clock pin to the latest register or macro clock pin, with derates. Skew is the worst pair of launch and capture registers that a timed path joins, with the 5% derates and the reconvergence pessimism taken back, in the direction that hold sees (capture later) and that setup sees (launch later). The limit is 60 ps everywhere.
+From `make clock-table` on the layout of runs 10 and 11 (commits `306da08` and `dfd55c8`, `runs/clock-table.txt`). Insertion is from the clock pin to the latest register or macro clock pin, with derates. Skew is the worst pair of launch and capture registers that a timed path joins, with the 5% derates and the reconvergence pessimism taken back, in the direction that hold sees (capture later) and that setup sees (launch later). The limit is 60 ps everywhere.
 
 | Clock or crossing | Insertion SS | Insertion FF | Skew SS, hold / setup | Skew FF, hold / setup |
 |---|---|---|---|---|
