@@ -70,6 +70,7 @@ Open, estimated or left out, in the sign-off command's words where it gives them
 - **Not applicable:** frozen (the configuration freezes nothing, since the release is not an ECO of a frozen database) and levels (no hardened sub-block).
 - **Size.** The design has 47,363 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
 - **Margins.** The clk_core launch-capture skew with derates reaches 56.0 ps at SS against 60 ps (review row 25). The forwarded clock's hold in scan shift at FF reads +7.7 ps by the project's closure record and +24.7 ps by sign-off.
+- **Weak spots of the project's own checks.** The Liberty check uses the same timer for the models and for the flat reference, so it shows that the models were written faithfully, not that the timer is right, and it reads each table at one point. The closure record times with the router's timer, which reads a few ps differently from sign-off, and it skips the edge check on paths that end at the lockup latch. Bench run core_reset_activate bounds SWAP_SLOT only to a window of a few slots, so a B that is wrong by one or two slots would pass. Two planted faults are caught narrowly: a STATUS that shows an active bank in reset by one read that lands in a one-cycle window, and a command started on a raised acknowledge by 1 of the 40 release offsets of the bench (the unit bench catches it broadly).
 - **Not run.** Chip-level timing with the block's Liberty models, a GDS merge with real macro layouts and a flat timing run of eight copies.
 
 ## Layout of the repository
