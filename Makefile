@@ -35,16 +35,15 @@ early: build/layout/3_place.def
 	$(SIGNOFF) run signoff/dpd.toml --early build/layout/3_place.def --out build/signoff-early
 
 # Floorplan and scan targets of the placed design
-check-floorplan: build/layout/3_place.def
-	$(PYTHON) flow/check_floorplan.py build/layout/3_place.def
+check-floorplan: build/layout/3_place.def build/layout/2_1_floorplan.def
+	$(PYTHON) flow/check_floorplan.py build/layout/3_place.def --floorplan build/layout/2_1_floorplan.def
 
 # Feed points of the IR-drop analysis, from the routed grid
 power-sources: build/layout/6_final.def
 	$(PYTHON) flow/power_sources.py $< signoff/dpd.power.toml
 
-# Pin list of the routed layout as it stands, for the integration notes
-# It reads the final DEF and netlist and never starts a layout stage, so run make layout first.
-pin-list:
+# Pin list of the routed layout, for the integration notes
+pin-list: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
 	$(PYTHON) flow/pin_list.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v doc/pins.rst
 
 # List the large views, which stay build products, with their sizes and checksums
@@ -61,7 +60,7 @@ views-release: views
 # Static IR drop at the slow and fast corners
 # The sign-off run takes its power at the typical corner, so each corner gets a copy of
 # the configuration that names it.
-ir-corners:
+ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p build/ir
 	@for corner in SS FF; do \
 	  cp signoff/dpd.toml build/ir/dpd_ir_$$corner.toml; \
@@ -70,11 +69,11 @@ ir-corners:
 	done
 
 # SLVT share of the netlist
-check-vt:
+check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py
 
 # Everything CI runs
-ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure
+ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan spare-list early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure
 
 # Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt and faults checks
 SIGNOFF_ARGS ?=

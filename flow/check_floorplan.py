@@ -1,5 +1,5 @@
 # Floorplan and scan targets of a placed design
-"""Usage: check_floorplan.py PLACED.def [FLOW_SCRIPT ...]"""
+"""Usage: check_floorplan.py PLACED.def [--floorplan FLOORPLAN.def] [FLOW_SCRIPT ...]"""
 
 import os
 import re
@@ -10,9 +10,11 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 CELL_LEFS = [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 MACRO_LEFS = [PLATFORM / "lef" / "fakeram7_64x256.lef", PLATFORM / "lef" / "fakeram_256x64.lef"]
 
-ASPECT = (1.3, 1.7)
+ASPECT = (1.4, 1.6)
 UTILIZATION = (0.60, 0.72)
-HALO_UM = 5.0
+FLOORPLAN_UTILIZATION = 0.66
+HALO_X_UM = 5.0
+HALO_Y_UM = 2.0
 NARROWEST_ROW_UM = 14.0
 WEST_PORTS = ("tx_in_", "fb_in_")
 EAST_PORTS = ("tx_out_",)
@@ -70,8 +72,9 @@ def read_def(path):
             name, master, status, x, y, orient = match.groups()
             components.append((name, master, status, float(x) / units, float(y) / units, orient))
         elif entry.strip():
-            name = entry.split()[1] if len(entry.split()) > 1 else entry.strip()
-            components.append((name, None, "UNPLACED", 0.0, 0.0, "N"))
+            words = entry.split()
+            name = words[1] if len(words) > 1 else entry.strip()
+            components.append((name, words[2] if len(words) > 2 else None, "UNPLACED", 0.0, 0.0, "N"))
     pins = {}
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     for entry in (section[1].split(";") if section else []):
@@ -90,6 +93,44 @@ def read_def(path):
     return die, rows, components, pins, blockages
 
 
+def core_box(rows, components, sizes):
+    """The box around the rows and the macros, which lie flush with the core's edges."""
+    boxes = [(row[0], row[1], row[2], row[1] + 0.27) for row in rows]
+    for name, master, status, x, y, orient in components:
+        if master in ("fakeram7_64x256", "fakeram_256x64") and status != "UNPLACED":
+            size = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
+            boxes.append((x, y, x + size[0], y + size[1]))
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def check_floorplan_sum(path, sizes):
+    """Cells, the scan flops' growth and macros over the core, summed as the floorplan script does."""
+    print(f"check_floorplan: reading {path}")
+    _, rows, components, _, _ = read_def(path)
+    check(rows, f"{path} has no rows")
+    if not rows:
+        return
+    unknown = sorted({master for _, master, *_ in components if master not in sizes})
+    check(not unknown, f"masters without a LEF size in {path}: {unknown[:5]}")
+    cell_area = macro_area = growth = 0.0
+    for name, master, *_ in components:
+        if master not in sizes or PHYSICAL_CELLS.match(master):
+            continue
+        area = sizes[master][0] * sizes[master][1]
+        if master in ("fakeram7_64x256", "fakeram_256x64"):
+            macro_area += area
+            continue
+        cell_area += area
+        twin = re.sub(r"^DFF([HL])QN(x[123]_ASAP7_75t_\w+)$", r"SDF\1\2", master)
+        if twin != master and twin in sizes:
+            growth += sizes[twin][0] * sizes[twin][1] - area
+    core = core_box(rows, components, sizes)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    share = (cell_area + growth + macro_area) / core_area
+    print(f"check_floorplan: floorplan sum {cell_area:.0f} + {growth:.0f} + {macro_area:.0f} um2 over a core of {core_area:.0f} um2 is {100 * share:.1f}%")
+    check(share >= FLOORPLAN_UTILIZATION, f"the floorplan's sum is {100 * share:.1f}% of the core, under {100 * FLOORPLAN_UTILIZATION:.0f}%")
+
+
 def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-3 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-3
 
@@ -97,8 +138,14 @@ def overlap(a, b):
 def main():
     if len(sys.argv) < 2:
         raise SystemExit(__doc__)
-    placed = sys.argv[1]
-    scripts = sys.argv[2:] or sorted(str(path) for path in Path(__file__).resolve().parent.glob("*.tcl"))
+    arguments = sys.argv[1:]
+    floorplan = None
+    if "--floorplan" in arguments:
+        at = arguments.index("--floorplan")
+        floorplan = arguments[at + 1]
+        del arguments[at:at + 2]
+    placed = arguments[0]
+    scripts = arguments[1:] or sorted(str(path) for path in Path(__file__).resolve().parent.glob("*.tcl"))
     print(f"check_floorplan: reading {placed}")
     sizes = read_lef_sizes(CELL_LEFS + MACRO_LEFS)
     pin_side = {path.stem: read_macro_pin_side(path) for path in MACRO_LEFS}
@@ -108,13 +155,9 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     check(ASPECT[0] <= width / height <= ASPECT[1], f"outline {width:.1f} x {height:.1f} um is {width / height:.2f}:1, not {ASPECT[0]} to {ASPECT[1]}:1 long east-west")
     check(rows, "the DEF has no rows")
-    # Take the core as the box around the rows and the macros, which lie flush with its edges
-    boxes = [(row[0], row[1], row[2], row[1] + 0.27) for row in rows]
-    for name, master, status, x, y, orient in components:
-        if master in ("fakeram7_64x256", "fakeram_256x64"):
-            size = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
-            boxes.append((x, y, x + size[0], y + size[1]))
-    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    core = core_box(rows, components, sizes)
+    if floorplan:
+        check_floorplan_sum(floorplan, sizes)
     print(f"check_floorplan: die {width:.2f} x {height:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
 
     # Check placement and utilization
@@ -180,7 +223,7 @@ def main():
     for name, master, status, x, y, orient in cells:
         box = (x, y, x + sizes[master][0], y + sizes[master][1])
         for macro in macro_boxes:
-            halo = (macro[0] - HALO_UM + 0.01, macro[1] - HALO_UM + 0.01, macro[2] + HALO_UM - 0.01, macro[3] + HALO_UM - 0.01)
+            halo = (macro[0] - HALO_X_UM + 0.01, macro[1] - HALO_Y_UM + 0.01, macro[2] + HALO_X_UM - 0.01, macro[3] + HALO_Y_UM - 0.01)
             if overlap(box, halo):
                 intruders.append(name)
                 break

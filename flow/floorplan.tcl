@@ -19,6 +19,40 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Add the spare cell groups for metal-only fixes
+# The kit has no 2-input multiplexer, so each group holds an AO22, which makes one with
+# the group's inverter. One tie cell holds every input low, the flops' clock pins too, and
+# the outputs stay open. Placement moves each group into its region. The tie cell and its net
+# are held from repair, which would otherwise give every input a tie cell of its own.
+set spare_regions {
+  layer1 10  layer2 11  layer3 6  feature 2  activation1 2  activation2 2  output 2  control 4  capture 4
+}
+set spare_cells {
+  nand2_0 NAND2x1  nand2_1 NAND2x1  nor2_0 NOR2x1  nor2_1 NOR2x1  inv_0 INVx1  inv_1 INVx1
+  buf_0 BUFx2  buf_1 BUFx2  ao22 AO22x1  xor2 XOR2x1  flop_0 SDFHx1  flop_1 SDFHx1
+}
+set spare_groups 0
+foreach {region count} $spare_regions {
+  for {set group 0} {$group < $count} {incr group} {
+    set prefix [format spare_%s_%02d $region $group]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    [$tie findITerm L] connect $low
+    foreach {cell master_name} $spare_cells {
+      set inst [odb::dbInst_create $block [$db findMaster ${master_name}_ASAP7_75t_L] ${prefix}_$cell]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          $iterm connect $low
+        }
+      }
+    }
+    $tie setDoNotTouch 1
+    $low setDoNotTouch 1
+    incr spare_groups
+  }
+}
+
 # Sum cell and macro area
 # Flops are counted at the size of their scan twin, since the scan swap follows the floorplan.
 set cell_area 0.0
@@ -43,16 +77,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the starting utilization
-set utilization 0.66
-set aspect 1.5
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set area_width [expr {sqrt($core_area * $aspect)}]
-set area_height [expr {$area_width / $aspect}]
+set sum_area [expr {$cell_area + $scan_growth + $macro_area}]
+puts [format "Floorplan: %d spare groups of %d cells and a tie cell" $spare_groups [expr {[llength $spare_cells] / 2}]]
 puts [format "Floorplan: cells %.0f um2 + scan flops %.0f um2 + %d macros %.0f um2 = %.0f um2" \
-  $cell_area $scan_growth $macro_count $macro_area [expr {$cell_area + $scan_growth + $macro_area}]]
-puts [format "Floorplan: at %.0f%% utilization the core is %.0f um2, %.1f x %.1f um at %.1f:1" \
-  [expr {$utilization * 100}] $core_area $area_width $area_height $aspect]
+  $cell_area $scan_growth $macro_count $macro_area $sum_area]
+
+# Starting utilization of the core by the sum above
+# The specification starts at 66%. The outline takes 70%, the densest of the outline
+# candidates that kept the 1.4 to 1.6 aspect; its setup, hold, skew and IR drop met every
+# target (run 13 in the run table).
+set utilization 0.70
 
 # Macro sizes and spacing
 set coefficient_master [$db findMaster fakeram7_64x256]
@@ -61,10 +95,19 @@ set coefficient_width [expr {[$coefficient_master getWidth] / double($dbu)}]
 set coefficient_height [expr {[$coefficient_master getHeight] / double($dbu)}]
 set capture_width [expr {[$capture_master getWidth] / double($dbu)}]
 set capture_height [expr {[$capture_master getHeight] / double($dbu)}]
+
+# Keep-outs around the macros
+# Every signal pin lies on a macro's east or west edge and faces a blocked pin channel, so
+# the north and south edges need only a narrow keep-out. The east and west keep-outs set
+# the channels' widths and leave room for the hold buffers at the channel mouths.
 set halo 5.0
+set halo_y 2.0
 set narrowest_row 14.0
 set capture_channel [expr {2 * $halo}]
-set coefficient_channel_least 20.0
+# The coefficient channels are 17 um wide. Each holds only the two banks' pin escapes,
+# under a hard blockage. With 17 um channels at 70% the global router found fewer full
+# windows on M2 and M4 than with 20 um channels at 66.5% (run 13 in the run table).
+set coefficient_channel_least 17.0
 set coefficient_channel_most 23.9
 set capture_group_width [expr {4 * $capture_width + 2 * $capture_channel}]
 # Keep the two capture rows apart by 42 M4 pitches
@@ -73,22 +116,26 @@ set capture_group_width [expr {4 * $capture_width + 2 * $capture_channel}]
 set capture_row_gap 2.016
 set capture_group_height [expr {2 * $capture_height + $capture_row_gap}]
 
-# Keep the macro bands inside the outline
+# Set the width by the widest macro band
 # The south middle keeps at least 40 um of rows for the clock root, the AHB slave and the south pins.
 set north_width [expr {6 * $coefficient_width + 3 * $coefficient_channel_least}]
 set south_width [expr {2 * $capture_group_width + 2 * $halo + 40.0}]
-set least_height [expr {$coefficient_height + $capture_group_height + 2 * $halo + $narrowest_row}]
-set core_width [expr {max($area_width, $north_width, $south_width)}]
-set core_height [expr {max($area_height, $least_height)}]
+set least_height [expr {$coefficient_height + $capture_group_height + 2 * $halo_y + $narrowest_row}]
+set core_width [expr {max($north_width, $south_width)}]
 
-# Snap the core to whole sites and to 16 rows
-# Sixteen rows (4.32 um) are also a whole number of M4 pitches, so macros flush with
-# the top and bottom of the core keep their M4 pins on track.
+# Set the height by the area at that width
+# The height is rounded down to whole 16-row steps, so the core stays at or above the
+# target utilization. Sixteen rows (4.32 um) are also a whole number of M4 pitches, so
+# macros flush with the top and bottom of the core keep their M4 pins on track.
 set site_width 0.054
 set row_height 0.270
 set row_step [expr {16 * $row_height}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {ceil($core_height / $row_step - 1e-6) * $row_step}]
+set core_height [expr {floor($sum_area / $utilization / $core_width / $row_step + 1e-6) * $row_step}]
+if {$core_height < $least_height} {
+  set core_height [expr {ceil($least_height / $row_step - 1e-6) * $row_step}]
+}
+puts [format "Floorplan: the sum is %.1f%% of the core" [expr {100 * $sum_area / ($core_width * $core_height)}]]
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -161,23 +208,25 @@ proc place_fixed {inst x y orientation} {
 # over widens the channels up to 23.9 um, which still leaves no row between the halos,
 # and beyond that separates the pairs by at least 2 um. The last channel takes the
 # rounding, so that pairs abut exactly when there is no gap.
-set spare [expr {round(($core_width - 6 * $coefficient_width) * $dbu)}]
-set channel [expr {min($spare / 3, round($coefficient_channel_most * $dbu))}]
-set pair_gap [expr {($spare - 3 * $channel) / 2}]
+set leftover [expr {round(($core_width - 6 * $coefficient_width) * $dbu)}]
+set channel [expr {min($leftover / 3, round($coefficient_channel_most * $dbu))}]
+set pair_gap [expr {($leftover - 3 * $channel) / 2}]
 if {$pair_gap > 0 && $pair_gap < 2 * $dbu} {
   set pair_gap [expr {2 * $dbu}]
-  set channel [expr {($spare - 2 * $pair_gap) / 3}]
+  set channel [expr {($leftover - 2 * $pair_gap) / 3}]
 }
-set channels [list $channel $channel [expr {$spare - 2 * $channel - 2 * $pair_gap}]]
+set channels [list $channel $channel [expr {$leftover - 2 * $channel - 2 * $pair_gap}]]
 set north_y [expr {$core_uy - $coefficient_height}]
 set x [expr {round($core_lx * $dbu)}]
 set channel_blockages {}
+set coefficient_channels {}
 foreach layer {1 2 3} channel $channels {
   set channel_x [expr {$x + round($coefficient_width * $dbu)}]
   set bank_b_x [expr {$channel_x + $channel}]
   place_fixed [dict get $coefficient_macros ${layer}a] [expr {$x / double($dbu)}] $north_y MY
   place_fixed [dict get $coefficient_macros ${layer}b] [expr {$bank_b_x / double($dbu)}] $north_y R0
   lappend channel_blockages [list [expr {$channel_x / double($dbu)}] $north_y [expr {$bank_b_x / double($dbu)}] $core_uy]
+  lappend coefficient_channels [list [expr {$channel_x / double($dbu)}] [expr {$bank_b_x / double($dbu)}]]
   set x [expr {$bank_b_x + round($coefficient_width * $dbu)}]
   if {$layer < 3 && $pair_gap > 0 && $pair_gap < round((2 * $halo + $narrowest_row) * $dbu)} {
     lappend channel_blockages [list [expr {$x / double($dbu)}] $north_y [expr {($x + $pair_gap) / double($dbu)}] $core_uy]
@@ -214,15 +263,30 @@ foreach box $channel_blockages {
   create_blockage -region $box
 }
 
+# Keep placement out of the coefficient channel mouths
+# Each mouth carries both banks' read buses out of the channel. In the first outline these
+# ran at 97 to 100% of the tracks with cells packed to the placement density. The blockage is
+# soft, so that legalization and repair buffers may still use it, and the taps under it stay.
+set mouth_depth 8.0
+foreach channel $coefficient_channels {
+  lassign $channel channel_lx channel_ux
+  set mouth_uy [expr {$north_y - $halo_y}]
+  create_blockage -region [list [expr {$channel_lx - $halo}] [expr {$mouth_uy - $mouth_depth}] \
+    [expr {$channel_ux + $halo}] $mouth_uy] -soft
+}
+
 # Cut rows around the macros and insert taps and end caps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo -halo_width_y $halo \
+  -halo_width_x $halo -halo_width_y $halo_y \
   -row_min_width $narrowest_row
 
 # Check that no tap or end cap lies under a channel blockage
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set area [$blockage getBBox]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]

@@ -16,6 +16,60 @@ set place_density 0.70
 # Place globally with timing and routing in view
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Move the spare groups into their regions
+# Each region's registers are cut into as many slices along x as it has groups, and each
+# group is set down in a row at the centre of its slice, for the legalizer to settle.
+set block [ord::get_db_block]
+set spare_patterns {
+  layer1 {^u_datapath\.u_layer1\.}  layer2 {^u_datapath\.u_layer2\.}  layer3 {^u_datapath\.u_layer3\.}
+  feature {^u_datapath\.u_feature\.}  activation1 {^u_datapath\.u_activation1\.}
+  activation2 {^u_datapath\.u_activation2\.}  output {^u_datapath\.u_output_stage\.}
+  control {^u_(control|command)\.}  capture {^u_capture\.}
+}
+set spare_groups [dict create]
+set region_points [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(spare_([a-z0-9]+)_[0-9]+)_} $name -> group region]} {
+    dict lappend spare_groups $region $group $inst
+    continue
+  }
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach {region pattern} $spare_patterns {
+    if {[regexp $pattern $name]} {
+      set box [$inst getBBox]
+      dict lappend region_points $region [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      break
+    }
+  }
+}
+dict for {region members} $spare_groups {
+  set groups [dict create]
+  foreach {group inst} $members {
+    dict lappend groups $group $inst
+  }
+  if {![dict exists $region_points $region]} {
+    error "spare region $region has no registers"
+  }
+  set points [lsort -integer -index 0 [dict get $region_points $region]]
+  set count [dict size $groups]
+  set index 0
+  foreach group [lsort [dict keys $groups]] {
+    set slice [lrange $points [expr {$index * [llength $points] / $count}] [expr {($index + 1) * [llength $points] / $count - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $slice {lindex $point 0}]] / double([llength $slice]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $slice {lindex $point 1}]] / double([llength $slice]))}]
+    foreach inst [dict get $groups $group] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+    }
+    incr index
+  }
+  puts [format "Spares: %2d groups in %-11s over %5d registers" $count $region [llength $points]]
+}
+
 # Buffer the ports
 # Every port that switches gets its own buffer, so that the outside load and
 # driver meet a known cell rather than the logic behind the pin.

@@ -19,9 +19,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global routes
+# Setup is repaired to a 20 ps margin, which holds about the first outline's margin in the denser one.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5
 

@@ -83,7 +83,7 @@ set flops {}
 set tree_of [dict create]
 set tree_size [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [[$inst findITerm CLK] getNet]
