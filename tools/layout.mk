@@ -48,6 +48,9 @@ $(LAYOUT_DIR)/%.md5: layout-force
 
 layout-force:
 
+# Synthesize first when the layout's netlist is missing
+$(LAYOUT_DIR)/floorplan.md5: $(LAYOUT_NETLIST)
+
 $(LAYOUT_DIR)/pins.md5: $(LAYOUT_DIR)/2_1_floorplan.odb
 $(LAYOUT_DIR)/pdn.md5: $(LAYOUT_DIR)/2_2_pins.odb
 $(LAYOUT_DIR)/scan_swap.md5: $(LAYOUT_DIR)/2_3_pdn.odb
@@ -423,14 +426,18 @@ check-liberty: $(LIBERTY_FLAT)
 
 # Closure record by class, one mode and corner a session
 # The TT session reads the SS SPEF, because the kit has one set of extraction rules. The
-# rule reads the routed layout as it stands and never starts a layout stage.
+# routed layout is built when it is missing, and otherwise read as it stands, so that a
+# changed constraint file is timed on the same layout.
 CLOSURE_DIR ?= $(LAYOUT_DIR)/closure
 CLOSURE_MODES ?= func scan_shift
 CLOSURE_CORNERS ?= ss ff tt
 CLOSURE_EXCERPT ?=
 
+CLOSURE_LAYOUT = $(if $(wildcard $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef),,\
+  $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef)
+
 .PHONY: closure
-closure:
+closure: $(CLOSURE_LAYOUT)
 	@mkdir -p $(CLOSURE_DIR)
 	@status=0; for mode in $(CLOSURE_MODES); do for corner in $(CLOSURE_CORNERS); do \
 	  spef=$(LAYOUT_DIR)/6_final_$$([ $$corner = tt ] && echo ss || echo $$corner).spef; \
@@ -444,3 +451,18 @@ closure:
 	$(PYTHON) flow/closure_record.py $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
 	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) || status=1; \
 	exit $$status
+
+# Check the spare cells and list them, in each mode a session
+SPARE_DIR ?= $(LAYOUT_DIR)/spares
+SPARE_LIST ?= doc/spares.rst
+.PHONY: spare-list
+spare-list: $(LAYOUT_DIR)/6_final.odb flow/spare_report.tcl flow/spare_list.py flow/corners.tcl
+	@mkdir -p $(SPARE_DIR)
+	@for mode in func scan_shift; do \
+	  echo "Spares: $$mode mode, log $(SPARE_DIR)/spares_$$mode.log"; \
+	  $(LAYOUT_ENV) SDC_FILE=constraints/dpd_$$mode.sdc CORNERS=ss SPARE_FILE=$(SPARE_DIR)/spares_$$mode.tsv \
+	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/spare_report.tcl > $(SPARE_DIR)/spares_$$mode.log 2>&1 \
+	    || { grep -a '^FAIL' $(SPARE_DIR)/spares_$$mode.log | head -20; tail -3 $(SPARE_DIR)/spares_$$mode.log; exit 1; }; \
+	  grep -a '^Spares' $(SPARE_DIR)/spares_$$mode.log; \
+	done
+	$(PYTHON) flow/spare_list.py $(SPARE_DIR)/spares_func.tsv $(SPARE_LIST)
