@@ -18,6 +18,7 @@ LAYOUTS = {
                 "relation", "example"),
     "pair": ("launch", "capture", "check", "kind", "endpoints", "wns", "tns", "failing", "start", "end"),
     "port": ("group", "check", "kind", "endpoints", "wns", "tns", "failing", "clocks", "start", "end"),
+    "mean": ("clock", "arrival"),
     "forward": ("registers", "port_early", "port_late", "mean_early", "mean_late", "register_early",
                 "register_late", "offset_early", "offset_late"),
     "sram": ("use", "group", "check", "macros", "kind", "endpoints", "wns", "tns", "failing", "clocks", "start",
@@ -363,6 +364,14 @@ class Record:
                 rows.append([group, check, kind, first["endpoints"]] + [figures_text(cell) for cell in cells]
                             + [clocks])
         lines += table(["Ports", "Check", "Kind", "Endpoints"] + self.corner_columns() + ["Clocks"], rows) + [""]
+        means = []
+        for corner in self.corners:
+            for row in self.sessions.get((mode, corner), {}).get("mean", []):
+                means.append(f"{row['clock']} {row['arrival']:.1f} ps at {CORNER_NAMES[corner]}")
+        if means:
+            lines += ["Output delays count from the mean clock arrival at the registers, as the *Campobasso-DPD "
+                      "integration notes* (section Port timing) give them, and not from the reference register that "
+                      "the constraints name. The means are " + ", ".join(means) + ".", ""]
         return lines
 
     def forward_section(self):

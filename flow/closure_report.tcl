@@ -33,8 +33,14 @@ foreach command [concat $held_commands set_case_analysis] {
   } $command]
   interp alias {} ::sta::$command {} ::$command
 }
-read_sdc $sdc_file
+
+# Read the parasitics around the constraints
+# The port budgets pick their reference registers from the clock arrivals when the constraints
+# are read, so the extracted wires must be there first. The SPEF is read again afterwards,
+# because a load set by the constraints is timed wrongly until then.
 source [file join $flow_dir parasitics.tcl]
+read_spef $spef_file
+read_sdc $sdc_file
 read_spef $spef_file
 
 # Open the session's output
@@ -514,6 +520,36 @@ proc clock_pairs {worst} {
   return [expr {[dict size $pairs] ? [join [lsort [dict keys $pairs]] ", "] : "-"}]
 }
 
+# Find the mean clock arrival at the registers once for each clock
+set mean_arrivals [dict create]
+proc mean_arrival {clock} {
+  if {![dict exists $::mean_arrivals $clock]} {
+    dict set ::mean_arrivals $clock [mean_clock_arrival $clock]
+    emit mean $clock [format %.1f [dict get $::mean_arrivals $clock]]
+  }
+  return [dict get $::mean_arrivals $clock]
+}
+
+# Count output budgets from the mean clock arrival
+# The constraints hang each output budget on the register nearest the mean, and the timer then
+# takes that register's late edge for hold and its early edge for setup, with the reconvergence
+# credit on top. The Campobasso-DPD integration notes (section Port timing) give the budgets
+# from the mean itself, so the reference register's arrival and its credit are replaced by the mean.
+proc from_mean {worst} {
+  set counted [dict create]
+  dict for {endpoint entry} $worst {
+    lassign $entry slack path_end
+    set reference [$path_end target_clk_path]
+    if {[$path_end is_output_delay] && $reference ni {"" NULL}} {
+      set clock [get_name [get_property $path_end endpoint_clock]]
+      set shift [expr {[mean_arrival $clock] - [ps [$reference arrival]] - [ps [$path_end check_crpr]]}]
+      set slack [expr {[$path_end min_max] eq "max" ? $slack + $shift : $slack - $shift}]
+    }
+    dict set counted $endpoint [list $slack $path_end]
+  }
+  return $counted
+}
+
 # Report the ports by interface
 puts "Closure: ports"
 set port_groups [list \
@@ -531,7 +567,7 @@ set port_groups [list \
   clk_div4_out [list -to [get_ports clk_div4_out]]]
 foreach {group query} $port_groups {
   foreach delay {max min} check {setup hold} {
-    set worst [worst_by_endpoint {*}$query -path_delay $delay]
+    set worst [from_mean [worst_by_endpoint {*}$query -path_delay $delay]]
     emit port $group $check [check_kind $worst] {*}[summary $worst] [clock_pairs $worst] {*}[worst_path $worst]
   }
 }
