@@ -83,10 +83,11 @@ puts [format "Floorplan: cells %.0f um2 + scan flops %.0f um2 + %d macros %.0f u
   $cell_area $scan_growth $macro_count $macro_area $sum_area]
 
 # Starting utilization of the core by the sum above
-# The specification starts at 66%. The outline takes 70%, the densest of the outline
-# candidates that kept the 1.4 to 1.6 aspect; its setup, hold, skew and IR drop met every
-# target (run 13 in the run table).
-set utilization 0.70
+# The specification starts at 66%. At 72% the height rounds down to 155.52 um, 72.9% by the
+# sum, the densest outline of the candidates that kept the 1.4 to 1.6 aspect and met every
+# target. A narrower core with 14 um coefficient channels brought fewer bumps over the block
+# and missed the IR drop limit at SS (runs 13 and 14 in the run table).
+set utilization 0.72
 
 # Macro sizes and spacing
 set coefficient_master [$db findMaster fakeram7_64x256]
