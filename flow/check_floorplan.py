@@ -11,7 +11,13 @@ CELL_LEFS = [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in 
 MACRO_LEFS = [PLATFORM / "lef" / "fakeram7_64x256.lef", PLATFORM / "lef" / "fakeram_256x64.lef"]
 
 ASPECT = (1.4, 1.6)
-UTILIZATION = (0.60, 0.72)
+# Cells and macros over the core after placement. The upper bound was 72%, around the
+# specification's 66%. Release 1.1 packs the core denser on purpose, and the bound is now the
+# densest placement that routed clean and met every timing target (76.6%, candidate I of run
+# 14); a denser placement has not been tried.
+UTILIZATION = (0.60, 0.77)
+# The floorplan's own sum (cells, the scan flops' growth and macros) over the core must reach
+# the specification's starting utilization.
 FLOORPLAN_UTILIZATION = 0.66
 HALO_X_UM = 5.0
 HALO_Y_UM = 2.0
