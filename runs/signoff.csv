@@ -1,17 +1,17 @@
 name,figure,value
 dpd,bench_latency_samples,8
 dpd,bench_throughput_msps,368.73
-dpd,cell_area_um2,8312
-dpd,core_area_um2,31392
-dpd,die_area_um2,46732
+dpd,cell_area_um2,8355.9
+dpd,core_area_um2,26716.5
+dpd,die_area_um2,40731.4
 dpd,excepted_endpoints,4241
 dpd,exceptions,12
-dpd,hold_slack_ns,0.013888
+dpd,hold_slack_ns,0.013862
 dpd,latency_spread_samples,0
 dpd,max_delays_ns,5.89084
 dpd,period_ns,0.678168
-dpd,power_mw,134.77
-dpd,setup_slack_ns,0.030829
+dpd,power_mw,134.355
+dpd,setup_slack_ns,0.033686
 dpd,synth_cells,47363
 dpd,timed_endpoints,41309
-dpd,wire_length_um,578068
+dpd,wire_length_um,556283
