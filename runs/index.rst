@@ -136,3 +136,43 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - n/a
      - n/a
      - Release
+   * - 13
+     - 98615da with candidates A to G
+     - clock tree, global route
+     - +21.7 to +23.2 (after the tree)
+     - 0
+     - +5.1 to +5.7 (after the tree)
+     - 0
+     - n/a
+     - n/a
+     - Outline candidates
+   * - 14
+     - 98615da to 6e2483f with candidates D, B2, G, H and I
+     - GDS, sign-off timing, clock and IR checks
+     - +23.1 to +34.7
+     - 0
+     - +13.4 to +14.8 (FF)
+     - 0
+     - n/a
+     - 8,336 to 8,386
+     - Outline candidates
+   * - 15
+     - 5bd238e
+     - GDS, views, sign-off
+     - +33.7
+     - 0
+     - +13.9 (FF, scan shift)
+     - 0
+     - 0
+     - 8,356
+     - Release 1.1
+   * - 16
+     - 8a49a0e and 175c6c9, four seeds each
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Synthesis swing
