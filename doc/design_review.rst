@@ -189,3 +189,78 @@ These findings come from the closure record, the clock table, the hand-off check
      - minor
      - The integration notes state how the models were written, and the Liberty check compares each arc with the flat routed timing of the block at SS, TT and FF.
      - ``make check-liberty``
+
+Release 1.1
+-----------
+
+These findings come from a review of release 1.0 and from the work on the outline and spare cells of release 1.1. Runs 13 to 16 are in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - ``make signoff`` in a clean clone with an empty build folder stopped at once ("md5sum: build/synth/dpd.v: No such file or directory"), because no rule made the layout's netlist. ``make closure``, ``make pin-list``, ``make ir-corners`` and ``make check-vt`` read layout products that they did not name.
+     - moderate
+     - The floorplan stage depends on the synthesized netlist. The closure record builds the routed layout when it is missing and otherwise reads it as it stands, so that a planted constraint fault is timed on the same layout. The pin list, IR corners and SLVT count name the files they read.
+     - run 15, ``make signoff`` with ``--record`` from an empty build folder in a clean clone; ``make -n`` of ``views``, ``closure`` and ``clock-table`` from an empty build folder, each of which starts with synthesis
+   * - 28
+     - The README named a tag ``v1.0`` that the repository does not hold.
+     - minor
+     - The README names release 1.0 by its commit, dfd55c8, and says how to rebuild it: check out that commit and run ``make release``.
+     - README
+   * - 29
+     - The forwarded clock's scan-shift hold at FF read +7.7 ps in the closure record and +24.7 ps by sign-off on the 1.0 layout. Traced on that layout: the port's budget refers to a register (``-reference_pin``), and the router's timer paired the port with that register's late clock edge (156.2 ps) with a 7.1 ps reconvergence credit, on a register that the record had picked before reading parasitics (3.3 ps); sign-off's timer paired it with the early edge (133.3 ps) and no credit. Neither is the budget that the integration notes give the chip, which counts from the mean arrival of the clock at the block's registers (144.0 ps at FF). Counted from the mean, the hold is +14.8 ps by the project's parasitics and +13.9 ps by sign-off's, so sign-off's +24.7 ps overstated it by about 11 ps, and ``tx_out_data[15]`` at FF reads +47.0 ps against the +57.7 ps that the notes quoted.
+     - moderate
+     - The closure record counts every output delay from the mean arrival, reads the parasitics before and after the constraints, and prints the means it used. The integration notes quote the port margins from the record.
+     - ``make closure``; on the 1.1 layout ``clk_div4_out`` reads +7.4 ps at FF in scan shift by the record and +18.8 ps by sign-off (row 35)
+   * - 30
+     - Removing the reset of one 16-bit register (row 20) took synthesis from 48,717 to 47,363 cells and moved the worst setup path. The parent of that change is commit 8a49a0e, which differs in that register alone. At the default seed the netlists differ by 740 logic cells, 669 inverters and +55 buffers, with the flops unchanged, and by flavour RVT rose by 2,556 while LVT fell by 2,794 and SLVT by 1,116. Over four seeds of the synthesis tool's gate order, the old RTL gave 47,669 to 48,717 cells (mean 48,114) and the new RTL 47,363 to 49,707 (mean 48,192), and the tool's help says that results move with gate order by some 2% either way.
+     - minor
+     - None in the RTL: the swing is the mapper's draw of gate order, not the removed reset, whose logic is never on a critical path. A later fix should expect a swing of up to 3% in cells and a moved worst path from any RTL edit.
+     - run 16, both RTL versions at four seeds
+   * - 31
+     - The sign-off power report gives 91.7 mW for the 22 macros. Read from its breakdown, that is the macros' Liberty power (43.7 mW at TT) plus the specification's macro powers (48.0 mW), which the locked limits list under the power section's macro powers and which the sign-off command adds to each macro's Liberty power, as its help states. The macros' power is therefore counted twice, and the power and IR figures are pessimistic.
+     - minor
+     - The README and the integration notes give both figures: the sign-off's, and the project's own with the macros counted once at the specification's figure (the sign-off total less the macros' Liberty power). The sign-off command does what its help says, so no 'tool:' row is written, and since no power limit fails, a pending row would have nothing under it.
+     - sign-off power report, figures power_mw and macro_power_mw
+   * - 32
+     - The 1.0 core was 63.2% by the floorplan's own sum, not the specification's 66%, since the floorplan script rounded the height up to whole 16-row steps after widening the core to the coefficient band.
+     - moderate
+     - The outline of release 1.1 takes the width from the coefficient band with 17 um channels and the height from the sum at 72%, rounded down to 16-row steps: 250.506 x 155.520 um of core (72.9%), 254.826 x 159.840 um of die (40,731 um², 12.8% less). The north and south keep-outs of the macros are 2 um, since no signal pin faces them, and soft blockages keep cells out of the three coefficient channel mouths. The floorplan check fails under 66% and outside the 1.4 to 1.6 aspect, and was seen to fail on the 1.0 outline.
+     - ``make check-floorplan``; runs 13 and 14 (candidates), runs 15 and 16
+   * - 33
+     - The first layout with spare cells gave every spare input a tie cell of its own: repair split the shared tie nets and added 778 tie cells. On that layout the early sign-off run also found the 86 spare flops' clock pins without a clock, which it did not find once each group kept one tie net; why the two differ was not traced.
+     - minor
+     - Each group's tie cell and tie net are held from repair once connected. ``make spare-list`` fails when a spare input is not on its group's tie net, when a tie net reaches another cell, or when a register clock pin without a clock is not a spare flop's. Seen to fail on the per-pin-tie layout (774 failures) and on a database with one spare input and the capture acknowledge's clock pin disconnected (2 failures).
+     - ``make spare-list``
+   * - 34
+     - The kit has no 2-input multiplexer cell.
+     - minor
+     - Each spare group holds an AO22, which makes a 2-input multiplexer with one of the group's inverters on the select.
+     - *Campobasso-DPD spare cells*
+   * - 35
+     - The forwarded clock leaves little hold margin, both to a neighbour and in scan shift. Counted from the clk_div4 mean at FF, ``tx_out_*`` hold is +40.2 ps (10 ps uncertainty inside), so the data changes no earlier than about 50 ps after the mean, and ``clk_div4_out`` reaches its pin about 31 ps after the mean: about 19 ps remain for the neighbour's wires, its insertion after the pin and its flops' hold time. The 1.0 integration notes said about 30 ps; counted from the mean, 1.0 also left about 19 ps. In scan shift, where ``clk_div4_out`` is data timed against the scan_clk mean, its hold at FF is +7.4 ps by the closure record. The clock-tree stage aims the port's early edge 10 ps past the late register mean by wires estimated from placement; one delay cell met that aim by 3 ps, and on the routed layout the edge lies only 8.2 ps (SS) and 9.0 ps (FF) past it.
+     - moderate
+     - None in the block for release 1.1: both holds are met, and more delay on the port would take from the neighbour's margin what it gives to scan shift. The integration notes give both figures and ask the chip to time the stream transfers from the block's Liberty models with its own insertion.
+     - closure record, sections 2 and 2a
+   * - 36
+     - At 72.9% the static IR drop at SS reaches 2.81% on VDD against 3%, at the layer-2 bank-A coefficient macro, with the macros' power counted twice (row 31). A narrower outline with 14 um coefficient channels (75.6%) has only 8 bumps of each rail over it on the assumed 50 um checkerboard, against 10, and failed the limit at SS (3.62% and 3.72%) and on VSS at TT (3.08%).
+     - minor
+     - The outline stops at 72.9%. The limit depends on the assumed bump grid, so the chip's real bumps need the analysis again.
+     - ``make ir-corners``; runs 14 and 15
+   * - 37
+     - The floorplan check failed the 72.9% outline, whose density was chosen: its placement utilization bound was 72%, set around the specification's 66%.
+     - minor
+     - The bound is 77%, the densest placement that routed clean and met timing in run 14 (76.6%). The floorplan-sum check fails under 66%, and the placement bound was seen to fail at 73.9% with the old figure.
+     - ``make check-floorplan``
+   * - 38
+     - Two make runs in one build folder at once race on the stage checksum files ("mv: cannot stat 'build/layout/pins.md5.new'"), and a stage can then be reported as changed or stop.
+     - minor
+     - None in the flow. Run one make at a time in a build folder; parallel work uses its own clone and build folder.
+     - seen in run 14

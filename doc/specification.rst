@@ -421,6 +421,31 @@ The first synthesis gave 7,062 um² of cells at ``HIDDEN`` = 6, far less than pl
    * - die, with a 2.16 um margin
      - 263.844 x 177.120 um, 46,732 um²
 
+That outline was frozen with the RTL for release 1.0, at 63.2% by the floorplan's sum. Release 1.1 keeps the RTL and draws the outline again, because the transmit ASIC carries eight copies and the area is paid eight times.
+
+Release 1.1 outline
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan script now takes the width from the coefficient band and the height from the sum at 72%, rounded down to whole 16-row steps, and never below the least height that stacks the coefficient row, the two capture rows and one tapped row. The coefficient channels are 17 um, the keep-outs on the macros' north and south edges 2 um (no signal pin faces them), and soft placement blockages 8 um deep keep cells out of the three coefficient channel mouths. 43 groups of spare cells join the sum (72 um²). The floorplan check fails when the sum is under the specification's 66% or the die leaves 1.4 to 1.6:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cells after synthesis and spare cells, and the flops' growth to scan flops
+     - 7,172 um² and 649 um²
+   * - macros
+     - 20,572 um²
+   * - coefficient band, six macros and three 17 um channels
+     - 250.506 um
+   * - core, at 72% rounded down to 16 rows
+     - 250.506 x 155.520 um, 38,959 um², 72.9% by the sum
+   * - die, with a 2.16 um margin
+     - 254.826 x 159.840 um, 40,731 um², 1.59:1
+
+The outline candidates, and why the limit lay at 72.9%, are in the record of runs 13 and 14: a narrower core with 14 um channels routed and met timing at 75.6%, but brought fewer bumps of the assumed bump grid over the block and missed the IR drop limit at SS.
+
 Regions
 ~~~~~~~
 
@@ -444,7 +469,7 @@ The regions follow the data flow. Weights come down from the north, samples move
 
 The macros' signal pins are all on one edge, on M4, and their power pins are M4 bars across the whole macro. In each coefficient pair, bank A is mirrored so that the pin edges of both banks face a shared vertical channel. The lane select and the 256-bit pin-edge register sit at the channel's mouth, directly above the layer's array. Each capture corner holds two rows of two mirrored pairs.
 
-Macros are flush with the core edge. They keep a 5 um halo on their pin and logic faces, and elsewhere abut or keep a 2 um gap. A pin channel narrower than 14 um gets a hard placement blockage, because rows that narrow get no tap cells. The read muxes and hold buffers of the capture macros therefore sit on the logic side.
+Macros are flush with the core edge. They keep a 5 um halo on their pin and logic faces, and elsewhere abut or keep a 2 um gap. Since release 1.1 the halo on their north and south faces, logic faces among them, is 2 um, since no signal pin lies on those faces; the 5 um halo stays on the east and west faces, where the pins are. A pin channel narrower than 14 um gets a hard placement blockage, because rows that narrow get no tap cells. The read muxes and hold buffers of the capture macros therefore sit on the logic side.
 
 .. list-table::
    :header-rows: 1
