@@ -3,12 +3,25 @@ Campobasso-DPD integration notes
 
 Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what you need to place, connect, time and test the block from its hand-off views. The ports and registers are described in the *Campobasso-DPD interface*, and the block's structure in the *Campobasso-DPD specification*.
 
-Unless a row says otherwise, every figure comes from run 10, the layout of commit 306da08, which passed the whole sign-off run. Release 1.0 is built from the same inputs, and the *Campobasso-DPD release notes* give its build. Where a column names run 7, the first layout that passed sign-off, its figures are given for comparison.
+These notes describe release 1.1. Unless a row says otherwise, every figure comes from run 15, the whole sign-off run on the layout of commit 5bd238e, and from the closure record, clock table, pin list and spare list of that layout. Where a column names run 10, release 1.0's layout, its figures are given for comparison. The *Campobasso-DPD release notes* give the build of each release.
+
+What moved in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 has the same ports, registers, clocks, budgets and behaviour as release 1.0. For the chip these changed:
+
+- **Outline.** 254.826 x 159.840 um (40,731 um²) in place of 263.844 x 177.120 um (46,732 um²). The core still lies 2.16 um inside the die edge.
+- **Pin coordinates.** The pins stay on the same edges, layers and order, at new coordinates (see the pin list). The south group still stands at the middle of the south edge.
+- **Supply straps.** 23 M9 straps a rail (1.0: 24), at the same 10.8 um pitch from the same first positions.
+- **Feed points.** The assumed bump grid over the smaller die is 5 columns by 4 rows, 10 bumps a rail, fed at 105 VDD and 120 VSS points (1.0: 126 and 108). The IR drop leaves your grid less at SS (see IR drop).
+- **Power.** About the same, 134.4 mW at TT by sign-off; the figures of 1.0 and 1.1 count the macros twice (see Power).
+- **Clock arrivals and port margins.** New figures below, from the new trees. The output margins are now counted from the mean clock arrival, as the budgets are.
+- **Spare cells.** 43 groups for metal-only fixes (see Spare cells).
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 263.844 x 177.120 um (46,732 um²). The core lies 2.16 um inside the die edge on every side. Signal pins sit on the west, east and south edges, and the north edge has none, because the coefficient memories fill it.
+The block is a rectangle of 254.826 x 159.840 um (40,731 um²). The core lies 2.16 um inside the die edge on every side. Signal pins sit on the west, east and south edges, and the north edge has none, because the coefficient memories fill it.
 
 .. list-table::
    :header-rows: 1
@@ -79,27 +92,27 @@ The port budgets in the next section count from the mean arrival of each clock a
      - At TT (ps)
      - At FF (ps)
    * - clk_core
-     - 214.9
-     - 163.9
-     - 136.5
+     - 214.1
+     - 160.8
+     - 132.2
    * - clk_div2
-     - 219.0
-     - 165.2
-     - 135.8
+     - 218.9
+     - 161.0
+     - 129.4
    * - clk_div4
-     - 216.3
-     - 162.5
-     - 133.6
+     - 211.3
+     - 159.1
+     - 131.0
    * - hclk
-     - 195.3
-     - 147.6
-     - 121.8
+     - 190.2
+     - 143.4
+     - 118.3
    * - scan_clk, scan shift
-     - 242.4
-     - 178.3
-     - 144.0
+     - 248.7
+     - 181.3
+     - 144.8
 
-These arrivals come from the sign-off run. The clock table of the routed layout (``make clock-table``) gives the latest arrival with derates at SS as 241.7 ps on clk_core and 237.0 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 151.1 ps and 146.3 ps at FF.
+These arrivals come from the sign-off run (run 15). The closure record takes its own means over the same registers, which differ from these by up to 2 ps. The clock table of the routed layout (``make clock-table``) gives the latest arrival with derates at SS as 241.6 ps on clk_core and 232.8 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 148.4 ps and 143.6 ps at FF.
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -110,18 +123,18 @@ Neighbours that exchange stream data with the block must clock those transfers f
    :header-rows: 1
 
    * - Corner
-     - ``clk_div4_out`` after the clk_div4 mean, clock-tree stage of run 7 (ps)
-     - The same on the routed layout of run 10 (ps)
+     - ``clk_div4_out`` after the clk_div4 mean, routed layout of run 15 (ps)
+     - The same, run 10 (ps)
    * - SS
-     - 69.2
+     - 46.4
      - 70.9
    * - FF
-     - 36.1
+     - 30.9
      - 38.0
 
-The run 7 figures are the clock-tree stage's report, with wires estimated from placement, and they compare the middle of the early and late edge at the pin with the mean register arrival. The stage used two delay cells, in run 7 and in run 10. The run 10 figures come from the closure record of the routed block (``make closure``, section 2a), which times the 98 clk_div4 registers of the stream ports with extracted wires. Each is the middle of the early and late edge at the pin less the middle of the early and late mean register arrival. At TT the offset is 50.1 ps. The early edge at the pin trails the late mean by 29.5 ps at SS and 14.9 ps at FF.
+The figures come from the closure record of the routed block (``make closure``, section 2a), which times the 98 clk_div4 registers of the stream ports with extracted wires. Each is the middle of the early and late edge at the pin less the middle of the early and late mean register arrival. At TT the offset is 36.4 ps. The clock-tree stage used one delay cell in run 15 and two in run 10, because by wires estimated from placement one cell already brought the early edge 3 ps past its aim. On the routed layout the early edge at the pin trails the late mean by only 8.2 ps at SS and 9.0 ps at FF (run 10: 29.5 ps and 14.9 ps), less than the 10 ps that the stage aims for.
 
-The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF, sign-off measured an output hold slack of +57.7 ps on ``tx_out_data[15]`` against that mean, with a minimum output delay of 0 and 10 ps of hold uncertainty, so the data at the pins changes no earlier than about 68 ps after the mean. ``clk_div4_out`` reaches its pin about 38 ps after the mean, which leaves roughly 30 ps for your wires, your clock insertion after the pin and the hold time of your flops. Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
+The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF the closure record, counting from that mean with a minimum output delay of 0 and 10 ps of hold uncertainty, gives an output hold slack of +40.2 ps on ``tx_out_*``, so the data at the pins changes no earlier than about 50 ps after the mean. ``clk_div4_out`` reaches its pin about 31 ps after the mean, which leaves about 19 ps for your wires, your clock insertion after the pin and the hold time of your flops. The 1.0 notes gave about 30 ps here, from sign-off's output hold, which counts from the reference register's early edge rather than from the mean; counted from the mean, 1.0 also left about 19 ps (review row 35). Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
 
 ``clk_div4_out`` can show one irregular period at the end of every core reset and when ``scan_en`` falls (see Resets and Scan test). Every rising edge of ``clk_div4_out`` lands on a rising edge of ``clk_core``. In scan shift the divider gates are held open, so ``clk_div4_out`` follows ``scan_clk``.
 
@@ -236,7 +249,7 @@ Scan shift mode
 Margins at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off gave these worst figures.
+Sign-off gave these worst figures. Sign-off times an output against the register that its budget names (``-reference_pin``), and the closure record times it from the mean arrival, as the budgets above are written; the mean lies about 11 ps after that register's early edge, so the record's output hold is the one to plan with (review row 29).
 
 .. list-table::
    :header-rows: 1
@@ -245,25 +258,31 @@ Sign-off gave these worst figures.
      - Worst slack
      - Where
    * - output setup, functional, SS
-     - +800.0 ps
-     - ``ahb_hrdata[19]``
-   * - output hold, functional, SS and FF
-     - +127.4 ps and +57.7 ps
-     - ``tx_out_data[20]`` at SS, ``tx_out_data[15]`` at FF
+     - +803.4 ps
+     - ``ahb_hrdata[15]``
+   * - output hold, functional, SS and FF, by sign-off
+     - +117.3 ps and +50.0 ps
+     - ``tx_out_data[6]``
+   * - output hold, functional, SS and FF, from the mean, by the closure record
+     - +99.8 ps and +40.2 ps
+     - ``tx_out_*``
    * - recovery of ``rst_core_n``, SS
-     - +533.5 ps
+     - +530.0 ps
      - core reset synchronizer
    * - hold, scan shift, FF
      - +13.9 ps
-     - inside the block, at the core reset synchronizer (``scan_in``: +20.8 ps in the closure record)
+     - inside the block, at a coefficient macro's write data (``scan_in``: +20.2 ps in the closure record)
    * - output setup, scan shift, SS
-     - +1,807.4 ps
+     - +1,831.5 ps
      - ``clk_div4_out``
-   * - output hold, scan shift, SS and FF
-     - +56.9 ps and +24.7 ps
+   * - output hold, scan shift, SS and FF, by sign-off
+     - +33.0 ps and +18.8 ps
+     - ``clk_div4_out``
+   * - output hold, scan shift, SS and FF, from the mean, by the closure record
+     - +12.4 ps and +7.4 ps
      - ``clk_div4_out``
 
-Note that the hold of ``scan_in`` in scan shift at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (144.0 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
+Note that the hold of ``scan_in`` in scan shift at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (144.8 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -346,7 +365,7 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
      - Lockup latches
      - Output
      - Clock tree
-   * - 0, 1, 3, 4, 5, 6, 9, 10, 11, 12, 14, 15
+   * - 0, 1, 3, 4, 5, 7, 9, 10, 11, 12, 14, 15
      - 557
      - 0
      - inverted
@@ -356,53 +375,57 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
      - 0
      - not inverted
      - core
-   * - 7
+   * - 6
      - 557
      - 1
      - inverted
      - hclk, then core
 
-The 16 chains hold 8,909 flops. Chain 7 is the only one that crosses between the trees. It starts with the 413 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_7_0`` (DLLx1), and ends with 144 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from the stitching of run 10's layout, and a layout rebuilt from a new placement can distribute them differently.
+The 16 chains hold 8,909 flops; the 86 spare flops are on no chain. Chain 6 is the only one that crosses between the trees. It starts with the 413 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_6_0`` (DLLx1), and ends with 144 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from the stitching of run 15's layout (in 1.0 the crossing chain was chain 7), and a layout rebuilt from a new placement can distribute them differently.
 
-In scan shift the block was timed at 100 MHz with the budgets of the previous section. The worst setup slack was +1.81 ns at SS and the worst hold slack +13.9 ps at FF.
+In scan shift the block was timed at 100 MHz with the budgets of the previous section. The worst setup slack was +1.83 ns at SS and the worst hold slack +13.9 ps at FF.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the M9 straps of its grid, 24 for each rail, 1.6 um wide and 10.8 um apart. They run north to south over the whole core, VDD and VSS alternating 3.6 um apart. The first VSS strap is centred at x = 7.56 um and the first VDD strap at x = 11.16 um. Connect your bumps or top grid to these straps.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins are the M9 straps of its grid, 23 for each rail, 1.6 um wide and 10.8 um apart. They run north to south over the whole core, VDD and VSS alternating 3.6 um apart. The first VSS strap is centred at x = 7.56 um and the first VDD strap at x = 11.16 um. Connect your bumps or top grid to these straps.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Supply
-     - Power (mW)
-     - Macros (mW)
+     - Power by sign-off (mW)
+     - Macros by sign-off (mW)
+     - Power with the macros counted once (mW)
      - Source
    * - SS, 100 C
      - 0.63 V
-     - 127.3
+     - 126.9
      - 91.7
+     - 83.2
      - ``make ir-corners``
    * - TT, 25 C
      - 0.70 V
-     - 134.8
+     - 134.4
      - 91.7
+     - 90.6
      - sign-off
    * - FF, 0 C
      - 0.77 V
-     - 147.9
+     - 147.3
      - 91.7
+     - 103.6
      - ``make ir-corners``
 
-``make ir-corners`` runs the sign-off command's power and IR-drop checks at SS and FF, and it ran them on run 10's layout. Eight copies draw about 1.08 W at TT and 1.18 W at FF. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The macros are taken from their typical-only Liberty view and from the specification's macro powers (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), so their share hardly moves between corners. The 91.7 mW that the sign-off command reports for them is well above those 48 mW (see Open items). Every power figure is therefore an estimate.
+``make ir-corners`` runs the sign-off command's power and IR-drop checks at SS and FF, and it ran them on run 15's layout. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The sign-off command takes each macro's power from its typical-only Liberty view and adds the specification's macro power to it (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), as its help says it does with the macro powers that the limits give. Its macro figure of 91.7 mW is therefore the macros' Liberty power (43.7 mW) and the specification's 48 mW together, and the macros are counted twice. The last column takes the specification's figure alone: the sign-off power less the macros' Liberty power. Eight copies draw about 0.73 W at TT and 0.83 W at FF by that count, and 1.07 W and 1.18 W by sign-off's. Every power figure is an estimate, and the IR drop below rests on sign-off's higher figure.
 
 IR drop
 ~~~~~~~
 
 The specification's limit for static IR drop is 3% of the supply on each rail, counted from the bump to the farthest cell. The block's analysis starts at feed points on its M9 straps, so the drop of your grid between the bumps and those points adds to the block's, and the 3% is shared between the two levels.
 
-The analysis assumes a flip-chip bump array over the block with a 50 um pitch, VDD and VSS alternating like a checkerboard, and a 16 um pad at each bump. Over this die that gives 5 columns at x = 31.92 um plus multiples of 50 um and 4 rows at y = 13.56 um plus multiples of 50 um, with VDD at the lower-left bump, 10 bumps for each rail. Each rail is fed at every point where one of its M9 straps passes under one of its pads, every 2 um along the pad (126 points for VDD, 108 for VSS). ``flow/power_sources.py`` writes these points from the routed layout into the sign-off configuration.
+The analysis assumes a flip-chip bump array over the block with a 50 um pitch, VDD and VSS alternating like a checkerboard, and a 16 um pad at each bump. Over this die that gives 5 columns at x = 27.413 um plus multiples of 50 um and 4 rows at y = 4.92 um plus multiples of 50 um, with VDD at the lower-left bump, 10 bumps for each rail. Each rail is fed at every point where one of its M9 straps passes under one of its pads, every 2 um along the pad (105 points for VDD, 120 for VSS). ``flow/power_sources.py`` writes these points from the routed layout into the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -415,24 +438,24 @@ The analysis assumes a flip-chip bump array over the block with a 50 um pitch, V
      - Source
    * - SS
      - 18.9
-     - 2.82%, 17.8 mV
-     - 2.56%, 16.1 mV
-     - 1.1 mV and 2.8 mV
+     - 2.81%, 17.7 mV
+     - 2.42%, 15.3 mV
+     - 1.2 mV and 3.6 mV
      - ``make ir-corners``
    * - TT
      - 21.0
-     - 2.31%, 16.2 mV
-     - 2.12%, 14.9 mV
-     - 4.8 mV and 6.1 mV
+     - 2.52%, 17.6 mV
+     - 2.24%, 15.7 mV
+     - 3.4 mV and 5.3 mV
      - sign-off
    * - FF
      - 23.1
-     - 2.08%, 16.0 mV
-     - 1.99%, 15.3 mV
-     - 7.1 mV and 7.8 mV
+     - 2.58%, 19.9 mV
+     - 2.35%, 18.1 mV
+     - 3.2 mV and 5.0 mV
      - ``make ir-corners``
 
-The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 1.1 mV at SS, which at about 20 mA for each VDD bump means about 55 mOhm. At SS and TT the worst drop in the block lies under the layer 1 coefficient macros at the north-west. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
+The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 1.2 mV at SS, which at about 20 mA for each VDD bump means about 60 mOhm. At SS the worst drop in the block lies under the coefficient macros (VDD at the layer-2 bank-A macro, VSS at the layer-1 bank-A macro); at TT and FF it lies among the cells between the capture corners and along the south edge. A narrower block, with 8 bumps of each rail over it, failed the 3% limit at SS in run 14. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
 
 Routing over the block
 ----------------------
@@ -463,6 +486,24 @@ The block contains 22 SRAM macros of the kit.
      - ``u_capture.g_macro[0..7].u_output.u_macro`` and ``u_capture.g_macro[0..7].u_feedback.u_macro``
 
 The kit gives these macros as LEF and a typical-only Liberty view, with no layout. The block's GDS therefore holds them as empty cells named after the macros (6 instances of fakeram7_64x256 and 16 of fakeram_256x64), which you must replace with the macros' own layouts when you merge the chip's GDS. The kit also ships no usable simulation model of either macro, and the project's behavioural models in ``sim/`` stand in for them.
+
+Spare cells
+-----------
+
+The block carries 43 groups of spare cells for fixes that change only metal and vias. Each group has two NAND2x1, two NOR2x1, two INVx1, two BUFx2, an AO22x1, an XOR2x1 and two SDFHx1 scan flops, and one TIELOx1 that holds every input of the group low, the flops' clock, data, scan enable and scan input pins among them. Every output is open. The kit has no 2-input multiplexer cell, so the AO22 with one of the group's inverters on the select serves as one. Placement moved each group to the centre of a share of its region's registers. All cells are named ``spare_REGION_NN_CELL``, the tie cell ``spare_REGION_NN_tie`` and its net ``spare_REGION_NN_low``. The spare flops are on no scan chain and in no clock tree.
+
+The list below is written by ``make spare-list`` (``flow/spare_report.tcl`` and ``flow/spare_list.py``) from the routed database, and it is also the *Campobasso-DPD spare cells*. The same command checks that every group is complete and placed within 20 um, that every spare input is on its group's tie net, that each tie net reaches only its group, that every output is open, and that the only register clock pins without a clock are the spare flops', in both modes.
+
+.. include:: spares.rst
+   :start-line: 4
+
+A metal-only fix on the routed database would go as follows. It has not been tried on this block.
+
+1. Take the nearest group in the region of the fix from the list above.
+2. Clear the do-not-touch flag of the group's tie cell and tie net, which the floorplan sets so that repair leaves them alone, and disconnect from the tie net only the inputs that the fix uses. Unused inputs stay tied.
+3. Connect those inputs and the cell's output to the nets of the fix. A spare flop takes its clock from the nearest leaf net of the clock tree of its domain. Its scan enable and scan input stay tied, so it shifts nothing and is not covered by the chain test.
+4. Reroute only the touched nets on the existing placement: destroy their wires, route them incrementally and run detailed routing, as the project's hold ECO stage does for its delay cells. Base layers, cells and their places do not change.
+5. Time the result with the closure record and sign off again. A sign-off run of the fix should freeze the released database with the spare cells excepted (``spare_*``), so that the frozen check allows their new connections. ``make spare-list`` then fails on the used cells, since they are no longer tied; the check has no list of used cells yet.
 
 Hand-off views
 --------------
@@ -516,7 +557,9 @@ Open items
 
 These points are open or rest on estimates at this release.
 
-- Power and IR drop are estimates. They rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out. The sign-off run's macro power of 91.7 mW at TT may hold the Liberty's internal power of the macros and the specification's macro powers added together. This was inferred from the figures and not checked.
+- Power and IR drop are estimates. They rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out. Sign-off counts the macros twice (see Power), so its power and the IR drop are pessimistic.
+- The forwarded clock leaves about 19 ps of hold margin at FF to a neighbour on ``tx_out_*``, and its own scan-shift hold at FF is +7.4 ps counted from the mean (see Forwarded clock and Margins at the ports).
+- The spare cells have not been used in a fix, and the procedure above was not tried.
 - The IR-drop analysis assumes the 50 um checkerboard of bumps described above. Real bump positions need the analysis again.
 - Three mutants of the RTL survive the testbench. Mutant 2 raises the command acknowledge one clk_core cycle early. It changes only the timing of the AHB-Lite response, which the interface leaves open, as port traces of every bench run and a core reset swept across an activation show. Mutants 105 and 114 change the enable of the scale sample register in layers 1 and 2, and ``make prove-scale`` proves that this enable cannot change a layer's result.
 - The design has 47,363 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.

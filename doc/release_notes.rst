@@ -1,6 +1,144 @@
 Campobasso-DPD release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the frozen RTL and the locked bench of release 1.0, redraws the outline at 72.9% by the floorplan's sum, adds 43 groups of spare cells for metal-only fixes, and rebuilds the views. Its figures come from run 15, ``make signoff`` with ``--record`` from an empty build folder in a clean clone of commit 5bd238e, which gave SIGNOFF PASS with 30 checks passed. The README names the release commit and the ``make release`` run on it.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Outline.** The die is 254.826 x 159.840 um (40,731 um²), 12.8% less than 1.0's 263.844 x 177.120 um, because the ASIC carries eight copies. The core is 72.9% by the floorplan's sum against the specification's 66% (1.0: 63.2%). The coefficient channels narrowed from 20 to 17 um, the macros' north and south keep-outs from 5 to 2 um (no signal pin faces them), and soft blockages keep cells out of the coefficient channel mouths, which ran full in 1.0. Five routed candidates were weighed (runs 13 and 14); a narrower core missed the IR drop limit at SS.
+- **Spare cells.** 43 groups of NAND2, NOR2, inverters, buffers, an AO22 as the 2-input multiplexer, an XOR2 and two scan flops, 559 cells and 1.0% of the cells' area, tied low and spread over the logic regions. The *Campobasso-DPD spare cells* lists them, and the integration notes say how to use them.
+- **Pins, straps and feed points moved** with the outline. The pins stay on the same edges in the same order; the pin list gives the new coordinates. Each rail has 23 M9 straps (1.0: 24), and the IR analysis feeds 105 VDD and 120 VSS points under 10 bumps each.
+- **Build.** Every target of the README builds what it reads from an empty build folder; in 1.0, ``make signoff`` in a clean clone stopped for want of the layout's netlist (review row 27).
+- **Closure record.** Output ports are timed from the mean clock arrival, as the integration notes give the budgets, and the forwarded clock's figures were traced (review row 29).
+- **Checks.** The floorplan check fails under 66% by the floorplan's sum and outside 1.4 to 1.6:1, and ``make spare-list`` checks the spare groups; CI runs both.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification's limit
+     - Release 1.1, run 15
+     - Release 1.0, run 10
+     - Source
+   * - setup slack, functional, SS
+     - at least 0, with 20 ps uncertainty on clk_core
+     - +33.7 ps
+     - +30.8 ps
+     - sign-off
+   * - setup slack, functional, TT and FF
+     - at least 0
+     - +107.1 and +137.6 ps
+     - +124.0 and +153.8 ps
+     - sign-off
+   * - hold slack, functional, SS and FF
+     - at least 0, with 10 ps uncertainty
+     - +35.3 and +15.8 ps
+     - +28.6 and +13.9 ps
+     - sign-off
+   * - hold slack, scan shift, FF
+     - at least 0
+     - +13.9 ps
+     - +13.9 ps
+     - sign-off
+   * - clock insertion, latest register at SS
+     - 380 ps on clk_core, 450 ps through the dividers
+     - 241.6 ps on clk_core, 232.8 ps on clk_div4
+     - 241.7 ps on clk_core, 237.0 ps on clk_div4
+     - clock table
+   * - clock skew, within a domain and across crossings
+     - 60 ps at SS and FF
+     - 41.0 ps by sign-off, 39.3 ps with derates by the clock table
+     - 30.9 ps by sign-off, 56.0 ps with derates by the clock table
+     - sign-off, clock table
+   * - SLVT share
+     - at most 25% of cells
+     - 10.0%
+     - 9.0%
+     - ``make check-vt``
+   * - static IR drop, VDD and VSS
+     - 3% per rail
+     - 2.81% and 2.42% (SS), 2.52% and 2.24% (TT), 2.58% and 2.35% (FF)
+     - 2.82% and 2.56% (SS), 2.31% and 2.12% (TT), 2.08% and 1.99% (FF)
+     - sign-off at TT, ``make ir-corners`` at SS and FF
+   * - power, sustained workload, by sign-off
+     - none
+     - 126.9 mW (SS), 134.4 mW (TT), 147.3 mW (FF)
+     - 127.3 mW (SS), 134.8 mW (TT), 147.9 mW (FF)
+     - sign-off at TT, ``make ir-corners`` at SS and FF
+   * - power with the macros counted once
+     - none
+     - 83.2 mW (SS), 90.6 mW (TT), 103.6 mW (FF)
+     - 91.1 mW (TT)
+     - the sign-off figures less the macros' Liberty power
+   * - die area
+     - at most 46,733 um²
+     - 40,731 um²
+     - 46,732 um²
+     - sign-off goal
+   * - core by the floorplan's sum
+     - 66% at the start
+     - 72.9%
+     - 63.2%
+     - ``make check-floorplan``
+   * - latency, throughput
+     - at most 11 slots, fixed; 368.64 Msample/s
+     - 8 slots, spread 0; 368.73 Msample/s
+     - the same
+     - sign-off bench
+   * - router and DRC violations
+     - none
+     - 0 and 0
+     - 0 and 0
+     - sign-off
+   * - coverage, mutants
+     - 90%; 85% and 70%
+     - 99.1% lines and branches; 29 of 30 and 18 of 20
+     - the same
+     - sign-off
+   * - planted faults caught
+     -
+     - 23 of 23
+     - 22 of 22 (the 23rd was added after the release and caught in run 12)
+     - sign-off
+
+Setup at TT and FF fell against 1.0, where no limit is near; at SS it rose. The closure record (``runs/closure-record.txt``) gives every class.
+
+Views
+~~~~~
+
+The views are those that release 1.0 lists below, rebuilt from the 1.1 layout. The manifest below is ``views/MANIFEST.txt``, which sign-off held equal to the one that run 15 rebuilt.
+
+::
+
+    # Written by make views (flow/views_manifest.py)
+    Folder: build/layout/views
+
+    File                      Bytes  SHA-256
+    dpd.gds                75331328  f864620f5be01d32c539d0baad1b76d7dd06c17957a4b840648446892e053f78
+    dpd_ss.spef            82562163  ef53ca3a77561e5066a1af49013c9a08ae62520ecef1796e6d0c4a73e761a17c
+    dpd_tt.spef            82562163  ef53ca3a77561e5066a1af49013c9a08ae62520ecef1796e6d0c4a73e761a17c
+    dpd_ff.spef            82562163  ef53ca3a77561e5066a1af49013c9a08ae62520ecef1796e6d0c4a73e761a17c
+    dpd.def                66533547  7b98e0a892a5cda8400084d2f378140583c03f19103686ecdb6c6ee5db3aaa75
+    dpd.v                  10403007  7e63e18d3542df1d1fec5cbeef3f9a6647eea70c6b6e04a125b2180a4dc28851
+    dpd_func.sdc              96054  1792da5cc96a42ecebc19a04b8ccb8703bc61387f9488e3cda985e802142a975
+    dpd_scan_shift.sdc       108270  80bab7c3a56661cc978901bb94366560530a49c9c4f939ebb61b8c99e19d2378
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Power and IR drop are estimates, and count the macros twice. The sign-off's macro power is the macros' Liberty power (43.7 mW at TT) plus the specification's macro powers (48.0 mW), which the locked limits give and which the command adds to each macro, as its help states. The 1.0 notes below only guessed this. With the macros counted once at the specification's figure, the block draws 90.6 mW at TT. The IR figures are pessimistic by the same count.
+- The forwarded clock leaves about 19 ps of hold margin at FF to a neighbour that takes ``tx_out_*`` on ``clk_div4_out`` (the 1.0 notes said about 30 ps; 1.0 left about 19 ps too), and the port's own scan-shift hold at FF is +7.4 ps counted from the mean (review row 35).
+- The static IR drop at SS is 2.81% on VDD against 3%, with the bump grid that the analysis assumes.
+- The spare cells have not been used in a metal-only fix; the procedure in the integration notes was not tried.
+- The other limitations of release 1.0 below stand: the black-box macros, three surviving mutants, 47,363 cells against the planned 81,000, and no chip-level timing run.
+
 Release 1.0
 -----------
 
