@@ -172,9 +172,34 @@ class Record:
         self.corners = corners
         self.sessions = {}
         self.failures = []
+        self.worst = {}
+        self.baseline = None
+        self.baseline_file = None
 
     def fail(self, text):
-        self.failures.append(text)
+        if text not in self.failures:
+            self.failures.append(text)
+
+    # Read a baseline: a line 'release NAME', then one line a class: class, check, slack, reason
+    def read_baseline(self, path):
+        name, rows = None, []
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if fields[0] == "release" and len(fields) == 2:
+                name = fields[1]
+            elif len(fields) == 4:
+                try:
+                    rows.append((fields[0], fields[1], float(fields[2]), fields[3].strip()))
+                except ValueError:
+                    raise RecordError(f"{path}:{number}: slack {fields[2]!r} is not a number")
+            else:
+                raise RecordError(f"{path}:{number}: expected 4 tab-separated fields, found {len(fields)}")
+        if not name or not rows:
+            raise RecordError(f"{path}: no release line or no class")
+        self.baseline = (name, rows)
+        self.baseline_file = path
 
     def load(self):
         for mode in self.modes:
@@ -299,6 +324,7 @@ class Record:
         lines += self.exception_section()
         lines += self.electrical_section()
         lines += self.near_section()
+        lines += self.baseline_section()
         if self.failures:
             lines += ["Failures", "--------", ""] + [f"- {text}" for text in self.failures] + [""]
         else:
@@ -526,6 +552,7 @@ class Record:
                     rows.append([title, check, "-", "-", "no figure"])
                     continue
                 slack, mode, corner, row, name = min(figures, key=lambda entry: entry[0])
+                self.worst[(title, check)] = slack
                 rows.append([title, check, f"{mode} {CORNER_NAMES[corner]}", f"{slack:+.1f}",
                              f"{name}: {row['start']} to {row['end']}"])
         for check in ("slew", "capacitance"):
@@ -533,12 +560,39 @@ class Record:
                        for row in session["electrical"] if row["check"] == check and row["slack"] is not None]
             if figures:
                 slack, mode, corner, row = min(figures, key=lambda entry: entry[0])
+                self.worst[("Electrical", check)] = slack
                 unit = "ps" if check == "slew" else "fF"
                 rows.append(["Electrical", check, f"{mode} {CORNER_NAMES[corner]}", f"{slack:+.2f}",
                              f"margin in {unit} against a limit of {row['limit']:.2f}"])
         lines += table(["Class", "Check", "Session", "Slack", "Worst item"], rows)
         lines += ["", "Setup is judged at SS and hold at SS and FF. Slack in ps unless given otherwise.", ""]
         return lines
+
+    # Compare the worst of each class with a baseline release, whose figures and reasons a file gives
+    def baseline_section(self):
+        if not self.baseline:
+            return []
+        name, rows_in = self.baseline
+        lines = [f"Against {name}", "-" * 60, "",
+                 f"The worst of each class against {name}. A class that lost margin gives its reason, from "
+                 f"{self.baseline_file}.", ""]
+        rows = []
+        for title, check, before, reason in rows_in:
+            if (title, check) not in self.worst:
+                self.fail(f"against {name}: no class {title} {check} in this record")
+                continue
+            now = self.worst[(title, check)]
+            digits = 2 if title == "Electrical" else 1
+            change = now - before
+            if change < -0.05 and not reason:
+                self.fail(f"against {name}: {title} {check} lost {-change:.{digits}f} without a reason")
+            rows.append([title, check, f"{before:+.{digits}f}", f"{now:+.{digits}f}", f"{change:+.{digits}f}",
+                         reason if change < -0.05 else "-"])
+        for key in self.worst:
+            if key not in [(title, check) for title, check, _, _ in rows_in]:
+                self.fail(f"against {name}: class {key[0]} {key[1]} has no baseline figure")
+        lines += table(["Class", "Check", name, "Now", "Change", "Why it lost margin"], rows)
+        return lines + [""]
 
     # List every judged figure within 10 ps of its limit
     def near_section(self):
@@ -560,9 +614,12 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["ss", "ff", "tt"])
     parser.add_argument("--out", type=Path)
     parser.add_argument("--excerpt", type=Path)
+    parser.add_argument("--against", type=Path, help="worst figures and reasons of a baseline release (TSV)")
     arguments = parser.parse_args()
 
     record = Record(arguments.folder, arguments.modes, arguments.corners)
+    if arguments.against:
+        record.read_baseline(arguments.against)
     record.load()
     record.judge()
     command = "python3 flow/closure_record.py " + " ".join(sys.argv[1:])
