@@ -432,6 +432,7 @@ CLOSURE_DIR ?= $(LAYOUT_DIR)/closure
 CLOSURE_MODES ?= func scan_shift
 CLOSURE_CORNERS ?= ss ff tt
 CLOSURE_EXCERPT ?=
+CLOSURE_AGAINST ?= runs/closure-1.0.tsv
 
 CLOSURE_LAYOUT = $(if $(wildcard $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef),,\
   $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef)
@@ -449,7 +450,7 @@ closure: $(CLOSURE_LAYOUT)
 	    || { tail -5 $(CLOSURE_DIR)/$${mode}_$$corner.log; echo "Closure: $$mode $$corner session failed"; status=1; }; \
 	done; done; \
 	$(PYTHON) flow/closure_record.py $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
-	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) || status=1; \
+	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) $(if $(CLOSURE_AGAINST),--against $(CLOSURE_AGAINST)) || status=1; \
 	exit $$status
 
 # Check the spare cells and list them, in each mode a session
