@@ -108,7 +108,7 @@ Targets and results
      - 22 of 22 (the 23rd was added after the release and caught in run 12)
      - sign-off
 
-Setup at TT and FF fell against 1.0, where no limit is near; at SS it rose. The closure record (``runs/closure-record.txt``) gives every class.
+Setup at TT and FF fell against 1.0, where no limit is near; at SS it rose. The closure record (``runs/closure-record.txt``) compares the worst of every class with 1.0 and says why each class that lost margin did.
 
 Views
 ~~~~~

@@ -26,7 +26,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% and 99.1%; 29 of 30 and 18 of 20 caught | the same | sign-off |
 | Routing and DRC | no violation | 0 router violations, 0 DRC violations in the judged rules | the same | sign-off |
 
-The power with the macros counted once is the sign-off figure less the macros' Liberty power (see Open). Setup at TT and FF and the SLVT share moved against 1.0 without a limit near; the closure record (`runs/closure-record.txt`) gives every class.
+The power with the macros counted once is the sign-off figure less the macros' Liberty power (see Open). Setup at TT and FF and the SLVT share moved against 1.0 without a limit near. The closure record (`runs/closure-record.txt`) compares the worst of every class with 1.0 and says why each class that lost margin did (the forwarded clock's hold in scan shift, scan_in's functional setup, the worst risk path and the capacitance margin); it fails when such a reason is missing.
 
 ## Clock trees at SS and FF
 
