@@ -4,7 +4,7 @@ Campobasso-DPD release notes
 Release 1.1
 -----------
 
-Release 1.1 keeps the frozen RTL and the locked bench of release 1.0, redraws the outline at 72.9% by the floorplan's sum, adds 43 groups of spare cells for metal-only fixes, and rebuilds the views. Its figures come from run 15, ``make signoff`` with ``--record`` from an empty build folder in a clean clone of commit 5bd238e, which gave SIGNOFF PASS with 30 checks passed. The README names the release commit and the ``make release`` run on it.
+Release 1.1 keeps the frozen RTL and the locked bench of release 1.0, redraws the outline at 72.9% by the floorplan's sum, adds 43 groups of spare cells for metal-only fixes, and rebuilds the views. Its figures come from run 15, ``make signoff`` with ``--record`` from an empty build folder in a clean clone of commit 5bd238e, which gave SIGNOFF PASS with 30 checks passed. Release 1.1 is commit 7880d23: ``make release`` on it, from an empty build folder in a clean clone (run 17), gave SIGNOFF PASS with 31 checks passed and nothing open, rebuilt run 15's layout byte for byte and repeated its recorded figures.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

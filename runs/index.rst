@@ -176,3 +176,13 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - n/a
      - n/a
      - Synthesis swing
+   * - 17
+     - 7880d23
+     - release, from an empty build folder
+     - +33.7
+     - 0
+     - +13.9 (FF, scan shift)
+     - 0
+     - 0
+     - 8,356
+     - Release 1.1

@@ -4,7 +4,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 
 ![Routed layout](doc/layout_route.png)
 
-**Status: release 1.1, signed off by run 15.** Release 1.1 packs the same frozen RTL into a smaller outline, 254.826 x 159.840 um (40,731 um², 12.8% less than release 1.0), with the core at 72.9% by the floorplan's own sum against the specification's 66%, and adds the spare cells. Run 15 is `make signoff SIGNOFF_ARGS=--record` from an empty build folder in a clean clone of commit `5bd238e`: SIGNOFF PASS with 30 checks passed, frozen, antenna and levels not applicable, and the record written. The figures below come from run 15; the closure record, clock table, pin list, spare list, pictures, IR corners and SLVT count were made from its build folder. Release 1.0 stays buildable from its commit (see Releases).
+**Status: release 1.1, signed off.** Release 1.1 is commit `7880d23`. `make release` rebuilt it from an empty build folder in a clean clone and ran the whole sign-off command with its release bars on it (run 17, 17 minutes): SIGNOFF PASS with 31 checks passed, nothing open, and frozen, antenna and levels not applicable. It rebuilt run 15's layout byte for byte and repeated its recorded figures. Release 1.1 packs the same frozen RTL into a smaller outline, 254.826 x 159.840 um (40,731 um², 12.8% less than release 1.0), with the core at 72.9% by the floorplan's own sum against the specification's 66%, and adds the spare cells. Run 15 is `make signoff SIGNOFF_ARGS=--record` from an empty build folder in a clean clone of commit `5bd238e`: SIGNOFF PASS with 30 checks passed, frozen, antenna and levels not applicable, and the record written. The figures below come from run 15; the closure record, clock table, pin list, spare list, pictures, IR corners and SLVT count were made from its build folder. Release 1.0 stays buildable from its commit (see Releases).
 
 | Target | Specification | Release 1.1, run 15 | Release 1.0, run 10 | Source |
 |---|---|---|---|---|
@@ -87,8 +87,8 @@ Open, estimated or left out, in the sign-off command's words where it gives them
 
 | Release | Commit | Outline | How to rebuild |
 |---|---|---|---|
-| 1.1 | the commit with run 15's record (see above) | 254.826 x 159.840 um | `make distclean && make release` on that commit |
-| 1.0 | `dfd55c8` (no tag; the repository holds none) | 263.844 x 177.120 um | `git checkout dfd55c8`, then `make distclean && make release` |
+| 1.1 | `7880d23` (run 17) | 254.826 x 159.840 um | `git checkout 7880d23`, then `make distclean && make release` |
+| 1.0 | `dfd55c8` (run 11; the repository holds no tags) | 263.844 x 177.120 um | `git checkout dfd55c8`, then `make distclean && make release` |
 
 Release 1.0's figures are the run 10 column above; its README and release notes at `dfd55c8` give the rest. The *Campobasso-DPD release notes* list what changed in 1.1 and why.
 
