@@ -193,7 +193,7 @@ These findings come from the closure record, the clock table, the hand-off check
 Release 1.1
 -----------
 
-These findings come from a review of release 1.0 and from the work on the outline and spare cells of release 1.1. Runs 13 to 16 are in the run table.
+These findings come from a review of release 1.0 and from the work on the outline and spare cells of release 1.1. Runs 13 to 17 are in the run table.
 
 .. list-table::
    :header-rows: 1

@@ -8,6 +8,8 @@ Empty build folders
 
 Besides run 15's ``make signoff``, ``make -n views``, ``make -n closure`` and ``make -n clock-table`` in a clean clone with an empty build folder each start with synthesis and then list the layout stages (18, 12 and 12 stage runs of the layout tool), where 1.0 stopped at once for want of the netlist. Those three were dry runs only; their real runs happened inside run 17's ``make release``, after synthesis.
 
+The floorplan check fails on 1.0's outline: commit dfd55c8 placed again from the same netlist, and the current ``flow/check_floorplan.py`` run on its placement, gave "FAIL the floorplan's sum is 63.2% of the core, under 66%" with 321 checks passed, 1 failed and exit status 1. On run 15's layout it passes all 322.
+
 Result
 ------
 

@@ -21,7 +21,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 | Throughput | 368.64 Msample/s | 368.73 Msample/s | 368.73 Msample/s | sign-off bench |
 | Die area | at most 46,733 um² (the 1.0 outline) | 254.826 x 159.840 um, 40,731 um² | 263.844 x 177.120 um, 46,732 um² | sign-off goal |
 | Core by the floorplan's sum | 66% at the start | 72.9% (250.506 x 155.520 um) | 63.2% | `make check-floorplan` |
-| Spare cells | about 1% of the cell area | 43 groups, 559 cells, 72 um² (1.0% of the cells' area) | none | `make spare-list` |
+| Spare cells | none; release 1.1 aims at about 1% of the cell area | 43 groups, 559 cells, 72 um² (1.0% of the cells' area) | none | `make spare-list` |
 | Size | about 81,000 cells | 47,363 cells after synthesis at `HIDDEN` = 6, the top of its range | 47,363 | sign-off |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% and 99.1%; 29 of 30 and 18 of 20 caught | the same | sign-off |
 | Routing and DRC | no violation | 0 router violations, 0 DRC violations in the judged rules | the same | sign-off |
