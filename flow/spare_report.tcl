@@ -15,6 +15,33 @@ proc fail {text} {
   incr failures
 }
 
+# Read the table of changed connections
+# A spare cell with rows in the table is in use: its listed pins must be on their new nets, and its
+# other pins stay tied or open as on a free cell.
+set connections [dict create]
+set used_file [expr {[info exists ::env(SPARE_USED_FILE)] ? $::env(SPARE_USED_FILE) : ""}]
+if {$used_file ne ""} {
+  set stream [open $used_file]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set lines [lsearch -all -inline -not -glob $lines #*]
+  if {[lindex $lines 0] ne [join {cell pin net_before net_after} \t]} {
+    error "$used_file: the header is not cell, pin, net_before, net_after"
+  }
+  set rows [lrange $lines 1 end]
+  foreach line $rows {
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      error "$used_file: unreadable row: $line"
+    }
+    lassign $fields cell pin
+    if {[regexp {^spare_[a-z0-9]+_[0-9]+_.+$} $cell]} {
+      dict set connections $cell $pin [lindex $fields 3]
+    }
+  }
+  puts "Spares: [llength $rows] changed connections in $used_file, [dict size $connections] spare cells among them"
+}
+
 # Collect the groups by name
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -26,13 +53,16 @@ if {[dict size $groups] == 0} {
   fail "no spare groups found"
 }
 
-# Check each group's ties and open outputs, and write its place and cells
+# Check each group's ties and open outputs, and write its place, cells and used cells
 set expected {
   tie TIELOx1 nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1 inv_0 INVx1 inv_1 INVx1
   buf_0 BUFx2 buf_1 BUFx2 ao22 AO22x1 xor2 XOR2x1 flop_0 SDFHx1 flop_1 SDFHx1
 }
 set table [open $::env(SPARE_FILE) w]
-puts $table [join {group x_um y_um cells} \t]
+puts $table [join {group x_um y_um cells used} \t]
+set checked [dict create]
+set used_count 0
+set used_groups 0
 dict for {group cells} $groups {
   set low_net [[[dict get $cells tie] findITerm L] getNet]
   if {$low_net eq "NULL"} {
@@ -41,13 +71,16 @@ dict for {group cells} $groups {
   set xs {}
   set ys {}
   set masters {}
+  set used {}
   foreach {cell master_prefix} $expected {
     if {![dict exists $cells $cell]} {
       fail "$group: $cell is missing"
       continue
     }
     set inst [dict get $cells $cell]
+    set inst_name [$inst getName]
     set master_name [[$inst getMaster] getName]
+    dict set checked $inst_name 1
     if {![string match ${master_prefix}_ASAP7_75t_* $master_name]} {
       fail "$group: $cell is $master_name, not $master_prefix"
     }
@@ -58,9 +91,31 @@ dict for {group cells} $groups {
     set box [$inst getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+    # Listed pins of a used cell
+    set listed [expr {[dict exists $connections $inst_name] ? [dict get $connections $inst_name] : {}}]
+    if {[dict size $listed] > 0} {
+      set pins {}
+      foreach pin [lsort [dict keys $listed]] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+          fail "$group: the table lists $inst_name/$pin, which $master_name does not have"
+          continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        if {$net_name ne [dict get $listed $pin]} {
+          fail "$group: used pin $inst_name/$pin is on $net_name, not [dict get $listed $pin]"
+        }
+        lappend pins $pin=$net_name
+      }
+      lappend used [join [list $cell $master_name {*}$pins] " "]
+    }
+
+    # Ties and open outputs
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
+      if {[$mterm getSigType] in {POWER GROUND} || [dict exists $listed [$mterm getName]]} {
         continue
       }
       set net [$iterm getNet]
@@ -85,12 +140,29 @@ dict for {group cells} $groups {
   if {$spread > 20.0} {
     fail "$group: cells spread over $spread um"
   }
-  puts $table [join [list $group [format %.1f $x] [format %.1f $y] [join $masters ,]] \t]
+  puts $table [join [list $group [format %.1f $x] [format %.1f $y] [join $masters ,] [join $used ";"]] \t]
+  if {[llength $used] > 0} {
+    incr used_count [llength $used]
+    incr used_groups
+  }
 }
 close $table
+dict for {cell pins} $connections {
+  if {![dict exists $checked $cell]} {
+    fail "the table lists $cell, which is not a spare cell of the layout"
+  }
+}
+puts "Spares: $used_count used cells in $used_groups groups"
 
 # Find register clock pins with no clock
-# The spare flops' clock pins are tied low, so they are the only ones allowed.
+# The free spare flops' clock pins are tied low, so they are the only ones allowed; a used flop
+# whose clock pin the table lists must have a clock.
+set clocked_flops 0
+dict for {cell pins} $connections {
+  if {[regexp {_flop_[01]$} $cell] && [dict exists $pins CLK]} {
+    incr clocked_flops
+  }
+}
 set register_pins 0
 set spare_pins 0
 foreach pin [all_registers -clock_pins] {
@@ -99,15 +171,18 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set name [get_full_name $pin]
-  if {[regexp {^spare_[a-z0-9]+_[0-9]+_flop_[01]/CLK$} $name]} {
-    incr spare_pins
-  } else {
+  if {![regexp {^(spare_[a-z0-9]+_[0-9]+_flop_[01])/CLK$} $name -> flop]} {
     fail "register clock pin $name has no clock"
+  } elseif {[dict exists $connections $flop CLK]} {
+    fail "used spare flop clock pin $name has no clock"
+  } else {
+    incr spare_pins
   }
 }
+set spare_expected [expr {2 * [dict size $groups] - $clocked_flops}]
 puts "Spares: [dict size $groups] groups, $register_pins register clock pins, $spare_pins of them spare flops' without a clock"
-if {$spare_pins != 2 * [dict size $groups]} {
-  fail "$spare_pins spare flop clock pins without a clock, [expr {2 * [dict size $groups]}] expected"
+if {$spare_pins != $spare_expected} {
+  fail "$spare_pins spare flop clock pins without a clock, $spare_expected expected"
 }
 if {$failures > 0} {
   error "$failures spare cell checks failed"
