@@ -106,3 +106,11 @@ equivalence-final:
 	    status=$$?; tail -n 1 eqcheck.out; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck final: not proved (exit $$status)"; exit 1; fi
 	@echo "eqcheck final: proved" && touch $(EQCHECK_FINAL_DIR)/proved
+
+# Routed netlist of release 1.2 against the changed RTL
+# The same proof runs on the netlist of the metal-only change, with the stages of the changed
+# RTL's own synthesis as hints.
+.PHONY: equivalence-eco
+equivalence-eco: eco-sources
+	@$(MAKE) --no-print-directory equivalence-final EQCHECK_FINAL_DIR=$(ECO_DIR)/equivalence \
+	  EQCHECK_FINAL_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)"

@@ -231,15 +231,25 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.md5
 	$(call run_laypnr,eco,$(ROUTE_THREADS))
 	@grep -aE '^ECO( (before|after|detailed route)|:)' $(LAYOUT_LOGS)/eco.log
 
+# A layout made by the metal-only change is built by eco-layout and read here as it stands
+ifeq ($(LAYOUT_FROM),eco)
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def:
+	@test -f $@ || { echo "Layout: $@ is missing, run make eco-layout first"; exit 1; }
+else
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.md5
 	$(call run_laypnr,finish,$(ROUTE_THREADS))
+endif
 
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/4_2_scan_hold.def: $(LAYOUT_DIR)/4_2_scan_hold.odb
 $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
 $(LAYOUT_DIR)/5_3_eco.def $(LAYOUT_DIR)/reports/5_3_eco.rpt: $(LAYOUT_DIR)/5_3_eco.odb
+ifeq ($(LAYOUT_FROM),eco)
+$(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef: $(LAYOUT_DIR)/6_final.odb
+else
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef: \
   $(LAYOUT_DIR)/6_final.odb
+endif
 
 # Fail on any violation that the router left
 layout-route-check: $(LAYOUT_DIR)/5_route.odb
@@ -386,7 +396,7 @@ $(VIEWS_DIR)/dpd.gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
 
 # Check the models against the flat routed timing, one mode and corner a session
-LIBERTY_MODELS ?= views
+LIBERTY_MODELS ?= views/1.1
 LIBERTY_CHECK_DIR = $(LAYOUT_DIR)/liberty
 LIBERTY_FLAT = $(LIBERTY_CHECK_DIR)/flat_func_ss.txt $(LIBERTY_CHECK_DIR)/flat_func_tt.txt \
   $(LIBERTY_CHECK_DIR)/flat_func_ff.txt $(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt
@@ -456,12 +466,14 @@ closure: $(CLOSURE_LAYOUT)
 # Check the spare cells and list them, in each mode a session
 SPARE_DIR ?= $(LAYOUT_DIR)/spares
 SPARE_LIST ?= doc/spares.rst
+SPARE_USED_FILE ?=
 .PHONY: spare-list
 spare-list: $(LAYOUT_DIR)/6_final.odb flow/spare_report.tcl flow/spare_list.py flow/corners.tcl
 	@mkdir -p $(SPARE_DIR)
 	@for mode in func scan_shift; do \
 	  echo "Spares: $$mode mode, log $(SPARE_DIR)/spares_$$mode.log"; \
 	  $(LAYOUT_ENV) SDC_FILE=constraints/dpd_$$mode.sdc CORNERS=ss SPARE_FILE=$(SPARE_DIR)/spares_$$mode.tsv \
+	    SPARE_USED_FILE=$(SPARE_USED_FILE) \
 	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/spare_report.tcl > $(SPARE_DIR)/spares_$$mode.log 2>&1 \
 	    || { grep -a '^FAIL' $(SPARE_DIR)/spares_$$mode.log | head -20; tail -3 $(SPARE_DIR)/spares_$$mode.log; exit 1; }; \
 	  grep -a '^Spares' $(SPARE_DIR)/spares_$$mode.log; \
