@@ -65,6 +65,30 @@ module four_state_tb;
     .scan_out      (scan_out)
   );
 
+`ifdef TRIGGER_FLOPS
+  // Release 1.2's TRIGGER register and its two synchronizer stages
+  // They are read at the QN pins of their spare flops, which release 1.1's netlist
+  // also has but never clocks. The bench writes no register, so TRIGGER stays clear
+  // and every QN must be 1.
+  localparam int FLOPS = 3;
+
+  wire [FLOPS-1:0] flop_qn = {dut.spare_capture_02_flop_1.QN, dut.spare_capture_02_flop_0.QN,
+                              dut.spare_control_02_flop_0.QN};
+  string flop_names [FLOPS] = '{"TRIGGER (spare_control_02_flop_0)", "trigger first stage (spare_capture_02_flop_0)",
+                                "trigger second stage (spare_capture_02_flop_1)"};
+  int failed_by_flop [FLOPS];
+
+  // Report when each flop first turns known
+  for (genvar index = 0; index < FLOPS; index++) begin : g_flop_known
+    initial begin
+      wait (!$isunknown(flop_qn[index]));
+      $display("%s: QN known (%b) at %0.3f ns", flop_names[index], flop_qn[index], $realtime);
+    end
+  end
+`else
+  localparam int FLOPS = 0;
+`endif
+
   always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
   always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
 
@@ -90,6 +114,9 @@ module four_state_tb;
   // Sample the outputs at the end of the time step before each falling clk_core edge
   clocking sample @(negedge clk_core);
     input #1step tx_out_valid, tx_out_data, ahb_hreadyout, ahb_hresp, clk_div4_out, scan_out;
+`ifdef TRIGGER_FLOPS
+    input #1step flop_qn;
+`endif
   endclocking
 
   int passed = 0;
@@ -111,6 +138,20 @@ module four_state_tb;
       end
     end
   endtask
+
+`ifdef TRIGGER_FLOPS
+  task automatic check_flop(input int index, input int cycle, input logic qn);
+    if (qn === 1'b1) begin
+      passed++;
+    end else begin
+      failed++;
+      failed_by_flop[index]++;
+      if (failed <= SHOW_FAILURES) begin
+        $display("  FAIL cycle %0d (%0.3f ns): %s QN is %b, not 1", cycle, $realtime, flop_names[index], qn);
+      end
+    end
+  endtask
+`endif
 
   // Read one word over the bus
   int bus_reads = 0;
@@ -173,6 +214,9 @@ module four_state_tb;
     // Check every clk_core cycle from there on
     $display("checking %0d outputs on each of %0d clk_core cycles from %0d cycles after the release",
              OUTPUTS, CHECK_CYCLES, RELEASE_CYCLES);
+    if (FLOPS > 0) begin
+      $display("checking %0d trigger flops on the same cycles", FLOPS);
+    end
     bus_running = 1'b1;
     for (int cycle = 1; cycle <= CHECK_CYCLES; cycle++) begin
       @(sample);
@@ -185,6 +229,11 @@ module four_state_tb;
       check(4, cycle, !$isunknown(sample.clk_div4_out), sample.clk_div4_out === 1'b1,
             $sformatf("%b", sample.clk_div4_out));
       check(5, cycle, sample.scan_out === 16'd0, 1'b0, $sformatf("%h, not 0", sample.scan_out));
+`ifdef TRIGGER_FLOPS
+      for (int index = 0; index < FLOPS; index++) begin
+        check_flop(index, cycle, sample.flop_qn[index]);
+      end
+`endif
       if (cycle % REPORT_EVERY == 0) begin
         $display("cycle %0d: %0d passed, %0d failed", cycle, passed, failed);
       end
@@ -196,8 +245,13 @@ module four_state_tb;
       $display("  %s: %0d of %0d cycles failed, high in %0d", output_names[index], failed_by_output[index],
                CHECK_CYCLES, high_by_output[index]);
     end
+`ifdef TRIGGER_FLOPS
+    for (int index = 0; index < FLOPS; index++) begin
+      $display("  %s: %0d of %0d cycles failed", flop_names[index], failed_by_flop[index], CHECK_CYCLES);
+    end
+`endif
     $display("  %0d bus reads completed", bus_reads);
-    if (passed + failed != OUTPUTS * CHECK_CYCLES) begin
+    if (passed + failed != (OUTPUTS + FLOPS) * CHECK_CYCLES) begin
       failed++;
       $display("  FAIL only %0d checks ran", passed + failed - 1);
     end
