@@ -100,3 +100,46 @@ sim-four-state-netlist:
 	@echo "sim: $(FOUR_STATE_NETLIST) with $$(grep -cE '_ASAP7_75t_S?L\b' $(FOUR_STATE_NETLIST)) LVT and SLVT cells named by RVT models"
 	$(call run_poppy,four_state_netlist,four_state_tb,$(FOUR_STATE_MORE_MODELS) $(FOUR_STATE_SIM_NETLIST) tests/four_state_tb.sv,)
 	@grep -qE '^[0-9]+ passed, 0 failed$$' $(FOUR_STATE_DIR)/four_state_netlist.log || { echo "sim: four_state_netlist did not pass"; exit 1; }
+
+# Release 1.2: the four-state reset check and the scan shift on the routed ECO layout
+ECO_NETLIST ?= $(ECO_DIR)/layout/6_final.v
+ECO_FOUR_STATE_DIR ?= $(ECO_DIR)/fourstate
+ECO_FOUR_STATE_SIM_NETLIST = $(ECO_FOUR_STATE_DIR)/$(notdir $(basename $(ECO_NETLIST)))_rvt.v
+ECO_SCAN_DIR ?= $(ECO_DIR)/scan
+ECO_SCAN_ODB ?= $(ECO_DIR)/layout/6_final.odb
+ECO_SCAN_CHAINS ?= $(SCAN_CHAINS)
+ECO_SPARE_FLOPS = spare_control_02_flop_0 spare_capture_02_flop_0 spare_capture_02_flop_1
+
+.PHONY: sim-four-state-eco sim-scan-eco
+
+sim-four-state-eco: SIM_DIR = $(ECO_FOUR_STATE_DIR)
+
+# Four-state check of the ECO netlist, with TRIGGER and its synchronizer flops
+sim-four-state-eco:
+	@test -s $(ECO_NETLIST) || { echo "sim: no netlist $(ECO_NETLIST)"; exit 1; }
+	@mkdir -p $(ECO_FOUR_STATE_DIR)
+	@sed -E 's/(_ASAP7_75t_)S?L\b/\1R/g' $(ECO_NETLIST) > $(ECO_FOUR_STATE_SIM_NETLIST)
+	@echo "sim: $(ECO_NETLIST) with $$(grep -cE '_ASAP7_75t_S?L\b' $(ECO_NETLIST)) LVT and SLVT cells named by RVT models"
+	$(call run_poppy,four_state_eco,four_state_tb,+define+TRIGGER_FLOPS $(FOUR_STATE_MORE_MODELS) \
+	  $(ECO_FOUR_STATE_SIM_NETLIST) tests/four_state_tb.sv,)
+	@grep -qE '^[0-9]+ passed, 0 failed$$' $(ECO_FOUR_STATE_DIR)/four_state_eco.log || { echo "sim: four_state_eco did not pass"; exit 1; }
+
+# Scan shift of the ECO database through release 1.1's chains
+# The change left the chains as they were, and its spare flops must stay off them with
+# SE and SI on their group's tie-low net. The database and the chain map are named by
+# their absolute paths, which no layout rule matches, so that this check never starts
+# synthesis or a layout.
+sim-scan-eco:
+	@test -s $(ECO_SCAN_ODB) || { echo "sim: no database $(ECO_SCAN_ODB)"; exit 1; }
+	@test -s $(ECO_NETLIST) || { echo "sim: no netlist $(ECO_NETLIST)"; exit 1; }
+	@test -s $(ECO_SCAN_CHAINS) || { echo "sim: no chain map $(ECO_SCAN_CHAINS)"; exit 1; }
+	@for flop in $(ECO_SPARE_FLOPS); do \
+	  low=$${flop%_flop_*}_low; \
+	  pins=$$(sed -n "/ $$flop (/,/;/p" $(ECO_NETLIST) | tr -d ' \n'); \
+	  if grep -qw "$$flop" $(ECO_SCAN_CHAINS); then echo "sim: $$flop is on a scan chain"; exit 1; fi; \
+	  case "$$pins" in *".SE($$low)"*) ;; *) echo "sim: $$flop SE is not on $$low: $$pins"; exit 1;; esac; \
+	  case "$$pins" in *".SI($$low)"*) ;; *) echo "sim: $$flop SI is not on $$low: $$pins"; exit 1;; esac; \
+	  echo "sim: $$flop is on no chain, SE and SI on $$low"; \
+	done
+	@$(MAKE) --no-print-directory sim-scan SCAN_ODB=$(abspath $(ECO_SCAN_ODB)) SCAN_CHAINS=$(abspath $(ECO_SCAN_CHAINS)) \
+	  SCAN_DIR=$(ECO_SCAN_DIR) SCAN_NETLIST=$(ECO_SCAN_DIR)/dpd_final.v
