@@ -211,7 +211,7 @@ Registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize
    * - 0x0000
      - INFO
      - RO
-     - bits 7:0 ``HIDDEN``; bits 15:8 interface version, 1
+     - bits 7:0 ``HIDDEN``; bits 15:8 interface version, 2
    * - 0x0004
      - STATUS
      - RO
@@ -223,7 +223,7 @@ Registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize
    * - 0x000C
      - CAPTURE
      - RW
-     - bit 0 ARM: writing 1 arms the capture; reads the arm request
+     - bit 0 ARM: writing 1 arms the capture; bit 1 TRIGGER: writing 1 requests a start without ``slot_strobe``; each bit reads its request, and writing 0 to it changes nothing
    * - 0x0010
      - SWAP_SLOT
      - RO
@@ -270,7 +270,7 @@ STATUS fields:
      - the active set
    * - 8
      - CAPTURE_ARMED
-     - the capture waits for slot_strobe
+     - the capture is armed and waits for its start
    * - 9
      - CAPTURE_RUNNING
      - the capture is recording
@@ -279,6 +279,8 @@ STATUS fields:
      - a record of 4,096 pairs is complete
 
 Bits 1 to 10 are taken from the core clock domains through synchronizers, so they follow the core a few hclk cycles late.
+
+This document describes interface version 2, which INFO bits 15:8 report. Version 1 (releases 1.0 and 1.1) lacks TRIGGER. There, CAPTURE bit 1 reads 0 and ignores writes, and a capture starts only on a rising ``slot_strobe``. Software that must run on both tells them apart by the version field.
 
 Commands
 --------
@@ -335,12 +337,16 @@ After a core reset no bank is active, and ``tx_out_data`` is zero in every slot 
 Capture
 -------
 
-Writing 1 to CAPTURE.ARM arms the capture and clears CAPTURE_DONE. An armed capture starts on the first slot after ``slot_strobe`` has been seen rising through a two-flop synchronizer on clk_div4, and records 4,096 consecutive pairs. Pair n is taken at clk_div4 edge c + n, where c is the number reported in CAPTURE_SLOT:
+Writing 1 to CAPTURE.ARM arms the capture and clears CAPTURE_DONE. An armed capture has two start requests, a rising edge of ``slot_strobe`` and CAPTURE.TRIGGER. Each reaches clk_div4 through its own two-flop synchronizer, and the capture starts on the first slot in which the synchronized ``slot_strobe`` rises or the synchronized TRIGGER is 1. It then records 4,096 consecutive pairs. Pair n is taken at clk_div4 edge c + n, where c is the number reported in CAPTURE_SLOT, whichever request started the capture:
 
 - the output record holds ``tx_out_data`` as the neighbour captures it on that edge (zero where ``tx_out_valid`` is low), which is network output c + n - 8,
 - the feedback record holds ``fb_in_data`` captured on that edge, or zero where ``fb_in_valid`` is low.
 
-c lies 2 to 4 slots after the clk_div4 edge on which ``slot_strobe`` is first seen high. When the last pair is stored, CAPTURE_RUNNING falls and CAPTURE_DONE rises. ``slot_strobe`` is ignored while the capture is not armed or is running, and an ARM write while the capture is running is ignored.
+After a start by ``slot_strobe``, c lies 2 to 4 slots after the clk_div4 edge on which ``slot_strobe`` is first seen high. After a start by TRIGGER, c lies 2 to 5 slots after the last clk_div4 edge before the end of the CAPTURE write that completed the request, which is the write that set the later of ARM and TRIGGER. The RTL takes 2 slots for a TRIGGER written to an armed capture, and 3 when ARM is written with TRIGGER or after it, because the capture must be armed first. When the last pair is stored, CAPTURE_RUNNING falls and CAPTURE_DONE rises.
+
+To take a record, write 0x3 (ARM and TRIGGER) to CAPTURE, wait until STATUS.CAPTURE_DONE reads 1, and then read the capture windows. Do not wait for CAPTURE_RUNNING instead. It is high for only 4,096 slots (11.1 us), so software that reads STATUS every 30 us would never see it. To start on the strobe, write 0x1 and wait for CAPTURE_DONE in the same way.
+
+ARM clears once the hclk side sees the capture armed, and TRIGGER once it sees the capture running. A TRIGGER written while no capture is armed stays set until ARM is written. ``slot_strobe`` is ignored while the capture is not armed or is running, and ARM and TRIGGER writes while the capture is running are ignored.
 
 A read of a capture window returns the pair stored at that moment. The read crosses into clk_div4 and back, so it takes wait states.
 
@@ -353,15 +359,15 @@ Resets
    * - Event
      - Outcome
    * - ``rst_core_n`` low, alone
-     - The stream ports, layers, capture and command execution are reset, and ``tx_out_valid`` is low from the second clk_div4 edge after ``rst_core_n`` falls. The dividers keep running. No bank is active afterwards, a pending activation is dropped, a running capture stops (CAPTURE_DONE stays 0) and the arm is cleared. The SRAM contents are kept. The AHB side keeps running, and commands and capture reads end with ERROR while the core is in reset.
+     - The stream ports, layers, capture and command execution are reset, and ``tx_out_valid`` is low from the second clk_div4 edge after ``rst_core_n`` falls. The dividers keep running. No bank is active afterwards, a pending activation is dropped, a running capture stops (CAPTURE_DONE stays 0), the arm is cleared and TRIGGER is kept. The SRAM contents are kept. The AHB side keeps running, and commands and capture reads end with ERROR while the core is in reset.
    * - ``rst_core_n`` rising
      - The core leaves reset on a phase-0 edge (edge 0) at most 12 clk_core cycles after ``rst_core_n`` rises. The divider counter loads phase 0 on the edge after the synchronized request falls, so clk_div2 and clk_div4 can show one irregular (shortened or lengthened) period then, while the core is still held in reset. The sample captured at edge 0 is slot 0, the first one accepted.
    * - ``hresetn`` low, alone
-     - The AHB slave, the arm request and the command handshake on the hclk side are reset. The datapath keeps running with its active bank and set, and a running capture goes on. A command in flight is carried out whole or not at all, and until the core has finished it, BUSY reads 1 and accesses to COMMAND and LINE wait. The line buffer and COMMAND keep their contents.
+     - The AHB slave, the ARM and TRIGGER requests and the command handshake on the hclk side are reset, so CAPTURE reads 0. The datapath keeps running with its active bank and set, and a running capture goes on. A command in flight is carried out whole or not at all, and until the core has finished it, BUSY reads 1 and accesses to COMMAND and LINE wait. The line buffer and COMMAND keep their contents.
    * - ``hresetn`` rising
      - The AHB slave is out of reset at the first hclk edge that samples ``hresetn`` high, and accepts the address phase that ends on that edge.
    * - ``scan_mode`` high
-     - Both internal resets are held asserted, and every SRAM's chip enable is held off, so a shift writes no SRAM.
+     - Both internal resets are held asserted, which clears ARM and TRIGGER as ``hresetn`` does, and every SRAM's chip enable is held off, so a shift writes no SRAM.
    * - ``scan_mode`` falling
      - The core leaves reset as after ``rst_core_n``, on a phase-0 edge, whatever state the shift left in the dividers. The hclk side leaves reset two hclk edges after scan_mode falls.
 
@@ -391,11 +397,21 @@ Requests that meet
      - the write goes first, and the read is served in the next cycle without a write; it returns the pair stored then
    * - capture read and core reset
      - ERROR
-   * - ARM and a running capture
-     - ARM is ignored
+   * - ARM and TRIGGER in one write (0x3)
+     - the capture is armed and starts without ``slot_strobe``
+   * - TRIGGER while no capture is armed
+     - TRIGGER stays set, and the capture starts as soon as a later ARM has armed it
+   * - ARM or TRIGGER and a running capture
+     - ignored, and the request is cleared at once
+   * - TRIGGER and core reset
+     - TRIGGER is kept. The core reset clears the arm, and an ARM written while STATUS.CORE_RESET reads 1 is dropped. A write of 0x3 that a core reset meets before the capture starts therefore leaves CAPTURE at 0x2, and the first ARM after the reset starts a capture without ``slot_strobe``.
+   * - TRIGGER write and ``hresetn`` in the next hclk cycle, while TRIGGER crosses
+     - TRIGGER may or may not reach the core before ``hresetn`` clears it, so an armed capture may or may not start. The same holds for ARM in a write of 0x3, so the capture may start, wait armed for ``slot_strobe``, or stay unarmed. Every outcome is allowed.
+   * - TRIGGER and ``slot_strobe`` resting high
+     - the capture starts on TRIGGER; a strobe that stays high neither starts a capture nor holds one back
    * - activation and a running capture
      - both go on; the record shows the transition
    * - ``slot_strobe`` while not armed or while running
      - ignored
-   * - capture windows and CAPTURE.ARM in any order
+   * - capture windows and CAPTURE writes in any order
      - free: reads never disturb a record

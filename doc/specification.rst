@@ -68,7 +68,7 @@ Each convolution layer is one parameterized module with Cin inputs, Cout outputs
 
 Activations are 16 bits wide with 10 fractional bits, the format that Section IV of the published architecture uses. Layers 1 and 2 end in ReLU6 and layer 3 in saturation. ReLU6 is the activation that Section III reports as the better choice for this network.
 
-The coefficients are trained off the block by indirect learning, as in Section IV of the published architecture. The capture unit gives software the two streams that training needs: the predistorted output and the PA feedback, recorded over the same 4,096 slots so that they stay aligned sample by sample. The capture starts on a slot strobe.
+The coefficients are trained off the block by indirect learning, as in Section IV of the published architecture. The capture unit gives software the two streams that training needs: the predistorted output and the PA feedback, recorded over the same 4,096 slots so that they stay aligned sample by sample. The capture starts on a slot strobe, or on a trigger that software writes.
 
 Software loads and swaps coefficient sets through a 32-bit AHB-Lite slave. Each layer has an active and a shadow bank, and an activation switches all three layers to a named bank and set at one boundary slot.
 
@@ -223,6 +223,9 @@ Paths between hclk and the core clocks, and from the asynchronous inputs, pass t
    * - capture read
      - hclk, clk_div4 and back
      - request and acknowledge through synchronizers, data held
+   * - capture arm and trigger requests
+     - hclk, clk_div4
+     - two-flop synchronizers, the trigger through its own
    * - ``slot_strobe``
      - port, clk_div4
      - two-flop synchronizer
@@ -241,9 +244,9 @@ Resets
 2. When ``rst_core_n`` rises, the request leaves the synchronizer after two clk_core edges. The release then waits for the next phase-0 edge, whatever value the counter holds.
 3. On that phase-0 edge the three domain reset registers release together. It is edge 0 of the slot count in the *Campobasso-DPD interface*.
 
-After a core reset no bank is active, and every output before B + 4 is zero, where B is the boundary slot of the first activation. A core reset leaves the SRAM contents and the hclk side as they are.
+After a core reset no bank is active, and every output before B + 4 is zero, where B is the boundary slot of the first activation. A core reset leaves the SRAM contents and the hclk side as they are, except that the capture's arm request is cleared. The trigger request is kept.
 
-``hresetn`` resets the hclk logic. The fabric releases it synchronously to hclk, so it is used directly as the synchronous reset of the hclk flops, without a synchronizer. The AHB slave then serves an access in the first cycle after ``hresetn`` rises. The command fields and the line buffer are not cleared by ``hresetn``, which keeps a command in flight whole.
+``hresetn`` resets the hclk logic. The fabric releases it synchronously to hclk, so it is used directly as the synchronous reset of the hclk flops, without a synchronizer. The AHB slave then serves an access in the first cycle after ``hresetn`` rises. The command fields and the line buffer are not cleared by ``hresetn``, which keeps a command in flight whole. The capture's arm and trigger requests are cleared.
 
 Flops reset synchronously, except those inside the synchronizers, because ASAP7 has no scan flop with an asynchronous reset. Datapath registers (operands, weights, partial products and accumulators) carry no reset.
 
@@ -726,4 +729,13 @@ The RTL is frozen at the commit that this section first appears in. The first fu
 
 From now on an RTL change needs a reason from a report, a review or a failing test, and keeps this outline.
 
-One change has been made since the freeze. The activation's boundary register keeps its value through a core reset, because a reset that fell between the core's acknowledge and the bus response cleared it while the hclk side was still taking it (row 20 of the design review).
+Two changes have been made since the freeze. The activation's boundary register keeps its value through a core reset, because a reset that fell between the core's acknowledge and the bus response cleared it while the hclk side was still taking it (row 20 of the design review). Release 1.2 adds the capture trigger, which Release 1.2 change below describes.
+
+Release 1.2 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a functional change made in metal only on the spare cells of release 1.1. It adds bit 1 TRIGGER to the CAPTURE register, which starts an armed capture without ``slot_strobe``, and INFO reports interface version 2. The *Campobasso-DPD interface* gives the behaviour.
+
+The RTL gains three parts. A TRIGGER register on hclk has the same synchronous clear as the arm request and clears once the synchronized running bit is seen. A two-flop synchronizer of its own carries it into clk_div4. The capture's start condition becomes armed and (strobe rise or synchronized TRIGGER). The ``slot_strobe`` path is unchanged.
+
+The base layers, outline, ports, pins and clocks are those of release 1.1, and the timing models differ from release 1.1's only by small changes. The spare cells are connected and the touched nets routed again below M6, while M6 to M9 are kept. The TRIGGER register and its synchronizer are spare scan flops whose scan pins stay tied low, so they are not on the scan chains. Bench runs trigger and trigger_resets check the new behaviour.
