@@ -333,11 +333,12 @@ LAYOUT_VIEWS = $(VIEWS_DIR)/dpd.lef $(VIEW_MODELS) $(VIEW_LARGE)
 views: $(LAYOUT_VIEWS)
 	$(PYTHON) flow/check_views.py $(VIEWS_DIR)
 
-$(VIEWS_DIR)/dpd.lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl flow/view_title.py
+$(VIEWS_DIR)/dpd.lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl flow/lef_pin_order.py flow/view_title.py
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	@echo "Views: abstract, log $(LAYOUT_LOGS)/views_abstract.log"
 	@$(LAYOUT_ENV) VIEW_FILE=$@ $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/abstract.tcl \
 	  > $(LAYOUT_LOGS)/views_abstract.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/views_abstract.log; exit 1; }
+	@$(PYTHON) flow/lef_pin_order.py $@
 	@$(PYTHON) flow/view_title.py $@ "dpd abstract, written by make views (flow/abstract.tcl)"
 
 # Time the models without the boundary driver, which would be counted into every arc
@@ -465,7 +466,7 @@ closure: $(CLOSURE_LAYOUT)
 
 # Check the spare cells and list them, in each mode a session
 SPARE_DIR ?= $(LAYOUT_DIR)/spares
-SPARE_LIST ?= doc/spares.rst
+SPARE_LIST ?= $(SPARE_DIR)/spares.rst
 SPARE_USED_FILE ?=
 .PHONY: spare-list
 spare-list: $(LAYOUT_DIR)/6_final.odb flow/spare_report.tcl flow/spare_list.py flow/corners.tcl
