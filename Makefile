@@ -101,13 +101,20 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py
 
-# Everything CI runs
-ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan spare-list early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure
+# Everything CI runs, release 1.1 first and then the metal-only change of release 1.2
+ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan spare-list early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure \
+  eco-synth eco-layout equivalence-eco sim-four-state-eco sim-scan-eco eco-spare-list bench-eco
+
+# Sign-off: lock, design and bench of release 1.2 on its patched RTL and bench
+.PHONY: bench-eco
+bench-eco: eco-sources
+	$(SIGNOFF) run signoff/dpd_eco.toml --only lock,design,bench --out build/signoff-bench-eco
 
 # Release 1.2's layout, read by the layout rules in a make of its own
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_FROM=eco VIEWS_COMMIT=views/1.2 \
   LIBERTY_MODELS=views/1.2 LIBERTY_CHECK_RECORD=runs/liberty-check-1.2.txt CLOCK_TABLE=runs/clock-table-1.2.txt \
-  CLOSURE_AGAINST=runs/closure-1.1.tsv SPARE_USED_FILE=$(ECO_LAYOUT_DIR)/reports/eco_connections.tsv \
+  CLOSURE_AGAINST=runs/closure-1.1.tsv CLOSURE_EXCERPT=runs/closure-record-1.2.txt \
+  SPARE_USED_FILE=$(ECO_LAYOUT_DIR)/reports/eco_connections.tsv SPARE_LIST=doc/spares.rst \
   ROUTE_PICTURE=doc/layout_route.png CLOCK_PICTURE=doc/clock_trees.png IR_CONFIG=dpd_eco IR_DIR=$(ECO_DIR)/ir
 
 .PHONY: eco eco-views eco-views-release eco-check-liberty eco-closure eco-clock-table eco-spare-list eco-pin-list \
