@@ -532,6 +532,17 @@ foreach change $changes {
 close $table
 puts "ECO: [llength $changes] connections changed on [dict size $touched] nets, [dict size $used] spare groups used"
 
+# Write the RTL register that each used spare flop builds
+# The equivalence proof names the flops after them, since it pairs registers by name.
+set registers [open $layout_dir/reports/eco_registers.tsv w]
+puts $registers "# Written by flow/spare_eco.tcl: the register of the changed RTL that each used spare flop builds"
+puts $registers [join {cell register} \t]
+foreach {flop register} [list $trigger_flop u_control.capture_trigger $stage_flop u_capture.u_trigger_sync.stage \
+    $sync_flop u_capture.u_trigger_sync.q] {
+  puts $registers [join [list [$flop getName] $register] \t]
+}
+close $registers
+
 # Remove the wires of the touched nets
 # They are routed again in a session of their own, with every other net held.
 dict for {name unused} $touched {
