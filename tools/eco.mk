@@ -83,6 +83,20 @@ $(ECO_MASKS): $(if $(ECO_BASE_DEPS),$(ECO_BASE_DIR)/6_final.gds) $(ECO_LAYOUT_DI
 	$(PYTHON) flow/mask_diff.py $(ECO_BASE_DIR)/6_final.gds $(ECO_LAYOUT_DIR)/6_final.gds --layers $(ECO_LAYERS) \
 	  --command "make eco-masks" --output $@
 
+# Release 1.1 read back from its DEF, as the change's layout is
+# The router's own database times some clock nets a few ps faster than the same layout read
+# from DEF, so the change is compared with this copy, like with like.
+ECO_BASE_COPY ?= $(ECO_DIR)/base
+$(ECO_BASE_COPY)/6_final.def: $(if $(ECO_BASE_DEPS),$(ECO_BASE_DIR)/6_final.def)
+	@mkdir -p $(@D)
+	cp $(ECO_BASE_DIR)/6_final.def $@
+$(ECO_BASE_COPY)/6_final.odb: $(ECO_BASE_COPY)/6_final.def flow/eco_finish.tcl flow/corners.tcl
+	@mkdir -p $(ECO_LOGS)
+	@echo "ECO: release 1.1 read from DEF, log $(ECO_LOGS)/base_finish.log"
+	@PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(ECO_BASE_COPY) $(LAYPNR) -threads $(ECO_THREADS) -exit flow/eco_finish.tcl \
+	  > $(ECO_LOGS)/base_finish.log 2>&1 || { tail -20 $(ECO_LOGS)/base_finish.log; exit 1; }
+$(ECO_BASE_COPY)/6_final.v $(ECO_BASE_COPY)/6_final_ss.spef $(ECO_BASE_COPY)/6_final_ff.spef: $(ECO_BASE_COPY)/6_final.odb
+
 # Time the registers that the change touched, one corner a session
 .PHONY: eco-paths
 eco-paths: $(ECO_LAYOUT_DIR)/6_final.odb flow/eco_paths.tcl

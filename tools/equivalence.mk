@@ -61,6 +61,8 @@ EQCHECK_FINAL_BUDGET ?= 1800
 
 # Prove the routed netlist against the RTL with scan shift held off
 # The netlist is not a prerequisite, so that this target never starts a layout stage.
+# EQCHECK_FINAL_REGISTERS may list spare flops (cell, register) that the copy names after the
+# RTL registers that they build, since the checker pairs registers by name.
 # The scan outputs go from both sides, because the RTL ties them to 0 and the layout drives
 # them from the chains. Filler and tap cells have no pins and no Liberty, so the copy drops them.
 equivalence-final:
@@ -70,13 +72,16 @@ equivalence-final:
 	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_FINAL_DIR)/out/stages
 
 	@echo "eqcheck final: copying $(EQCHECK_FINAL_NETLIST) without scan_out, fillers and taps"
-	@awk '/^ *scan_out,$$/ { ports++; next } \
+	@awk 'FNR == NR { if ($$0 !~ /^#/ && $$1 != "cell") { register[$$1] = $$2; listed++ }; next } \
+	    /^ *scan_out,$$/ { ports++; next } \
 	    /^ *output \[15:0\] scan_out;$$/ { sub(/output/, "wire"); outputs++ } \
 	    /^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/ { dropped++; next } \
+	    /^ *SDF[A-Za-z0-9_]+ [^ ]+ \(/ && ($$2 in register) { $$2 = "\\" register[$$2] "$$_DFF_P_ "; renamed++ } \
 	    { print } \
-	    END { printf "eqcheck final: %d filler and tap cells dropped\n", dropped > "/dev/stderr"; exit !(ports == 1 && outputs == 1) }' \
-	    $(EQCHECK_FINAL_NETLIST) > $(EQCHECK_FINAL_DIR)/out/$(SYNTH_TOP).v \
-	    || { echo "eqcheck final: scan_out is not a single port of the netlist"; exit 1; }
+	    END { printf "eqcheck final: %d filler and tap cells dropped, %d of %d listed registers renamed\n", dropped, renamed, listed > "/dev/stderr"; \
+	          exit !(ports == 1 && outputs == 1 && renamed == listed) }' \
+	    $(or $(EQCHECK_FINAL_REGISTERS),/dev/null) $(EQCHECK_FINAL_NETLIST) > $(EQCHECK_FINAL_DIR)/out/$(SYNTH_TOP).v \
+	    || { echo "eqcheck final: scan_out is not a single port of the netlist, or a listed register is missing"; exit 1; }
 
 	@echo "eqcheck final: writing the reference without scan_out"
 	@gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
@@ -113,4 +118,5 @@ equivalence-final:
 .PHONY: equivalence-eco
 equivalence-eco: eco-sources
 	@$(MAKE) --no-print-directory equivalence-final EQCHECK_FINAL_DIR=$(ECO_DIR)/equivalence \
-	  EQCHECK_FINAL_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)"
+	  EQCHECK_FINAL_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)" \
+	  EQCHECK_FINAL_REGISTERS=$(ECO_LAYOUT_DIR)/reports/eco_registers.tsv
