@@ -128,6 +128,11 @@ eco-views eco-views-release eco-check-liberty eco-closure eco-clock-table eco-sp
 eco-report: eco-layout
 	@$(ECO_MAKE) layout-final-report
 
+# Closure record of release 1.1 read back from its DEF, whose worst figures runs/closure-1.1.tsv holds
+.PHONY: eco-base-closure
+eco-base-closure: $(ECO_DIR)/base/6_final.odb
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR)/base LAYOUT_FROM=eco CLOSURE_AGAINST= closure
+
 # Route and clock pictures of release 1.2; the placement and congestion pictures stay release 1.1's
 eco-pictures: eco-layout
 	@$(ECO_MAKE) doc/layout_route.png doc/clock_trees.png
