@@ -162,13 +162,13 @@ proc below_held {net} {
 
 # Pick the copy of a signal that a new load joins
 # Of the signal's net and its buffered copies, the nearest one whose wires stay below the
-# held layers is taken, since its wires are routed again.
+# held layers is taken, since its wires are routed again. A port's own net feeds only buffers.
 proc copy_for {signal inst} {
   lassign [centre $inst] x y
   set best ""
   set best_distance 1e9
   foreach net [buffer_tree [unbuffer $signal]] {
-    if {![below_held $net]} {
+    if {![below_held $net] || ([llength [$net getBTerms]] > 0 && ![is_a $inst BUF])} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -405,19 +405,23 @@ proc nearest_leaf {leaves inst} {
 
 # Build the TRIGGER register
 # The flop keeps its complement on QN. The next state is ~rst_hclk & (write of bit 1 | TRIGGER),
-# both gated by ~running_sync, which the arm write enable already holds.
-set trigger_group [take_group control $arm_flop {flop_0 ao22 inv_0 inv_1 nand2_0}]
+# both gated by ~running_sync, which the arm write enable already holds. Write data bit 1 comes
+# through a spare buffer on the port's net, since its own buffer's net runs on M6 and M7.
+set trigger_group [take_group control $arm_flop {flop_0 ao22 inv_0 inv_1 nand2_0 buf_0}]
 set trigger_flop [spare $trigger_group flop_0]
 set trigger_low [new_net u_control.capture_trigger_n]
 set trigger [new_net u_control.capture_trigger]
 set trigger_hold [new_net u_control.trigger_hold]
 set trigger_next_n [new_net u_control.trigger_next_n]
 set trigger_next [new_net u_control.trigger_next]
+set write_data [new_net u_control.write_data_1]
 wire $trigger_flop QN $trigger_low
 wire [spare $trigger_group inv_0] A $trigger_low
 wire [spare $trigger_group inv_0] Y $trigger
+wire [spare $trigger_group buf_0] A $hwdata_net
+wire [spare $trigger_group buf_0] Y $write_data
 wire [spare $trigger_group ao22] A1 $write_enable
-wire [spare $trigger_group ao22] A2 $hwdata_net
+wire [spare $trigger_group ao22] A2 $write_data
 wire [spare $trigger_group ao22] B1 $not_running
 wire [spare $trigger_group ao22] B2 $trigger
 wire [spare $trigger_group ao22] Y $trigger_hold
