@@ -17,9 +17,9 @@ ECO_INPUTS_spare_eco = flow/spare_eco.tcl $(ECO_BASE_DIR)/6_final.odb
 ECO_INPUTS_eco_route = flow/eco_route.tcl $(ECO_LAYOUT_DIR)/eco_unrouted.def $(ECO_LAYOUT_DIR)/eco_nets.txt
 ECO_INPUTS_eco_finish = flow/eco_finish.tcl flow/corners.tcl $(ECO_LAYOUT_DIR)/6_final.def
 
-.PHONY: eco-layout eco-route-check eco-masks eco-force
+.PHONY: eco-layout eco-route-check eco-masks eco-force eco-table-check
 
-eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.gds eco-route-check eco-masks
+eco-layout: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/6_final.gds eco-route-check eco-table-check eco-masks
 
 # Rewrite a stage's md5 list only when an input or the tool changed
 $(ECO_LAYOUT_DIR)/%.md5: eco-force
@@ -68,6 +68,12 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.def flow/gds.py
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(KLAYOUT) -zz -rd source=$< -rd target=$@ \
 	  -r flow/gds.py > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 	@grep -E '^GDS: (top|cells)' $(ECO_LOGS)/gds.log
+
+# Hold the committed table of changed connections equal to the one that the stage wrote
+eco-table-check: $(ECO_LAYOUT_DIR)/eco_unrouted.def
+	@cmp -s eco/connections.tsv $(ECO_LAYOUT_DIR)/reports/eco_connections.tsv \
+	  || { echo "ECO: eco/connections.tsv differs from $(ECO_LAYOUT_DIR)/reports/eco_connections.tsv"; exit 1; }
+	@echo "ECO: eco/connections.tsv equals the stage's table, $$(grep -vc '^#' eco/connections.tsv) lines"
 
 # Fail on any violation that the router left, or on a log without the count
 eco-route-check: $(ECO_LAYOUT_DIR)/eco_routed.def
