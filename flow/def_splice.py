@@ -70,12 +70,16 @@ def main():
         key = name if name in nets else escaped[name]
         if key not in nets or key not in routed_nets:
             sys.exit(f"Splice: net {name} is missing from one of the layouts")
-        if not any("ROUTED" in line for line in routed_nets[key]):
-            sys.exit(f"Splice: net {name} has no wires in {args.routed}")
         pins_before = re.findall(r"\( (\S+) (\S+) \)", nets[key][0] + "".join(nets[key][1:]).split("+")[0])
         pins_after = re.findall(r"\( (\S+) (\S+) \)", routed_nets[key][0] + "".join(routed_nets[key][1:]).split("+")[0])
         if sorted(pins_before) != sorted(pins_after):
             sys.exit(f"Splice: net {name} connects other pins in {args.routed}")
+
+        # A net with two pins or more must have come back routed
+        if len(pins_after) > 1 and not any("ROUTED" in line for line in routed_nets[key]):
+            sys.exit(f"Splice: net {name} has no wires in {args.routed}")
+        if len(pins_after) < 2:
+            print(f"Splice: net {name} has {len(pins_after)} pin and no wires")
         nets[key] = routed_nets[key]
 
     with open(args.output, "w") as output:
