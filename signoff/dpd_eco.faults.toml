@@ -6,7 +6,7 @@
 [[fault]]
 name = "eco_trigger_start_left_out"
 patch = "tests/faults/eco_trigger_start_left_out.patch"
-build = "make eco-layout ECO_BASE_DEPS="
+build = "make build/eco/layout/6_final.odb build/eco/layout/6_final.gds ECO_BASE_DEPS="
 fails = "equiv"
 needs = ["build/layout/6_final.odb", "build/layout/6_final.gds", "build/layout/6_final.def"]
 
