@@ -112,11 +112,65 @@ equivalence-final:
 	    if [ $$status -ne 0 ]; then echo "eqcheck final: not proved (exit $$status)"; exit 1; fi
 	@echo "eqcheck final: proved" && touch $(EQCHECK_FINAL_DIR)/proved
 
-# Routed netlist of release 1.2 against the changed RTL
-# The same proof runs on the netlist of the metal-only change, with the stages of the changed
-# RTL's own synthesis as hints.
-.PHONY: equivalence-eco
+# Routed netlist of release 1.2 against the changed RTL, in two proofs
+# The routed netlist of the change descends from release 1.1's synthesis, and the changed RTL's
+# synthesis only guides the checker, so a direct proof with its stages as hints ended with no
+# answer. The changed RTL is proved equal to its synthesis, and that netlist to the routed one.
+.PHONY: equivalence-eco equivalence-pair
 equivalence-eco: eco-sources
-	@$(MAKE) --no-print-directory equivalence-final EQCHECK_FINAL_DIR=$(ECO_DIR)/equivalence \
-	  EQCHECK_FINAL_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)" \
-	  EQCHECK_FINAL_REGISTERS=$(ECO_LAYOUT_DIR)/reports/eco_registers.tsv
+	@$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)" \
+	  EQCHECK_DIR=$(ECO_DIR)/equivalence-synth
+	@$(MAKE) --no-print-directory equivalence-pair EQCHECK_PAIR_DIR=$(ECO_DIR)/equivalence \
+	  EQCHECK_PAIR_GOLDEN=$(ECO_DIR)/synth/$(SYNTH_TOP).v EQCHECK_PAIR_CANDIDATE=$(ECO_LAYOUT_DIR)/6_final.v \
+	  EQCHECK_PAIR_BOXES=$(ECO_DIR)/equivalence-synth/out/ref.v.boxes \
+	  EQCHECK_PAIR_REGISTERS=$(ECO_LAYOUT_DIR)/reports/eco_registers.tsv
+
+# Prove a routed netlist against a synthesized one, with scan shift held off
+# Both copies lose scan_out, and the routed copy its fillers and taps, as in equivalence-final.
+# The used spare flops take the names of the registers that they build.
+equivalence-pair:
+	@for file in $(EQCHECK_PAIR_GOLDEN) $(EQCHECK_PAIR_CANDIDATE) $(EQCHECK_PAIR_BOXES); do \
+	  test -f $$file || { echo "eqcheck pair: $$file is missing"; exit 1; }; done
+	@rm -rf $(EQCHECK_PAIR_DIR)/out $(EQCHECK_PAIR_DIR)/proved && mkdir -p $(EQCHECK_PAIR_DIR)/out
+	@cp $(EQCHECK_PAIR_BOXES) $(EQCHECK_PAIR_DIR)/out/golden.v.boxes
+
+	@echo "eqcheck pair: copying $(EQCHECK_PAIR_GOLDEN) without scan_out"
+	@awk '/, scan_out\);$$/ { sub(/, scan_out\);$$/, ");"); ports++ } \
+	    /^ *output \[15:0\] scan_out;$$/ { sub(/output/, "wire"); outputs++ } \
+	    { print } END { exit !(ports == 1 && outputs == 1) }' \
+	    $(EQCHECK_PAIR_GOLDEN) > $(EQCHECK_PAIR_DIR)/out/golden.v \
+	    || { echo "eqcheck pair: scan_out is not a single port of $(EQCHECK_PAIR_GOLDEN)"; exit 1; }
+
+	@echo "eqcheck pair: copying $(EQCHECK_PAIR_CANDIDATE) without scan_out, fillers and taps"
+	@awk 'FNR == NR { if ($$0 !~ /^#/ && $$1 != "cell") { register[$$1] = $$2; listed++ }; next } \
+	    /^ *scan_out,$$/ { ports++; next } \
+	    /^ *output \[15:0\] scan_out;$$/ { sub(/output/, "wire"); outputs++ } \
+	    /^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/ { dropped++; next } \
+	    /^ *SDF[A-Za-z0-9_]+ [^ ]+ \(/ && ($$2 in register) { $$2 = "\\" register[$$2] "$$_DFF_P_ "; renamed++ } \
+	    { print } \
+	    END { printf "eqcheck pair: %d filler and tap cells dropped, %d of %d listed registers renamed\n", dropped, renamed, listed > "/dev/stderr"; \
+	          exit !(ports == 1 && outputs == 1 && renamed == listed) }' \
+	    $(or $(EQCHECK_PAIR_REGISTERS),/dev/null) $(EQCHECK_PAIR_CANDIDATE) > $(EQCHECK_PAIR_DIR)/out/candidate.v \
+	    || { echo "eqcheck pair: scan_out is not a single port of the netlist, or a listed register is missing"; exit 1; }
+
+	@{ echo "input_paths:"; \
+	   echo "  - ['out/golden.v', 'out/golden.v.boxes']"; \
+	   echo "  - ['out/candidate.v', 'out/golden.v.boxes']"; \
+	   echo "verilog_design1_top: '$(SYNTH_TOP)'"; \
+	   echo "verilog_design2_top: '$(SYNTH_TOP)'"; \
+	   echo "liberty_files: $(call eqcheck_list,$(EQCHECK_LIBS))"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "clock: $(call eqcheck_list,$(EQCHECK_CLOCKS))"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "control_rule: off"; \
+	   echo "threads: 4"; \
+	   echo "budget_wall_s: $(EQCHECK_FINAL_BUDGET)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; } > $(EQCHECK_PAIR_DIR)/job.yaml
+
+	@echo "eqcheck pair: proving, log in $(EQCHECK_PAIR_DIR)/eqcheck.log"
+	@cd $$(realpath $(EQCHECK_PAIR_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; tail -n 1 eqcheck.out; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck pair: not proved (exit $$status)"; exit 1; fi
+	@echo "eqcheck pair: proved" && touch $(EQCHECK_PAIR_DIR)/proved
