@@ -15,3 +15,19 @@ dpd,setup_slack_ns,0.033686
 dpd,synth_cells,47363
 dpd,timed_endpoints,41309
 dpd,wire_length_um,556283
+dpd_eco,bench_latency_samples,8
+dpd_eco,bench_throughput_msps,368.73
+dpd_eco,cell_area_um2,8355.9
+dpd_eco,core_area_um2,26716.5
+dpd_eco,die_area_um2,40731.4
+dpd_eco,excepted_endpoints,4243
+dpd_eco,exceptions,12
+dpd_eco,hold_slack_ns,0.013551
+dpd_eco,latency_spread_samples,0
+dpd_eco,max_delays_ns,5.89084
+dpd_eco,period_ns,0.678168
+dpd_eco,power_mw,134.361
+dpd_eco,setup_slack_ns,0.033686
+dpd_eco,synth_cells,47317
+dpd_eco,timed_endpoints,41315
+dpd_eco,wire_length_um,556841
