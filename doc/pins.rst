@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 7b98e0a892a5cda8400084d2f378140583c03f19103686ecdb6c6ee5db3aaa75
-.. 6_final.v SHA-256 7e63e18d3542df1d1fec5cbeef3f9a6647eea70c6b6e04a125b2180a4dc28851
+.. 6_final.def SHA-256 24e8b1d8d18f1c74f9c7a9441fa145b3ba38b896ed2bd7acf97d911b91b75108
+.. 6_final.v SHA-256 7230d151bd2849aa6255881658d640f39d33aefe6f33be2c627bd1a1381cf285
 
 Campobasso-DPD pin list
 =======================
