@@ -264,3 +264,104 @@ These findings come from a review of release 1.0 and from the work on the outlin
      - minor
      - None in the flow. Run one make at a time in a build folder; parallel work uses its own clone and build folder.
      - seen in run 14
+
+Release 1.2 plan review
+-----------------------
+
+The plan of release 1.2, a metal-only functional change on release 1.1, was reviewed against the requirements, the released interface, the control and capture RTL and the spare cell list before the change was written. Each case below was fixed in the plan. Bench runs ``trigger`` and ``trigger_resets`` belong to the patched testbench of release 1.2 (``eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - TRIGGER was ORed with the synchronized pin ahead of the edge detector. With ``slot_strobe`` resting high, with TRIGGER left at 1 from an earlier write, or with ARM and TRIGGER on one clk_div4 edge, no rising edge is seen while the capture is armed, and it never starts.
+     - serious
+     - The synchronized TRIGGER level joins the start condition beside the strobe's edge (start = armed and (strobe rise or trigger)), so order and a high pin no longer matter and a write of 0x3 works.
+     - bench run trigger: 0x3 with the strobe low, TRIGGER before ARM, TRIGGER with the strobe resting high
+   * - 40
+     - The programming sequence waited for CAPTURE_RUNNING, which lasts 11.1 us. Software that reads STATUS every 30 us never sees it, TRIGGER stays 1, and the next captures start at once.
+     - serious
+     - TRIGGER clears once the hclk side sees the capture running, and the sequence waits for CAPTURE_DONE.
+     - bench run trigger: CAPTURE reads 0 once the capture runs, and a second ARM without TRIGGER waits for the strobe
+   * - 41
+     - A frozen check with the spare cells excepted excuses nothing that a used spare needs, since base layers and placement compare type and place, but it would pass a spare moved by detailed placement or resized for drive, which needs new base masks.
+     - serious
+     - No exception. Planted faults move one used spare flop by a site and resize another.
+     - sign-off frozen on the ECO layout; faults ``eco_spare_moved`` and ``eco_spare_resized``
+   * - 42
+     - The frozen check kept the upper masks, but the touched nets are rerouted on M2 to M7, and the router moves neighbours and clock trunks whatever their wire type, so M6 or M7 change and the check fails.
+     - serious
+     - The check holds exactly the masks that the change leaves, at least M8, M9 and their via. The touched nets are routed below M6 with every other net held as special wiring, and the changed masks are counted per layer.
+     - run 19, ``runs/masks-1.2.tsv``
+   * - 43
+     - ``hresetn`` can clear TRIGGER one hclk cycle after it is set, shorter than a clk_div4 cycle, so the capture may or may not start.
+     - minor
+     - The interface allows both outcomes, and the bench accepts either and checks that the block stays consistent.
+     - bench run trigger_resets: ``hresetn`` in the cycle after a TRIGGER write and after a 0x3 write
+   * - 44
+     - The spare check fails on any spare input that is not on its group's tie net, so it fails on the ECO layout by construction.
+     - minor
+     - The check reads the ECO's table of changed connections, holds the free cells tied and the used ones on their new nets, and lists the used cells.
+     - ``make eco-spare-list``; seen failing on a table without one used cell's rows
+
+Release 1.2
+-----------
+
+These findings come from the work on release 1.2. Runs 18 to 21 are in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - An incremental reroute of the touched nets on the routed database left 0 violations but changed 12 masks, M2 to M7 and V1 to V6, since 8 touched nets took M6 or M7. Taking the global router's capacity off M6 and M7 changed nothing, and lowering the routing layers to M5 on the routed database made the detailed router report 155,626 violations.
+     - serious
+     - The touched nets are routed in a session of their own from DEF, with every other net held as special wiring, and spliced back. A new load joins the copy of its signal whose wires stay below M6. 8 masks change, M2 to M5 and V1 to V4.
+     - run 19, ``make eco-masks``
+   * - 46
+     - The sign-off's frozen check counts the new V1 vias on M1, though the GDS's M1 shapes are unchanged, because the vias' M1 enclosures lie inside the cells' M1 pins.
+     - minor
+     - The frozen check holds V5 to M9. The mask count shows M1 unchanged, and the documents name M2 to M5 and V1 to V4 as the changed masks.
+     - sign-off frozen; ``runs/masks-1.2.tsv``
+   * - 47
+     - The abstract LEF of release 1.1 obstructed the routed shapes of each layer, not the whole layer, so a metal-only change rewrote its obstructions and could fill gaps that a top had routed through.
+     - moderate
+     - The abstract blocks each layer in use over the whole block, with its pins in name order. Release 1.1's abstract is rewritten so, and release 1.2's equals it.
+     - sign-off rebuilt (``views/1.1/dpd.lef`` against the ECO's abstract)
+   * - 48
+     - The first ECO layout took write data bit 1 from the ``ahb_hwdata[1]`` port's own net, whose buffer net runs on M6 and M7, so the port met logic with no buffer (sign-off electrical, port_buffers).
+     - moderate
+     - A port's own net feeds only buffers: the bit comes through the trigger group's spare BUFx2.
+     - sign-off electrical
+   * - 49
+     - A layout read back from its DEF times some clock nets a few ps slower than the router's own database: the worst clk_core setup path reads +25.2 ps against +26.8 ps, the clock root net extracting to 57 resistors and 2,284 ohms against 50 and 2,009. Why was not traced.
+     - minor
+     - Release 1.2's database is read from its spliced DEF, so its closure record is compared with release 1.1 read back the same way (``make eco-base-closure``). The sign-off reads the DEF of both.
+     - ``runs/closure-1.1.tsv``, run 19
+   * - 50
+     - The project's equivalence proof of the ECO netlist against the changed RTL ended with no answer (exit 2) after 13 minutes. The checker pairs registers by name and found no partner for the three spare flops, and with the names given it still found no relation, since the hints that guide it lead to the changed RTL's own synthesis, from which the routed netlist does not descend.
+     - minor
+     - The ECO stage writes the RTL register that each used spare flop builds, and the proof's copy of the netlist takes those names. The proof runs in two steps: the changed RTL against its synthesis, and that netlist against the routed one. Seen to fail on a copy with the start gate's TRIGGER input tied low, which ended with no answer (exit 2) rather than a counterexample and so failed the target. The sign-off's own equivalence check pairs the flops unaided.
+     - ``make equivalence-eco``
+   * - 51
+     - An ARM written while the synchronized core reset is high is dropped, which the interface did not say.
+     - minor
+     - The interface states it, with the TRIGGER that a core reset keeps.
+     - bench run trigger_resets
+   * - 52
+     - The DRC sample of release 1.1 showed 220 GATE.S.1 markers, a rule that release 1.0's windows did not show. They are 20 places of 11 markers, all in rows at the edge of a placement area (the die's bottom row, the row above the capture macros and the row below the coefficient macros). At each, a gate of an AO332x1 edge or of a FILLERxp5 ends 0.5 to 1.5 nm short of its neighbours at an end that no gate in the next row continues, and the deck measures the two outer gates past it. The gates are on the 54 nm pitch. No spare cell, tap or macro shape is involved. The whole die of release 1.0 has 6 such places, none in its windows, and release 1.1 has 27, because its row above the capture macros moved 3.2 um closer to them and holds 24 AO332x1 (1.0: 3), and its last row below the coefficient macros has the other orientation. The stock gcd block of the flow shows 22 markers of the same kind.
+     - minor
+     - None. The rule is one that stock blocks break, and the sign-off does not judge it. The study ran the sign-off's deck on 1.1's windows and on a rebuild of 1.0, the rule's operations on both whole dies and the stock block, and placed abutment tests of the two cells, which mark with the gate end free and not with a row above.
+     - DRC sample of runs 17 and 20
+

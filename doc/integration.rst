@@ -3,7 +3,20 @@ Campobasso-DPD integration notes
 
 Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what you need to place, connect, time and test the block from its hand-off views. The ports and registers are described in the *Campobasso-DPD interface*, and the block's structure in the *Campobasso-DPD specification*.
 
-These notes describe release 1.1. Unless a row says otherwise, every figure comes from run 15, the whole sign-off run on the layout of commit 5bd238e, and from the closure record, clock table, pin list and spare list of that layout. Where a column names run 10, release 1.0's layout, its figures are given for comparison. The *Campobasso-DPD release notes* give the build of each release.
+These notes describe release 1.2, which changes release 1.1 in metal only. Figures that the change moved come from its sign-off and records (runs 20 and 21), and the rest from run 15, the whole sign-off run on release 1.1's layout, and from the closure record, clock table and pin list of that layout. Where a column names run 10, release 1.0's layout, its figures are given for comparison. The *Campobasso-DPD release notes* give the build of each release.
+
+What changed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a software start of the capture, CAPTURE.TRIGGER, and reports interface version 2 in INFO (see the *Campobasso-DPD interface*, Registers and Capture). It was made in metal only on release 1.1's spare cells, so for the chip these stay as they were:
+
+- **Base layers, outline, cells and pins.** The same cells stand in the same places, the pins and supply straps are unchanged, and the abstract LEF is the same file as release 1.1's (see Hand-off views).
+- **Masks.** M2 to M5 and the vias V1 to V4 change; every other layer, M1 and M6 to M9 among them, is unchanged. A fab remakes those eight masks.
+- **Clocks, budgets and behaviour** are unchanged, apart from the new register bit and the version. The new registers join existing leaf nets of the hclk and clk_div4 trees.
+- **Timing models** are rewritten from the changed layout. Read back from its DEF, the layout times some clock nets a few ps slower than release 1.1's router database did (see Hand-off views), so use release 1.2's models.
+- **Power and IR drop** barely move: the change adds three clocked flops and 19 gates, most of which switch only on a register access.
+
+Software tells release 1.2 from release 1.1 by INFO bits 15:8, which read 2 and 1. Release 1.1's views stay in ``views/1.1/`` and release 1.2's are in ``views/1.2/``.
 
 What moved in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +475,7 @@ Routing over the block
 
 The block routes its signals on M1 to M7 and carries its power grid on M1, M2 and M5 to M9. M7 holds vertical power straps every 10.8 um next to the block's signal wires, M8 holds horizontal straps every 10.8 um, and M9 holds the supply pins. Route none of your signals over the block. Use M8 and M9 over it only where your grid joins the block's straps, and reach the block's pins from outside its edge on their own layers.
 
-The abstract LEF obstructs the block's own shapes, not whole layers, so a router sees free tracks between them. Put a routing blockage over the whole block on M1 to M7, and on M8 and M9 everywhere except where your grid joins the straps.
+The abstract LEF blocks M1 to M9 over the whole block, so a router sees no free track over it, and a later metal-only change cannot meet a wire of yours there. Release 1.1's first abstract obstructed only the block's own shapes; its rewritten abstract in ``views/1.1/`` blocks whole layers too. Where your grid joins the block's straps on M8 and M9, connect to the supply pins, which the blockage does not hide.
 
 Memories
 --------
@@ -490,25 +503,31 @@ The kit gives these macros as LEF and a typical-only Liberty view, with no layou
 Spare cells
 -----------
 
-The block carries 43 groups of spare cells for fixes that change only metal and vias. Each group has two NAND2x1, two NOR2x1, two INVx1, two BUFx2, an AO22x1, an XOR2x1 and two SDFHx1 scan flops, and one TIELOx1 that holds every input of the group low, the flops' clock, data, scan enable and scan input pins among them. Every output is open. The kit has no 2-input multiplexer cell, so the AO22 with one of the group's inverters on the select serves as one. Placement moved each group to the centre of a share of its region's registers. All cells are named ``spare_REGION_NN_CELL``, the tie cell ``spare_REGION_NN_tie`` and its net ``spare_REGION_NN_low``. The spare flops are on no scan chain and in no clock tree.
+The block carries 43 groups of spare cells for fixes that change only metal and vias. Each group has two NAND2x1, two NOR2x1, two INVx1, two BUFx2, an AO22x1, an XOR2x1 and two SDFHx1 scan flops, and one TIELOx1 that holds every input of the group low, the flops' clock, data, scan enable and scan input pins among them. Every output is open. The kit has no 2-input multiplexer cell, so the AO22 with one of the group's inverters on the select serves as one. Placement moved each group to the centre of a share of its region's registers. All cells are named ``spare_REGION_NN_CELL``, the tie cell ``spare_REGION_NN_tie`` and its net ``spare_REGION_NN_low``. The free spare flops are on no scan chain and in no clock tree.
 
-The list below is written by ``make spare-list`` (``flow/spare_report.tcl`` and ``flow/spare_list.py``) from the routed database, and it is also the *Campobasso-DPD spare cells*. The same command checks that every group is complete and placed within 20 um, that every spare input is on its group's tie net, that each tie net reaches only its group, that every output is open, and that the only register clock pins without a clock are the spare flops', in both modes.
+Release 1.2 uses 22 cells of four groups: three control groups for TRIGGER, its write decode, its read-back and the version bits, and one capture group for the synchronizer and the start condition. The used flops joined the hclk and clk_div4 trees, but their scan enable and scan input stay tied, so they are on no scan chain. The chain test therefore does not cover them, and the bench runs on the RTL, the equivalence proofs of the routed netlist and the four-state run of that netlist stand in for it.
+
+The list below is written by ``make eco-spare-list`` (``flow/spare_report.tcl`` and ``flow/spare_list.py``) from release 1.2's routed database, and it is also the *Campobasso-DPD spare cells*. The same command checks that every group is complete and placed within 20 um, that every free spare input is on its group's tie net and every free output open, that each used cell's pins are on the nets that the change's table of connections (``eco/connections.tsv``) gives and its other pins tied or open, that each tie net reaches only its group, and that the only register clock pins without a clock are the free spare flops', in both modes.
 
 .. include:: spares.rst
    :start-line: 4
 
-A metal-only fix on the routed database would go as follows. It has not been tried on this block.
+Release 1.2 made its change this way, and a later metal-only fix can follow the same steps with its own connections (``flow/spare_eco.tcl``, run by ``make eco-layout``):
 
-1. Take the nearest group in the region of the fix from the list above.
-2. Clear the do-not-touch flag of the group's tie cell and tie net, which the floorplan sets so that repair leaves them alone, and disconnect from the tie net only the inputs that the fix uses. Unused inputs stay tied.
-3. Connect those inputs and the cell's output to the nets of the fix. A spare flop takes its clock from the nearest leaf net of the clock tree of its domain. Its scan enable and scan input stay tied, so it shifts nothing and is not covered by the chain test.
-4. Reroute only the touched nets on the existing placement: destroy their wires, route them incrementally and run detailed routing, as the project's hold ECO stage does for its delay cells. Base layers, cells and their places do not change.
-5. Time the result with the closure record and sign off again. A sign-off run of the fix should freeze the released database with the spare cells excepted (``spare_*``), so that the frozen check allows their new connections. ``make spare-list`` then fails on the used cells, since they are no longer tied; the check has no list of used cells yet.
+1. Write the change into a patch of the RTL so that spare cells can build it: registers with a synchronous clear in place of a reset or enable, and synchronizers from the existing two-flop module. Synthesize the changed RTL only as the reference of the equivalence proofs.
+2. Find each net of the fix by query from named registers and ports of the routed netlist, through buffers and inverter pairs, and check each gate on the way. For each function take the nearest group of its region that has the cells free.
+3. Disconnect from the tie net only the inputs that the fix uses, lifting the do-not-touch hold for the one disconnection, and connect them and the outputs. A new load joins the copy of its signal, among the net and its buffered copies, that is nearest and whose wires stay off the masks that must not change, and a port's own net feeds only buffers. A spare flop takes its clock from the nearest leaf net of its domain's tree.
+4. Remove the wires of every touched net, the tie nets included, and write the table of changed connections.
+5. Route the touched nets in a session of their own, read from DEF, with every other net held as special wiring and the routing layers limited to the masks that may change, then splice their routes back into the DEF. A plain incremental reroute on the routed database moved M6 and M7 (run 19).
+6. Write the database, netlist and parasitics from the spliced DEF, and count the changed shapes on every mask (``make eco-masks``).
+7. Prove the routed netlist equal to the changed RTL, check the spare cells against the table, and sign off with the released database frozen, no exception, and the unchanged masks held.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into ``build/layout/views/``. ``make views-release`` copies the abstract and the four Liberty models into ``views/`` in the repository and lists the size and SHA-256 of the larger views in ``views/MANIFEST.txt``, which the *Campobasso-DPD release notes* reproduce. ``make pin-list`` writes the pin list into ``doc/``.
+``make eco-views`` writes release 1.2's views from its routed database into ``build/eco/layout/views/``, and ``make eco-views-release`` copies the abstract and the four Liberty models into ``views/1.2/`` and lists the size and SHA-256 of the larger views in ``views/1.2/MANIFEST.txt``, which the *Campobasso-DPD release notes* reproduce. ``make views`` and ``make views-release`` do the same for release 1.1 into ``build/layout/views/`` and ``views/1.1/``. ``make eco-pin-list`` writes the pin list into ``doc/``.
+
+Release 1.2's database is read back from the spliced DEF of the change, and such a read times some clock nets a few ps slower than the router's own database: release 1.1's worst clk_core setup path reads +26.8 ps on the router's database and +25.2 ps read back from its DEF. Release 1.1 read back that way and release 1.2 give the same worst figure in every class of the closure record but two hold classes that the change moved (``runs/closure-record-1.2.txt``). Release 1.2's models carry that reading, and the models were not compared with release 1.1's arc by arc.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +569,7 @@ Hand-off views
      - ``doc/pins.rst``
      - every pin and strap, from the routed DEF
 
-Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The setup and hold constraints of the inputs include the block's 5% derates (10% on the SRAM macros), while the clock-to-output delays, the forwarded clock's arc and the clock insertion are written without derates, so apply your own derates to those at the chip level. The models leave out the latency-free maximum delays on ``rst_core_n`` and ``slot_strobe`` and give recovery and setup arcs against ``clk_core`` instead, which are stricter. ``make check-liberty`` compares every port group's arcs with the flat routed timing of the block at each corner (``runs/liberty-check.txt``). The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
+Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The setup and hold constraints of the inputs include the block's 5% derates (10% on the SRAM macros), while the clock-to-output delays, the forwarded clock's arc and the clock insertion are written without derates, so apply your own derates to those at the chip level. The models leave out the latency-free maximum delays on ``rst_core_n`` and ``slot_strobe`` and give recovery and setup arcs against ``clk_core`` instead, which are stricter. ``make eco-check-liberty`` compares every port group's arcs with the flat routed timing of the block at each corner (``runs/liberty-check-1.2.txt``; release 1.1's is ``runs/liberty-check.txt``). The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
 
 Open items
 ----------
@@ -559,10 +578,11 @@ These points are open or rest on estimates at this release.
 
 - Power and IR drop are estimates. They rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out. Sign-off counts the macros twice (see Power), so its power and the IR drop are pessimistic.
 - The forwarded clock leaves about 19 ps of hold margin at FF to a neighbour on ``tx_out_*``, and its own scan-shift hold at FF is +7.4 ps counted from the mean (see Forwarded clock and Margins at the ports).
-- The spare cells have not been used in a fix, and the procedure above was not tried.
 - The IR-drop analysis assumes the 50 um checkerboard of bumps described above. Real bump positions need the analysis again.
 - Three mutants of the RTL survive the testbench. Mutant 2 raises the command acknowledge one clk_core cycle early. It changes only the timing of the AHB-Lite response, which the interface leaves open, as port traces of every bench run and a core reset swept across an activation show. Mutants 105 and 114 change the enable of the scale sample register in layers 1 and 2, and ``make prove-scale`` proves that this enable cannot change a layer's result.
 - The design has 47,363 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
 - The block's GDS holds the SRAM macros as black boxes (see Memories).
+- The three flops of release 1.2's change are on no scan chain, so the chain test does not cover them (see Spare cells).
+- Release 1.2's figures and models come from its layout read back from DEF, which times some clock nets a few ps slower than release 1.1's router database (see Hand-off views).
 - Timing at the chip level with the block's Liberty models was not run.
 - The Liberty models give the clock-to-output delays, the forwarded clock's arc and the clock insertion without derates (see Hand-off views).

@@ -1,6 +1,65 @@
 Campobasso-DPD release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 adds a software start of the capture and reports interface version 2, made in metal only on release 1.1's spare cells, as a production block takes a change after its base layers have gone to the mask shop. Its figures come from run 20, the whole sign-off of release 1.2's layout with ``--record`` (SIGNOFF PASS, 31 checks passed). ``make release`` builds both releases from an empty build folder and signs off both configurations.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Function.** Bring-up and training software must start a capture without the radio's slot strobe and must tell the new block from the old one. CAPTURE bit 1 TRIGGER starts an armed capture through its own two-flop synchronizer, and INFO bits 15:8 read 2. The *Campobasso-DPD interface* gives the rules, the programming sequence (write CAPTURE = 0x3, wait for CAPTURE_DONE) and what version 1 lacks.
+- **Metal only.** The RTL and bench changes are patches (``eco/``) on the locked files, and ``make eco-layout`` makes the change on release 1.1's routed database with 22 spare cells of four groups, 69 changed connections and 42 rerouted nets (``eco/connections.tsv``). No cell was added, removed, resized or moved. M2 to M5 and V1 to V4 change, and every other mask, M1 and M6 to M9 among them, is release 1.1's (run 19, ``runs/masks-1.2.tsv``).
+- **Abstract.** The LEF blocks each used layer over the whole block, so that no top routes through a gap that a metal-only change could fill. Release 1.1's abstract is rewritten the same way and release 1.2's equals it.
+- **Checks.** The spare check reads the table of changed connections, the equivalence proof of the routed netlist names the used spare flops after their RTL registers, and the four-state and scan shift simulations run on release 1.2's netlist. The sign-off configuration ``signoff/dpd_eco.toml`` freezes release 1.1's layout with no exception and adds three planted faults: a connection left out of the ECO script, and a used spare flop moved or resized.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds on release 1.2's layout in both modes at SS and FF, and the sign-off figures are release 1.1's within 2.2 ps. Setup is +33.7 ps at SS, and hold at FF is +13.6 ps in both modes, 2.2 ps (functional) and 0.3 ps (scan shift) below release 1.1: the worst hold path now ends at ``rst_div4``'s scan input, on the clk_div4 leaf net that the two synchronizer flops joined. The new flops keep +33.7 ps (TRIGGER) and +26.4 ps (second synchronizer stage) of hold at FF. The closure record (``runs/closure-record-1.2.txt``) compares every class with release 1.1 read back from its DEF and gives the reason for the two hold classes that lost margin, and the clock table (``runs/clock-table-1.2.txt``) shows clk_div4's latest insertion 3.1 ps later at SS and its worst skew pair unchanged at 39.8 ps. Run 19 in the run table gives the ECO, and run 20 the sign-off.
+
+Views
+~~~~~
+
+The views are those of release 1.1, rebuilt from release 1.2's layout into ``views/1.2/``. The manifest below is ``views/1.2/MANIFEST.txt``, which sign-off held equal to the one that the release run rebuilt.
+
+::
+
+    # Written by make views (flow/views_manifest.py)
+    Folder: build/eco/layout/views
+
+    File                      Bytes  SHA-256
+    dpd.gds                75362000  85373c0bb5e1750b390a6a6812cb96d99b8272b1fa2cb3bbd167bdd3f2c7c85b
+    dpd_ss.spef            93326908  9a7dcc3642b1884edf3919ac607947c5e3faf2d0518acebb197b860b2848a374
+    dpd_tt.spef            93326908  9a7dcc3642b1884edf3919ac607947c5e3faf2d0518acebb197b860b2848a374
+    dpd_ff.spef            93326908  9a7dcc3642b1884edf3919ac607947c5e3faf2d0518acebb197b860b2848a374
+    dpd.def                66556600  24e8b1d8d18f1c74f9c7a9441fa145b3ba38b896ed2bd7acf97d911b91b75108
+    dpd.v                  10404514  7230d151bd2849aa6255881658d640f39d33aefe6f33be2c627bd1a1381cf285
+    dpd_func.sdc              96054  1792da5cc96a42ecebc19a04b8ccb8703bc61387f9488e3cda985e802142a975
+    dpd_scan_shift.sdc       108270  80bab7c3a56661cc978901bb94366560530a49c9c4f939ebb61b8c99e19d2378
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+These stand at release 1.2, in the sign-off command's words where it gives them. Items marked new are new in this release.
+
+- **Power and IR drop are estimates, and count the macros twice.** "The power of fakeram_256x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything", and "activity comes from a run without cell delays, so glitch power is left out". The sign-off's macro power is the macros' Liberty power (43.7 mW at TT in release 1.1) plus the specification's macro powers (48.0 mW), which the locked limits give and which the command adds to each macro, as its help says. With the specification's figure alone, release 1.1 drew 90.6 mW at TT, not 134.4 mW, and the IR drop is pessimistic by the same count. The command does what it states, and no power limit fails, so nothing is listed as pending (review row 31).
+- **The IR analysis assumes a bump grid** of 50 um, 105 VDD and 120 VSS points under 10 bumps each (``signoff/dpd.power.toml``). Real bump positions need the analysis again, and the chip's own grid shares the 3% limit with the block.
+- **DRC is judged on a sample and on the rules that stock blocks keep.** The deck runs on 84 of the die's 416 windows, and 67,589 markers in release 1.1 lie in 16 rules that stock blocks break too, which are not judged (``runs/drc-summary.txt``). Where GATE.S.1's markers lie and why they appeared in release 1.1 is now traced (review row 52).
+- **The SRAM macros are black boxes** in DRC, LVS and the GDS, and "asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins". Timing "paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only".
+- **Antennas are not checked** ("the kit has no antenna rules"), and **one set of RC rules** serves every corner.
+- **Crossings in scan shift are not searched**, and the crossing check is "structure only: Gray coding, pulse widths and the data's stability are left to the bench".
+- **The proofs of the routed netlists are not complete.** They compare only with scan_en = 0, the project's own proofs run with control_rule off (glitches on clocks and resets unchecked), and release 1.2's own proof goes through the changed RTL's synthesis in two steps (review row 50).
+- **New: the used spare flops are on no scan chain.** TRIGGER and its two synchronizer flops keep their scan pins tied, so the chain test does not cover them, and a manufacturing fault in them shows only in function. The bench, the proofs and the four-state run of the netlist cover their logic.
+- **New: the frozen check does not hold M1.** It counts the new V1 vias on M1, though the GDS's M1 shapes are unchanged (review row 46).
+- **New: release 1.2's figures come from its layout read back from DEF,** which times some clock nets a few ps slower than the router's own database did for release 1.1 (review row 49). Release 1.2 is compared with release 1.1 read back the same way.
+- **Three mutants survive** in the functional RTL. Mutant 2 raises the command acknowledge one clk_core cycle early, which moves only the AHB-Lite response by one hclk cycle, as the interface allows. Mutants 105 and 114 change the enable of the scale sample register in layers 1 and 2, which ``make prove-scale`` proves cannot reach a layer's result.
+- **Size.** The changed RTL synthesizes to 47,317 cells against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
+- **Margins.** The forwarded clock's scan-shift hold at FF is +8.5 ps in the closure record, counted from the mean clock arrival, and a neighbour clocked from ``clk_div4_out`` keeps about 19 ps of hold margin on ``tx_out_*`` at FF (review row 35). The static IR drop at SS was 2.81% on VDD against 3% in release 1.1.
+- **Weak spots of the project's own checks.** The Liberty check uses the same timer for the models and for the flat reference, so it shows that the models were written faithfully, not that the timer is right. The closure record and the spare check time with the router's timer, which reads a few ps differently from sign-off. The ECO script finds its nets through gate types of the frozen netlist and stops on any other netlist. Bench run core_reset_activate bounds SWAP_SLOT only to a window of a few slots. The bench now has 12 runs, the most that the sign-off's design check allows.
+- **Not run.** Chip-level timing with the block's Liberty models, a GDS merge with real macro layouts, a flat timing run of eight copies, and a comparison of release 1.2's Liberty models with release 1.1's arc by arc.
+
 Release 1.1
 -----------
 
@@ -113,7 +172,7 @@ Setup at TT and FF fell against 1.0, where no limit is near; at SS it rose. The 
 Views
 ~~~~~
 
-The views are those that release 1.0 lists below, rebuilt from the 1.1 layout. The manifest below is ``views/MANIFEST.txt``, which sign-off held equal to the one that run 15 rebuilt.
+The views are those that release 1.0 lists below, rebuilt from the 1.1 layout. The manifest below is ``views/1.1/MANIFEST.txt``, which sign-off held equal to the one that run 15 rebuilt. The abstract in ``views/1.1/`` was rewritten in release 1.2 to block whole layers.
 
 ::
 

@@ -738,4 +738,4 @@ Release 1.2 is a functional change made in metal only on the spare cells of rele
 
 The RTL gains three parts. A TRIGGER register on hclk has the same synchronous clear as the arm request and clears once the synchronized running bit is seen. A two-flop synchronizer of its own carries it into clk_div4. The capture's start condition becomes armed and (strobe rise or synchronized TRIGGER). The ``slot_strobe`` path is unchanged.
 
-The base layers, outline, ports, pins and clocks are those of release 1.1, and the timing models differ from release 1.1's only by small changes. The spare cells are connected and the touched nets routed again below M6, while M6 to M9 are kept. The TRIGGER register and its synchronizer are spare scan flops whose scan pins stay tied low, so they are not on the scan chains. Bench runs trigger and trigger_resets check the new behaviour.
+The base layers, outline, ports, pins and clocks are those of release 1.1, and the timing models differ from release 1.1's only by small changes. The spare cells are connected and the touched nets routed again below M6, so only the masks of M2 to M5 and V1 to V4 change. The TRIGGER register and its synchronizer are spare scan flops whose scan pins stay tied low, so they are not on the scan chains. Bench runs trigger and trigger_resets check the new behaviour.

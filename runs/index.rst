@@ -186,3 +186,33 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - 0
      - 8,356
      - Release 1.1
+   * - 18
+     - 06894ca
+     - routed, release 1.1 rebuilt from the locked RTL (routed database MD5 as run 17's)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8,356
+     - Release 1.2
+   * - 19
+     - 9685e2f
+     - metal-only change on run 18's database, four ways of routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8,356
+     - Release 1.2
+   * - 20
+     - 9685e2f
+     - sign-off of release 1.2 with ``--record``
+     - +33.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 8,356
+     - Release 1.2
