@@ -72,7 +72,7 @@ equivalence-final:
 	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_FINAL_DIR)/out/stages
 
 	@echo "eqcheck final: copying $(EQCHECK_FINAL_NETLIST) without scan_out, fillers and taps"
-	@awk 'FNR == NR { if ($$0 !~ /^#/ && $$1 != "cell") { register[$$1] = $$2; listed++ }; next } \
+	@awk 'FILENAME == ARGV[1] { if ($$0 !~ /^#/ && $$1 != "cell") { register[$$1] = $$2; listed++ }; next } \
 	    /^ *scan_out,$$/ { ports++; next } \
 	    /^ *output \[15:0\] scan_out;$$/ { sub(/output/, "wire"); outputs++ } \
 	    /^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/ { dropped++; next } \
@@ -142,7 +142,7 @@ equivalence-pair:
 	    || { echo "eqcheck pair: scan_out is not a single port of $(EQCHECK_PAIR_GOLDEN)"; exit 1; }
 
 	@echo "eqcheck pair: copying $(EQCHECK_PAIR_CANDIDATE) without scan_out, fillers and taps"
-	@awk 'FNR == NR { if ($$0 !~ /^#/ && $$1 != "cell") { register[$$1] = $$2; listed++ }; next } \
+	@awk 'FILENAME == ARGV[1] { if ($$0 !~ /^#/ && $$1 != "cell") { register[$$1] = $$2; listed++ }; next } \
 	    /^ *scan_out,$$/ { ports++; next } \
 	    /^ *output \[15:0\] scan_out;$$/ { sub(/output/, "wire"); outputs++ } \
 	    /^ *(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$/ { dropped++; next } \
