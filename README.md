@@ -16,7 +16,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 | Insertion delay, latest register at SS | 380 ps clk_core, 450 ps clk_div2 and clk_div4 | 245.6, 241.0 and 240.3 ps | 241.6, 237.5 and 232.8 ps | `make eco-clock-table` |
 | Skew within a domain and across crossings, with derates | 60 ps at SS and FF | 39.8 ps worst launch-capture pair (clk_core to clk_div4, SS) | 39.3 ps | `make eco-clock-table` |
 | SLVT share | at most 25% | 10.0% of cells (no cell changed) | 10.0% | `make check-vt` |
-| Static IR drop | at most 3% per rail | 2.52% VDD, 2.24% VSS at TT | 2.52% VDD, 2.24% VSS at TT; 2.81% and 2.42% at SS; 2.58% and 2.35% at FF | sign-off at TT, `make eco-ir-corners` |
+| Static IR drop | at most 3% per rail | 2.52% VDD, 2.24% VSS at TT; 2.81% and 2.42% at SS; 2.58% and 2.35% at FF | 2.52% VDD, 2.24% VSS at TT; 2.81% and 2.42% at SS; 2.58% and 2.35% at FF | sign-off at TT, `make eco-ir-corners` |
 | Power, sustained workload | none | 134.4 mW at TT by sign-off, about 90.6 mW with the macros counted once | 134.4 mW (90.6 mW) | sign-off |
 | Latency and throughput | at most 11 samples, fixed; 368.64 Msample/s | 8 samples, spread 0; 368.73 Msample/s | the same | sign-off bench |
 | Die area | at most 46,733 um² | 254.826 x 159.840 um, 40,731 um² | the same | sign-off goal |
