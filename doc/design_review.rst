@@ -364,4 +364,8 @@ These findings come from the work on release 1.2. Runs 18 to 21 are in the run t
      - minor
      - None. The rule is one that stock blocks break, and the sign-off does not judge it. The study ran the sign-off's deck on 1.1's windows and on a rebuild of 1.0, the rule's operations on both whole dies and the stock block, and placed abutment tests of the two cells, which mark with the gate end free and not with a row above.
      - DRC sample of runs 17 and 20
-
+   * - 53
+     - CI on the first release candidate failed at release 1.1's routed-netlist proof: with no list of renamed registers, the script that copies the netlist read the whole netlist as the list, renamed nothing else and stopped ("0 of 369451 listed registers renamed").
+     - minor
+     - The script tells the list from the netlist by file name. Release 1.1's proof and release 1.2's both passed again, and CI passed on the release commit.
+     - ``make equivalence-final``, CI

@@ -4,7 +4,7 @@ Campobasso-DPD release notes
 Release 1.2
 -----------
 
-Release 1.2 adds a software start of the capture and reports interface version 2, made in metal only on release 1.1's spare cells, as a production block takes a change after its base layers have gone to the mask shop. Its figures come from run 20, the whole sign-off of release 1.2's layout with ``--record`` (SIGNOFF PASS, 31 checks passed). ``make release`` builds both releases from an empty build folder and signs off both configurations.
+Release 1.2 adds a software start of the capture and reports interface version 2, made in metal only on release 1.1's spare cells, as a production block takes a change after its base layers have gone to the mask shop. Its figures come from run 20, the whole sign-off of release 1.2's layout with ``--record`` (SIGNOFF PASS, 31 checks passed). Release 1.2 is commit ffe8ac9: ``make release`` on it, from an empty build folder in a clean clone (run 21), rebuilt release 1.1's routed database byte for byte, made the change on it, and gave SIGNOFF PASS for both configurations with their release bars and nothing open.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

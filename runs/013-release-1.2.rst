@@ -6,7 +6,7 @@ Release 1.2 adds CAPTURE.TRIGGER and reports interface version 2, made in metal 
 Run 18: release 1.1 rebuilt
 ---------------------------
 
-``make synth layout`` on commit 06894ca, from an empty build folder, took about 15 minutes. The routed database has the MD5 of run 17's, ``df3534a74bb4e0d02767b3bca082901f``, so the locked RTL, bench and flow still make release 1.1 byte for byte. Run 21 repeats the comparison on the release commit.
+``make synth layout`` on commit 06894ca, from an empty build folder, took about 15 minutes. The routed database has the MD5 of run 17's, ``df3534a74bb4e0d02767b3bca082901f``, so the locked RTL, bench and flow still make release 1.1 byte for byte. Run 21 repeated the comparison on the release commit.
 
 Run 19: the ECO stage
 ---------------------
@@ -218,4 +218,15 @@ The study of GATE.S.1 (review row 52) ran the sign-off's DRC of release 1.1 agai
 Run 21: release
 ---------------
 
-Run 21 is ``make release`` on the release commit in a clean clone with an empty build folder. Its result is added here once it has run.
+Run 21 is ``make release`` on commit ffe8ac9 in a clean clone with an empty build folder. It took 34 minutes. Release 1.1's routed database came out with run 17's MD5 (``df3534a74bb4e0d02767b3bca082901f``) and release 1.2's with run 20's (``16fd4b496908585c741a403bd8d7c5c0``), and both configurations gave SIGNOFF PASS with their release bars::
+
+    PASS  faults       23 of 23 items passed, 167 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+    PASS  frozen       13 of 13 items passed, 169 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 98 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dpd_eco: 32 passed; not applicable: antenna, levels
+
+The records that the release rewrites came out as committed, except ``runs/liberty-check.txt``, whose lines now name the models' folder ``views/1.1``; the next commit takes it. CI (``.ci/run`` with an empty HOME, in another clean clone of ffe8ac9) passed in 17 minutes, release 1.2's part included. The run before it, on commit 1db08a2, had failed at release 1.1's routed-netlist proof: with no register list, the copy's script read the whole netlist as the list (review row 53), which commit f58131a mended.

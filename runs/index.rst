@@ -216,3 +216,13 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - 0
      - 8,356
      - Release 1.2
+   * - 21
+     - ffe8ac9
+     - release of both configurations, from an empty build folder
+     - +33.7
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 8,356
+     - Release 1.2

@@ -4,7 +4,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 
 ![Routed layout](doc/layout_route.png)
 
-**Status: release 1.2, signed off.** Release 1.2 adds CAPTURE.TRIGGER, a software start of the capture, and reports interface version 2, made in metal only on release 1.1's spare cells: 22 spare cells connected, 42 nets rerouted, no cell added, removed, resized or moved, and only the masks of M2 to M5 and V1 to V4 changed. Release 1.2 is built and signed off by `make release` on the commit that the Releases table names. The figures below come from run 20, the whole sign-off of release 1.2 (`signoff/dpd_eco.toml`, SIGNOFF PASS with 31 checks passed, antenna and levels not applicable), and from the records made on its build folder. Release 1.1 is still rebuilt byte for byte by `make layout` and signed off by `signoff/dpd.toml`.
+**Status: release 1.2, signed off.** Release 1.2 adds CAPTURE.TRIGGER, a software start of the capture, and reports interface version 2, made in metal only on release 1.1's spare cells: 22 spare cells connected, 42 nets rerouted, no cell added, removed, resized or moved, and only the masks of M2 to M5 and V1 to V4 changed. Release 1.2 is commit `ffe8ac9`: `make release` on it, from an empty build folder in a clean clone (run 21, 34 minutes), rebuilt release 1.1's routed database byte for byte (the MD5 of run 17's), made the change on it, and gave SIGNOFF PASS for both configurations with their release bars: `dpd` on release 1.1 with 31 checks passed, and `dpd_eco` on release 1.2 with 32 checks passed and nothing open. The figures below come from run 20, the whole sign-off of release 1.2 (`signoff/dpd_eco.toml`, SIGNOFF PASS with 31 checks passed, antenna and levels not applicable), and from the records made on its build folder. Release 1.1 is still rebuilt byte for byte by `make layout` and signed off by `signoff/dpd.toml`.
 
 | Target | Specification | Release 1.2 | Release 1.1, run 15 | Source |
 |---|---|---|---|---|
@@ -33,11 +33,11 @@ Closed: the specification, interface and integration notes, the reference model,
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
-| 1.2 | this commit (its release run, run 21, follows) | release 1.1 with CAPTURE.TRIGGER and interface version 2, in metal only: M2 to M5 and V1 to V4 change | `make distclean && make release` |
+| 1.2 | `ffe8ac9` (run 21) | release 1.1 with CAPTURE.TRIGGER and interface version 2, in metal only: M2 to M5 and V1 to V4 change | `git checkout ffe8ac9`, then `make distclean && make release` |
 | 1.1 | `7880d23` (run 17) | the frozen RTL in a 254.826 x 159.840 um outline, with spare cells | `git checkout 7880d23`, then `make distclean && make release`; on the 1.2 commit `make layout` rebuilds its routed database byte for byte |
 | 1.0 | `dfd55c8` (run 11) | the first sign-off, 263.844 x 177.120 um | `git checkout dfd55c8`, then `make distclean && make release` |
 
-The repository holds no tags. Release 1.2's views are in `views/1.2/` and release 1.1's in `views/1.1/`.
+The repository holds no tags. Commits after `ffe8ac9` change only documents and records. Release 1.2's views are in `views/1.2/` and release 1.1's in `views/1.1/`.
 
 ## Building and testing
 
