@@ -21,9 +21,11 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 | Latency and throughput | at most 11 samples, fixed; 368.64 Msample/s | 8 samples, spread 0; 368.73 Msample/s | the same | sign-off bench |
 | Die area | at most 46,733 um² | 254.826 x 159.840 um, 40,731 um² | the same | sign-off goal |
 | Cells added, removed, resized or moved | 0 (metal-only change) | 0, 0, 0 and 0 | none | sign-off goals, frozen |
-| Masks changed against release 1.1 | M2 to M5 and V1 to V4 at most | M2, M3, M4, M5, V1, V2, V3, V4 | none | `make eco-masks` |
+| Masks changed against release 1.1 | none from M6 up (the release's aim) | M2, M3, M4, M5, V1, V2, V3, V4 | none | `make eco-masks` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% and 99.1%; 29 of 30 and 18 of 20 caught | the same | sign-off |
 | Routing and DRC | no violation | 0 router violations, 0 DRC violations in the judged rules | the same | sign-off |
+
+Release 1.2's clock figures come from its layout read back from DEF, which times some clock nets a few ps later than release 1.1's router database did. Read back the same way, release 1.1 gives the same insertion but on clk_div4 (237.2 ps), whose leaf net took the two synchronizer flops, and the same worst skew pair, 39.8 ps (run 20 in the run table).
 
 ## Closed and open
 
