@@ -231,25 +231,15 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.md5
 	$(call run_laypnr,eco,$(ROUTE_THREADS))
 	@grep -aE '^ECO( (before|after|detailed route)|:)' $(LAYOUT_LOGS)/eco.log
 
-# A layout made by the metal-only change is built by eco-layout and read here as it stands
-ifeq ($(LAYOUT_FROM),eco)
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def:
-	@test -f $@ || { echo "Layout: $@ is missing, run make eco-layout first"; exit 1; }
-else
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.md5
 	$(call run_laypnr,finish,$(ROUTE_THREADS))
-endif
 
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/4_2_scan_hold.def: $(LAYOUT_DIR)/4_2_scan_hold.odb
 $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
 $(LAYOUT_DIR)/5_3_eco.def $(LAYOUT_DIR)/reports/5_3_eco.rpt: $(LAYOUT_DIR)/5_3_eco.odb
-ifeq ($(LAYOUT_FROM),eco)
-$(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef: $(LAYOUT_DIR)/6_final.odb
-else
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef: \
   $(LAYOUT_DIR)/6_final.odb
-endif
 
 # Fail on any violation that the router left
 layout-route-check: $(LAYOUT_DIR)/5_route.odb
