@@ -9,14 +9,10 @@ SIGNOFF ?= signoff
 
 all: synth layout
 
-# Release 1.2 builds in a folder of its own
-ECO_DIR ?= build/eco
-
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/equivalence.mk
-include tools/eco.mk
 
 # Reference model and bench vectors
 cases:
@@ -29,28 +25,6 @@ check-cases:
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
-
-# Release 1.2 sources: copies of the locked RTL and testbench with the change applied
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
-ECO_RTL := $(addprefix $(ECO_DIR)/,$(SYNTH_RTL))
-
-.PHONY: eco-sources
-eco-sources: $(ECO_DIR)/sources.stamp
-
-$(ECO_DIR)/sources.stamp: $(ECO_PATCHES) $(SYNTH_RTL) tb/dpd_tb.sv
-	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)/tb
-	@cp -r rtl $(ECO_DIR)/ && cp tb/dpd_tb.sv $(ECO_DIR)/tb/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_DIR) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@echo "eco: RTL and testbench patched in $(ECO_DIR)" && touch $@
-
-$(ECO_RTL) $(ECO_DIR)/tb/dpd_tb.sv: $(ECO_DIR)/sources.stamp
-
-# Synthesize the changed RTL, only as the reference for equivalence
-.PHONY: eco-synth
-eco-synth: eco-sources
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)"
 
 # Sign-off: lock, design and bench on the RTL, with coverage and mutants
 bench:
@@ -101,57 +75,21 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py
 
-# Everything CI runs, release 1.1 first and then the metal-only change of release 1.2
-ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan spare-list early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure \
-  eco-synth eco-layout equivalence-eco sim-four-state-eco sim-scan-eco eco-spare-list bench-eco
+# Everything CI runs
+ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan spare-list early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure
 
-# Sign-off: lock, design and bench of release 1.2 on its patched RTL and bench
-.PHONY: bench-eco
-bench-eco: eco-sources
-	$(SIGNOFF) run signoff/dpd_eco.toml --only lock,design,bench --out build/signoff-bench-eco
-
-# Release 1.2's layout, read by the layout rules in a make of its own
-ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_FROM=eco VIEWS_COMMIT=views/1.2 \
-  LIBERTY_MODELS=views/1.2 LIBERTY_CHECK_RECORD=runs/liberty-check-1.2.txt CLOCK_TABLE=runs/clock-table-1.2.txt \
-  CLOSURE_AGAINST=runs/closure-1.1.tsv CLOSURE_EXCERPT=runs/closure-record-1.2.txt \
-  SPARE_USED_FILE=$(ECO_LAYOUT_DIR)/reports/eco_connections.tsv SPARE_LIST=doc/spares.rst \
-  ROUTE_PICTURE=doc/layout_route.png CLOCK_PICTURE=doc/clock_trees.png IR_CONFIG=dpd_eco IR_DIR=$(ECO_DIR)/ir
-
-.PHONY: eco eco-views eco-views-release eco-check-liberty eco-closure eco-clock-table eco-spare-list eco-pin-list \
-  eco-report eco-pictures eco-ir-corners
-eco: eco-synth eco-layout eco-report
-
-eco-views eco-views-release eco-check-liberty eco-closure eco-clock-table eco-spare-list eco-pin-list \
-  eco-ir-corners: eco-layout
-	@$(ECO_MAKE) $(patsubst eco-%,%,$@)
-
-eco-report: eco-layout
-	@$(ECO_MAKE) layout-final-report
-
-# Closure record of release 1.1 read back from its DEF, whose worst figures runs/closure-1.1.tsv holds
-.PHONY: eco-base-closure
-eco-base-closure: $(ECO_DIR)/base/6_final.odb
-	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR)/base LAYOUT_FROM=eco CLOSURE_AGAINST= closure
-
-# Route and clock pictures of release 1.2; the placement and congestion pictures stay release 1.1's
-eco-pictures: eco-layout
-	@$(ECO_MAKE) doc/layout_route.png doc/clock_trees.png
-
-# Whole sign-off of both releases; the views and the Liberty check's flat timing must exist
-# for their rebuilt and faults checks
+# Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt
+# and faults checks
 SIGNOFF_ARGS ?=
-signoff: views check-liberty eco-views eco-check-liberty
+signoff: views check-liberty
 	$(SIGNOFF) run signoff/dpd.toml $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/dpd_eco.toml $(SIGNOFF_ARGS)
 
-# Release: everything from an empty build folder, then both sign-offs with their release bars
+# Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
 release:
 	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "Release: build/ must start empty, run make distclean"; exit 1; fi
 	$(MAKE) synth layout views check-liberty closure clock-table
-	$(MAKE) eco-sources eco-synth eco-layout eco-views eco-check-liberty eco-closure eco-clock-table
 	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/dpd_eco.toml --release $(SIGNOFF_ARGS)
 
 distclean:
 	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +

@@ -43,7 +43,9 @@
       "+test=capture",
       "+test=invalid",
       "+test=saturation",
-      "+test=registers"
+      "+test=registers",
+      "+test=trigger",
+      "+test=trigger_resets"
     ]
   },
   "spec": "doc/specification.rst",

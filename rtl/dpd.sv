@@ -44,6 +44,7 @@ module dpd #(
   logic         rst_div2;
   logic         rst_div4;
   logic         rst_hclk;
+  logic         capture_trigger;
 
   logic         command_request;
   logic [19:0]  command;
@@ -165,6 +166,7 @@ module dpd #(
     .active_bank        (active_bank),
     .active_set         (active_set),
     .capture_arm        (capture_arm),
+    .capture_trigger    (capture_trigger),
     .capture_request    (capture_request),
     .capture_address    (capture_address),
     .capture_ack        (capture_ack),
@@ -209,6 +211,7 @@ module dpd #(
     .slot            (slot),
     .slot_strobe     (slot_strobe),
     .capture_arm     (capture_arm),
+    .capture_trigger (capture_trigger),
     .capture_request (capture_request),
     .capture_address (capture_address),
     .capture_ack     (capture_ack),

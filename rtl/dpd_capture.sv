@@ -9,6 +9,7 @@ module dpd_capture (
   input  logic [15:0] slot,
   input  logic        slot_strobe,
   input  logic        capture_arm,
+  input  logic        capture_trigger,
   input  logic        capture_request,
   input  logic [12:0] capture_address,
   output logic        capture_ack,
@@ -32,6 +33,7 @@ module dpd_capture (
   logic              strobe_sync;
   logic              strobe_last;
   logic              strobe_rise;
+  logic              trigger_sync;
   logic [11:0]       count;
   logic              write_now;
   logic              read_start;
@@ -60,6 +62,15 @@ module dpd_capture (
     .q   ({arm_sync, request_sync, strobe_sync})
   );
 
+  // The trigger request has a synchronizer of its own
+  dpd_sync #(
+    .WIDTH (1)
+  ) u_trigger_sync (
+    .clk (clk_div4),
+    .d   (capture_trigger),
+    .q   (trigger_sync)
+  );
+
   always_ff @(posedge clk_div4) begin
     strobe_last <= strobe_sync;
   end
@@ -69,6 +80,8 @@ module dpd_capture (
   // Arm, start and count
   // Pair n is taken at the edge c + n and a word is written after every
   // odd pair. The start registers the slot of the next edge, which is c.
+  // An armed capture starts on a rising strobe or while the synchronized
+  // trigger request is high.
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
       capture_armed <= 1'b0;
@@ -81,7 +94,7 @@ module dpd_capture (
         capture_running <= 1'b0;
         capture_done <= 1'b1;
       end
-    end else if (capture_armed & strobe_rise) begin
+    end else if (capture_armed & (strobe_rise | trigger_sync)) begin
       capture_armed <= 1'b0;
       capture_running <= 1'b1;
       count <= 12'd0;

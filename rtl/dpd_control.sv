@@ -31,6 +31,7 @@ module dpd_control #(
   input  logic [3:0]   active_set,
 
   output logic         capture_arm,
+  output logic         capture_trigger,
   output logic         capture_request,
   output logic [12:0]  capture_address,
   input  logic         capture_ack,
@@ -42,7 +43,7 @@ module dpd_control #(
   input  logic [15:0]  capture_slot
 );
 
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION = 8'd2;
   localparam int FLIGHT = 6;
 
   typedef enum logic [2:0] {
@@ -93,6 +94,7 @@ module dpd_control #(
   logic                command_failed;
   logic                capture_failed;
   logic                arm_write;
+  logic                trigger_write;
   logic [14:0]         command_fields;
   logic                line_write;
   logic                line_load;
@@ -183,7 +185,7 @@ module dpd_control #(
       register_data = {12'd0, command};
     end
     if (select_capture) begin
-      register_data = {31'd0, capture_arm};
+      register_data = {30'd0, capture_trigger, capture_arm};
     end
     if (select_swap) begin
       register_data = {16'd0, swap_slot};
@@ -332,6 +334,21 @@ module dpd_control #(
       capture_arm <= 1'b1;
     end else if (core_reset_sync | ((armed_sync | running_sync) & ~done_sync)) begin
       capture_arm <= 1'b0;
+    end
+  end
+
+  // Raise and clear the trigger request
+  // TRIGGER starts an armed capture without the slot strobe. It clears once
+  // the synchronized running bit is seen, so a write while a capture runs is
+  // ignored, and a core reset leaves it as it is. Like the arm request, the
+  // register has a synchronous clear on the hclk reset.
+  assign trigger_write = (state == ACCESS) & ~fault & select_capture & write & ahb_hwdata[1];
+
+  always_ff @(posedge hclk) begin
+    if (rst_hclk | running_sync) begin
+      capture_trigger <= 1'b0;
+    end else if (trigger_write) begin
+      capture_trigger <= 1'b1;
     end
   end
 
