@@ -114,6 +114,7 @@ module dpd #(
     .rst_div4           (rst_div4),
     .phase              (phase),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .tx_in_valid        (tx_in_valid),
     .tx_in_data         (tx_in_data),
     .tx_out_valid       (tx_out_valid),
@@ -143,6 +144,7 @@ module dpd #(
   ) u_control (
     .hclk               (hclk_tree),
     .rst_hclk           (rst_hclk),
+    .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
@@ -205,6 +207,7 @@ module dpd #(
     .clk_div4        (clk_div4),
     .rst_div4        (rst_div4),
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .fb_in_valid     (fb_in_valid),
     .fb_in_data      (fb_in_data),
     .tx_out_data     (tx_out_data),

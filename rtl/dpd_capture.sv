@@ -3,6 +3,7 @@ module dpd_capture (
   input  logic        clk_div4,
   input  logic        rst_div4,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        fb_in_valid,
   input  logic [31:0] fb_in_data,
   input  logic [31:0] tx_out_data,
@@ -35,6 +36,12 @@ module dpd_capture (
   logic              strobe_rise;
   logic              trigger_sync;
   logic [11:0]       count;
+  logic              start;
+  logic              state_load;
+  logic              data_load;
+  logic              state_clk;
+  logic              slot_clk;
+  logic              data_clk;
   logic              write_now;
   logic              read_start;
   logic              read_issued;
@@ -82,7 +89,21 @@ module dpd_capture (
   // odd pair. The start registers the slot of the next edge, which is c.
   // An armed capture starts on a rising strobe or while the synchronized
   // trigger request is high.
-  always_ff @(posedge clk_div4) begin
+  // The state and count change only in reset, while running, on the start and
+  // when the arm request is taken, so their gate is open on exactly those
+  // edges: its enable is the group's whole next-state condition, reset
+  // included. scan_en opens it in scan shift.
+  assign start = capture_armed & (strobe_rise | trigger_sync);
+  assign state_load = rst_div4 | capture_running | start | (arm_sync & ~capture_armed);
+
+  dpd_clk_gate u_gate_state (
+    .clk         (clk_div4),
+    .enable      (state_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (rst_div4) begin
       capture_armed <= 1'b0;
       capture_running <= 1'b0;
@@ -94,14 +115,27 @@ module dpd_capture (
         capture_running <= 1'b0;
         capture_done <= 1'b1;
       end
-    end else if (capture_armed & (strobe_rise | trigger_sync)) begin
+    end else if (start) begin
       capture_armed <= 1'b0;
       capture_running <= 1'b1;
       count <= 12'd0;
-      capture_slot <= slot + 16'd1;
     end else if (arm_sync & ~capture_armed) begin
       capture_armed <= 1'b1;
       capture_done <= 1'b0;
+    end
+  end
+
+  // Register the start slot, which has no reset, on the start alone
+  dpd_clk_gate u_gate_slot (
+    .clk         (clk_div4),
+    .enable      (~rst_div4 & ~capture_running & start),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (~rst_div4 & ~capture_running & start) begin
+      capture_slot <= slot + 16'd1;
     end
   end
 
@@ -124,7 +158,6 @@ module dpd_capture (
       end
     end else if (read_issued) begin
       read_issued <= 1'b0;
-      capture_data <= read_pair[0] ? read_word[63:32] : read_word[31:0];
       capture_ack <= 1'b1;
       capture_error <= 1'b0;
     end else begin
@@ -132,6 +165,22 @@ module dpd_capture (
       if (capture_ack & ~request_sync) begin
         capture_ack <= 1'b0;
       end
+    end
+  end
+
+  // Register the read word, which has no reset, one edge after the macro read
+  assign data_load = ~rst_div4 & read_issued;
+
+  dpd_clk_gate u_gate_data (
+    .clk         (clk_div4),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (data_load) begin
+      capture_data <= read_pair[0] ? read_word[63:32] : read_word[31:0];
     end
   end
 

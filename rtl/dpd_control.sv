@@ -4,6 +4,7 @@ module dpd_control #(
 ) (
   input  logic         hclk,
   input  logic         rst_hclk,
+  input  logic         scan_en,
 
   input  logic         ahb_hsel,
   input  logic [15:0]  ahb_haddr,
@@ -98,6 +99,19 @@ module dpd_control #(
   logic [14:0]         command_fields;
   logic                line_write;
   logic                line_load;
+  logic                address_load;
+  logic                rdata_access_load;
+  logic                rdata_capture_load;
+  logic                rdata_load;
+  logic                command_load;
+  logic                swap_load;
+  logic [7:0]          line_word_load;
+  logic                address_clk;
+  logic                rdata_clk;
+  logic                command_clk;
+  logic                swap_clk;
+  logic                slot_copy_clk;
+  logic [7:0]          line_clk;
 
   // Synchronize core status
   dpd_sync #(
@@ -215,9 +229,6 @@ module dpd_control #(
         IDLE: begin
           ahb_hresp <= 1'b0;
           if (accept) begin
-            address <= ahb_haddr;
-            write <= ahb_hwrite;
-            size <= ahb_hsize;
             ahb_hreadyout <= 1'b0;
             state <= ACCESS;
           end
@@ -236,7 +247,6 @@ module dpd_control #(
             capture_request <= 1'b1;
             state <= CAPTURE_WAIT;
           end else if (~select_window) begin
-            ahb_hrdata <= register_data;
             ahb_hreadyout <= 1'b1;
             state <= IDLE;
           end
@@ -263,7 +273,6 @@ module dpd_control #(
         CAPTURE_WAIT: begin
           if (capture_ack_sync) begin
             capture_request <= 1'b0;
-            ahb_hrdata <= capture_data;
             ahb_hresp <= capture_failed;
             ahb_hreadyout <= ~capture_failed;
             if (capture_failed) begin
@@ -281,11 +290,62 @@ module dpd_control #(
     end
   end
 
+  // Gated register groups
+  // Each group below loads under one enable and has no reset, so its gate's
+  // enable is the group's whole next-state condition, the same expression
+  // that the group's own load tests. scan_en opens every gate in scan shift.
+
+  // Take the address phase
+  assign address_load = ~rst_hclk & (state == IDLE) & accept;
+
+  dpd_clk_gate u_gate_address (
+    .clk         (hclk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (address_load) begin
+      address <= ahb_haddr;
+      write <= ahb_hwrite;
+      size <= ahb_hsize;
+    end
+  end
+
+  // Take the read data, from a register or from the capture
+  assign rdata_access_load = (state == ACCESS) & ~fault & ~wait_command & ~(select_command & write)
+                           & ~select_window;
+  assign rdata_capture_load = (state == CAPTURE_WAIT) & capture_ack_sync;
+  assign rdata_load = ~rst_hclk & (rdata_access_load | rdata_capture_load);
+
+  dpd_clk_gate u_gate_rdata (
+    .clk         (hclk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (rdata_load) begin
+      ahb_hrdata <= rdata_capture_load ? capture_data : register_data;
+    end
+  end
+
   // Hold the command
   // COMMAND and the line buffer have no reset, so that a command in flight
   // at an hclk reset still sees stable fields.
-  always_ff @(posedge hclk) begin
-    if (~rst_hclk & (state == ACCESS) & ~fault & ~wait_command & select_command & write) begin
+  assign command_load = ~rst_hclk & (state == ACCESS) & ~fault & ~wait_command & select_command & write;
+
+  dpd_clk_gate u_gate_command (
+    .clk         (hclk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (command_load) begin
       command_fields <= {ahb_hwdata[19:16], ahb_hwdata[13:8], ahb_hwdata[4:0]};
     end
   end
@@ -297,20 +357,42 @@ module dpd_control #(
   assign line_load = ~rst_hclk & (state == COMMAND_WAIT) & command_ack_sync & ~command_failed
                    & (command[1:0] == 2'd2);
 
-  always_ff @(posedge hclk) begin
-    for (int k = 0; k < 8; k++) begin
+  // Each word of the line buffer has a gate of its own
+  for (genvar k = 0; k < 8; k++) begin : g_line
+    logic [31:0] word;
+
+    assign line_word_load[k] = (line_write & (address[4:2] == 3'(k))) | line_load;
+    assign line[32 * k +: 32] = word;
+
+    dpd_clk_gate u_gate_line (
+      .clk         (hclk),
+      .enable      (line_word_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk[k])
+    );
+
+    always_ff @(posedge line_clk[k]) begin
       if (line_write & (address[4:2] == 3'(k))) begin
-        line[32 * k +: 32] <= ahb_hwdata;
+        word <= ahb_hwdata;
       end else if (line_load) begin
-        line[32 * k +: 32] <= coef_rdata[32 * k +: 32];
+        word <= coef_rdata[32 * k +: 32];
       end
     end
   end
 
   // Keep the last boundary slot
-  always_ff @(posedge hclk) begin
-    if (~rst_hclk & (state == COMMAND_WAIT) & command_ack_sync & ~command_failed
-        & (command[1:0] == 2'd3)) begin
+  assign swap_load = ~rst_hclk & (state == COMMAND_WAIT) & command_ack_sync & ~command_failed
+                   & (command[1:0] == 2'd3);
+
+  dpd_clk_gate u_gate_swap_slot (
+    .clk         (hclk),
+    .enable      (swap_load),
+    .test_enable (scan_en),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk) begin
+    if (swap_load) begin
       swap_slot <= boundary_slot;
     end
   end
@@ -318,7 +400,14 @@ module dpd_control #(
   // Copy the capture slot
   // The capture holds its start slot while it runs, so the copy is taken
   // only while the synchronized running bit is high.
-  always_ff @(posedge hclk) begin
+  dpd_clk_gate u_gate_slot_copy (
+    .clk         (hclk),
+    .enable      (running_sync),
+    .test_enable (scan_en),
+    .gated_clk   (slot_copy_clk)
+  );
+
+  always_ff @(posedge slot_copy_clk) begin
     if (running_sync) begin
       capture_slot_copy <= capture_slot;
     end

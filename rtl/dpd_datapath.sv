@@ -11,6 +11,7 @@ module dpd_datapath #(
   input  logic         rst_div4,
   input  logic [1:0]   phase,
   input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         tx_in_valid,
   input  logic [31:0]  tx_in_data,
   output logic         tx_out_valid,
@@ -80,8 +81,22 @@ module dpd_datapath #(
   // Fix the boundary four slots after the accept, and start layer L in slot accept + 2L
   // The boundary has no reset, because the hclk side may still be taking it under a raised
   // acknowledge when a core reset begins.
-  always_ff @(posedge clk_core) begin
-    if (activate & ~rst_core) begin
+  // The boundary loads under one enable, so it has a clock gate whose enable is that
+  // load; scan_en opens it in scan shift.
+  logic boundary_load;
+  logic boundary_clk;
+
+  assign boundary_load = activate & ~rst_core;
+
+  dpd_clk_gate u_gate_boundary (
+    .clk         (clk_core),
+    .enable      (boundary_load),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk) begin
+    if (boundary_load) begin
       boundary_slot <= slot + 16'd4;
     end
   end
@@ -296,7 +311,18 @@ module dpd_datapath #(
     read_bank_returning <= read_bank_issued;
   end
 
-  always_ff @(posedge clk_core) begin
+  // The read word has no reset and loads only as a read returns, so its gate's
+  // enable is that load; scan_en opens it in scan shift.
+  logic rdata_clk;
+
+  dpd_clk_gate u_gate_rdata (
+    .clk         (clk_core),
+    .enable      (read_returning),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (read_returning) begin
       case ({read_layer_returning, read_bank_returning})
         3'b000: coef_rdata <= layer1_bank_a;
