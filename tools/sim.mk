@@ -46,6 +46,46 @@ sim-bench-run:
 
 comma := ,
 
+# Clock gate check on the workload run
+# The monitor is a second top beside the bench. A gate tied open changes no
+# function, so the bench passes each fault and only the monitor can catch it.
+GATING_DIR ?= build/gating
+GATING_MONITOR = tests/gating_monitor.sv
+GATING_TOPS = dpd_tb --top gating_monitor
+GATING_FAULTS = rtl_macro_gate_open rtl_bank_gate_open rtl_line_gate_open
+GATING_FAULT_DIR = $(GATING_DIR)/fault/$(GATING_FAULT)
+
+.PHONY: gating-check gating-check-fault gating-fault-run
+
+gating-check: SIM_DIR = $(GATING_DIR)
+gating-fault-run: SIM_DIR = $(GATING_FAULT_DIR)
+
+gating-check:
+	$(call run_poppy,gating_workload,$(GATING_TOPS),$(SIM_RTL) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
+	@grep -qx "BENCH PASS" $(GATING_DIR)/gating_workload.log || { echo "sim: gating workload did not pass the bench"; exit 1; }
+	@tail -1 $(GATING_DIR)/gating_workload.log | grep -qx "GATING PASS" \
+	  || { grep '^gating: fail' $(GATING_DIR)/gating_workload.log; echo "sim: gating check failed"; exit 1; }
+	@grep '^gating: ' $(GATING_DIR)/gating_workload.log
+
+gating-check-fault:
+	@for fault in $(GATING_FAULTS); do \
+	  $(MAKE) --no-print-directory gating-fault-run GATING_FAULT=$$fault || exit 1; \
+	done
+
+# Patch a copy of the RTL and leave the work tree alone
+gating-fault-run:
+	@rm -rf $(GATING_FAULT_DIR)
+	@mkdir -p $(GATING_FAULT_DIR)
+	@cp --parents $(SIM_RTL) $(GATING_FAULT_DIR)/
+	@patch -s -p1 -d $(GATING_FAULT_DIR) < tests/faults/$(GATING_FAULT).patch
+	@echo "sim: fault $(GATING_FAULT)"
+	$(call run_poppy,gating_workload,$(GATING_TOPS),$(addprefix $(GATING_FAULT_DIR)/,$(SIM_RTL)) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
+	@grep -x "BENCH.*" $(GATING_FAULT_DIR)/gating_workload.log
+	@tail -1 $(GATING_FAULT_DIR)/gating_workload.log | grep -qx "GATING FAIL" \
+	  || { echo "sim: gating check missed fault $(GATING_FAULT)"; exit 1; }
+	@grep '^gating: fail' $(GATING_FAULT_DIR)/gating_workload.log
+	@echo "sim: gating check caught fault $(GATING_FAULT)"
+
 # Scan shift through every chain of the stitched layout
 SCAN_DIR ?= build/scan
 SCAN_ODB ?= build/layout/3_2_stitch.odb
