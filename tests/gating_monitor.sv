@@ -1,0 +1,401 @@
+// Clock gate monitor
+`timescale 1ns/1ps
+
+module gating_monitor;
+
+  localparam int BANK_GATES = 6;
+  localparam int CAPTURE_GATES = 16;
+  localparam int FIRST_CAPTURE = BANK_GATES;
+  localparam int FIRST_REGISTER = FIRST_CAPTURE + CAPTURE_GATES;
+  localparam int GATES = FIRST_REGISTER + 18;
+  localparam int SHOW_LIMIT = 3;
+
+  // Register gates
+  localparam int ADDRESS_GATE = FIRST_REGISTER;
+  localparam int BUS_RDATA_GATE = FIRST_REGISTER + 1;
+  localparam int COMMAND_GATE = FIRST_REGISTER + 2;
+  localparam int SWAP_SLOT_GATE = FIRST_REGISTER + 3;
+  localparam int SLOT_COPY_GATE = FIRST_REGISTER + 4;
+  localparam int FIRST_LINE_GATE = FIRST_REGISTER + 5;
+  localparam int STATE_GATE = FIRST_REGISTER + 13;
+  localparam int START_SLOT_GATE = FIRST_REGISTER + 14;
+  localparam int DATA_GATE = FIRST_REGISTER + 15;
+  localparam int BOUNDARY_GATE = FIRST_REGISTER + 16;
+  localparam int CORE_RDATA_GATE = FIRST_REGISTER + 17;
+
+  typedef enum int {CORE, DIV4, BUS} domain_t;
+
+  // Clocks and test controls
+  wire clk_core = dpd_tb.dut.clk_core_tree;
+  wire clk_div4 = dpd_tb.dut.clk_div4;
+  wire hclk = dpd_tb.dut.hclk_tree;
+  wire scan_mode = dpd_tb.dut.scan_mode;
+  wire scan_en = dpd_tb.dut.scan_en;
+
+  // Gate pins
+  wire [GATES-1:0] source;
+  wire [GATES-1:0] gated;
+
+  `define GATE_PINS(index, gate) \
+    assign source[index] = gate.clk; \
+    assign gated[index] = gate.gated_clk;
+
+  `GATE_PINS(0, dpd_tb.dut.u_datapath.u_layer1.u_bank_a.u_clock_gate)
+  `GATE_PINS(1, dpd_tb.dut.u_datapath.u_layer1.u_bank_b.u_clock_gate)
+  `GATE_PINS(2, dpd_tb.dut.u_datapath.u_layer2.u_bank_a.u_clock_gate)
+  `GATE_PINS(3, dpd_tb.dut.u_datapath.u_layer2.u_bank_b.u_clock_gate)
+  `GATE_PINS(4, dpd_tb.dut.u_datapath.u_layer3.u_bank_a.u_clock_gate)
+  `GATE_PINS(5, dpd_tb.dut.u_datapath.u_layer3.u_bank_b.u_clock_gate)
+
+  for (genvar k = 0; k < 8; k++) begin : g_capture_pins
+    `GATE_PINS(FIRST_CAPTURE + 2 * k, dpd_tb.dut.u_capture.g_macro[k].u_output.u_clock_gate)
+    `GATE_PINS(FIRST_CAPTURE + 2 * k + 1, dpd_tb.dut.u_capture.g_macro[k].u_feedback.u_clock_gate)
+  end
+
+  `GATE_PINS(ADDRESS_GATE, dpd_tb.dut.u_control.u_gate_address)
+  `GATE_PINS(BUS_RDATA_GATE, dpd_tb.dut.u_control.u_gate_rdata)
+  `GATE_PINS(COMMAND_GATE, dpd_tb.dut.u_control.u_gate_command)
+  `GATE_PINS(SWAP_SLOT_GATE, dpd_tb.dut.u_control.u_gate_swap_slot)
+  `GATE_PINS(SLOT_COPY_GATE, dpd_tb.dut.u_control.u_gate_slot_copy)
+
+  for (genvar k = 0; k < 8; k++) begin : g_line_pins
+    `GATE_PINS(FIRST_LINE_GATE + k, dpd_tb.dut.u_control.g_line[k].u_gate_line)
+  end
+
+  `GATE_PINS(STATE_GATE, dpd_tb.dut.u_capture.u_gate_state)
+  `GATE_PINS(START_SLOT_GATE, dpd_tb.dut.u_capture.u_gate_slot)
+  `GATE_PINS(DATA_GATE, dpd_tb.dut.u_capture.u_gate_data)
+  `GATE_PINS(BOUNDARY_GATE, dpd_tb.dut.u_datapath.u_gate_boundary)
+  `GATE_PINS(CORE_RDATA_GATE, dpd_tb.dut.u_datapath.u_gate_rdata)
+
+  `undef GATE_PINS
+
+  // Gate names and domains
+  string   gate_name [GATES];
+  domain_t gate_domain [GATES];
+
+  initial begin
+    for (int layer = 1; layer <= 3; layer++)
+      for (int bank = 0; bank < 2; bank++) begin
+        gate_name[2 * (layer - 1) + bank] = $sformatf("u_datapath.u_layer%0d.u_bank_%s.u_clock_gate", layer,
+                                                      bank ? "b" : "a");
+        gate_domain[2 * (layer - 1) + bank] = CORE;
+      end
+    for (int k = 0; k < 8; k++) begin
+      gate_name[FIRST_CAPTURE + 2 * k] = $sformatf("u_capture.g_macro[%0d].u_output.u_clock_gate", k);
+      gate_name[FIRST_CAPTURE + 2 * k + 1] = $sformatf("u_capture.g_macro[%0d].u_feedback.u_clock_gate", k);
+      gate_domain[FIRST_CAPTURE + 2 * k] = DIV4;
+      gate_domain[FIRST_CAPTURE + 2 * k + 1] = DIV4;
+      gate_name[FIRST_LINE_GATE + k] = $sformatf("u_control.g_line[%0d].u_gate_line", k);
+      gate_domain[FIRST_LINE_GATE + k] = BUS;
+    end
+    gate_name[ADDRESS_GATE] = "u_control.u_gate_address";
+    gate_name[BUS_RDATA_GATE] = "u_control.u_gate_rdata";
+    gate_name[COMMAND_GATE] = "u_control.u_gate_command";
+    gate_name[SWAP_SLOT_GATE] = "u_control.u_gate_swap_slot";
+    gate_name[SLOT_COPY_GATE] = "u_control.u_gate_slot_copy";
+    gate_name[STATE_GATE] = "u_capture.u_gate_state";
+    gate_name[START_SLOT_GATE] = "u_capture.u_gate_slot";
+    gate_name[DATA_GATE] = "u_capture.u_gate_data";
+    gate_name[BOUNDARY_GATE] = "u_datapath.u_gate_boundary";
+    gate_name[CORE_RDATA_GATE] = "u_datapath.u_gate_rdata";
+    for (int g = ADDRESS_GATE; g <= SLOT_COPY_GATE; g++) gate_domain[g] = BUS;
+    for (int g = STATE_GATE; g <= DATA_GATE; g++) gate_domain[g] = DIV4;
+    gate_domain[BOUNDARY_GATE] = CORE;
+    gate_domain[CORE_RDATA_GATE] = CORE;
+  end
+
+  function automatic string domain_name(domain_t domain);
+    case (domain)
+      CORE: return "clk_core";
+      DIV4: return "clk_div4";
+      default: return "hclk";
+    endcase
+  endfunction
+
+  // Expectation of each gate for the current source edge
+  // A domain block sets it on the rising edge from the state just before
+  // the edge, and the gate's own block judges it on the falling edge, after
+  // every process of the rising edge has settled.
+  logic [GATES-1:0] expect_open;
+  logic [GATES-1:0] expect_needed;
+  logic [GATES-1:0] expect_valid = '0;
+
+  function automatic void expect_register(int g, logic enable);
+    expect_open[g] = enable | scan_en;
+    expect_needed[g] = expect_open[g];
+  endfunction
+
+  // Start a domain once its reset has been seen and every window is known
+  // Flops without reset, such as the synchronized running bit, stay
+  // unknown for a few cycles after the domain's own reset.
+  function automatic bit domain_ready(domain_t domain, int reset_edges);
+    if (reset_edges < 2) return 0;
+    for (int g = 0; g < GATES; g++)
+      if (gate_domain[g] == domain && $isunknown({expect_open[g], expect_needed[g]})) return 0;
+    return 1;
+  endfunction
+
+  function automatic void mark_domain(domain_t domain, bit checking);
+    for (int g = 0; g < GATES; g++)
+      if (gate_domain[g] == domain) expect_valid[g] = checking;
+  endfunction
+
+  // Core state
+  wire [15:0] slot = dpd_tb.dut.slot;
+  wire [1:0]  phase = dpd_tb.dut.phase;
+  wire        rst_core = dpd_tb.dut.rst_core;
+  wire        activate = dpd_tb.dut.activate;
+  wire        activate_bank = dpd_tb.dut.activate_bank;
+  wire [15:0] boundary_slot = dpd_tb.dut.boundary_slot;
+  wire        coef_write = dpd_tb.dut.coef_write;
+  wire        coef_read = dpd_tb.dut.coef_read;
+  wire [1:0]  coef_layer = dpd_tb.dut.coef_layer;
+  wire        coef_bank = dpd_tb.dut.coef_bank;
+  wire [2:0]  layer_valid = {dpd_tb.dut.u_datapath.u_layer3.current_valid,
+                             dpd_tb.dut.u_datapath.u_layer2.current_valid,
+                             dpd_tb.dut.u_datapath.u_layer1.current_valid};
+  wire [2:0]  layer_bank = {dpd_tb.dut.u_datapath.u_layer3.current_bank,
+                            dpd_tb.dut.u_datapath.u_layer2.current_bank,
+                            dpd_tb.dut.u_datapath.u_layer1.current_bank};
+
+  // Capture state
+  wire        rst_div4 = dpd_tb.dut.rst_div4;
+  wire        capture_running = dpd_tb.dut.capture_running;
+  wire [11:0] capture_count = dpd_tb.dut.u_capture.count;
+  wire        capture_start = dpd_tb.dut.u_capture.start;
+  wire        read_request = dpd_tb.dut.u_capture.request_sync;
+  wire        capture_ack = dpd_tb.dut.capture_ack;
+  wire [12:0] capture_address = dpd_tb.dut.capture_address;
+
+  // Bus state
+  wire        rst_hclk = dpd_tb.dut.rst_hclk;
+
+  // Place of a core edge in the activation
+  // Layer L takes the activation in the slot B + 2L - 4 (phase 0 edge) and
+  // reads both banks in the 8 core cycles after that edge, up to and
+  // including the edge that makes the new bank its own.
+  function automatic int switch_position(int layer);
+    logic [15:0] start_slot;
+    start_slot = boundary_slot - 16'd4 + 16'(2 * layer);
+    return 4 * int'($signed(slot - start_slot)) + int'(phase);
+  endfunction
+
+  // Coefficient banks, the boundary and the read word
+  // The chip enable is registered once from the layer's read or command,
+  // so the bank may see an edge one core edge after its demand.
+  logic [BANK_GATES-1:0] bank_demand = '0;
+  logic [BANK_GATES-1:0] next_demand;
+  bit                    switch_live = 0;
+  logic                  switch_bank;
+  bit                    core_checking = 0;
+  int                    core_reset_edges = 0;
+  string                 core_state;
+
+  always @(posedge clk_core) begin
+    core_state = $sformatf("slot %0d phase %0d, layers valid %b bank %b, activation %s to bank %b at B = %0d",
+                           slot, phase, layer_valid, layer_bank, switch_live ? "pending" : "none", switch_bank,
+                           boundary_slot);
+
+    // Expect this edge
+    for (int g = 0; g < BANK_GATES; g++) begin
+      expect_open[g] = bank_demand[g] & ~scan_mode;
+      expect_needed[g] = expect_open[g];
+    end
+    expect_register(BOUNDARY_GATE, dpd_tb.dut.u_datapath.boundary_load);
+    expect_register(CORE_RDATA_GATE, dpd_tb.dut.u_datapath.read_returning);
+
+    // Register the demand for the next edge
+    for (int layer = 1; layer <= 3; layer++)
+      for (int bank = 0; bank < 2; bank++) begin
+        logic active;
+        logic switching;
+        logic commanded;
+        int   position;
+        active = layer_valid[layer - 1] & (layer_bank[layer - 1] == bank[0]);
+        position = switch_position(layer);
+        switching = switch_live && switch_bank == bank[0] && position >= 1 && position <= 8;
+        commanded = (coef_write | coef_read) & (coef_layer == 2'(layer - 1)) & (coef_bank == bank[0]);
+        next_demand[2 * (layer - 1) + bank] = ~rst_core & (active | switching | commanded);
+      end
+    bank_demand = next_demand;
+
+    // Follow the activation
+    if (rst_core !== 1'b0) switch_live = 0;
+    else if (activate === 1'b1) begin
+      switch_live = 1;
+      switch_bank = activate_bank;
+    end
+    else if (switch_live && switch_position(3) > 8) switch_live = 0;
+
+    // Start after reset
+    if (rst_core === 1'b1) core_reset_edges++;
+    if (!core_checking && domain_ready(CORE, core_reset_edges)) begin
+      core_checking = 1;
+      $display("[%0.3f ns] gating: checking the clk_core gates", $realtime);
+    end
+    mark_domain(CORE, core_checking);
+  end
+
+  // Capture macros and capture registers
+  // A macro is written on every second pair of its 512-pair window, and read
+  // from the synchronized request to the acknowledge in a slot without a
+  // write. The chip enable is not registered, so there is no latency.
+  bit    div4_checking = 0;
+  int    div4_reset_edges = 0;
+  string capture_state;
+
+  always @(posedge clk_div4) begin
+    logic write_slot;
+    logic writing;
+    logic reading;
+    int   g;
+    capture_state = $sformatf("capture running %b count %0d, read request %b ack %b address 0x%04h",
+                              capture_running, capture_count, read_request, capture_ack, capture_address);
+
+    // Expect this edge
+    write_slot = capture_running & capture_count[0];
+    for (int k = 0; k < 8; k++)
+      for (int record = 0; record < 2; record++) begin
+        g = FIRST_CAPTURE + 2 * k + record;
+        writing = write_slot & (capture_count[11:9] == 3'(k));
+        reading = ~rst_div4 & read_request & ~capture_ack & ~write_slot & (capture_address[11:9] == 3'(k))
+                & (capture_address[12] == record[0]);
+        expect_open[g] = (writing | reading) & ~scan_mode;
+        expect_needed[g] = writing & ~scan_mode;
+      end
+    expect_register(STATE_GATE, dpd_tb.dut.u_capture.state_load);
+    expect_register(START_SLOT_GATE, ~rst_div4 & ~capture_running & capture_start);
+    expect_register(DATA_GATE, dpd_tb.dut.u_capture.data_load);
+
+    // Start after reset
+    if (rst_div4 === 1'b1) div4_reset_edges++;
+    if (!div4_checking && domain_ready(DIV4, div4_reset_edges)) begin
+      div4_checking = 1;
+      $display("[%0.3f ns] gating: checking the clk_div4 gates", $realtime);
+    end
+    mark_domain(DIV4, div4_checking);
+  end
+
+  // Bus registers
+  bit bus_checking = 0;
+  int bus_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    expect_register(ADDRESS_GATE, dpd_tb.dut.u_control.address_load);
+    expect_register(BUS_RDATA_GATE, dpd_tb.dut.u_control.rdata_load);
+    expect_register(COMMAND_GATE, dpd_tb.dut.u_control.command_load);
+    expect_register(SWAP_SLOT_GATE, dpd_tb.dut.u_control.swap_load);
+    expect_register(SLOT_COPY_GATE, dpd_tb.dut.u_control.running_sync);
+    for (int k = 0; k < 8; k++)
+      expect_register(FIRST_LINE_GATE + k, dpd_tb.dut.u_control.line_word_load[k]);
+
+    // Start after reset
+    if (rst_hclk === 1'b1) bus_reset_edges++;
+    if (!bus_checking && domain_ready(BUS, bus_reset_edges)) begin
+      bus_checking = 1;
+      $display("[%0.3f ns] gating: checking the hclk gates", $realtime);
+    end
+    mark_domain(BUS, bus_checking);
+  end
+
+  // Tallies
+  int edges [GATES];
+  int seen [GATES];
+  int allowed [GATES];
+  int outside [GATES];
+  int missed [GATES];
+  int unknown [GATES];
+
+  initial
+    for (int g = 0; g < GATES; g++) begin
+      edges[g] = 0;
+      seen[g] = 0;
+      allowed[g] = 0;
+      outside[g] = 0;
+      missed[g] = 0;
+      unknown[g] = 0;
+    end
+
+  function automatic void show(int g, string what);
+    string detail;
+    case (gate_domain[g])
+      CORE: detail = core_state;
+      DIV4: detail = capture_state;
+      default: detail = "";
+    endcase
+    $display("[%0.3f ns] gating: %s %s at %s edge %0d%s%s", $realtime, gate_name[g], what,
+             domain_name(gate_domain[g]), edges[g], detail == "" ? "" : ", ", detail);
+  endfunction
+
+  // Judge one source edge
+  function automatic void judge(int g, int rises, int unknown_rises);
+    edges[g]++;
+    seen[g] += rises;
+    if (expect_open[g] === 1'b1) allowed[g]++;
+    if (unknown_rises > 0 || $isunknown({expect_open[g], expect_needed[g]})) begin
+      unknown[g]++;
+      if (unknown[g] <= SHOW_LIMIT) show(g, "has an unknown clock or window");
+    end
+    else if (rises > 1 || (rises == 1 && expect_open[g] !== 1'b1)) begin
+      outside[g] += rises - (expect_open[g] === 1'b1 ? 1 : 0);
+      if (outside[g] <= SHOW_LIMIT) show(g, "rose outside its window");
+    end
+    else if (rises == 0 && expect_needed[g] === 1'b1) begin
+      missed[g]++;
+      if (missed[g] <= SHOW_LIMIT) show(g, "blocked a needed edge");
+    end
+  endfunction
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate
+    int rises = 0;
+    int unknown_rises = 0;
+
+    always @(posedge gated[g]) begin
+      if (gated[g] === 1'b1) rises++;
+      else unknown_rises++;
+    end
+
+    always @(negedge source[g]) begin
+      if (expect_valid[g]) judge(g, rises, unknown_rises);
+      expect_valid[g] = 1'b0;
+      rises = 0;
+      unknown_rises = 0;
+    end
+  end
+
+  // Report
+  function automatic string pad(string text, int width);
+    string padded;
+    padded = text;
+    while (padded.len() < width) padded = {padded, " "};
+    return padded;
+  endfunction
+
+  final begin
+    int failures;
+    failures = 0;
+    $display("gating: %s %s %7s %7s %7s %7s %7s %8s", pad("gate", 46), pad("clock", 8), "edges", "seen", "allowed",
+             "outside", "missed", "blocked");
+    for (int g = 0; g < GATES; g++)
+      $display("gating: %s %s %7d %7d %7d %7d %7d %7.2f%%", pad(gate_name[g], 46), pad(domain_name(gate_domain[g]), 8),
+               edges[g], seen[g], allowed[g], outside[g], missed[g],
+               edges[g] == 0 ? 0.0 : 100.0 * (edges[g] - seen[g]) / edges[g]);
+    for (int g = 0; g < GATES; g++) begin
+      string reason;
+      reason = "";
+      if (edges[g] == 0) reason = "no clock edge was checked";
+      else if (seen[g] == 0) reason = "never opened";
+      else if (outside[g] > 0) reason = $sformatf("%0d edges outside its window", outside[g]);
+      else if (missed[g] > 0) reason = $sformatf("%0d needed edges blocked", missed[g]);
+      else if (unknown[g] > 0) reason = $sformatf("%0d edges with an unknown clock or window", unknown[g]);
+      if (reason != "") begin
+        failures++;
+        $display("gating: fail %s: %s", gate_name[g], reason);
+      end
+    end
+    if (failures == 0) $display("GATING PASS");
+    else $display("GATING FAIL");
+  end
+
+endmodule
