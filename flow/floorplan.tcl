@@ -124,17 +124,21 @@ set south_width [expr {2 * $capture_group_width + 2 * $halo + 40.0}]
 set least_height [expr {$coefficient_height + $capture_group_height + 2 * $halo_y + $narrowest_row}]
 set core_width [expr {max($north_width, $south_width)}]
 
-# Set the height by the area at that width
-# The height is rounded down to whole 16-row steps, so the core stays at or above the
-# target utilization. Sixteen rows (4.32 um) are also a whole number of M4 pitches, so
-# macros flush with the top and bottom of the core keep their M4 pins on track.
+# Hold the outline of release 1.1
+# Revision B keeps release 1.1's core of 36 steps of 16 rows (155.52 um), so that its abstract
+# and pins stay as they were. The height that the area asks for at the starting utilization
+# is only reported, and the run stops if it rises above the held height. Sixteen rows
+# (4.32 um) are a whole number of M4 pitches, so macros flush with the top and bottom of the
+# core keep their M4 pins on track.
 set site_width 0.054
 set row_height 0.270
 set row_step [expr {16 * $row_height}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
-set core_height [expr {floor($sum_area / $utilization / $core_width / $row_step + 1e-6) * $row_step}]
-if {$core_height < $least_height} {
-  set core_height [expr {ceil($least_height / $row_step - 1e-6) * $row_step}]
+set area_height [expr {floor($sum_area / $utilization / $core_width / $row_step + 1e-6) * $row_step}]
+set core_height [expr {36 * $row_step}]
+puts [format "Floorplan: the area asks for a core %.2f um high, held at %.2f um" $area_height $core_height]
+if {$area_height > $core_height || $least_height > $core_height} {
+  error "the netlist no longer fits the held outline"
 }
 puts [format "Floorplan: the sum is %.1f%% of the core" [expr {100 * $sum_area / ($core_width * $core_height)}]]
 set margin 2.16

@@ -70,6 +70,51 @@ dict for {region members} $spare_groups {
   puts [format "Spares: %2d groups in %-11s over %5d registers" $count $region [llength $points]]
 }
 
+# Move the clock gates beside their loads
+# A macro's gate goes next to the macro's clock pin, so that the gated net stays short and
+# the tree reaches the gate as it reached the pin. A register group's gate goes to the
+# centre of its registers. The legalizer settles both.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$inst getName] drives nothing"
+  }
+  set points {}
+  set macro_pin ""
+  foreach load [$net getITerms] {
+    if {$load eq $output} {
+      continue
+    }
+    set load_inst [$load getInst]
+    if {[[$load_inst getMaster] isBlock]} {
+      set macro_pin $load
+    }
+    set box [$load_inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$macro_pin ne ""} {
+    lassign [$macro_pin getAvgXY] found x y
+    if {!$found} {
+      error "no location for [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+    }
+    set x [expr {$x - [[$inst getMaster] getWidth] - 2 * [$block getDbUnitsPerMicron]}]
+  } elseif {[llength $points] > 0} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  } else {
+    continue
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr gate_count
+}
+puts [format "Clock gates: %d set beside their loads" $gate_count]
+
 # Buffer the ports
 # Every port that switches gets its own buffer, so that the outside load and
 # driver meet a known cell rather than the logic behind the pin.
