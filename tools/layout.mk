@@ -387,7 +387,7 @@ $(VIEWS_DIR)/dpd.gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
 
 # Check the models against the flat routed timing, one mode and corner a session
-LIBERTY_MODELS ?= views/1.1
+LIBERTY_MODELS ?= views/2.0
 LIBERTY_CHECK_DIR = $(LAYOUT_DIR)/liberty
 LIBERTY_FLAT = $(LIBERTY_CHECK_DIR)/flat_func_ss.txt $(LIBERTY_CHECK_DIR)/flat_func_tt.txt \
   $(LIBERTY_CHECK_DIR)/flat_func_ff.txt $(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt
