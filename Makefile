@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/equivalence.mk
+include tools/verify.mk
 
 # Reference model and bench vectors
 cases:
@@ -52,7 +53,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_LARGE) flow/views_manifest.py
 	$(PYTHON) flow/views_manifest.py --command "make views" -o $@ $(VIEW_LARGE)
 
 # Copy the abstract, the models and the manifest into views/RELEASE for commit
-VIEWS_COMMIT ?= views/1.1
+VIEWS_COMMIT ?= views/2.0
 .PHONY: views-release
 views-release: views
 	@mkdir -p $(VIEWS_COMMIT)
@@ -76,7 +77,8 @@ check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py
 
 # Everything CI runs
-ci: test-model check-cases prove-scale sim sim-four-state-rtl bench synth layout check-floorplan spare-list early equivalence equivalence-final sim-four-state-netlist sim-scan check-vt views check-liberty closure
+ci: test-model check-cases prove-scale sim bench gating-check gating-check-fault synth layout check-floorplan spare-list early \
+  equivalence equivalence-final sim-scan verify check-vt views check-liberty closure
 
 # Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt
 # and faults checks

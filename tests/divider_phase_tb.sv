@@ -56,6 +56,40 @@ module divider_phase_tb;
     .scan_out      (scan_out)
   );
 
+  // Clocks and resets of the divider
+  // A netlist is read through the probes that tests/register_groups.py writes.
+  // Synthesis drops the rst_div2 flop, which drives nothing, so rst_div4
+  // stands in for it there.
+`ifdef NETLIST
+  `include "register_groups.svh"
+
+  wire       core_tree = probe_clk_core_tree;
+  wire       div2_clock = probe_clk_div2;
+  wire       div4_clock = probe_clk_div4;
+  wire [1:0] phase_now = {probe_phase_1, probe_phase_0};
+  wire       core_reset = probe_rst_core;
+  wire       div2_reset = PROBE_RST_DIV2 ? probe_rst_div2 : probe_rst_div4;
+  wire       div4_reset = probe_rst_div4;
+  wire       reset_request = probe_core_reset_request;
+  wire       resets_held = probe_core_reset_request & probe_hclk_scan_reset;
+
+  initial begin
+    if (!PROBE_RST_DIV2) begin
+      $display("divider phase: the netlist has no rst_div2 flop, rst_div4 stands in for it");
+    end
+  end
+`else
+  wire       core_tree = dut.clk_core_tree;
+  wire       div2_clock = dut.clk_div2;
+  wire       div4_clock = dut.clk_div4;
+  wire [1:0] phase_now = dut.phase;
+  wire       core_reset = dut.rst_core;
+  wire       div2_reset = dut.rst_div2;
+  wire       div4_reset = dut.rst_div4;
+  wire       reset_request = dut.u_clock_reset.core_reset_request;
+  wire       resets_held = dut.rst_core & dut.rst_hclk;
+`endif
+
   always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
   always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
 
@@ -87,16 +121,16 @@ module divider_phase_tb;
   longint  core_edges = 0;
   longint  div4_edges = 0;
 
-  always @(posedge dut.clk_core_tree) begin
+  always @(posedge core_tree) begin
     core_rise_time = $realtime;
     core_edges++;
   end
 
-  always @(posedge dut.clk_div2) begin
+  always @(posedge div2_clock) begin
     div2_rise_time = $realtime;
   end
 
-  always @(posedge dut.clk_div4) begin
+  always @(posedge div4_clock) begin
     div4_rise_time = $realtime;
     div4_edges++;
   end
@@ -111,7 +145,7 @@ module divider_phase_tb;
   logic [1:0] phase_before = 2'd0;
   longint     phase_loads = 0;
 
-  always @(negedge dut.clk_core_tree) begin
+  always @(negedge core_tree) begin
     if (watching) begin
       bit div2_now;
       bit div4_now;
@@ -120,20 +154,20 @@ module divider_phase_tb;
       cycles_watched++;
       // Skip the edge on which the counter loads phase 0 at the end of a
       // reset request, since the gates still followed the old count
-      if (dut.phase == 2'd0 && phase_before != 2'd3) begin
+      if (phase_now == 2'd0 && phase_before != 2'd3) begin
         phase_loads++;
-        if (dut.rst_core !== 1'b1) begin
+        if (core_reset !== 1'b1) begin
           cycle_errors++;
           $display("FAIL %0t ps: phase loaded outside a core reset", $time);
         end
       end else begin
-        if (div4_now != (dut.phase == 2'd0)) begin
+        if (div4_now != (phase_now == 2'd0)) begin
           cycle_errors++;
-          $display("FAIL %0t ps: clk_div4 edge %0b in phase %0d", $time, div4_now, dut.phase);
+          $display("FAIL %0t ps: clk_div4 edge %0b in phase %0d", $time, div4_now, phase_now);
         end
-        if (div2_now != (dut.phase[0] == 1'b0)) begin
+        if (div2_now != (phase_now[0] == 1'b0)) begin
           cycle_errors++;
-          $display("FAIL %0t ps: clk_div2 edge %0b in phase %0d", $time, div2_now, dut.phase);
+          $display("FAIL %0t ps: clk_div2 edge %0b in phase %0d", $time, div2_now, phase_now);
         end
       end
       if ((div4_rise_time > div2_rise_time) || (div2_rise_time > core_rise_time)) begin
@@ -141,7 +175,7 @@ module divider_phase_tb;
         $display("FAIL %0t ps: divided edge off a clk_core edge", $time);
       end
     end
-    phase_before = dut.phase;
+    phase_before = phase_now;
   end
 
   // Record reset edges
@@ -152,20 +186,20 @@ module divider_phase_tb;
 
   longint  core_release_edge = 0;
 
-  always @(negedge dut.rst_core) begin
+  always @(negedge core_reset) begin
     core_release = $realtime;
     core_release_edge = core_edges;
   end
 
-  always @(negedge dut.rst_div2) begin
+  always @(negedge div2_reset) begin
     div2_release = $realtime;
   end
 
-  always @(negedge dut.rst_div4) begin
+  always @(negedge div4_reset) begin
     div4_release = $realtime;
   end
 
-  always @(posedge dut.rst_div4) begin
+  always @(posedge div4_reset) begin
     div4_assert = $realtime;
   end
 
@@ -173,7 +207,7 @@ module divider_phase_tb;
     core_release = -1.0;
     div2_release = -1.0;
     div4_release = -1.0;
-    if (dut.rst_div4 === 1'b1) begin
+    if (div4_reset === 1'b1) begin
       div4_assert = $realtime;
     end else begin
       div4_assert = -1.0;
@@ -187,8 +221,8 @@ module divider_phase_tb;
   task automatic check_release(input string name, input longint start_edge, input bit timed);
     longint waited;
     waited = 0;
-    while ((dut.u_clock_reset.core_reset_request !== 1'b0) || (dut.rst_core !== 1'b0)
-           || (dut.rst_div2 !== 1'b0) || (dut.rst_div4 !== 1'b0)) begin
+    while ((reset_request !== 1'b0) || (core_reset !== 1'b0)
+           || (div2_reset !== 1'b0) || (div4_reset !== 1'b0)) begin
       @(negedge clk_core);
       waited++;
       if (waited > 64) begin
@@ -200,7 +234,7 @@ module divider_phase_tb;
     check((core_release == div2_release) && (core_release == div4_release),
           {name, ": rst_core, rst_div2 and rst_div4 released on one edge"});
     check(core_release == div4_rise_time, {name, ": release on a clk_div4 edge"});
-    check(dut.phase == 2'd0, {name, ": release on a phase-0 edge"});
+    check(phase_now == 2'd0, {name, ": release on a phase-0 edge"});
     $display("%s: released on clk_core edge %0d after the reset was removed", name,
              core_release_edge - start_edge);
     if (timed) begin
@@ -226,20 +260,20 @@ module divider_phase_tb;
   longint request_fall_edge = -1;
   int     loads_checked = 0;
 
-  always @(posedge dut.u_clock_reset.core_reset_request) begin
+  always @(posedge reset_request) begin
     request_fall_edge = -1;
   end
 
-  always @(negedge dut.u_clock_reset.core_reset_request) begin
+  always @(negedge reset_request) begin
     request_fall_edge = core_edges;
-    @(posedge dut.clk_core_tree);
+    @(posedge core_tree);
     #0.01;
     loads_checked++;
-    check(dut.phase == 2'd0, $sformatf("phase 0 loaded on the edge after the reset request falls (phase %0d)",
-                                       dut.phase));
+    check(phase_now == 2'd0, $sformatf("phase 0 loaded on the edge after the reset request falls (phase %0d)",
+                                       phase_now));
   end
 
-  always @(negedge dut.rst_core) begin
+  always @(negedge core_reset) begin
     if (request_fall_edge >= 0) begin
       check(core_edges - request_fall_edge == 9,
             $sformatf("release %0d clk_core edges after the reset request falls, expected 9",
@@ -249,7 +283,7 @@ module divider_phase_tb;
   end
 
   always @(negedge scan_mode) begin
-    check(dut.u_clock_reset.core_reset_request === 1'b1, "core reset request held until scan_mode falls");
+    check(reset_request === 1'b1, "core reset request held until scan_mode falls");
   end
 
   // Core reset pulse
@@ -263,7 +297,7 @@ module divider_phase_tb;
     repeat (low_cycles) @(posedge clk_core);
     #(offset);
     if (low_cycles > 8) begin
-      check(dut.rst_div4 === 1'b1, {name, ": rst_div4 asserted in reset"});
+      check(div4_reset === 1'b1, {name, ": rst_div4 asserted in reset"});
       check(div4_assert >= 0.0 && div4_edges - div4_at_fall >= 2, {name, ": dividers run in reset"});
     end
     rst_core_n = 1'b1;
@@ -281,8 +315,33 @@ module divider_phase_tb;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     scan_clock_on = 1'b1;
+`ifdef NETLIST
+    // Shift the counter value in, and cleared resets if asked, on the last edge
+    // A scan flop holds its SI after a shift edge, and a released net returns
+    // to its driver, so the value cannot be forced after the shift.
+    repeat (5) @(posedge scan_clk);
+    forced_phase = counter;
+    force `SCAN_IN_PHASE_0 = forced_phase[0];
+    force `SCAN_IN_PHASE_1 = forced_phase[1];
+    if (clear_resets) begin
+      force `SCAN_IN_RST_CORE = 1'b0;
+      force `SCAN_IN_RST_DIV4 = 1'b0;
+    end
+    @(posedge scan_clk);
+    #0.01;
+    release `SCAN_IN_PHASE_0;
+    release `SCAN_IN_PHASE_1;
+    release `SCAN_IN_RST_CORE;
+    release `SCAN_IN_RST_DIV4;
+    check(resets_held === 1'b1, {name, ": resets held in scan shift"});
+    check(phase_now === counter, $sformatf("%s: counter shifted to %0d", name, counter));
+    @(negedge scan_clk);
+    clear_release();
+    scan_clock_on = 1'b0;
+    @(negedge clk_core);
+`else
     repeat (6) @(posedge scan_clk);
-    check(dut.rst_core === 1'b1 && dut.rst_hclk === 1'b1, {name, ": resets held in scan shift"});
+    check(resets_held === 1'b1, {name, ": resets held in scan shift"});
     @(negedge scan_clk);
     clear_release();
     scan_clock_on = 1'b0;
@@ -299,6 +358,7 @@ module divider_phase_tb;
     release dut.u_clock_reset.rst_core;
     release dut.u_clock_reset.rst_div2;
     release dut.u_clock_reset.rst_div4;
+`endif
     scan_en = 1'b0;
     scan_mode = 1'b0;
     watching = 1'b1;

@@ -5,18 +5,26 @@ module four_state_tb;
 
   localparam real CORE_PERIOD = 0.678168;
   localparam real HCLK_PERIOD = 2.5;
+  localparam real SCAN_PERIOD = 10.0;
   localparam int  CORE_RESET_CYCLES = 8;
   localparam int  RELEASE_CYCLES = 12;
   localparam int  HCLK_RESET_CYCLES = 2;
+  localparam int  SHIFT_CYCLES = 1024;
   localparam int  CHECK_CYCLES = 2000;
-  localparam int  REPORT_EVERY = 250;
+  localparam int  REPORT_EVERY = 500;
   localparam int  SHOW_FAILURES = 20;
   localparam int  OUTPUTS = 6;
+  localparam int  READS = 9;
+  localparam int  BUS_WAIT_LIMIT = 400;
 
   logic        clk_core = 1'b0;
   logic        hclk = 1'b0;
+  logic        scan_clk = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        hresetn = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = 16'd0;
   logic        tx_in_valid;
   logic [31:0] tx_in_data;
   logic        fb_in_valid;
@@ -58,36 +66,17 @@ module four_state_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .slot_strobe   (1'b0),
-    .scan_clk      (1'b0),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (16'd0),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
-`ifdef TRIGGER_FLOPS
-  // Release 1.2's TRIGGER register and its two synchronizer stages
-  // They are read at the QN pins of their spare flops, which release 1.1's netlist
-  // also has but never clocks. The bench writes no register, so TRIGGER stays clear
-  // and every QN must be 1.
-  localparam int FLOPS = 3;
-
-  wire [FLOPS-1:0] flop_qn = {dut.spare_capture_02_flop_1.QN, dut.spare_capture_02_flop_0.QN,
-                              dut.spare_control_02_flop_0.QN};
-  string flop_names [FLOPS] = '{"TRIGGER (spare_control_02_flop_0)", "trigger first stage (spare_capture_02_flop_0)",
-                                "trigger second stage (spare_capture_02_flop_1)"};
-  int failed_by_flop [FLOPS];
-
-  // Report when each flop first turns known
-  for (genvar index = 0; index < FLOPS; index++) begin : g_flop_known
-    initial begin
-      wait (!$isunknown(flop_qn[index]));
-      $display("%s: QN known (%b) at %0.3f ns", flop_names[index], flop_qn[index], $realtime);
-    end
-  end
-`else
-  localparam int FLOPS = 0;
-`endif
+  // Register groups, with RTL names or the netlist's flops
+  // The include is written at run time, so that a netlist is read by its own
+  // instance names. A netlist flop is read at QN and inverted.
+  `include "register_groups.svh"
 
   always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
   always #(HCLK_PERIOD / 2.0) hclk = ~hclk;
@@ -113,84 +102,294 @@ module four_state_tb;
 
   // Sample the outputs at the end of the time step before each falling clk_core edge
   clocking sample @(negedge clk_core);
-    input #1step tx_out_valid, tx_out_data, ahb_hreadyout, ahb_hresp, clk_div4_out, scan_out;
-`ifdef TRIGGER_FLOPS
-    input #1step flop_qn;
-`endif
+    input #1step tx_out_valid, tx_out_data, ahb_hreadyout, ahb_hresp, clk_div4_out, scan_out, flop_value;
+  endclocking
+
+  // Sample the bus just before each rising hclk edge
+  clocking bus @(posedge hclk);
+    input #1step ahb_hreadyout, ahb_hrdata, ahb_hresp;
   endclocking
 
   int passed = 0;
   int failed = 0;
   int failed_by_output [OUTPUTS];
   int high_by_output [OUTPUTS];
+  int failed_by_group [GROUPS];
   string output_names [OUTPUTS] = '{"tx_out_valid", "tx_out_data", "ahb_hreadyout", "ahb_hresp",
                                     "clk_div4_out", "scan_out"};
 
-  task automatic check(input int index, input int cycle, input bit ok, input bit high, input string seen);
+  task automatic record(input bit ok, input string what);
     if (ok) begin
       passed++;
+    end else begin
+      failed++;
+      if (failed <= SHOW_FAILURES) begin
+        $display("  FAIL %0.3f ns: %s", $realtime, what);
+      end
+    end
+  endtask
+
+  task automatic check(input int index, input int cycle, input bit ok, input bit high, input string seen);
+    if (ok) begin
       high_by_output[index] += high;
     end else begin
-      failed++;
       failed_by_output[index]++;
-      if (failed <= SHOW_FAILURES) begin
-        $display("  FAIL cycle %0d (%0.3f ns): %s is %s", cycle, $realtime, output_names[index], seen);
-      end
     end
+    record(ok, $sformatf("cycle %0d: %s is %s", cycle, output_names[index], seen));
   endtask
 
-`ifdef TRIGGER_FLOPS
-  task automatic check_flop(input int index, input int cycle, input logic qn);
-    if (qn === 1'b1) begin
-      passed++;
-    end else begin
-      failed++;
-      failed_by_flop[index]++;
-      if (failed <= SHOW_FAILURES) begin
-        $display("  FAIL cycle %0d (%0.3f ns): %s QN is %b, not 1", cycle, $realtime, flop_names[index], qn);
+  int reset_flops = 0;
+
+  // Check that every reset gate is open on each functional edge that its reset asserts
+  // An unknown gated clock edge still runs an RTL process, which then takes the
+  // reset branch, so the flops alone cannot show a closed gate on the RTL.
+  int reset_edges [RESET_GATES];
+  int closed_edges [RESET_GATES];
+
+  for (genvar gate = 0; gate < RESET_GATES; gate++) begin : g_reset_gate
+    clocking edge_sample @(posedge reset_gate_clock[gate]);
+      input #1step reset_gate_open, reset_gate_reset;
+    endclocking
+
+    always @(edge_sample) begin
+      if (edge_sample.reset_gate_reset[gate] === 1'b1 && scan_en === 1'b0) begin
+        reset_edges[gate]++;
+        if (edge_sample.reset_gate_open[gate] !== 1'b1) begin
+          closed_edges[gate]++;
+          if (closed_edges[gate] <= SHOW_FAILURES) begin
+            $display("  FAIL %0.3f ns: %s is %s on an edge with its reset asserted", $realtime,
+                     reset_gate_names[gate], edge_sample.reset_gate_open[gate] === 1'b0 ? "closed" : "unknown");
+          end
+        end
       end
-    end
-  endtask
-`endif
-
-  // Read one word over the bus
-  int bus_reads = 0;
-
-  task automatic bus_read(input logic [15:0] address);
-    @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
-    bus_reads++;
-  endtask
-
-  // Keep the bus busy while the checks run
-  // STATUS answers OKAY, an unlisted address ERROR, and a capture window read
-  // crosses into clk_div4 and back with wait states.
-  bit bus_running = 1'b0;
-
-  initial begin
-    wait (bus_running);
-    while (bus_running) begin
-      bus_read(16'h0004);
-      bus_read(16'h0040);
-      bus_read(16'h4000);
     end
   end
 
+  task automatic check_reset_gates(input string pass);
+    for (int gate = 0; gate < RESET_GATES; gate++) begin
+      $display("  %s: %0d edges with its reset asserted, %0d with the gate not open", reset_gate_names[gate],
+               reset_edges[gate], closed_edges[gate]);
+      record(reset_edges[gate] > 0, $sformatf("%s: %s saw its reset", pass, reset_gate_names[gate]));
+      record(closed_edges[gate] == 0, $sformatf("%s: %s open in reset", pass, reset_gate_names[gate]));
+      reset_edges[gate] = 0;
+      closed_edges[gate] = 0;
+    end
+  endtask
+
+  // Registers read over the bus
+  // INFO, STATUS and CAPTURE have a defined value from reset on. COMMAND,
+  // SWAP_SLOT, CAPTURE_SLOT, the line buffer and the capture windows may
+  // read unknown data until written, but every read must end with a known
+  // response.
+  typedef struct {
+    logic [15:0] address;
+    string       name;
+    bit          error;
+    bit          defined;
+    logic [31:0] value;
+  } read_t;
+
+  read_t reads [READS] = '{
+    '{16'h0000, "INFO", 1'b0, 1'b1, 32'h0000_0206},
+    '{16'h0004, "STATUS", 1'b0, 1'b1, 32'h0000_0000},
+    '{16'h000C, "CAPTURE", 1'b0, 1'b1, 32'h0000_0000},
+    '{16'h0008, "COMMAND", 1'b0, 1'b0, 32'h0},
+    '{16'h0010, "SWAP_SLOT", 1'b0, 1'b0, 32'h0},
+    '{16'h0014, "CAPTURE_SLOT", 1'b0, 1'b0, 32'h0},
+    '{16'h0020, "LINE0", 1'b0, 1'b0, 32'h0},
+    '{16'h0040, "unlisted address", 1'b1, 1'b0, 32'h0},
+    '{16'h4000, "output capture window", 1'b0, 1'b0, 32'h0}
+  };
+
+  int reads_done [READS];
+  int reads_unknown [READS];
+
+  // Read one word over the bus
+  // The transfer ends on the first rising edge that samples ahb_hreadyout high
+  // after the address phase, and the data and response are taken there.
+  task automatic bus_read(input int index);
+    logic [31:0] data;
+    logic        response;
+    int          waited;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = reads[index].address;
+    waited = 0;
+    do begin
+      @(bus);
+      waited++;
+    end while (bus.ahb_hreadyout !== 1'b1 && waited < BUS_WAIT_LIMIT);
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    do begin
+      @(bus);
+      waited++;
+    end while (bus.ahb_hreadyout !== 1'b1 && waited < BUS_WAIT_LIMIT);
+    data = bus.ahb_hrdata;
+    response = bus.ahb_hresp;
+    record(waited < BUS_WAIT_LIMIT, $sformatf("read of %s ends", reads[index].name));
+    record(response === reads[index].error,
+           $sformatf("read of %s ends with response %b, not %b", reads[index].name, response, reads[index].error));
+    if (reads[index].defined) begin
+      record(data === reads[index].value,
+             $sformatf("read of %s returns %h, not %h", reads[index].name, data, reads[index].value));
+    end
+    reads_done[index]++;
+    reads_unknown[index] += $isunknown(data);
+  endtask
+
+  // Keep the bus busy while the checks run
+  bit bus_running = 1'b0;
+  bit bus_idle = 1'b1;
+
+  initial begin
+    forever begin
+      wait (bus_running);
+      bus_idle = 1'b0;
+      for (int index = 0; index < READS && bus_running; index++) begin
+        bus_read(index);
+      end
+      bus_idle = 1'b1;
+      @(negedge hclk);
+    end
+  end
+
+  // Check the outputs and the reset groups on every clk_core cycle
+  task automatic check_window(input string pass);
+    int passed_before;
+    int failed_before;
+    int unknown_by_group [GROUPS];
+    int flops_by_group [GROUPS];
+
+    $display("%s: checking %0d outputs and %0d reset flops on each of %0d clk_core cycles", pass, OUTPUTS,
+             reset_flops, CHECK_CYCLES);
+    passed_before = passed;
+    failed_before = failed;
+    for (int index = 0; index < OUTPUTS; index++) begin
+      failed_by_output[index] = 0;
+      high_by_output[index] = 0;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      failed_by_group[group] = 0;
+    end
+    for (int index = 0; index < READS; index++) begin
+      reads_done[index] = 0;
+      reads_unknown[index] = 0;
+    end
+
+    bus_running = 1'b1;
+    for (int cycle = 1; cycle <= CHECK_CYCLES; cycle++) begin
+      @(sample);
+      check(0, cycle, !$isunknown(sample.tx_out_valid), sample.tx_out_valid === 1'b1,
+            $sformatf("%b", sample.tx_out_valid));
+      check(1, cycle, sample.tx_out_data === 32'd0, 1'b0, $sformatf("%h, not 0", sample.tx_out_data));
+      check(2, cycle, !$isunknown(sample.ahb_hreadyout), sample.ahb_hreadyout === 1'b1,
+            $sformatf("%b", sample.ahb_hreadyout));
+      check(3, cycle, !$isunknown(sample.ahb_hresp), sample.ahb_hresp === 1'b1, $sformatf("%b", sample.ahb_hresp));
+      check(4, cycle, !$isunknown(sample.clk_div4_out), sample.clk_div4_out === 1'b1,
+            $sformatf("%b", sample.clk_div4_out));
+      check(5, cycle, sample.scan_out === 16'd0, 1'b0, $sformatf("%h, not 0", sample.scan_out));
+      for (int flop = 0; flop < FLOPS; flop++) begin
+        if (group_reset[flop_group[flop]]) begin
+          if (sample.flop_value[flop] !== flop_reset_value[flop]) begin
+            failed_by_group[flop_group[flop]]++;
+          end
+          record(sample.flop_value[flop] === flop_reset_value[flop],
+                 $sformatf("cycle %0d: %s (%s) is %b, not %b", cycle, flop_names[flop], group_names[flop_group[flop]],
+                           sample.flop_value[flop], flop_reset_value[flop]));
+        end
+      end
+      if (cycle % REPORT_EVERY == 0) begin
+        $display("%s: cycle %0d, %0d passed, %0d failed", pass, cycle, passed - passed_before, failed - failed_before);
+      end
+    end
+    bus_running = 1'b0;
+    wait (bus_idle);
+
+    // Count the unknown flops of every group
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      flops_by_group[flop_group[flop]]++;
+      unknown_by_group[flop_group[flop]] += $isunknown(sample.flop_value[flop]);
+    end
+
+    // Summarize by output, gate, group and register
+    for (int index = 0; index < OUTPUTS; index++) begin
+      $display("  %s: %0d of %0d cycles failed, high in %0d", output_names[index], failed_by_output[index],
+               CHECK_CYCLES, high_by_output[index]);
+    end
+    check_reset_gates(pass);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (group_reset[group]) begin
+        $display("  %s: %0d flops, %0d failed flop checks", group_names[group], flops_by_group[group],
+                 failed_by_group[group]);
+      end else begin
+        $display("  %s: %0d of %0d flops unknown, allowed (%s)", group_names[group], unknown_by_group[group],
+                 flops_by_group[group], group_reasons[group]);
+      end
+    end
+    for (int index = 0; index < READS; index++) begin
+      $display("  %s: %0d reads, %0d with unknown data%s", reads[index].name, reads_done[index],
+               reads_unknown[index], reads[index].defined ? "" : ", allowed");
+      record(reads_done[index] >= 2, $sformatf("%s read %0d times", reads[index].name, reads_done[index]));
+    end
+    $display("%s: %0d passed, %0d failed", pass, passed - passed_before, failed - failed_before);
+  endtask
+
+  // Shift unknown values into every chain
+  // On a netlist this leaves every chained flop unknown, as at power-on. The
+  // RTL has no chains, and its flops only see the held resets.
+  task automatic scan_shift();
+    int unknown;
+    @(negedge hclk);
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 'x;
+    $display("scan shift: %0d scan_clk cycles with unknown scan_in at %0.3f ns", SHIFT_CYCLES, $realtime);
+    repeat (SHIFT_CYCLES) begin
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+    end
+    unknown = 0;
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      unknown += $isunknown(flop_value[flop]);
+    end
+    if (SCAN_FLOPS) begin
+      record(unknown == FLOPS, $sformatf("the shift left %0d of %0d listed flops unknown", unknown, FLOPS));
+    end
+    $display("scan shift: %0d of %0d listed flops unknown", unknown, FLOPS);
+
+    // Leave scan shift with the clocks low, scan_en first
+    @(negedge hclk);
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    @(negedge hclk);
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    $display("scan_mode released at %0.3f ns, with rst_core_n and hresetn high", $realtime);
+  endtask
+
   // Stop a run that hangs
   initial begin
-    #(50us);
+    #(100us);
     $fatal(1, "time-out at %0.3f ns", $realtime);
   end
 
   initial begin
     $display("four-state reset check: flops and SRAMs start unknown");
+
+    // Count the flops of the groups that a reset or clear sets
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      reset_flops += group_reset[flop_group[flop]];
+    end
+    $display("%0d listed flops in %0d groups, %0d of them reset or cleared, and %0d reset gates", FLOPS, GROUPS,
+             reset_flops, RESET_GATES);
+    if (reset_flops == 0 || RESET_GATES == 0) begin
+      $fatal(1, "no reset flops or reset gates listed");
+    end
 
     // Assert both resets from the start, then release them
     fork
@@ -210,48 +409,16 @@ module four_state_tb;
     // The core leaves reset at most 12 clk_core cycles after rst_core_n rises,
     // and a netlist that starts unknown has no known divider phase before then.
     repeat (RELEASE_CYCLES) @(negedge clk_core);
+    check_window("after port reset");
 
-    // Check every clk_core cycle from there on
-    $display("checking %0d outputs on each of %0d clk_core cycles from %0d cycles after the release",
-             OUTPUTS, CHECK_CYCLES, RELEASE_CYCLES);
-    if (FLOPS > 0) begin
-      $display("checking %0d trigger flops on the same cycles", FLOPS);
-    end
-    bus_running = 1'b1;
-    for (int cycle = 1; cycle <= CHECK_CYCLES; cycle++) begin
-      @(sample);
-      check(0, cycle, !$isunknown(sample.tx_out_valid), sample.tx_out_valid === 1'b1,
-            $sformatf("%b", sample.tx_out_valid));
-      check(1, cycle, sample.tx_out_data === 32'd0, 1'b0, $sformatf("%h, not 0", sample.tx_out_data));
-      check(2, cycle, !$isunknown(sample.ahb_hreadyout), sample.ahb_hreadyout === 1'b1,
-            $sformatf("%b", sample.ahb_hreadyout));
-      check(3, cycle, !$isunknown(sample.ahb_hresp), sample.ahb_hresp === 1'b1, $sformatf("%b", sample.ahb_hresp));
-      check(4, cycle, !$isunknown(sample.clk_div4_out), sample.clk_div4_out === 1'b1,
-            $sformatf("%b", sample.clk_div4_out));
-      check(5, cycle, sample.scan_out === 16'd0, 1'b0, $sformatf("%h, not 0", sample.scan_out));
-`ifdef TRIGGER_FLOPS
-      for (int index = 0; index < FLOPS; index++) begin
-        check_flop(index, cycle, sample.flop_qn[index]);
-      end
-`endif
-      if (cycle % REPORT_EVERY == 0) begin
-        $display("cycle %0d: %0d passed, %0d failed", cycle, passed, failed);
-      end
-    end
-    bus_running = 1'b0;
+    // Shift and leave scan without a port reset
+    // scan_mode holds both internal resets and releases them through their
+    // synchronizers, so the core leaves reset as after rst_core_n.
+    scan_shift();
+    repeat (RELEASE_CYCLES) @(negedge clk_core);
+    check_window("after scan exit");
 
-    // Summarize by output
-    for (int index = 0; index < OUTPUTS; index++) begin
-      $display("  %s: %0d of %0d cycles failed, high in %0d", output_names[index], failed_by_output[index],
-               CHECK_CYCLES, high_by_output[index]);
-    end
-`ifdef TRIGGER_FLOPS
-    for (int index = 0; index < FLOPS; index++) begin
-      $display("  %s: %0d of %0d cycles failed", flop_names[index], failed_by_flop[index], CHECK_CYCLES);
-    end
-`endif
-    $display("  %0d bus reads completed", bus_reads);
-    if (passed + failed != (OUTPUTS + FLOPS) * CHECK_CYCLES) begin
+    if (passed + failed < 2 * (OUTPUTS + reset_flops) * CHECK_CYCLES) begin
       failed++;
       $display("  FAIL only %0d checks ran", passed + failed - 1);
     end
