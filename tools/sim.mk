@@ -29,7 +29,7 @@ sim-divider:
 	$(call run_poppy,divider_phase,divider_phase_tb,$(SIM_RTL) tests/divider_phase_tb.sv,)
 
 sim-units:
-	$(call run_poppy,unit_conv_layer,conv_layer_tb,rtl/dpd_sram_64x256.sv rtl/dpd_conv_layer.sv tests/unit/conv_layer_tb.sv,)
+	$(call run_poppy,unit_conv_layer,conv_layer_tb,rtl/dpd_clk_gate.sv rtl/dpd_sram_64x256.sv rtl/dpd_conv_layer.sv tests/unit/conv_layer_tb.sv,)
 	$(call run_poppy,unit_datapath,datapath_tb,-F tests/unit/datapath.f,)
 	$(call run_poppy,unit_control,control_tb,$(SIM_RTL) tests/unit/control_tb.sv,)
 	$(call run_poppy,unit_capture,capture_tb,$(SIM_RTL) tests/unit/capture_tb.sv,)
