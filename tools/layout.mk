@@ -294,7 +294,7 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
 # Tabulate insertion and skew of the routed trees, one corner a session
-CLOCK_TABLE ?= runs/clock-table.txt
+CLOCK_TABLE ?= runs/clock-table-2.0.txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
 clock-table: $(CLOCK_TABLE)
@@ -418,7 +418,7 @@ $(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt: $(LIBERTY_CHECK_DIR)/scan_shift.sdc
 $(LIBERTY_CHECK_DIR)/flat_func_%.txt: $(LIBERTY_CHECK_DIR)/func.sdc $(LAYOUT_DIR)/6_final_%.spef $(LIBERTY_FLAT_INPUTS)
 	$(call run_liberty_timing,func,$*)
 
-LIBERTY_CHECK_RECORD ?= runs/liberty-check.txt
+LIBERTY_CHECK_RECORD ?= runs/liberty-check-2.0.txt
 .PHONY: check-liberty
 check-liberty: $(LIBERTY_FLAT)
 	@set -o pipefail; \
@@ -433,7 +433,7 @@ CLOSURE_DIR ?= $(LAYOUT_DIR)/closure
 CLOSURE_MODES ?= func scan_shift
 CLOSURE_CORNERS ?= ss ff tt
 CLOSURE_EXCERPT ?=
-CLOSURE_AGAINST ?= runs/closure-1.0.tsv
+CLOSURE_AGAINST ?= runs/closure-1.1-database.tsv
 
 CLOSURE_LAYOUT = $(if $(wildcard $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef),,\
   $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef)
