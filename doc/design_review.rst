@@ -369,3 +369,28 @@ These findings come from the work on release 1.2. Runs 18 to 21 are in the run t
      - minor
      - The script tells the list from the netlist by file name. Release 1.1's proof and release 1.2's both passed again, and CI passed on the release commit.
      - ``make equivalence-final``, CI
+   * - 54
+     - Register groups gated on their load enable alone block the synchronous resets and hardware clears. On scan exit the held reset acts only after scan_en falls, when such gates are closed, so the activation request keeps its shifted bits and the core leaves reset with a random bank and set active, hresetn leaves ARM and TRIGGER set, TRIGGER is never cleared by the running capture, and a core reset in mid-capture leaves the counters running.
+     - serious
+     - A gate's enable is its group's whole next-state condition, the load with every synchronous reset and hardware clear. The capture state and count are gated with ``rst_div4`` in the enable. The activation request, whose bits load under different conditions, and ARM and TRIGGER, which are single flops, stay ungated. Seen to fail on a copy of the RTL and of the netlist with ``rst_div4`` taken out of the capture state's gate.
+     - ``make verify`` (four-state after reset and after scan exit on the RTL and both netlists, scan exit of the routed netlist without a port reset), sign-off gatesim from random starts, bench runs trigger, trigger_resets, hclk_reset, core_reset and scan_exit
+   * - 55
+     - A gating check that expects the capture macros idle and the shadow banks quiet in the workload run would fail on a correct design, because the locked run records a capture of 4,096 slots, reads it back and swaps every layer three times.
+     - moderate
+     - The gating check takes the expected edges from the run itself: a capture macro in its 512-slot window and its read cycles, a bank while active, in the two slots before each boundary at which it becomes active, and in its command cycles, and each register gate on its enable. Seen to fail on three planted faults with a gate tied open.
+     - ``make gating-check``, ``make gating-check-fault``
+   * - 56
+     - The capture's sample and feedback registers load on every clk_div4 edge and take pair 0 on the start edge, before the capture is running. Gated on the running bit, word 0 of every record would hold a stale pair.
+     - moderate
+     - These registers, like the datapath's operand, weight and accumulator registers, load on every cycle and stay ungated.
+     - bench runs capture, trigger and workload (pair 0 checked) on the RTL and, in sign-off gatesim, on the routed netlist
+   * - 57
+     - Sign-off gatesim of the first revision B layout failed bench run scan_exit from three of four random starts. At scan exit the coefficient banks' chip and write enables still held shifted bits, and the first clk_core edge, inside the core reset that scan exit starts, wrote words of the banks (three words in the project's scan exit test, four in gatesim) before the reset cleared the enables. A macro gate passes that edge exactly as the free clock did, so releases 1.0 to 1.2, with the same enables, can make the same write; their sign-off runs did not show it, and this was found by reasoning, not by a run of those releases. The capture macros had the same path through the running bit.
+     - serious
+     - Every SRAM is held off by ``sram_hold``, which is high from the core reset request on until ``rst_core`` falls. ``rst_core`` and the divided resets are themselves scan flops that hold shifted bits at the first edge, so the hold also takes the reset synchronizer's request, which ``scan_mode`` asserts at once. A first change that held the coefficient enables off with ``rst_core`` alone still let three writes through, because ``rst_core`` held a shifted 0 at that edge. The scan exit test counts every SRAM write from the shift on, and was seen to fail with 3 writes on both layouts before the final change.
+     - ``make sim-scan-exit``, sign-off gatesim run scan_exit from random starts
+   * - 58
+     - The control unit bench drove the first transfer of some steps at the hclk edge itself. With the address phase register behind a gate, the gate took the old inputs while the ungated state machine took the new ones, and the bench hung.
+     - minor
+     - The bench drives 0.1 ns after each edge, as its other steps did. INFO reads version 2 there too.
+     - ``make sim-units``

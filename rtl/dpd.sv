@@ -41,6 +41,7 @@ module dpd #(
   logic         clk_div4;
   logic [1:0]   phase;
   logic         rst_core;
+  logic         sram_hold;
   logic         rst_div2;
   logic         rst_div4;
   logic         rst_hclk;
@@ -95,6 +96,7 @@ module dpd #(
     .clk_div4      (clk_div4),
     .phase         (phase),
     .rst_core      (rst_core),
+    .sram_hold     (sram_hold),
     .rst_div2      (rst_div2),
     .rst_div4      (rst_div4),
     .rst_hclk      (rst_hclk)
@@ -110,6 +112,7 @@ module dpd #(
     .clk_div2           (clk_div2),
     .clk_div4           (clk_div4),
     .rst_core           (rst_core),
+    .sram_hold          (sram_hold),
     .rst_div2           (rst_div2),
     .rst_div4           (rst_div4),
     .phase              (phase),
@@ -206,6 +209,7 @@ module dpd #(
   dpd_capture u_capture (
     .clk_div4        (clk_div4),
     .rst_div4        (rst_div4),
+    .sram_hold       (sram_hold),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .fb_in_valid     (fb_in_valid),

@@ -2,6 +2,7 @@
 module dpd_capture (
   input  logic        clk_div4,
   input  logic        rst_div4,
+  input  logic        sram_hold,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        fb_in_valid,
@@ -139,7 +140,8 @@ module dpd_capture (
     end
   end
 
-  assign write_now = capture_running & count[0];
+  // Write no word in reset, when the running bit may still hold a shifted value
+  assign write_now = ~sram_hold & capture_running & count[0];
 
   // Serve read requests
   // A read waits for a cycle without a write and is answered one edge

@@ -13,6 +13,7 @@ module dpd_clock_reset (
   output logic       clk_div4,
   output logic [1:0] phase,
   output logic       rst_core,
+  output logic       sram_hold,
   output logic       rst_div2,
   output logic       rst_div4,
   output logic       rst_hclk
@@ -115,6 +116,12 @@ module dpd_clock_reset (
   always_ff @(posedge clk_core_tree) begin
     rst_core <= core_reset_next;
   end
+
+  // Hold the SRAMs off from the reset request on
+  // rst_core and the divided resets are scan flops, which hold shifted bits until
+  // the first edge after scan exit. The request is asserted at once by scan_mode,
+  // so the hold covers that edge too.
+  assign sram_hold = core_reset_next | rst_core;
 
   always_ff @(posedge clk_div2) begin
     rst_div2 <= core_reset_next;

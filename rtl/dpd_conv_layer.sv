@@ -8,6 +8,7 @@ module dpd_conv_layer #(
 ) (
   input  logic                               clk_core,
   input  logic                               rst_core,
+  input  logic                               sram_hold,
   input  logic [1:0]                         phase,
   input  logic                               scan_mode,
   input  logic [INPUTS-1:0][INPUT_WIDTH-1:0] layer_in,
@@ -187,10 +188,13 @@ module dpd_conv_layer #(
     bank_b_address <= command_b ? coef_word : read_address_b;
   end
 
+  // Hold both chip enables off in the core reset
+  // At scan exit the enables hold shifted bits until the reset's first edge clears
+  // them, so without the hold that edge could write a word.
   dpd_sram_64x256 u_bank_a (
     .clk        (clk_core),
     .scan_mode  (scan_mode),
-    .enable     (bank_a_enable),
+    .enable     (bank_a_enable & ~sram_hold),
     .write      (bank_a_write),
     .address    (bank_a_address),
     .write_data (coef_wdata),
@@ -200,7 +204,7 @@ module dpd_conv_layer #(
   dpd_sram_64x256 u_bank_b (
     .clk        (clk_core),
     .scan_mode  (scan_mode),
-    .enable     (bank_b_enable),
+    .enable     (bank_b_enable & ~sram_hold),
     .write      (bank_b_write),
     .address    (bank_b_address),
     .write_data (coef_wdata),

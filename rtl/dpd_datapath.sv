@@ -7,6 +7,7 @@ module dpd_datapath #(
   input  logic         clk_div2,
   input  logic         clk_div4,
   input  logic         rst_core,
+  input  logic         sram_hold,
   input  logic         rst_div2,
   input  logic         rst_div4,
   input  logic [1:0]   phase,
@@ -180,6 +181,7 @@ module dpd_datapath #(
   ) u_layer1 (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
+    .sram_hold    (sram_hold),
     .phase        (phase),
     .scan_mode    (scan_mode),
     .layer_in     (features),
@@ -218,6 +220,7 @@ module dpd_datapath #(
   ) u_layer2 (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
+    .sram_hold    (sram_hold),
     .phase        (phase),
     .scan_mode    (scan_mode),
     .layer_in     (activation1),
@@ -255,6 +258,7 @@ module dpd_datapath #(
   ) u_layer3 (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
+    .sram_hold    (sram_hold),
     .phase        (phase),
     .scan_mode    (scan_mode),
     .layer_in     (activation2),

@@ -69,7 +69,7 @@ reason = "handshake requests and acknowledges, the arm and trigger requests, sta
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.line", "u_control.command_fields"]
+from = ["u_control.g_line[*].word", "u_control.command_fields"]
 reason = "the line buffer and command fields are held from the request until its acknowledge has fallen; the core acts on them only after the synchronized request"
 
 [[crossing]]

@@ -429,6 +429,57 @@ module scan_exit_tb;
     bus_idle = 1'b1;
   end
 
+  // Count SRAM writes
+  // The run writes no SRAM, so a write from the shift on means that a chip enable
+  // and write enable shifted in at scan exit reached a macro with a clock edge.
+  int macro_writes = 0;
+
+  always @(posedge dut.\u_datapath.u_layer1.u_bank_a.u_macro .clk)
+    if (dut.\u_datapath.u_layer1.u_bank_a.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer1.u_bank_a.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_datapath.u_layer1.u_bank_b.u_macro .clk)
+    if (dut.\u_datapath.u_layer1.u_bank_b.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer1.u_bank_b.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_datapath.u_layer2.u_bank_a.u_macro .clk)
+    if (dut.\u_datapath.u_layer2.u_bank_a.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer2.u_bank_a.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_datapath.u_layer2.u_bank_b.u_macro .clk)
+    if (dut.\u_datapath.u_layer2.u_bank_b.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer2.u_bank_b.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_datapath.u_layer3.u_bank_a.u_macro .clk)
+    if (dut.\u_datapath.u_layer3.u_bank_a.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer3.u_bank_a.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_datapath.u_layer3.u_bank_b.u_macro .clk)
+    if (dut.\u_datapath.u_layer3.u_bank_b.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer3.u_bank_b.u_macro .we_in !== 1'b0) macro_writes++;
+
+  always @(posedge dut.\u_capture.g_macro[0].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[0].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[0].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[0].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[0].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[0].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[1].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[1].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[1].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[1].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[1].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[1].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[2].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[2].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[2].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[2].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[2].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[2].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[3].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[3].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[3].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[3].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[3].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[3].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[4].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[4].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[4].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[4].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[4].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[4].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[5].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[5].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[5].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[5].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[5].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[5].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[6].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[6].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[6].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[6].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[6].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[6].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[7].u_output.u_macro .clk)
+    if (dut.\u_capture.g_macro[7].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+  always @(posedge dut.\u_capture.g_macro[7].u_feedback.u_macro .clk)
+    if (dut.\u_capture.g_macro[7].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+
   // Stop a run that hangs
   initial begin
     #(200us);
@@ -514,6 +565,8 @@ module scan_exit_tb;
     record(div4_rises_after >= RUN_CYCLES / 4 - 2, "clk_div4_out runs");
     record(phase_errors == 0, "phase 0 after every clk_div4_out rise");
     record(status_reads >= 10, $sformatf("STATUS read %0d times", status_reads));
+    $display("  SRAM writes from the shift on: %0d", macro_writes);
+    record(macro_writes == 0, $sformatf("%0d SRAM writes from the shift on, where the run makes none", macro_writes));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin

@@ -68,6 +68,7 @@ module control_tb;
   ) u_control (
     .hclk               (hclk),
     .rst_hclk           (~hresetn),
+    .scan_en            (1'b0),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
@@ -309,9 +310,10 @@ module control_tb;
     #0.3;
     hresetn = 1'b1;
     repeat (3) @(posedge hclk);
+    #0.1;
 
     // Registers with the core in reset
-    expect_read(16'h0000, 32'h0000_0106, "INFO");
+    expect_read(16'h0000, 32'h0000_0206, "INFO");
     bus_read(16'h0004);
     check(read_data[1] === 1'b1, "STATUS.CORE_RESET while the core is in reset");
     expect_write(16'h0008, command_word(1, 0, 0, 0, 0), 1'b1, "command in core reset ends with ERROR");
@@ -320,6 +322,7 @@ module control_tb;
     #0.05;
     rst_core = 1'b0;
     repeat (8) @(posedge hclk);
+    #0.1;
     expect_read(16'h0004, 32'h0000_0000, "STATUS after the core reset");
     $display("control: registers in reset done");
 
@@ -329,7 +332,7 @@ module control_tb;
       expect_read(16'h0020 + 16'(4 * k), 32'hc0de_0000 ^ (32'h01010101 * k), $sformatf("LINE%0d", k));
     end
     expect_write(16'h0000, 32'hffff_ffff, 1'b0, "write to INFO ignored with OKAY");
-    expect_read(16'h0000, 32'h0000_0106, "INFO unchanged");
+    expect_read(16'h0000, 32'h0000_0206, "INFO unchanged");
     expect_write(16'h0018, 32'd0, 1'b1, "unmapped 0x0018 ERROR");
     expect_write(16'h0040, 32'd0, 1'b1, "unmapped 0x0040 ERROR");
     bus_read(16'hc000);
@@ -393,6 +396,7 @@ module control_tb;
     join
     check(activations <= activations_before + 1, "command at a core reset executed at most once");
     repeat (20) @(posedge hclk);
+    #0.1;
     bus_read(16'h0004);
     check(read_data[2] === 1'b0, "no bank active after a core reset");
     check(active_valid === 1'b0 && activations <= activations_before + 1,
@@ -462,16 +466,19 @@ module control_tb;
     capture_armed = 1'b1;
     capture_done = 1'b0;
     repeat (6) @(posedge hclk);
+    #0.1;
     expect_read(16'h000c, 32'd0, "arm request taken by the capture");
     capture_armed = 1'b0;
     capture_running = 1'b1;
     capture_slot = 16'h1234;
     repeat (6) @(posedge hclk);
+    #0.1;
     expect_write(16'h000c, 32'd1, 1'b0, "ARM while running");
     expect_read(16'h000c, 32'd0, "ARM while running ignored");
     capture_running = 1'b0;
     capture_done = 1'b1;
     repeat (6) @(posedge hclk);
+    #0.1;
     expect_read(16'h0014, 32'h0000_1234, "CAPTURE_SLOT");
     bus_read(16'h0004);
     check(read_data[10:8] === 3'b100, "STATUS capture done");

@@ -12,6 +12,7 @@ module conv_layer_tb;
 
   logic                               clk_core = 1'b0;
   logic                               rst_core = 1'b1;
+  wire                                sram_hold = rst_core;
   logic [1:0]                         phase = 2'd0;
   logic                               scan_mode = 1'b0;
   logic [INPUTS-1:0][INPUT_WIDTH-1:0] layer_in = '0;

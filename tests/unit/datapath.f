@@ -1,5 +1,6 @@
 // Datapath bench sources
 ../../sim/fakeram7_64x256.sv
+../../rtl/dpd_clk_gate.sv
 ../../rtl/dpd_sram_64x256.sv
 ../../rtl/dpd_conv_layer.sv
 ../../rtl/dpd_feature.sv
