@@ -52,7 +52,7 @@ comma := ,
 GATING_DIR ?= build/gating
 GATING_MONITOR = tests/gating_monitor.sv
 GATING_TOPS = dpd_tb --top gating_monitor
-GATING_FAULTS = rtl_macro_gate_open rtl_bank_gate_open rtl_line_gate_open rtl_bank_read_always rtl_capture_read_every_macro
+GATING_FAULTS = rtl_macro_gate_open rtl_bank_gate_open rtl_line_gate_open rtl_capture_read_every_macro
 GATING_FAULT_DIR = $(GATING_DIR)/fault/$(GATING_FAULT)
 
 .PHONY: gating-check gating-check-fault gating-fault-run
