@@ -23,6 +23,8 @@ LAYOUTS = {
                 "register_late", "offset_early", "offset_late"),
     "sram": ("use", "group", "check", "macros", "kind", "endpoints", "wns", "tns", "failing", "clocks", "start",
              "end"),
+    "gate": ("group", "check", "gates", "ena_low", "ena_high", "se_low", "se_high", "kind", "endpoints", "wns",
+             "tns", "failing", "clocks", "start", "end"),
     "risk": ("name", "check", "from_count", "to_count", "endpoints", "slack", "start", "end", "launch",
              "launch_edge", "launch_arrival", "capture", "capture_edge", "capture_arrival", "arrival",
              "required", "uncertainty", "margin", "crpr"),
@@ -31,7 +33,8 @@ LAYOUTS = {
     "end": ("seconds",),
 }
 INTEGERS = {"number", "count", "related", "before", "timed", "lost", "not_ordinary", "shifted", "endpoints",
-            "failing", "registers", "macros", "from_count", "to_count", "violations", "seconds"}
+            "failing", "registers", "macros", "gates", "ena_low", "ena_high", "se_low", "se_high", "from_count",
+            "to_count", "violations", "seconds"}
 FLOATS = {"relation", "wns", "tns", "port_early", "port_late", "mean_early", "mean_late", "register_early",
           "register_late", "offset_early", "offset_late", "slack", "launch_edge", "launch_arrival",
           "capture_edge", "capture_arrival", "arrival", "required", "uncertainty", "margin", "crpr",
@@ -80,6 +83,12 @@ REQUIRED_SRAM = {
         "hold": [(use, group) for use in ("coefficient", "capture") for group in SRAM_GROUPS[:4]],
     },
 }
+GATE_GROUPS = ("divider", "macro", "register")
+GATE_TITLES = {"divider": "divider", "macro": "macro", "register": "register-group"}
+REQUIRED_GATES = {
+    "func": {"setup": GATE_GROUPS, "hold": GATE_GROUPS},
+    "scan_shift": {"setup": ("divider", "register"), "hold": ("divider", "register")},
+}
 RISKS = (
     ("weight_read", "setup", "Weight path: coefficient macro read into the pin-edge register"),
     ("weight_wire", "setup", "Weight path: pin-edge register to the multiplier weight registers"),
@@ -88,7 +97,18 @@ RISKS = (
     ("same_edge_features", "hold", "Same-edge hold: feature register to the layer 1 operand registers"),
     ("same_edge_activation1", "hold", "Same-edge hold: activation 1 to the layer 2 operand registers"),
     ("same_edge_activation2", "hold", "Same-edge hold: activation 2 to the layer 3 operand registers"),
+    ("accumulator_result", "setup", "Accumulator result: layer accumulator sums to the layer output registers"),
+    ("coefficient_read_word", "setup", "Coefficient read word: coefficient macro read into u_datapath.coef_rdata"),
 )
+
+# Risks outside the specification form classes of their own
+RISK_CLASSES = {"accumulator_result": "Risk accumulator_result",
+                "coefficient_read_word": "Risk coefficient_read_word"}
+CLASSES = (("pair", "Clock pairs"), ("port", "Ports"), ("sram", "SRAM pins"), ("gate", "Clock gate enables"),
+           ("risk", "Risks"), *(("risk", title) for title in RISK_CLASSES.values()))
+
+# Classes that release 1.1 and earlier did not record, shown as "-" where a baseline lacks them
+NEW_CLASSES = {"Clock gate enables", *RISK_CLASSES.values()}
 CHECKS = ("setup", "hold")
 
 
@@ -142,6 +162,12 @@ def check_figures(path, row, label):
         raise RecordError(f"{path}: {label} has {row['endpoints']} endpoints but no figures")
     if row["endpoints"] == 0 and figures != (None, None, None):
         raise RecordError(f"{path}: {label} has figures but no endpoints")
+
+
+def class_title(kind, row):
+    if kind == "risk":
+        return RISK_CLASSES.get(row["name"], "Risks")
+    return dict(CLASSES)[kind]
 
 
 def slack_text(value):
@@ -216,7 +242,8 @@ class Record:
 
     # Check that every section a mode needs is there and whole
     def check_sections(self, path, mode, rows):
-        needed = {"exception": 1, "pair": 2, "port": 2 * len(PORT_GROUPS), "sram": 20, "electrical": 3}
+        needed = {"exception": 1, "pair": 2, "port": 2 * len(PORT_GROUPS), "sram": 20,
+                  "gate": 2 * len(GATE_GROUPS), "electrical": 3}
         if mode == "func":
             needed.update({"related": 2 * len(RELATED) ** 2, "risk": 2 * len(RISKS), "forward": 1})
         for kind, count in needed.items():
@@ -228,6 +255,18 @@ class Record:
             check_figures(path, row, f"port {row['group']} {row['check']}")
         for row in rows["sram"]:
             check_figures(path, row, f"SRAM {row['use']} {row['group']} {row['check']}")
+        for group in GATE_GROUPS:
+            for check in CHECKS:
+                found = [row for row in rows["gate"] if row["group"] == group and row["check"] == check]
+                if len(found) != 1:
+                    raise RecordError(f"{path}: {len(found)} records of the {group} clock gates' {check}, "
+                                      "1 expected")
+                row = found[0]
+                if row["gates"] == 0:
+                    raise RecordError(f"{path}: no {group} clock gates found")
+                if row["ena_low"] + row["ena_high"] > row["gates"] or row["se_low"] + row["se_high"] > row["gates"]:
+                    raise RecordError(f"{path}: more held pins than {group} clock gates")
+                check_figures(path, row, f"clock gates {group} {check}")
         groups = {row["group"] for row in rows["port"]}
         if groups != set(PORT_GROUPS):
             raise RecordError(f"{path}: port groups {sorted(set(PORT_GROUPS) - groups)} missing")
@@ -255,11 +294,30 @@ class Record:
                     row = self.find(mode, corner, "port", group=group, check=check)
                     if row is None or row["endpoints"] == 0:
                         self.fail(f"{where}: no {check} paths at the {group} ports, where paths must exist")
+            # A session whose macro gates are all held closed clocks no macro, so its macro pins have no paths
+            macro_gates = self.find(mode, corner, "gate", group="macro", check="setup")
+            macros_stopped = (macro_gates is not None and macro_gates["ena_low"] == macro_gates["gates"]
+                              and macro_gates["se_low"] == macro_gates["gates"])
             for check, groups in REQUIRED_SRAM[mode].items():
+                if macros_stopped:
+                    break
                 for use, group in groups:
                     row = self.find(mode, corner, "sram", use=use, group=group, check=check)
                     if row is None or row["endpoints"] == 0:
                         self.fail(f"{where}: no {check} paths at the {use} macros' {group}, where paths must exist")
+            for check, groups in REQUIRED_GATES[mode].items():
+                for group in groups:
+                    row = self.find(mode, corner, "gate", group=group, check=check)
+                    if row is None or row["endpoints"] == 0:
+                        self.fail(f"{where}: no {check} paths at the {group} clock gates' enables, "
+                                  "where paths must exist")
+
+            # Enables without paths must be held constant
+            for row in rows["gate"]:
+                loose = 2 * row["gates"] - row["ena_low"] - row["ena_high"] - row["se_low"] - row["se_high"]
+                if row["endpoints"] == 0 and loose > 0:
+                    self.fail(f"{where}: no {row['check']} paths at the {row['group']} clock gates, though "
+                              f"{loose} of their ENA and SE pins are not held constant")
             for row in rows["risk"]:
                 if row["endpoints"] == 0:
                     self.fail(f"{where}: risk {row['name']} {row['check']} has no paths "
@@ -285,7 +343,8 @@ class Record:
 
             # Slack and electrical limits
             for kind, label in (("pair", "{launch} -> {capture}"), ("port", "ports {group}"),
-                                ("sram", "{use} macros {group}"), ("risk", "risk {name}")):
+                                ("sram", "{use} macros {group}"), ("gate", "{group} clock gates"),
+                                ("risk", "risk {name}")):
                 for row in rows[kind]:
                     slack = row["slack"] if kind == "risk" else row["wns"]
                     if slack is not None and slack < 0:
@@ -320,6 +379,8 @@ class Record:
         lines += self.forward_section()
         for mode in self.modes:
             lines += self.sram_section(mode)
+        for mode in self.modes:
+            lines += self.gate_section(mode)
         lines += self.risk_section(brief)
         lines += self.exception_section()
         lines += self.electrical_section()
@@ -441,8 +502,42 @@ class Record:
                   "pins. Coefficient macros are fakeram7_64x256, capture macros fakeram_256x64.", ""]
         return lines
 
+    def gate_section(self, mode):
+        lines = [f"3a. Clock gate enables, {mode}", "-" * 60, ""]
+        rows = []
+        empty = []
+        for group in GATE_GROUPS:
+            for check in CHECKS:
+                cells = [self.find(mode, corner, "gate", group=group, check=check) for corner in self.corners]
+                first = next((cell for cell in cells if cell), None)
+                if first is None:
+                    continue
+                kind = first["kind"].replace("max_delay", "max delay") if first["endpoints"] else "-"
+                clocks = first["clocks"] if first["endpoints"] else "-"
+                held = [f"{pin}={value}" + ("" if count == first["gates"] else f" on {count}")
+                        for pin, value, count in (("ENA", 0, first["ena_low"]), ("ENA", 1, first["ena_high"]),
+                                                  ("SE", 0, first["se_low"]), ("SE", 1, first["se_high"])) if count]
+                rows.append([GATE_TITLES[group], check, first["gates"], ", ".join(held) or "-", kind,
+                             first["endpoints"]] + [figures_text(cell) for cell in cells] + [clocks])
+                if all(cell is None or cell["endpoints"] == 0 for cell in cells) and check == "setup":
+                    empty.append(GATE_TITLES[group])
+        lines += table(["Gates", "Check", "Count", "Held", "Kind", "Endpoints"] + self.corner_columns() + ["Clocks"],
+                       rows)
+        lines += ["", "Endpoints are the ENA and SE pins of the integrated clock gates, checked against each gate's "
+                  "CLK. Divider gates are the two in u_clock_reset, macro gates the u_clock_gate.u_cell ahead of each "
+                  "macro's clock pin, and register-group gates the u_gate_* cells. Held gives the pins that the timer "
+                  "holds constant, by a tie or by case analysis, on every gate of the group unless a count follows.",
+                  ""]
+        if mode == "scan_shift":
+            lines += ["Case analysis sets scan_mode and scan_en to 1 in scan_shift, which closes the macro gates and "
+                      "opens the divider and register-group gates through SE.", ""]
+        if empty:
+            lines += [f"The timer reports no paths at the {' and '.join(empty)} gates in {mode}, because every one "
+                      "of their ENA and SE pins is held. No figure is given for them.", ""]
+        return lines
+
     def risk_section(self, brief):
-        lines = ["4. Risks of the specification", "-" * 60, ""]
+        lines = ["4. Risks", "-" * 60, ""]
         rows = []
         for name, check, title in RISKS:
             for each in CHECKS:
@@ -450,6 +545,8 @@ class Record:
                 rows.append([name, each] + [slack_text(cell["slack"]) if cell else "not run" for cell in cells]
                             + [cells[0]["endpoints"] if cells[0] else "-"])
         lines += table(["Risk", "Check", *self.corner_columns(), "Endpoints"], rows) + [""]
+        lines += ["The first seven are the specification's risks. accumulator_result and coefficient_read_word are "
+                  "watched beyond them and form classes of their own in the worst of each class.", ""]
         for name, check, title in RISKS:
             corners = [corner for corner in ("ss", "ff") if corner in self.corners]
             if brief:
@@ -532,22 +629,28 @@ class Record:
     # Collect the judged figures of one class
     def judged(self, kind):
         label = {"pair": "{launch} -> {capture}", "port": "ports {group}", "sram": "{use} macros, {group}",
-                 "risk": "risk {name}"}[kind]
+                 "gate": "{group} clock gates", "risk": "risk {name}"}[kind]
         for (mode, corner), rows in self.sessions.items():
             for row in rows[kind]:
                 slack = row["slack"] if kind == "risk" else row["wns"]
                 if slack is None or corner not in JUDGED[row["check"]]:
                     continue
-                name = label.format(**row).replace("_", " ") if kind == "sram" else label.format(**row)
+                if kind == "sram":
+                    name = label.format(**row).replace("_", " ")
+                elif kind == "gate":
+                    name = label.format(group=GATE_TITLES[row["group"]])
+                else:
+                    name = label.format(**row)
                 yield slack, mode, corner, row, name
 
     # Give the worst judged figure of each class
     def summary_section(self):
         lines = ["Worst of each class", "-" * 60, ""]
         rows = []
-        for kind, title in (("pair", "Clock pairs"), ("port", "Ports"), ("sram", "SRAM pins"), ("risk", "Risks")):
+        for kind, title in CLASSES:
             for check in CHECKS:
-                figures = [entry for entry in self.judged(kind) if entry[3]["check"] == check]
+                figures = [entry for entry in self.judged(kind)
+                           if entry[3]["check"] == check and class_title(kind, entry[3]) == title]
                 if not figures:
                     rows.append([title, check, "-", "-", "no figure"])
                     continue
@@ -565,7 +668,8 @@ class Record:
                 rows.append(["Electrical", check, f"{mode} {CORNER_NAMES[corner]}", f"{slack:+.2f}",
                              f"margin in {unit} against a limit of {row['limit']:.2f}"])
         lines += table(["Class", "Check", "Session", "Slack", "Worst item"], rows)
-        lines += ["", "Setup is judged at SS and hold at SS and FF. Slack in ps unless given otherwise.", ""]
+        lines += ["", "Setup is judged at SS and hold at SS and FF. Slack in ps unless given otherwise. Risks covers "
+                  "the specification's seven risks, as in earlier records.", ""]
         return lines
 
     # Compare the worst of each class with a baseline release, whose figures and reasons a file gives
@@ -575,22 +679,25 @@ class Record:
         name, rows_in = self.baseline
         lines = [f"Against {name}", "-" * 60, "",
                  f"The worst of each class against {name}. A class that lost margin gives its reason, from "
-                 f"{self.baseline_file}.", ""]
-        rows = []
-        for title, check, before, reason in rows_in:
+                 f"{self.baseline_file}. A class that {name} did not record shows a dash.", ""]
+        before_figures = {(title, check): (before, reason) for title, check, before, reason in rows_in}
+        for title, check in before_figures:
             if (title, check) not in self.worst:
                 self.fail(f"against {name}: no class {title} {check} in this record")
-                continue
-            now = self.worst[(title, check)]
+        rows = []
+        for (title, check), now in self.worst.items():
             digits = 2 if title == "Electrical" else 1
+            if (title, check) not in before_figures:
+                if title not in NEW_CLASSES:
+                    self.fail(f"against {name}: class {title} {check} has no baseline figure")
+                rows.append([title, check, "-", f"{now:+.{digits}f}", "-", "-"])
+                continue
+            before, reason = before_figures[title, check]
             change = now - before
             if change < -0.05 and not reason:
                 self.fail(f"against {name}: {title} {check} lost {-change:.{digits}f} without a reason")
             rows.append([title, check, f"{before:+.{digits}f}", f"{now:+.{digits}f}", f"{change:+.{digits}f}",
                          reason if change < -0.05 else "-"])
-        for key in self.worst:
-            if key not in [(title, check) for title, check, _, _ in rows_in]:
-                self.fail(f"against {name}: class {key[0]} {key[1]} has no baseline figure")
         lines += table(["Class", "Check", name, "Now", "Change", "Why it lost margin"], rows)
         return lines + [""]
 
@@ -598,7 +705,7 @@ class Record:
     def near_section(self):
         lines = [f"Margins within {NEAR_LIMIT_PS:.0f} ps", "-" * 60, ""]
         found = set()
-        for kind in ("pair", "port", "sram", "risk"):
+        for kind in ("pair", "port", "sram", "gate", "risk"):
             for slack, mode, corner, row, name in self.judged(kind):
                 if slack < NEAR_LIMIT_PS:
                     found.add(f"- {mode} {CORNER_NAMES[corner]} {row['check']}, {name}: {slack:+.1f} ps, "

@@ -640,6 +640,56 @@ foreach {use master} $macro_types {
   }
 }
 
+# Report the clock gate enables
+# Every integrated clock gate must fall in one of the three groups, and there must be one gate
+# ahead of each macro. A pin that the timer holds constant, by a tie or by case analysis, has no
+# paths, so the held pins are counted beside the figures.
+puts "Closure: clock gate enables"
+set gate_groups [dict create divider {} macro {} register {}]
+foreach gate [get_cells -quiet -filter "ref_name =~ ICGx*" *] {
+  set name [get_full_name $gate]
+  if {[string match u_clock_reset.* $name]} {
+    dict lappend gate_groups divider $gate
+  } elseif {[string match *.u_clock_gate.u_cell $name]} {
+    dict lappend gate_groups macro $gate
+  } elseif {[regexp {\.u_gate_\w+\.u_cell$} $name]} {
+    dict lappend gate_groups register $gate
+  } else {
+    error "Closure: clock gate $name belongs to no group"
+  }
+}
+set macro_count [llength [get_cells -quiet -filter "ref_name == fakeram7_64x256 || ref_name == fakeram_256x64" *]]
+dict for {group gates} $gate_groups {
+  if {[llength $gates] == 0} {
+    error "Closure: no $group clock gates found"
+  }
+}
+if {[llength [dict get $gate_groups macro]] != $macro_count} {
+  error "Closure: [llength [dict get $gate_groups macro]] macro clock gates for $macro_count macros"
+}
+
+dict for {group gates} $gate_groups {
+  set enable_pins [get_pins -of_objects $gates -filter "name == ENA"]
+  set test_pins [get_pins -of_objects $gates -filter "name == SE"]
+  set held {}
+  foreach pins [list $enable_pins $test_pins] {
+    set low 0
+    set high 0
+    foreach pin $pins {
+      switch -- [sta::pin_sim_logic_value $pin] {
+        0 {incr low}
+        1 {incr high}
+      }
+    }
+    lappend held $low $high
+  }
+  foreach delay {max min} check {setup hold} {
+    set worst [worst_by_endpoint -to [concat $enable_pins $test_pins] -path_delay $delay]
+    emit gate $group $check [llength $gates] {*}$held [check_kind $worst] {*}[summary $worst] \
+      [clock_pairs $worst] {*}[worst_path $worst]
+  }
+}
+
 # Report the worst path of a risk with each stage and both clock arrivals
 proc report_risk {name check from to} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -711,9 +761,11 @@ proc registers {args} {
   return $cells
 }
 
-# Report the specification's three risks
+# Report the specification's three risks and two more
 # Each risk is reported in both directions, though the specification names setup for the
-# weight path and the transfers, and hold for the same-edge paths.
+# weight path and the transfers, and hold for the same-edge paths. The accumulator result is
+# watched because it was release 1.1's tightest setup path, and the coefficient read word
+# because its registers now load through a clock gate.
 if {$mode eq "func"} {
   puts "Closure: risks"
   set coefficient_macros [get_cells -quiet -filter "ref_name == fakeram7_64x256" *]
@@ -729,6 +781,9 @@ if {$mode eq "func"} {
   set operands2 [registers u_datapath.u_layer2.g_multiplier*.operand*]
   set activation2 [registers u_datapath.u_activation2.activation*]
   set operands3 [registers u_datapath.u_layer3.g_multiplier*.operand*]
+  set accumulators [registers u_datapath.u_layer*.accumulator_sum*]
+  set results [registers u_datapath.u_layer*.layer_out*]
+  set coefficient_words [registers {u_datapath.coef_rdata\[*}]
   foreach check {setup hold} {
     report_risk weight_read $check $coefficient_macros $pin_registers
     report_risk weight_wire $check $pin_registers $weight_registers
@@ -737,6 +792,8 @@ if {$mode eq "func"} {
     report_risk same_edge_features $check $features $operands1
     report_risk same_edge_activation1 $check $activation1 $operands2
     report_risk same_edge_activation2 $check $activation2 $operands3
+    report_risk accumulator_result $check $accumulators $results
+    report_risk coefficient_read_word $check $coefficient_macros $coefficient_words
   }
 }
 

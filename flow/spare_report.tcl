@@ -165,12 +165,24 @@ dict for {cell pins} $connections {
 }
 set register_pins 0
 set spare_pins 0
+set stopped_macros 0
 foreach pin [all_registers -clock_pins] {
   incr register_pins
   if {[llength [get_property $pin clocks]] > 0} {
     continue
   }
   set name [get_full_name $pin]
+
+  # Pass a macro whose clock gate is held closed
+  # In scan shift every macro gate's enable is held at 0, so no clock reaches the macros.
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  if {[regexp {\.u_macro$} $cell_name]} {
+    set gate_enable [get_pins -quiet [string map {u_macro u_clock_gate.u_cell} $cell_name]/ENA]
+    if {[llength $gate_enable] == 1 && [sta::pin_sim_logic_value $gate_enable] eq "0"} {
+      incr stopped_macros
+      continue
+    }
+  }
   if {![regexp {^(spare_[a-z0-9]+_[0-9]+_flop_[01])/CLK$} $name -> flop]} {
     fail "register clock pin $name has no clock"
   } elseif {[dict exists $connections $flop CLK]} {
@@ -180,7 +192,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set spare_expected [expr {2 * [dict size $groups] - $clocked_flops}]
-puts "Spares: [dict size $groups] groups, $register_pins register clock pins, $spare_pins of them spare flops' without a clock"
+puts "Spares: [dict size $groups] groups, $register_pins register clock pins, $spare_pins of them spare flops' without a clock, $stopped_macros macros behind a closed gate"
 if {$spare_pins != $spare_expected} {
   fail "$spare_pins spare flop clock pins without a clock, $spare_expected expected"
 }
