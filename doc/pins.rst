@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 24e8b1d8d18f1c74f9c7a9441fa145b3ba38b896ed2bd7acf97d911b91b75108
-.. 6_final.v SHA-256 7230d151bd2849aa6255881658d640f39d33aefe6f33be2c627bd1a1381cf285
+.. 6_final.def SHA-256 9b1c884b45daedf0d05084cf97bdefa6a997d11d6c7ae5e932af9d65a0fe38ee
+.. 6_final.v SHA-256 d41196e6784a58c8f9dd6091e80ef4e06257b53c8735bb1e51970bb2d3089a2f
 
 Campobasso-DPD pin list
 =======================
