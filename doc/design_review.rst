@@ -394,3 +394,8 @@ These findings come from the work on release 1.2. Runs 18 to 21 are in the run t
      - minor
      - The bench drives 0.1 ns after each edge, as its other steps did. INFO reads version 2 there too.
      - ``make sim-units``
+   * - 59
+     - Release 1.2 draws 134.4 mW at TT on the workload run, and 28.0 mW of it goes into macro clock edges with the chip enable off: 12.9 mW in the shadow coefficient banks and 15.1 mW in the capture macros, which run on every edge though a capture writes one pair at a time (run record *Release 1.2's power by class*).
+     - moderate
+     - Revision B clocks each macro through a gate that opens only on the edges at which its chip enable is 1, and gates 18 register groups that load under one enable. The project's sign-off configuration holds power_mw at most 112 mW.
+     - sign-off goal power_mw, ``make gating-check``, ``flow/power_classes.py`` against release 1.2

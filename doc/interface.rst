@@ -280,7 +280,7 @@ STATUS fields:
 
 Bits 1 to 10 are taken from the core clock domains through synchronizers, so they follow the core a few hclk cycles late.
 
-This document describes interface version 2, which INFO bits 15:8 report. Version 1 (releases 1.0 and 1.1) lacks TRIGGER. There, CAPTURE bit 1 reads 0 and ignores writes, and a capture starts only on a rising ``slot_strobe``. Software that must run on both tells them apart by the version field.
+This document describes interface version 2, which INFO bits 15:8 report. Version 1 (releases 1.0 and 1.1) lacks TRIGGER. There, CAPTURE bit 1 reads 0 and ignores writes, and a capture starts only on a rising ``slot_strobe``. Software that must run on both tells them apart by the version field. Release 1.2 (revision A with its metal-only change) and release 2.0 (revision B) both implement version 2 with the same registers, reset values and transfer timing, and release 1.2's testbench passes on revision B unchanged. Software cannot tell the two revisions apart and needs no change for revision B.
 
 Commands
 --------

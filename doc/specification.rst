@@ -273,13 +273,94 @@ The block has two modes, functional and scan shift. You select scan shift with `
    * - SRAM chip enables
      - from the logic
      - held off in the wrappers
+   * - macro clock gates
+     - enabled by the chip enables
+     - closed, since the chip enables are off
+   * - register clock gates
+     - enabled by their groups' next-state conditions
+     - held open by ``scan_en`` on their test enables
    * - ``scan_out``
      - 0
      - chain outputs
 
 In scan shift all flops shift on scan_clk through 16 chains. The chains are stitched after global placement, each within one clock tree or joined to the next by a lockup latch, and no chain ends on the first stage of a synchronizer. The clock muxes are built from kit cells so that synthesis keeps them as drawn.
 
-When ``scan_mode`` falls, both internal resets are released through their synchronizers, so leaving scan shift acts as a reset of both sides. The core leaves reset on a phase-0 edge, as after ``rst_core_n``. A counter value left by the shift only decides which clk_core edge becomes phase 0, because every value is a legal phase. The divider phase after reset and after scan shift is shown in simulation by ``tests/divider_phase_tb.sv``.
+When ``scan_mode`` falls, both internal resets are released through their synchronizers, so leaving scan shift acts as a reset of both sides. The core leaves reset on a phase-0 edge, as after ``rst_core_n``. A counter value left by the shift only decides which clk_core edge becomes phase 0, because every value is a legal phase. The divider phase after reset and after scan shift is shown in simulation by ``tests/divider_phase_tb.sv``, on the RTL and on the routed netlist.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every macro and 18 groups of registers are clocked through integrated clock gates, each an instance of ``dpd_clk_gate`` (ICGx2). A gate latches its enable while its clock is low, so an enable that is 1 during a cycle passes the edge that ends that cycle.
+
+Each macro's gate sits in its wrapper, ahead of the macro's clock pin, and its enable is the macro's own chip enable. The gate therefore passes exactly the edges at which the macro reads or writes, and a macro whose clock stops holds its read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gate open
+   * - coefficient bank of a layer
+     - while the bank is active, in the two slots before a boundary at which it becomes active, and in the cycle of a line write or read-back command aimed at it
+   * - capture macro pair k
+     - on the edges at which a running capture writes a word of pairs 512k to 512k + 511, and on the edge of an AHB read of its window
+
+The coefficient chip enable is registered on clk_core, so the gate's enable is an ordinary register-to-gate path. After a core reset no bank is active, and both gates of a layer stay closed until a command or the first activation. The capture's chip enable is decoded from its count and its read handshake on clk_div4. In scan shift the chip enables are held off, so every macro gate is closed. From the core reset request on, until ``rst_core`` falls, ``sram_hold`` holds every chip enable off too. It covers the first edge after scan exit, when the enable registers and ``rst_core`` itself still hold shifted bits, so that no shifted enable can write a word.
+
+A register group's gate has ``scan_en`` as its test enable, so every flop shifts in scan shift. Its enable is the group's whole next-state condition, the load and every synchronous reset and hardware clear, so a gate never blocks a reset. Registers that load on every cycle are not gated. These are the datapath's operand, weight and accumulator registers, and the capture's sample and feedback registers, which take pair 0 on the start edge itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+   * - ``u_control.u_gate_address``
+     - hclk
+     - address, write and size of the address phase (20)
+     - an accepted transfer in IDLE, out of reset
+   * - ``u_control.u_gate_rdata``
+     - hclk
+     - ``ahb_hrdata`` (32)
+     - a register read in ACCESS, or the capture's acknowledge in CAPTURE_WAIT
+   * - ``u_control.u_gate_command``
+     - hclk
+     - COMMAND fields (15)
+     - a COMMAND write
+   * - ``u_control.g_line[k].u_gate_line``
+     - hclk
+     - LINE word k (32 each, 8 gates)
+     - a write of word k, or a read-back load
+   * - ``u_control.u_gate_swap_slot``
+     - hclk
+     - SWAP_SLOT (16)
+     - the acknowledge of an activation command
+   * - ``u_control.u_gate_slot_copy``
+     - hclk
+     - CAPTURE_SLOT copy (16)
+     - the synchronized running bit
+   * - ``u_capture.u_gate_state``
+     - clk_div4
+     - armed, running and done flags and the pair count (15)
+     - ``rst_div4``, running, the start, or a taken arm request
+   * - ``u_capture.u_gate_slot``
+     - clk_div4
+     - capture start slot (16)
+     - the start, out of reset
+   * - ``u_capture.u_gate_data``
+     - clk_div4
+     - capture read word (32)
+     - the macro read's returning edge, out of reset
+   * - ``u_datapath.u_gate_boundary``
+     - clk_core
+     - boundary slot (16)
+     - an accepted activation, out of reset
+   * - ``u_datapath.u_gate_rdata``
+     - clk_core
+     - coefficient read word (256)
+     - the read-back's returning edge
+
+The activation request (pending flag, switch count, active bank, set and valid flag) is not gated, because its bits load under different conditions.
 
 Datapath schedule
 -----------------
@@ -355,7 +436,7 @@ Memories
      - 8
      - 2,048 words of two 32-bit samples
 
-Each macro sits behind a wrapper (``dpd_sram_64x256`` or ``dpd_sram_256x64``) that holds its chip enable off in scan shift. Neither macro has a write mask, so whole words are written. The kit ships no usable simulation model for either macro, so behavioural models are provided for simulation. Their Liberty views are typical-only, so timing derates them by 10% and every figure that rests on them is an estimate.
+Each macro sits behind a wrapper (``dpd_sram_64x256`` or ``dpd_sram_256x64``) that holds its chip enable off in scan shift and clocks the macro through a gate (Clock gating). Neither macro has a write mask, so whole words are written. The kit ships no usable simulation model for either macro, so behavioural models are provided for simulation. Their Liberty views are typical-only, so timing derates them by 10% and every figure that rests on them is an estimate.
 
 Weight prefetch
 ~~~~~~~~~~~~~~~
@@ -729,13 +810,13 @@ The RTL is frozen at the commit that this section first appears in. The first fu
 
 From now on an RTL change needs a reason from a report, a review or a failing test, and keeps this outline.
 
-Two changes have been made since the freeze. The activation's boundary register keeps its value through a core reset, because a reset that fell between the core's acknowledge and the bus response cleared it while the hclk side was still taking it (row 20 of the design review). Release 1.2 adds the capture trigger, which Release 1.2 change below describes.
+Three changes have been made since the freeze. The activation's boundary register keeps its value through a core reset, because a reset that fell between the core's acknowledge and the bus response cleared it while the hclk side was still taking it (row 20 of the design review). Release 1.2 added the capture trigger in metal only, and revision B (release 2.0) writes it as ordinary RTL and adds the clock gates, which Revision B below describes.
 
-Release 1.2 change
-~~~~~~~~~~~~~~~~~~
+Revision B
+~~~~~~~~~~
 
-Release 1.2 is a functional change made in metal only on the spare cells of release 1.1. It adds bit 1 TRIGGER to the CAPTURE register, which starts an armed capture without ``slot_strobe``, and INFO reports interface version 2. The *Campobasso-DPD interface* gives the behaviour.
+Revision B (release 2.0) is the block's next tapeout. It is a drop-in for release 1.2: the ports, registers, interface version 2, outline, pins and abstract are those of releases 1.1 and 1.2, and software cannot tell the two revisions apart.
 
-The RTL gains three parts. A TRIGGER register on hclk has the same synchronous clear as the arm request and clears once the synchronized running bit is seen. A two-flop synchronizer of its own carries it into clk_div4. The capture's start condition becomes armed and (strobe rise or synchronized TRIGGER). The ``slot_strobe`` path is unchanged.
+The capture trigger of release 1.2 is ordinary RTL with release 1.2's behaviour. CAPTURE bit 1 TRIGGER is a register on hclk with the arm request's synchronous clear, and it clears once the synchronized running bit is seen. A two-flop synchronizer of its own (``u_capture.u_trigger_sync``) carries it into clk_div4, and an armed capture starts on a rising strobe or while the synchronized TRIGGER is high. INFO reports version 2.
 
-The base layers, outline, ports, pins and clocks are those of release 1.1, and the timing models differ from release 1.1's only by small changes. The spare cells are connected and the touched nets routed again below M6, so only the masks of M2 to M5 and V1 to V4 change. The TRIGGER register and its synchronizer are spare scan flops whose scan pins stay tied low, so they are not on the scan chains. Bench runs trigger and trigger_resets check the new behaviour.
+The macros and 18 register groups are clocked through gates (Clock gating), which lowers the power at TT on the workload run from release 1.2's 134.4 mW to at most 112 mW. Release 1.2's spare cells are free again, and the 43 spare groups are placed anew.
