@@ -157,6 +157,33 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 repair_timing -hold -hold_margin 5
 set_dont_use {HB*xp67_ASAP7_75t_*}
 
+# Buffer every input port again that repair left on logic
+# Setup repair above removed the buffer of rst_core_n once, which left the port driving
+# logic directly. Each such port gets a buffer of its own that later repair must keep.
+set block [ord::get_db_block]
+set rebuffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in {clk_core hclk scan_clk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set logic_loads [lmap iterm $loads {
+    expr {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]
+  if {[llength $logic_loads] > 0} {
+    set buffer [insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name input_[string map {[ _ ] _} $name]]
+    set_dont_touch $buffer
+    lappend rebuffered $name
+  }
+}
+puts "Clock tree: [llength $rebuffered] input ports buffered again: $rebuffered"
+
 # Legalize
 detailed_placement
 check_placement -verbose
