@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 9b1c884b45daedf0d05084cf97bdefa6a997d11d6c7ae5e932af9d65a0fe38ee
-.. 6_final.v SHA-256 d41196e6784a58c8f9dd6091e80ef4e06257b53c8735bb1e51970bb2d3089a2f
+.. 6_final.def SHA-256 ea38ac5bf4c1e6ecba1a99b0ff3a0e0c4be0b940aa20afe98b6554c997d2d881
+.. 6_final.v SHA-256 91d1346098e25a5d48ad712062aac7774947a16f7b35f38ec251a0a7b9ffce99
 
 Campobasso-DPD pin list
 =======================
