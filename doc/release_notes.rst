@@ -1,6 +1,92 @@
 Campobasso-DPD release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 is revision B, the block's next tapeout, and a drop-in for release 1.2. Its figures come from run 25, ``signoff run signoff/dpd.toml --record`` on commit 4e53b6e, which gave SIGNOFF PASS with 30 checks passed.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Interface version 2 in RTL.** CAPTURE.TRIGGER, its own two-flop synchronizer, the start on a strobe rise or the synchronized TRIGGER, its hardware clear and INFO version 2 are ordinary RTL with release 1.2's behaviour. The locked bench is release 1.2's, with its 12 runs, and it passes on the RTL, the synthesized and the routed netlist.
+- **Clock gates.** Release 1.2 spent 28.0 mW of its 134.4 mW on macro clock edges with the chip enable off (run record *Release 1.2's power by class*). Every macro is now clocked through a gate whose enable is its own chip enable, and 18 register groups that load under one enable are gated with ``scan_en`` as test enable, each enable being its group's whole next-state condition. The datapath's operand, weight and accumulator registers and the capture's sample registers load every cycle and stay ungated (review rows 54 to 56).
+- **SRAM hold.** The first layout of the gated RTL failed sign-off gatesim from random starts: at scan exit, shifted enable bits wrote SRAM words on the first clk_core edge. Every SRAM is now held off from the core reset request until ``rst_core`` falls (review row 57). Releases 1.0 to 1.2 have the same enables, so the same write can happen there, though their sign-off runs did not show it.
+- **Outline, pins and abstract.** The floorplan holds release 1.1's core height instead of sizing it by area, so the die, pins and abstract are release 1.1's, and the sign-off holds the abstract equal to ``views/1.1/dpd.lef``. The gates are set beside their macros' clock pins or at the centre of their registers, and the clock trees are built through them. The spare groups are placed anew, and none is used.
+- **Port buffers.** Setup repair after the tree removed ``rst_core_n``'s buffer in run 24. The tree stage now buffers again every input port that repair left on logic.
+- **Checks.** The gating check holds each gate to the edges that the workload run implies and is seen to fail on four planted faults. The four-state run checks every gated group after reset and after scan exit, the scan exit run shifts through every gated register and counts SRAM writes, and the closure record times the gate enables as a class of their own.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds in both modes at SS and FF. Setup is +44.3 ps at SS, hold at FF +11.7 ps (functional) and +16.8 ps (scan shift). The power at TT on the workload run is 104.4 mW against the goal of 112 mW (release 1.2: 134.4 mW), and 97.9 mW at SS and 116.9 mW at FF. ``runs/power-2.0.txt`` gives each class against release 1.2: the macro clock pins fall from 39.7 to 11.7 mW, the shadow banks' share to zero and the capture macros' from 15.9 to 0.7 mW, the hclk registers from 0.20 to 0.04 mW, and the clock tree from 6.4 to 5.8 mW, while leakage rises by 0.03 mW with the gates. The fixed macro figures (48.0 mW) do not move.
+
+The closure record (``runs/closure-record-2.0.txt``) compares each class with release 1.1 on its router database and gives the reason for each class that lost margin. The accumulator-to-result path, release 1.1's tightest at +26.8 ps, is +46.9 ps. The macro clocks still arrive 9 to 14 ps before the mean clk_core register at SS (release 1.1: 13 to 16 ps), and the weight read path that this serves keeps +163.3 ps (release 1.1: +174.9 ps). The coefficient read word, release 1.1's worst SRAM path at +88.6 ps, is +72.5 ps, because its registers now sit behind their own gate, whose branch the tree builder made early. The gate enables keep +69.6 ps of setup at SS and +90.0 ps of hold at FF or more. The clock table (``runs/clock-table-2.0.txt``) gives insertion up to 261.4 ps on clk_core and a worst skew pair of 41.9 ps.
+
+Views
+~~~~~
+
+The views are rebuilt into ``views/2.0/``. The abstract equals release 1.1's and 1.2's. The manifest below is ``views/2.0/MANIFEST.txt``, which sign-off holds equal to the one that the release run rebuilt.
+
+::
+
+    # Written by make views (flow/views_manifest.py)
+    Folder: build/layout/views
+
+    File                      Bytes  SHA-256
+    dpd.gds                72393026  0fb167fdd5dbcfa410f52c348b99943cca9302a53e971ee24d1ecdf8492131a2
+    dpd_ss.spef            79075453  e5dc894f4a9a6c400a3f07140d120b4deab7e48c0bff58c7e1b791f3b065e5fb
+    dpd_tt.spef            79075453  e5dc894f4a9a6c400a3f07140d120b4deab7e48c0bff58c7e1b791f3b065e5fb
+    dpd_ff.spef            79075453  e5dc894f4a9a6c400a3f07140d120b4deab7e48c0bff58c7e1b791f3b065e5fb
+    dpd.def                64413510  ea38ac5bf4c1e6ecba1a99b0ff3a0e0c4be0b940aa20afe98b6554c997d2d881
+    dpd.v                  10390298  91d1346098e25a5d48ad712062aac7774947a16f7b35f38ec251a0a7b9ffce99
+    dpd_func.sdc              98286  869ceecc7d52444123d9a4689db8ab41dc2ab20e51cd8d049834431b2cd0e37a
+    dpd_scan_shift.sdc       102420  ffd618176fe5fec75d416f45053533c837a6de69e222f7e44998441f8d77ba4f
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Five of the sign-off's mutants survive the bench, and the bars are met (93.3% and 85.0%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Cause, and the test that covers it
+   * - 5
+     - the command's acknowledge in ACTIVATING does not wait for the pending flag
+     - The acknowledge rises one clk_core cycle early, which moves only the AHB-Lite response by one hclk cycle, as the interface allows.
+   * - 16
+     - the capture writes during the SRAM hold
+     - Only a shifted running bit at scan exit makes the difference, which no RTL simulation has. The scan exit run of the routed netlist counts every SRAM write from the shift on, and it counted a capture pair before the hold was added.
+   * - 101
+     - layer 2 reads bank A on every cycle
+     - The function is unchanged, but a command then reaches a bank that is read, which the layer's own assertion reports in the simulator (seen on the workload run); the sign-off's mutation run did not report it. With the bank's gate tied open instead, the gating check fails.
+   * - 104
+     - a capture read enables macro 3 whatever the address
+     - The function is unchanged, and the gate opens outside its window. The gating check catches it as the planted fault ``rtl_capture_read_every_macro``.
+   * - 107
+     - the scale sample register of layer 1 loads on the other phases
+     - ``make prove-scale`` proves that the register's enable cannot reach the layer's result.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+These stand at release 2.0, in the sign-off command's words where it gives them. Items marked new are new in this release.
+
+- **Power and IR drop are estimates, and count the macros twice.** "The power of fakeram_256x64, fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything", and "activity comes from a run without cell delays, so glitch power is left out". The sign-off adds the specification's macro figures (48.0 mW) to the macros' own Liberty power, so the gating's saving is real but the totals are pessimistic by that count (review row 31).
+- **The IR analysis assumes a bump grid** of 50 um, 105 VDD and 120 VSS points under 10 bumps each (``signoff/dpd.power.toml``).
+- **DRC is judged on a sample and on the rules that stock blocks keep.** 65,175 markers lie in rules that stock blocks break too, which are not judged.
+- **The SRAM macros are black boxes** in DRC, LVS and the GDS, and "paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only".
+- **Antennas are not checked** ("the kit has no antenna rules"), **one set of RC rules** serves every corner, and **crossings in scan shift are not searched**.
+- **The proofs of the routed netlist are not complete.** They compare only with scan_en = 0, and the project's own proof runs with control_rule off (glitches on clocks and resets unchecked), so a gate's enable in scan shift is covered by the scan exit and scan shift simulations, not by a proof.
+- **New: the gating check runs on the RTL only,** on the workload run. The sign-off's power on the routed netlist agrees with it (the coefficient clock pins keep exactly release 1.2's enabled share), but no netlist run holds each gate to its window.
+- **New: the macros are not clocked in scan shift.** Their gates are closed there, so scan shift neither writes nor reads them, and the chain test does not reach them, as before.
+- **New: the coefficient read word lost 16.1 ps of setup against release 1.1** (+72.5 ps), and the SLVT share rose from 10.0% to 13.8% of cells. Both are far from their limits.
+- **Margins.** The forwarded clock's scan-shift hold at FF is +15.6 ps in the closure record, and the functional hold at FF is +11.7 ps in sign-off.
+- **Not run.** Chip-level timing with the block's Liberty models, a GDS merge with real macro layouts, and a flat timing run of eight copies.
+
 Release 1.2
 -----------
 

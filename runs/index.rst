@@ -226,3 +226,43 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - 0
      - 8,356
      - Release 1.2
+   * - 22
+     - 83a0a1e
+     - first layout of the gated RTL, whole sign-off
+     - +38.9
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 8,361
+     - Revision B
+   * - 23
+     - working copy
+     - SRAM hold on rst_core alone, scan exit test
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 8,270
+     - Revision B
+   * - 24
+     - 0b61505
+     - sign-off with ``--record`` (port_buffers failed)
+     - +34.7
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 8,247
+     - Revision B
+   * - 25
+     - 4e53b6e
+     - sign-off with ``--record``
+     - +44.3
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 8,283
+     - Revision B

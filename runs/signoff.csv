@@ -1,20 +1,20 @@
 name,figure,value
 dpd,bench_latency_samples,8
 dpd,bench_throughput_msps,368.73
-dpd,cell_area_um2,8355.9
+dpd,cell_area_um2,8282.81
 dpd,core_area_um2,26716.5
 dpd,die_area_um2,40731.4
-dpd,excepted_endpoints,4241
+dpd,excepted_endpoints,4293
 dpd,exceptions,12
-dpd,hold_slack_ns,0.013862
+dpd,hold_slack_ns,0.011728
 dpd,latency_spread_samples,0
 dpd,max_delays_ns,5.89084
 dpd,period_ns,0.678168
-dpd,power_mw,134.355
-dpd,setup_slack_ns,0.033686
-dpd,synth_cells,47363
-dpd,timed_endpoints,41309
-dpd,wire_length_um,556283
+dpd,power_mw,104.406
+dpd,setup_slack_ns,0.044268
+dpd,synth_cells,46527
+dpd,timed_endpoints,38633
+dpd,wire_length_um,540847
 dpd_eco,bench_latency_samples,8
 dpd_eco,bench_throughput_msps,368.73
 dpd_eco,cell_area_um2,8355.9

@@ -1,0 +1,72 @@
+Runs 22 to 26: revision B
+=========================
+
+Revision B puts release 1.2's capture trigger into the RTL and clocks the macros and 18 register groups through gates, in release 1.1's outline and pins. Run 22 is the first layout of the gated RTL, run 23 a layout with the first change for the scan exit writes, runs 24 and 25 the whole sign-off with ``--record``, and run 26 the release.
+
+Run 22: the first layout of the gated RTL
+-----------------------------------------
+
+Commit 83a0a1e holds the outline at release 1.1's core of 155.52 um (the floorplan had sized it from the area, and the gated netlist asked for the same height) and sets each gate beside its macro's clock pin or at the centre of its registers after global placement. Synthesis gave 47,074 cells with 42 clock gates, and the flow routed the block with no violation. Sign-off gave 104.4 mW at TT on the workload run, against release 1.2's 134.4 mW, with setup +38.9 ps at SS and hold +13.4 ps at FF.
+
+The whole sign-off failed four checks. The crossing list still named ``u_control.line``, which the gated line buffer had split into eight words. Two planted faults no longer applied to the gated RTL, the unit benches lacked the gate module, the Liberty fault read release 1.1's models, and the closure record that three constraint faults run failed for want of reasons. The record check failed on figures that differ from release 1.1's row, as it must on a new design. Gatesim failed bench run scan_exit on the routed netlist from three of its four random starts:
+
+::
+
+    BENCH FAIL: 520 errors in test scan_exit
+    [3243.413 ns] ERROR: scan_exit: edge 563 (line 80, slot 79): tx_out valid 1 data 4c35aada, expected valid 1 data 01a90214
+
+A build of the same netlist with a monitor on every coefficient macro showed four words written at 1582.113 ns, the first clk_core edge after ``scan_mode`` fell. The coefficient and capture chip and write enables still held shifted bits there, and the core reset that scan exit starts had not yet cleared them (review row 57). The passing start wrote words outside the loaded set.
+
+Run 23: a hold on rst_core alone
+--------------------------------
+
+A working copy held the coefficient chip enables off with ``rst_core`` and the capture's writes with ``rst_div4``. The scan exit test, which now counts every SRAM write from the shift on, still found three writes (one coefficient word and a capture pair) on its routed netlist, because ``rst_core`` and ``rst_div4`` are scan flops that hold shifted bits at that edge. Commit 0b61505 takes ``sram_hold``, the reset synchronizer's request or ``rst_core``, which ``scan_mode`` asserts at once. The scan exit test then found no write (``SRAM writes from the shift on: 0``, 91,288 checks passed).
+
+Run 24: sign-off of commit 0b61505
+----------------------------------
+
+``signoff run signoff/dpd.toml --record`` passed 29 checks, with gatesim clean from every start, and failed one item:
+
+::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_core_n
+
+Placement had left ``rst_core_n`` on a buffer from its own repair (``rebuffer625``), and setup repair after the tree removed it. The tree stage now buffers again every input port that repair left on logic and holds those buffers (commit 2f929e6). Seven ports were buffered again, ``rst_core_n``, ``scan_mode`` and five ``scan_in`` bits. A layout that held the port buffers from placement on instead still left the port on logic, because placement's own repair had already replaced that buffer, and was not kept.
+
+Runs 25 and 26
+--------------
+
+Run 25 is ``signoff run signoff/dpd.toml --record`` on commit 4e53b6e, whose layout commit 2f929e6 made. It gave SIGNOFF PASS with 30 checks passed, and wrote its figures to ``runs/signoff.csv``. ``make ir-corners`` and ``flow/power_classes.py`` ran on the same build folder.
+
+.. list-table:: Revision B against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 20)
+     - Release 2.0 (run 25)
+   * - power at TT, workload run
+     - 134.4 mW
+     - 104.4 mW
+   * - macro clock pins
+     - 39.7 mW
+     - 11.7 mW
+   * - setup at SS
+     - +33.7 ps
+     - +44.3 ps
+   * - hold at FF, functional and scan shift
+     - +13.6 and +13.6 ps
+     - +11.7 and +16.8 ps
+   * - IR drop at SS, VDD
+     - 2.81%
+     - 2.33%
+   * - SLVT share
+     - 10.0%
+     - 13.8%
+
+The closure record's classes that lost margin against release 1.1 each give their reason in ``runs/closure-1.1-database.tsv``.
+
+What was not done
+-----------------
+
+The macro clocks could not be brought earlier than the tree builder placed them. They arrive 9 to 14 ps before the mean clk_core register at SS, against 13 to 16 ps in release 1.1, and the tightest pair within clk_core already joins a macro and a read word register at 38.8 ps, and the worst pair across the crossings is at 41.9 ps, of the 60 ps skew limit. No power figure was taken from a second well-founded attempt, since the first met the goal.
