@@ -66,6 +66,59 @@ Run 25 is ``signoff run signoff/dpd.toml --record`` on commit 4e53b6e, whose lay
 
 The closure record's classes that lost margin against release 1.1 each give their reason in ``runs/closure-1.1-database.tsv``.
 
+Power by class against release 1.2
+----------------------------------
+
+``python3 flow/power_classes.py FOLDER --out runs/power-2.0.txt --against runs/power-1.2.txt`` gives each class of run 25 beside run 21's. Leakage is its own class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 (mW)
+     - Release 2.0 (mW)
+     - Cause
+   * - coefficient macro clock pins, enable on
+     - 10.935
+     - 10.935
+     - The gate passes exactly the edges with the chip enable on, so this share is unchanged.
+   * - coefficient macro clock pins, enable off
+     - 12.870
+     - 0.000
+     - The shadow bank's gate is closed.
+   * - capture macro clock pins
+     - 15.867
+     - 0.746
+     - A capture macro is clocked only for the words it writes and for reads of its window.
+   * - macros' other power and fixed figures
+     - 49.198
+     - 48.961
+     - The fixed 48.0 mW stay. The macros' read data pins switch less, most likely because a stopped macro holds its read data, while the model drives them unknown on an edge with the chip enable off (random in the sign-off's two-state simulation). Not traced further.
+   * - registers on clk_core
+     - 20.810
+     - 20.161
+     - The coefficient read word and the boundary slot are gated. The datapath's registers load every cycle and stay ungated.
+   * - registers on clk_div2, clk_div4 and hclk
+     - 0.613
+     - 0.414
+     - The AHB register file, line buffer, command fields and the capture's state and slots are gated.
+   * - clock-tree cells
+     - 6.386
+     - 5.832
+     - The gated branches carry fewer edges, which outweighs the 40 new gates.
+   * - other cells
+     - 14.759
+     - 14.407
+     - Most likely the same read data, whose loads now see fewer changes. Not traced further.
+   * - leakage
+     - 2.925
+     - 2.951
+     - The gates and the buffers of the new tree add leakage.
+   * - total
+     - 134.361
+     - 104.406
+     -
+
 What was not done
 -----------------
 
