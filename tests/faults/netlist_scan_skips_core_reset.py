@@ -9,7 +9,7 @@ import re
 import sys
 from pathlib import Path
 
-FLOP = re.compile(r"(\\u_clock_reset\.u_core_reset_sync\.\w+\$_\w+\s*\(.*?\.SETN\()\s*([^()\s]+)\s*(\))", re.S)
+FLOP = re.compile(r"(\\u_clock_reset\.u_core_reset_sync\.\w+\$_\w+\s*\([^;]*?\.SETN\()\s*([^()\s]+)\s*(\))")
 
 
 def main():
