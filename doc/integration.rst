@@ -3,33 +3,22 @@ Campobasso-DPD integration notes
 
 Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what you need to place, connect, time and test the block from its hand-off views. The ports and registers are described in the *Campobasso-DPD interface*, and the block's structure in the *Campobasso-DPD specification*.
 
-These notes describe release 1.2, which changes release 1.1 in metal only. Figures that the change moved come from its sign-off and records (runs 20 and 21), and the rest from run 15, the whole sign-off run on release 1.1's layout, and from the closure record, clock table and pin list of that layout. Where a column names run 10, release 1.0's layout, its figures are given for comparison. The *Campobasso-DPD release notes* give the build of each release.
+These notes describe release 2.0, revision B of the block, laid out from commit 2f929e6. Its figures come from run 25, the whole sign-off of that layout on commit 4e53b6e, and from the records written from the same layout: the clock table, the closure record, the power by class, the Liberty check and the pin list. Release 1.2 is revision A with its metal-only change, and where a column or a bracket names it, its figures come from its sign-off and release runs (runs 20 and 21). A figure of release 1.1 is named with run 15, its sign-off run. The *Campobasso-DPD release notes* give the build of each release.
 
-What changed in release 1.2
+What changed in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds a software start of the capture, CAPTURE.TRIGGER, and reports interface version 2 in INFO (see the *Campobasso-DPD interface*, Registers and Capture). It was made in metal only on release 1.1's spare cells, so for the chip these stay as they were:
+Revision B is a new layout of the block. Its RTL holds release 1.2's capture trigger as ordinary logic and clocks the macros and 18 register groups through clock gates. For the chip it is a drop-in for release 1.2:
 
-- **Base layers, outline, cells and pins.** The same cells stand in the same places, the pins and supply straps are unchanged, and the abstract LEF is the same file as release 1.1's (see Hand-off views).
-- **Masks.** M2 to M5 and the vias V1 to V4 change; every other layer, M1 and M6 to M9 among them, is unchanged. A fab remakes those eight masks.
-- **Clocks, budgets and behaviour** are unchanged, apart from the new register bit and the version. The new registers join existing leaf nets of the hclk and clk_div4 trees.
-- **Timing models** are rewritten from the changed layout. Read back from its DEF, the layout times some clock nets a few ps slower than release 1.1's router database did (see Hand-off views), so use release 1.2's models.
-- **Power and IR drop** barely move: the change adds three clocked flops and 19 gates, most of which switch only on a register access.
+- **Pins, outline and abstract.** The ports, pins, supply straps and outline (254.826 x 159.840 um) are those of releases 1.1 and 1.2. The abstract LEF in ``views/2.0/`` is the same file as release 1.1's, and the sign-off holds the two equal.
+- **Interface.** The registers, their reset values and interface version 2 are those of release 1.2, and INFO bits 15:8 read 2 on both revisions. Software cannot tell revision A from revision B, and release 1.2's testbench passes on revision B unchanged.
+- **Power.** Sign-off gives 104.4 mW at TT on the workload run, against 134.4 mW for release 1.2 (run 21), and 97.9 mW at SS and 116.8 mW at FF. Most of the saving is on the macros' clock pins (see Power).
+- **Clock gates inside the block.** Each of the 22 SRAM macros is clocked through a gate that opens only on the edges at which its chip enable is 1, and 18 register groups that load under one enable are gated as well. The clock pins, clocks and port budgets are unchanged, and clock insertion and skew stay within the specification's limits (see Clocks).
+- **Scan test.** In scan shift the macro gates are closed, so no clock reaches the macros, and the register gates are open, so every flop shifts. The SRAMs keep their contents through a scan test, and the chains are stitched anew (see Scan test).
+- **Timing models.** The models in ``views/2.0/`` are written from revision B's layout. The clock arrivals that the port budgets count from are later than release 1.2's (see Clocks), so balance your trees again and time the block with these models.
+- **Layout.** The cells are placed anew, so every layer of the GDS is new. The 43 spare groups are placed anew too, and none is used (see Spare cells).
 
-Software tells release 1.2 from release 1.1 by INFO bits 15:8, which read 2 and 1. Release 1.1's views stay in ``views/1.1/`` and release 1.2's are in ``views/1.2/``.
-
-What moved in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 has the same ports, registers, clocks, budgets and behaviour as release 1.0. For the chip these changed:
-
-- **Outline.** 254.826 x 159.840 um (40,731 um²) in place of 263.844 x 177.120 um (46,732 um²). The core still lies 2.16 um inside the die edge.
-- **Pin coordinates.** The pins stay on the same edges, layers and order, at new coordinates (see the pin list). The south group still stands at the middle of the south edge.
-- **Supply straps.** 23 M9 straps a rail (1.0: 24), at the same 10.8 um pitch from the same first positions.
-- **Feed points.** The assumed bump grid over the smaller die is 5 columns by 4 rows, 10 bumps a rail, fed at 105 VDD and 120 VSS points (1.0: 126 and 108). The IR drop leaves your grid less at SS (see IR drop).
-- **Power.** About the same, 134.4 mW at TT by sign-off; the figures of 1.0 and 1.1 count the macros twice (see Power).
-- **Clock arrivals and port margins.** New figures below, from the new trees. The output margins are now counted from the mean clock arrival, as the budgets are.
-- **Spare cells.** 43 groups for metal-only fixes (see Spare cells).
+Release 1.1 reduced the outline of release 1.0 (263.844 x 177.120 um), moved the pins along their edges and cut the M9 straps from 24 to 23 a rail. Releases 1.2 and 2.0 keep all of that, so a chip planned around release 1.0 must take the pin list, straps and feed points given here.
 
 Outline and pins
 ----------------
@@ -56,7 +45,7 @@ The block is a rectangle of 254.826 x 159.840 um (40,731 um²). The core lies 2.
      - M5
      - fabric, clock and reset controller, test controller
 
-The table below is taken from the routed layout by ``make pin-list``. The *Campobasso-DPD pin list* gives the coordinates of every pin and supply strap. The M5 pins are 0.024 x 0.084 um and the M6 pins 0.070 x 0.032 um, each touching the die edge.
+The table below is taken from revision B's routed layout by ``make pin-list``, and its coordinates are those of releases 1.1 and 1.2. The *Campobasso-DPD pin list* gives the coordinates of every pin and supply strap. The M5 pins are 0.024 x 0.084 um and the M6 pins 0.070 x 0.032 um, each touching the die edge.
 
 .. include:: pins.rst
    :start-after: .. pin groups start
@@ -104,28 +93,65 @@ The port budgets in the next section count from the mean arrival of each clock a
      - Mean arrival at SS (ps)
      - At TT (ps)
      - At FF (ps)
+     - At SS in release 1.1, run 15 (ps)
    * - clk_core
+     - 233.3
+     - 177.6
+     - 147.7
      - 214.1
-     - 160.8
-     - 132.2
    * - clk_div2
+     - 231.9
+     - 173.8
+     - 142.4
      - 218.9
-     - 161.0
-     - 129.4
    * - clk_div4
+     - 229.2
+     - 172.6
+     - 142.2
      - 211.3
-     - 159.1
-     - 131.0
    * - hclk
+     - 231.7
+     - 173.2
+     - 141.7
      - 190.2
-     - 143.4
-     - 118.3
    * - scan_clk, scan shift
+     - 268.1
+     - 197.9
+     - 160.2
      - 248.7
-     - 181.3
-     - 144.8
 
-These arrivals come from the sign-off run (run 15). The closure record takes its own means over the same registers, which differ from these by up to 2 ps. The clock table of the routed layout (``make clock-table``) gives the latest arrival with derates at SS as 241.6 ps on clk_core and 232.8 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 148.4 ps and 143.6 ps at FF.
+These arrivals come from the sign-off (run 25). Release 1.2 kept release 1.1's clock trees, so its arrivals are those of run 15 to within a few ps. At SS revision B's core clocks and scan_clk arrive 13 to 19 ps later than in run 15, and hclk 42 ps later, within 2 ps of clk_core. The closure record takes its own means over the same registers, which differ from these by up to 3 ps.
+
+The clock table of the routed layout (``make clock-table``, ``runs/clock-table-2.0.txt``) gives the latest arrival with derates at SS as 261.4 ps on clk_core and 261.1 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 162.9 ps and 157.5 ps at FF (release 1.2, run 20: 245.6 ps and 240.3 ps at SS). The worst skew with derates between two registers that a path joins is 41.9 ps, from clk_div4 to clk_core at SS, against the limit of 60 ps (release 1.2: 39.8 ps). Sign-off gives a clock skew of 28.4 ps.
+
+Clock gates
+~~~~~~~~~~~
+
+Besides the two divider gates, the block holds 40 integrated clock gates. Each macro's gate sits in the macro's wrapper, ahead of its clock pin, and opens on the edges at which the macro reads or writes. Each of the 18 register gates opens on its group's load, reset and clear conditions, with ``scan_en`` as its test enable. The *Campobasso-DPD specification* (Clock gating) lists every gate and its enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Clock
+     - Count
+   * - coefficient macros
+     - clk_core
+     - 6
+   * - capture macros
+     - clk_div4
+     - 16
+   * - register groups of the AHB-Lite side (``u_control``)
+     - hclk
+     - 13
+   * - register groups of the capture (``u_capture``)
+     - clk_div4
+     - 3
+   * - register groups of the datapath (``u_datapath``)
+     - clk_core
+     - 2
+
+The gates need nothing from you. They take no pin of their own, and the insertion and skew figures above include them. The closure record times their enables at +69.6 ps of setup at SS (a capture macro's gate) and +90.0 ps of hold at FF (a register gate).
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -136,18 +162,18 @@ Neighbours that exchange stream data with the block must clock those transfers f
    :header-rows: 1
 
    * - Corner
-     - ``clk_div4_out`` after the clk_div4 mean, routed layout of run 15 (ps)
-     - The same, run 10 (ps)
+     - ``clk_div4_out`` after the clk_div4 mean, release 2.0, run 25 (ps)
+     - The same, release 1.2, run 20 (ps)
    * - SS
-     - 46.4
-     - 70.9
+     - 72.5
+     - 47.6
    * - FF
-     - 30.9
-     - 38.0
+     - 41.4
+     - 31.9
 
-The figures come from the closure record of the routed block (``make closure``, section 2a), which times the 98 clk_div4 registers of the stream ports with extracted wires. Each is the middle of the early and late edge at the pin less the middle of the early and late mean register arrival. At TT the offset is 36.4 ps. The clock-tree stage used one delay cell in run 15 and two in run 10, because by wires estimated from placement one cell already brought the early edge 3 ps past its aim. On the routed layout the early edge at the pin trails the late mean by only 8.2 ps at SS and 9.0 ps at FF (run 10: 29.5 ps and 14.9 ps), less than the 10 ps that the stage aims for.
+The figures come from the closure record of the routed block (``make closure``, section 2a), which times the 98 clk_div4 registers of the stream ports with extracted wires. Each is the middle of the early and late edge at the pin less the middle of the early and late mean register arrival. At TT the offset is 53.0 ps. On the routed layout the early edge at the pin trails the late mean by 30.9 ps at SS and 17.6 ps at FF, more than the 10 ps that the stage aims for (release 1.2: 8.6 ps and 9.3 ps).
 
-The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF the closure record, counting from that mean with a minimum output delay of 0 and 10 ps of hold uncertainty, gives an output hold slack of +40.2 ps on ``tx_out_*``, so the data at the pins changes no earlier than about 50 ps after the mean. ``clk_div4_out`` reaches its pin about 31 ps after the mean, which leaves about 19 ps for your wires, your clock insertion after the pin and the hold time of your flops. The 1.0 notes gave about 30 ps here, from sign-off's output hold, which counts from the reference register's early edge rather than from the mean; counted from the mean, 1.0 also left about 19 ps (review row 35). Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
+The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF the closure record, counting from that mean with a minimum output delay of 0 and 10 ps of hold uncertainty, gives an output hold slack of +42.2 ps on ``tx_out_*``, so the data at the pins changes no earlier than about 52 ps after the mean. ``clk_div4_out`` reaches its pin about 41 ps after the mean, which leaves about 11 ps for your wires, your clock insertion after the pin and the hold time of your flops (release 1.2: about 18 ps). Time this hold at the chip level with the block's models, and add delay on your side of ``tx_out_*`` where it fails. Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
 
 ``clk_div4_out`` can show one irregular period at the end of every core reset and when ``scan_en`` falls (see Resets and Scan test). Every rising edge of ``clk_div4_out`` lands on a rising edge of ``clk_core``. In scan shift the divider gates are held open, so ``clk_div4_out`` follows ``scan_clk``.
 
@@ -159,7 +185,7 @@ Each copy synchronizes ``rst_core_n`` to its own ``clk_core``. Two copies releas
 Port timing
 -----------
 
-Every input is driven by a BUFx2_ASAP7_75t_R and every output is loaded with 5 fF, in both modes. Each delay counts from the mean arrival of the named clock at the block's registers (see Clocks). An input delay is the time after that edge at which the data reaches the pin, and an output delay is the time that the data must be valid at the pin before the next edge. The minimum delay is 0 on every port.
+Every input is driven by a BUFx2_ASAP7_75t_R and every output is loaded with 5 fF, in both modes. Each delay counts from the mean arrival of the named clock at the block's registers (see Clocks). An input delay is the time after that edge at which the data reaches the pin, and an output delay is the time that the data must be valid at the pin before the next edge. The minimum delay is 0 on every port. The budgets are those of releases 1.1 and 1.2.
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -262,40 +288,51 @@ Scan shift mode
 Margins at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off gave these worst figures. Sign-off times an output against the register that its budget names (``-reference_pin``), and the closure record times it from the mean arrival, as the budgets above are written; the mean lies about 11 ps after that register's early edge, so the record's output hold is the one to plan with (review row 29).
+Sign-off (run 25) closed the block in functional mode with a worst setup slack of +44.3 ps at SS (+99.3 ps at TT, +130.8 ps at FF) and a worst hold slack of +11.7 ps at FF (+35.3 ps at SS, +24.7 ps at TT). In scan shift the worst hold slack is +16.8 ps at FF. Release 1.2 gave +33.7 ps of setup at SS and +13.6 ps of hold at FF in both modes (run 20).
+
+The closure record gives the worst figures at the ports below. It times each port from the mean clock arrival, as the budgets above are written. Sign-off times an output against the register that its budget names (``-reference_pin``), whose edge comes earlier than the mean, so the record's output hold is the one to plan with.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Worst slack
+     - Worst slack, release 2.0
      - Where
+     - Release 1.2, run 20
+   * - input setup, functional, SS
+     - +532.6 ps
+     - ``hresetn``
+     - +576.1 ps
+   * - input hold, functional, FF
+     - +17.6 ps
+     - AHB-Lite inputs
+     - +14.4 ps
    * - output setup, functional, SS
-     - +803.4 ps
-     - ``ahb_hrdata[15]``
-   * - output hold, functional, SS and FF, by sign-off
-     - +117.3 ps and +50.0 ps
-     - ``tx_out_data[6]``
-   * - output hold, functional, SS and FF, from the mean, by the closure record
-     - +99.8 ps and +40.2 ps
+     - +817.8 ps
+     - AHB-Lite outputs
+     - +776.6 ps
+   * - output hold, functional, SS and FF
+     - +92.4 ps and +42.2 ps
      - ``tx_out_*``
-   * - recovery of ``rst_core_n``, SS
-     - +530.0 ps
+     - +99.2 ps and +39.7 ps
+   * - ``rst_core_n`` to its synchronizer, SS
+     - +536.9 ps
      - core reset synchronizer
-   * - hold, scan shift, FF
-     - +13.9 ps
-     - inside the block, at a coefficient macro's write data (``scan_in``: +20.2 ps in the closure record)
+     - +525.2 ps
+   * - input hold, scan shift, FF
+     - +21.4 ps
+     - ``scan_in``
+     - +19.5 ps
    * - output setup, scan shift, SS
-     - +1,831.5 ps
+     - +1,782.9 ps
      - ``clk_div4_out``
-   * - output hold, scan shift, SS and FF, by sign-off
-     - +33.0 ps and +18.8 ps
+     - +1,810.9 ps
+   * - output hold, scan shift, SS and FF
+     - +35.2 ps and +15.6 ps
      - ``clk_div4_out``
-   * - output hold, scan shift, SS and FF, from the mean, by the closure record
-     - +12.4 ps and +7.4 ps
-     - ``clk_div4_out``
+     - +13.1 ps and +8.5 ps
 
-Note that the hold of ``scan_in`` in scan shift at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (144.8 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
+Note that the hold of ``scan_in`` in scan shift at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (160.2 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -327,13 +364,13 @@ Core reset
    * - Event
      - Inside the block
    * - ``rst_core_n`` falls
-     - The reset synchronizer on clk_core asserts at once. The domain reset registers of clk_core, clk_div2 and clk_div4 assert at their next edges, and ``tx_out_valid`` is low from the second clk_div4 edge. The divider counter keeps running, so every domain keeps its clock.
+     - The reset synchronizer on clk_core asserts at once, and from then on every SRAM's chip enable is held off. The domain reset registers of clk_core, clk_div2 and clk_div4 assert at their next edges, and ``tx_out_valid`` is low from the second clk_div4 edge. The divider counter keeps running, so every domain keeps its clock.
    * - ``rst_core_n`` rises
      - The release leaves the synchronizer after two clk_core edges.
    * - next clk_core edge
      - The divider counter loads phase 0, whatever value it held. clk_div2, clk_div4 and ``clk_div4_out`` can show one irregular period here, while the core is still held in reset.
    * - the second phase-0 edge after the load
-     - The three domains leave reset together. This is edge 0, at most 12 clk_core cycles after ``rst_core_n`` rose, and the sample captured on it is slot 0.
+     - The three domains leave reset together, and the SRAMs are released. This is edge 0, at most 12 clk_core cycles after ``rst_core_n`` rose, and the sample captured on it is slot 0.
 
 Logic that you clock from ``clk_div4_out`` must tolerate the irregular period, for example by being held in reset with the block or by ignoring the stream until ``tx_out_valid`` rises. After a core reset no coefficient bank is active, and ``tx_out_data`` stays zero until four slots after the boundary of the first activation. The SRAM contents and the AHB-Lite side are kept.
 
@@ -347,7 +384,7 @@ Bus reset
 Scan test
 ---------
 
-The block has a functional mode and a scan shift mode. You select scan shift with ``scan_mode`` and ``scan_en`` both high. ``scan_mode`` switches the roots of the core and hclk trees to ``scan_clk``, holds both internal resets asserted and holds every SRAM chip enable off. ``scan_en`` holds both divider gates open and makes every flop take its scan input. The block defines no capture mode. With ``scan_mode`` high the internal resets are held, and only shifting is constrained and signed off, so the chains serve the chain test.
+The block has a functional mode and a scan shift mode. You select scan shift with ``scan_mode`` and ``scan_en`` both high. ``scan_mode`` switches the roots of the core and hclk trees to ``scan_clk``, holds both internal resets asserted and holds every SRAM chip enable off, which keeps every macro's clock gate closed. ``scan_en`` holds the two divider gates and the 18 register gates open and makes every flop take its scan input. No clock reaches the macros in scan shift, so a shift neither reads nor writes them. The block defines no capture mode. With ``scan_mode`` high the internal resets are held, and only shifting is constrained and signed off, so the chains serve the chain test.
 
 Mode changes
 ~~~~~~~~~~~~
@@ -355,7 +392,7 @@ Mode changes
 The clock muxes at the roots of the core and hclk trees are plain logic, so a mode change while a selected clock is high moves or adds a clock edge. Change ``scan_mode`` and ``scan_en`` only while ``clk_core`` and ``scan_clk`` are low. Keep ``hclk`` low too, because its mux is built the same way. Follow this order:
 
 1. Stop ``clk_core`` and ``hclk`` low, with ``scan_clk`` low.
-2. Raise ``scan_mode``. Both internal resets assert at once.
+2. Raise ``scan_mode``. Both internal resets assert at once, and every SRAM is held off.
 3. Raise ``scan_en``.
 4. Shift with ``scan_clk`` at up to 100 MHz. Each rising edge moves every chain by one flop.
 5. Stop ``scan_clk`` low and lower ``scan_en``. The divider gates change from open to counted here, and ``clk_div4_out`` can show one irregular period, while the core is still held in reset.
@@ -365,10 +402,17 @@ Give no ``scan_clk`` edge while only one of ``scan_mode`` and ``scan_en`` is hig
 
 Leaving scan shift acts as a reset of both sides. The core leaves reset as after ``rst_core_n``, on a phase-0 edge, and the hclk side two hclk edges after ``scan_mode`` falls. ``scan_out`` is held at 0 while ``scan_mode`` is low, by an AND2 at the end of each chain, so you can leave it unconnected in the mission configuration.
 
+SRAM contents
+~~~~~~~~~~~~~
+
+Revision B keeps the contents of every SRAM through a scan test. The shift leaves arbitrary bits in the registers that drive the chip and write enables, and in ``rst_core`` itself, so without a guard the first clk_core edge after ``scan_mode`` falls could write words before the core reset clears them. ``sram_hold`` guards that edge. It holds every chip enable off from the core reset request, which ``scan_mode`` asserts at once, until ``rst_core`` falls (*Campobasso-DPD design review*, row 57). Coefficients loaded before a scan test are therefore still in the banks after it, and the test program need not load them again. The scan exit test of the routed netlist (``make sim-scan-exit``) counts every SRAM write from the shift on and must find none.
+
+Releases 1.0 to 1.2 drive the same enables without the hold. On revision A the first edge after scan exit can therefore write words of the coefficient and capture memories. This follows from the design and was not seen in a run of those releases. Load the coefficients again after a scan test on revision A.
+
 Chains
 ~~~~~~
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by location after global placement, and ``build/layout/scan_chains.txt``, written by ``flow/scan_stitch.tcl``, lists every flop in shift order. The scan flop (SDFHx1) has only an inverting output, so a chain of odd length delivers the complement of what entered it. A lockup latch adds no shift cycle.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by location after global placement, and ``build/layout/scan_chains.txt``, written by ``flow/scan_stitch.tcl``, lists every flop in shift order. Revision B's placement is new, so its chains hold the flops in another order than revision A's, and the test program must take revision B's chain map. The scan flop (SDFHx1) has only an inverting output, so a chain of odd length delivers the complement of what entered it. A lockup latch adds no shift cycle.
 
 .. list-table::
    :header-rows: 1
@@ -378,15 +422,10 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
      - Lockup latches
      - Output
      - Clock tree
-   * - 0, 1, 3, 4, 5, 7, 9, 10, 11, 12, 14, 15
+   * - 0 to 5 and 7 to 15
      - 557
      - 0
      - inverted
-     - core
-   * - 2, 8, 13
-     - 556
-     - 0
-     - not inverted
      - core
    * - 6
      - 557
@@ -394,9 +433,9 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
      - inverted
      - hclk, then core
 
-The 16 chains hold 8,909 flops; the 86 spare flops are on no chain. Chain 6 is the only one that crosses between the trees. It starts with the 413 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_6_0`` (DLLx1), and ends with 144 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from the stitching of run 15's layout (in 1.0 the crossing chain was chain 7), and a layout rebuilt from a new placement can distribute them differently.
+The 16 chains hold 8,912 flops, and the 86 spare flops are on no chain. Chain 6 is the only one that crosses between the trees. It starts with the 414 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_6_0`` (DLLx1), and ends with 143 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from the stitching of run 25's layout.
 
-In scan shift the block was timed at 100 MHz with the budgets of the previous section. The worst setup slack was +1.83 ns at SS and the worst hold slack +13.9 ps at FF.
+In scan shift the block was timed at 100 MHz with the budgets of the previous section. Sign-off (run 25) gave a worst setup slack of +1.80 ns at SS and a worst hold slack of +16.8 ps at FF.
 
 Power
 -----
@@ -411,27 +450,72 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
      - Power by sign-off (mW)
      - Macros by sign-off (mW)
      - Power with the macros counted once (mW)
+     - Earlier release by sign-off (mW)
      - Source
    * - SS, 100 C
      - 0.63 V
-     - 126.9
-     - 91.7
-     - 83.2
+     - 97.9
+     - 63.5
+     - 82.4
+     - 126.9 (release 1.1, run 15)
      - ``make ir-corners``
    * - TT, 25 C
      - 0.70 V
-     - 134.4
-     - 91.7
-     - 90.6
+     - 104.4
+     - 63.5
+     - 88.9
+     - 134.4 (release 1.2, run 21)
      - sign-off
    * - FF, 0 C
      - 0.77 V
-     - 147.3
-     - 91.7
-     - 103.6
+     - 116.8
+     - 63.5
+     - 101.4
+     - 147.3 (release 1.1, run 15)
      - ``make ir-corners``
 
-``make ir-corners`` runs the sign-off command's power and IR-drop checks at SS and FF, and it ran them on run 15's layout. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The sign-off command takes each macro's power from its typical-only Liberty view and adds the specification's macro power to it (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), as its help says it does with the macro powers that the limits give. Its macro figure of 91.7 mW is therefore the macros' Liberty power (43.7 mW) and the specification's 48 mW together, and the macros are counted twice. The last column takes the specification's figure alone: the sign-off power less the macros' Liberty power. Eight copies draw about 0.73 W at TT and 0.83 W at FF by that count, and 1.07 W and 1.18 W by sign-off's. Every power figure is an estimate, and the IR drop below rests on sign-off's higher figure.
+``make ir-corners`` runs the sign-off command's power and IR-drop checks at SS and FF, and it ran them on run 25's layout. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The sign-off command takes each macro's power from its typical-only Liberty view and adds the specification's macro power to it (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), as its help says it does with the macro powers that the limits give. Its macro figure of 63.5 mW is therefore the macros' Liberty power (15.5 mW) and the specification's 48 mW together, and the macros are counted twice. The column with the macros counted once takes the specification's figure alone, which is the sign-off power less the macros' Liberty power. Eight copies draw about 0.71 W at TT and 0.81 W at FF by that count, and 0.84 W and 0.93 W by sign-off's. Every power figure is an estimate, and the IR drop below rests on sign-off's higher figure.
+
+``runs/power-2.0.txt`` breaks the sign-off power at TT into classes and sets each beside release 1.2's.
+
+.. list-table:: Power at TT on the workload run, by class
+   :header-rows: 1
+
+   * - Class
+     - Release 2.0, run 25 (mW)
+     - Release 1.2, run 21 (mW)
+   * - coefficient macro clock pins, chip enable on
+     - 10.9
+     - 10.9
+   * - coefficient macro clock pins, chip enable off
+     - 0.0
+     - 12.9
+   * - capture macro clock pins
+     - 0.7
+     - 15.9
+   * - macros' other Liberty power
+     - 1.0
+     - 1.2
+   * - specification's macro figures, added by the sign-off
+     - 48.0
+     - 48.0
+   * - registers
+     - 20.6
+     - 21.4
+   * - clock-tree cells, the gates among them
+     - 5.8
+     - 6.4
+   * - other cells
+     - 14.4
+     - 14.8
+   * - leakage
+     - 3.0
+     - 2.9
+   * - total
+     - 104.4
+     - 134.4
+
+Of the 30.0 mW saved at TT, 28.0 mW comes off the macros' clock pins, because the shadow coefficient banks and the capture macros that a capture is not writing no longer see a clock. The registers, clock-tree cells and other logic give up about 1.8 mW more. The macros' clock-pin power comes only from their typical-only Liberty. The count with the macros once puts the specification's fixed figures in its place, so by that count revision B draws 88.9 mW at TT against 90.6 mW for release 1.2.
 
 IR drop
 ~~~~~~~
@@ -448,34 +532,38 @@ The analysis assumes a flip-chip bump array over the block with a 50 um pitch, V
      - Block VDD
      - Block VSS
      - Left for your grid, VDD and VSS
+     - Earlier release, VDD and VSS
      - Source
    * - SS
      - 18.9
-     - 2.81%, 17.7 mV
-     - 2.42%, 15.3 mV
-     - 1.2 mV and 3.6 mV
+     - 2.33%, 14.7 mV
+     - 2.07%, 13.0 mV
+     - 4.2 mV and 5.9 mV
+     - 2.81% and 2.42% (release 1.1, run 15)
      - ``make ir-corners``
    * - TT
      - 21.0
-     - 2.52%, 17.6 mV
-     - 2.24%, 15.7 mV
-     - 3.4 mV and 5.3 mV
+     - 2.19%, 15.4 mV
+     - 1.96%, 13.7 mV
+     - 5.6 mV and 7.3 mV
+     - 2.52% and 2.24% (release 1.2, run 20)
      - sign-off
    * - FF
      - 23.1
-     - 2.58%, 19.9 mV
-     - 2.35%, 18.1 mV
-     - 3.2 mV and 5.0 mV
+     - 2.29%, 17.6 mV
+     - 2.08%, 16.0 mV
+     - 5.5 mV and 7.1 mV
+     - 2.58% and 2.35% (release 1.1, run 15)
      - ``make ir-corners``
 
-The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 1.2 mV at SS, which at about 20 mA for each VDD bump means about 60 mOhm. At SS the worst drop in the block lies under the coefficient macros (VDD at the layer-2 bank-A macro, VSS at the layer-1 bank-A macro); at TT and FF it lies among the cells between the capture corners and along the south edge. A narrower block, with 8 bumps of each rail over it, failed the 3% limit at SS in run 14. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
+The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 4.2 mV at SS, which at about 16 mA for each VDD bump means about 270 mOhm. A narrower block, with 8 bumps of each rail over it, failed the 3% limit at SS in run 14. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
 
 Routing over the block
 ----------------------
 
 The block routes its signals on M1 to M7 and carries its power grid on M1, M2 and M5 to M9. M7 holds vertical power straps every 10.8 um next to the block's signal wires, M8 holds horizontal straps every 10.8 um, and M9 holds the supply pins. Route none of your signals over the block. Use M8 and M9 over it only where your grid joins the block's straps, and reach the block's pins from outside its edge on their own layers.
 
-The abstract LEF blocks M1 to M9 over the whole block, so a router sees no free track over it, and a later metal-only change cannot meet a wire of yours there. Release 1.1's first abstract obstructed only the block's own shapes; its rewritten abstract in ``views/1.1/`` blocks whole layers too. Where your grid joins the block's straps on M8 and M9, connect to the supply pins, which the blockage does not hide.
+The abstract LEF blocks M1 to M9 over the whole block, so a router sees no free track over it, and a later metal-only change cannot meet a wire of yours there. Releases 1.1, 1.2 and 2.0 share this abstract. Where your grid joins the block's straps on M8 and M9, connect to the supply pins, which the blockage does not hide.
 
 Memories
 --------
@@ -498,36 +586,26 @@ The block contains 22 SRAM macros of the kit.
      - 16.72 x 42.0
      - ``u_capture.g_macro[0..7].u_output.u_macro`` and ``u_capture.g_macro[0..7].u_feedback.u_macro``
 
-The kit gives these macros as LEF and a typical-only Liberty view, with no layout. The block's GDS therefore holds them as empty cells named after the macros (6 instances of fakeram7_64x256 and 16 of fakeram_256x64), which you must replace with the macros' own layouts when you merge the chip's GDS. The kit also ships no usable simulation model of either macro, and the project's behavioural models in ``sim/`` stand in for them.
+Each macro sits in a wrapper that holds its chip enable off in scan shift and clocks the macro through its own gate (``u_clock_gate.u_cell`` beside the ``u_macro`` instance). During a core reset the chip enables are held off as well (see Core reset). The kit gives these macros as LEF and a typical-only Liberty view, with no layout. The block's GDS therefore holds them as empty cells named after the macros (6 instances of fakeram7_64x256 and 16 of fakeram_256x64), which you must replace with the macros' own layouts when you merge the chip's GDS. The kit also ships no usable simulation model of either macro, and the project's behavioural models in ``sim/`` stand in for them.
 
 Spare cells
 -----------
 
-The block carries 43 groups of spare cells for fixes that change only metal and vias. Each group has two NAND2x1, two NOR2x1, two INVx1, two BUFx2, an AO22x1, an XOR2x1 and two SDFHx1 scan flops, and one TIELOx1 that holds every input of the group low, the flops' clock, data, scan enable and scan input pins among them. Every output is open. The kit has no 2-input multiplexer cell, so the AO22 with one of the group's inverters on the select serves as one. Placement moved each group to the centre of a share of its region's registers. All cells are named ``spare_REGION_NN_CELL``, the tie cell ``spare_REGION_NN_tie`` and its net ``spare_REGION_NN_low``. The free spare flops are on no scan chain and in no clock tree.
+The block carries 43 groups of spare cells for fixes that change only metal and vias. Each group has two NAND2x1, two NOR2x1, two INVx1, two BUFx2, an AO22x1, an XOR2x1 and two SDFHx1 scan flops, and one TIELOx1 that holds every input of the group low, the flops' clock, data, scan enable and scan input pins among them. Every output is open. The kit has no 2-input multiplexer cell, so the AO22 with one of the group's inverters on the select serves as one. Placement moved each group to the centre of a share of its region's registers. All cells are named ``spare_REGION_NN_CELL``, the tie cell ``spare_REGION_NN_tie`` and its net ``spare_REGION_NN_low``. The spare flops are on no scan chain and in no clock tree.
 
-Release 1.2 uses 22 cells of four groups: three control groups for TRIGGER, its write decode, its read-back and the version bits, and one capture group for the synchronizer and the start condition. The used flops joined the hclk and clk_div4 trees, but their scan enable and scan input stay tied, so they are on no scan chain. The chain test therefore does not cover them, and the bench runs on the RTL, the equivalence proofs of the routed netlist and the four-state run of that netlist stand in for it.
+Revision B's groups are placed anew on its own layout, and none of their cells is used. Release 1.2's spare connections belong to revision A's layout and do not apply here.
 
-The list below is written by ``make eco-spare-list`` (``flow/spare_report.tcl`` and ``flow/spare_list.py``) from release 1.2's routed database, and it is also the *Campobasso-DPD spare cells*. The same command checks that every group is complete and placed within 20 um, that every free spare input is on its group's tie net and every free output open, that each used cell's pins are on the nets that the change's table of connections (``eco/connections.tsv``) gives and its other pins tied or open, that each tie net reaches only its group, and that the only register clock pins without a clock are the free spare flops', in both modes.
+The list below is written by ``make spare-list`` (``flow/spare_report.tcl`` and ``flow/spare_list.py``) from the routed layout, and it is also the *Campobasso-DPD spare cells*. The same command checks in both modes that every group is complete and placed within 20 um, that every spare input is on its group's tie net and every spare output open, that each tie net reaches only its group, and that the only register clock pins without a clock are the spare flops' and, in scan shift, the macros' behind their closed gates.
 
 .. include:: spares.rst
    :start-line: 4
 
-Release 1.2 made its change this way, and a later metal-only fix can follow the same steps with its own connections (``flow/spare_eco.tcl``, run by ``make eco-layout``):
-
-1. Write the change into a patch of the RTL so that spare cells can build it: registers with a synchronous clear in place of a reset or enable, and synchronizers from the existing two-flop module. Synthesize the changed RTL only as the reference of the equivalence proofs.
-2. Find each net of the fix by query from named registers and ports of the routed netlist, through buffers and inverter pairs, and check each gate on the way. For each function take the nearest group of its region that has the cells free.
-3. Disconnect from the tie net only the inputs that the fix uses, lifting the do-not-touch hold for the one disconnection, and connect them and the outputs. A new load joins the copy of its signal, among the net and its buffered copies, that is nearest and whose wires stay off the masks that must not change, and a port's own net feeds only buffers. A spare flop takes its clock from the nearest leaf net of its domain's tree.
-4. Remove the wires of every touched net, the tie nets included, and write the table of changed connections.
-5. Route the touched nets in a session of their own, read from DEF, with every other net held as special wiring and the routing layers limited to the masks that may change, then splice their routes back into the DEF. A plain incremental reroute on the routed database moved M6 and M7 (run 19).
-6. Write the database, netlist and parasitics from the spliced DEF, and count the changed shapes on every mask (``make eco-masks``).
-7. Prove the routed netlist equal to the changed RTL, check the spare cells against the table, and sign off with the released database frozen, no exception, and the unchanged masks held.
+A metal-only fix on revision B can follow the procedure by which release 1.2 added TRIGGER on 22 spare cells. Release 1.2 is rebuilt from its own commit ffe8ac9 (``git checkout ffe8ac9``, then ``make distclean && make release``), and its fix procedure, make targets and scripts (``flow/spare_eco.tcl``, ``flow/eco_route.tcl`` and the others) are found there, in that release's integration notes and flow. The run record *Runs 18 to 21: the metal-only change of release 1.2* describes the steps and what each attempt at the routing changed. The scripts find their nets through the gate types of release 1.1's netlist and stop on any other, so they must be adapted to revision B's netlist before use.
 
 Hand-off views
 --------------
 
-``make eco-views`` writes release 1.2's views from its routed database into ``build/eco/layout/views/``, and ``make eco-views-release`` copies the abstract and the four Liberty models into ``views/1.2/`` and lists the size and SHA-256 of the larger views in ``views/1.2/MANIFEST.txt``, which the *Campobasso-DPD release notes* reproduce. ``make views`` and ``make views-release`` do the same for release 1.1 into ``build/layout/views/`` and ``views/1.1/``. ``make eco-pin-list`` writes the pin list into ``doc/``.
-
-Release 1.2's database is read back from the spliced DEF of the change, and such a read times some clock nets a few ps slower than the router's own database: release 1.1's worst clk_core setup path reads +26.8 ps on the router's database and +25.2 ps read back from its DEF. Release 1.1 read back that way and release 1.2 give the same worst figure in every class of the closure record but two hold classes that the change moved (``runs/closure-record-1.2.txt``). Release 1.2's models carry that reading, and the models were not compared with release 1.1's arc by arc.
+``make views`` writes revision B's views from its routed layout into ``build/layout/views/`` and lists the size and SHA-256 of the larger views in ``MANIFEST.txt`` there. ``make views-release`` copies the abstract, the four Liberty models and the manifest into ``views/2.0/``. The sign-off holds each committed file equal to the one that ``make views`` writes, and ``views/2.0/dpd.lef`` equal to ``views/1.1/dpd.lef``. ``make pin-list`` writes the pin list into ``doc/``. Release 1.1's views stay in ``views/1.1/`` and release 1.2's in ``views/1.2/``, and each is rebuilt from its own release commit.
 
 .. list-table::
    :header-rows: 1
@@ -569,20 +647,22 @@ Release 1.2's database is read back from the spliced DEF of the change, and such
      - ``doc/pins.rst``
      - every pin and strap, from the routed DEF
 
-Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The setup and hold constraints of the inputs include the block's 5% derates (10% on the SRAM macros), while the clock-to-output delays, the forwarded clock's arc and the clock insertion are written without derates, so apply your own derates to those at the chip level. The models leave out the latency-free maximum delays on ``rst_core_n`` and ``slot_strobe`` and give recovery and setup arcs against ``clk_core`` instead, which are stricter. ``make eco-check-liberty`` compares every port group's arcs with the flat routed timing of the block at each corner (``runs/liberty-check-1.2.txt``; release 1.1's is ``runs/liberty-check.txt``). The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
+Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The setup and hold constraints of the inputs include the block's 5% derates (10% on the SRAM macros), while the clock-to-output delays, the forwarded clock's arc and the clock insertion are written without derates, so apply your own derates to those at the chip level. The models leave out the latency-free maximum delays on ``rst_core_n`` and ``slot_strobe`` and give recovery and setup arcs against ``clk_core`` instead, which are stricter.
+
+``make check-liberty`` compares every port group's arcs with the flat routed timing of the block at each corner and writes ``runs/liberty-check-2.0.txt``. Revision B's four models pass it, within 0.5 ps on setup, hold and insertion and 2.0 ps on the delays to the outputs. Release 1.2's record is ``runs/liberty-check-1.2.txt`` and release 1.1's ``runs/liberty-check.txt``. The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
 
 Open items
 ----------
 
-These points are open or rest on estimates at this release.
+These points are open or rest on estimates at release 2.0.
 
-- Power and IR drop are estimates. They rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out. Sign-off counts the macros twice (see Power), so its power and the IR drop are pessimistic.
-- The forwarded clock leaves about 19 ps of hold margin at FF to a neighbour on ``tx_out_*``, and its own scan-shift hold at FF is +7.4 ps counted from the mean (see Forwarded clock and Margins at the ports).
+- Power and IR drop are estimates. They rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out. Sign-off adds the specification's 48 mW of macro figures to the macros' Liberty power, so it counts the macros twice (see Power), and its power and the IR drop are pessimistic.
+- Revision B's saving rests on the macros' clock-pin energy in that typical-only Liberty, which falls from 39.7 mW to 11.7 mW at TT. Real macros can draw a different share on their clock pins.
+- The forwarded clock leaves about 11 ps of hold margin at FF to a neighbour on ``tx_out_*`` (release 1.2: about 18 ps), and its own scan-shift hold at FF is +15.6 ps counted from the mean (see Forwarded clock and Margins at the ports).
 - The IR-drop analysis assumes the 50 um checkerboard of bumps described above. Real bump positions need the analysis again.
-- Three mutants of the RTL survive the testbench. Mutant 2 raises the command acknowledge one clk_core cycle early. It changes only the timing of the AHB-Lite response, which the interface leaves open, as port traces of every bench run and a core reset swept across an activation show. Mutants 105 and 114 change the enable of the scale sample register in layers 1 and 2, and ``make prove-scale`` proves that this enable cannot change a layer's result.
-- The design has 47,363 cells after synthesis against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
+- DRC is judged on a sample of windows of the die. The 65,175 markers of rules that stock blocks also break are not judged (run 25).
+- Five mutants of the RTL survive the testbench. In run 25 the sign-off caught 93.3% of its mutants and 85.0% of those in the control logic, against the specification's 85% and 70%. The *Campobasso-DPD release notes* (Release 2.0, Surviving mutants) give each survivor's cause and the test that covers it; none changes the function at the ports, and the two on the macros' chip enables are caught by the gating check or by the layer's own assertion.
+- The design has 46,527 cells after synthesis (run 25) against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
 - The block's GDS holds the SRAM macros as black boxes (see Memories).
-- The three flops of release 1.2's change are on no scan chain, so the chain test does not cover them (see Spare cells).
-- Release 1.2's figures and models come from its layout read back from DEF, which times some clock nets a few ps slower than release 1.1's router database (see Hand-off views).
 - Timing at the chip level with the block's Liberty models was not run.
 - The Liberty models give the clock-to-output delays, the forwarded clock's arc and the clock insertion without derates (see Hand-off views).

@@ -19,7 +19,7 @@ What changed and why
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Every target of the specification holds in both modes at SS and FF. Setup is +44.3 ps at SS, hold at FF +11.7 ps (functional) and +16.8 ps (scan shift). The power at TT on the workload run is 104.4 mW against the goal of 112 mW (release 1.2: 134.4 mW), and 97.9 mW at SS and 116.9 mW at FF. ``runs/power-2.0.txt`` gives each class against release 1.2: the macro clock pins fall from 39.7 to 11.7 mW, the shadow banks' share to zero and the capture macros' from 15.9 to 0.7 mW, the hclk registers from 0.20 to 0.04 mW, and the clock tree from 6.4 to 5.8 mW, while leakage rises by 0.03 mW with the gates. The fixed macro figures (48.0 mW) do not move.
+Every target of the specification holds in both modes at SS and FF. Setup is +44.3 ps at SS, hold at FF +11.7 ps (functional) and +16.8 ps (scan shift). The power at TT on the workload run is 104.4 mW against the goal of 112 mW (release 1.2: 134.4 mW), and 97.9 mW at SS and 116.8 mW at FF. ``runs/power-2.0.txt`` gives each class against release 1.2: the macro clock pins fall from 39.7 to 11.7 mW, the shadow banks' share to zero and the capture macros' from 15.9 to 0.7 mW, the hclk registers from 0.20 to 0.04 mW, and the clock tree from 6.4 to 5.8 mW, while leakage rises by 0.03 mW with the gates. The fixed macro figures (48.0 mW) do not move.
 
 The closure record (``runs/closure-record-2.0.txt``) compares each class with release 1.1 on its router database and gives the reason for each class that lost margin. The accumulator-to-result path, release 1.1's tightest at +26.8 ps, is +46.9 ps. The macro clocks still arrive 9 to 14 ps before the mean clk_core register at SS (release 1.1: 13 to 16 ps), and the weight read path that this serves keeps +163.3 ps (release 1.1: +174.9 ps). The coefficient read word, release 1.1's worst SRAM path at +88.6 ps, is +72.5 ps, because its registers now sit behind their own gate, whose branch the tree builder made early. The gate enables keep +69.6 ps of setup at SS and +90.0 ps of hold at FF or more. The clock table (``runs/clock-table-2.0.txt``) gives insertion up to 261.4 ps on clk_core and a worst skew pair of 41.9 ps.
 

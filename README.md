@@ -17,7 +17,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 | Skew within a domain and across crossings, with derates | 60 ps at SS and FF | 41.9 ps worst launch-capture pair (clk_div4 to clk_core, SS) | 39.8 ps | `make clock-table` |
 | SLVT share | at most 25% | 13.8% of cells | 10.0% | `make check-vt` |
 | Static IR drop | at most 3% per rail | 2.19% VDD, 1.96% VSS at TT; 2.33% and 2.07% at SS; 2.29% and 2.08% at FF | 2.52% and 2.24% at TT; 2.81% and 2.42% at SS; 2.58% and 2.35% at FF | sign-off at TT, `make ir-corners` |
-| Power, workload run, whole run | at most 112 mW at TT (the project's goal) | 104.4 mW at TT; 97.9 mW at SS, 116.9 mW at FF | 134.4 mW at TT | sign-off, `make ir-corners` |
+| Power, workload run, whole run | at most 112 mW at TT (the project's goal) | 104.4 mW at TT; 97.9 mW at SS, 116.8 mW at FF | 134.4 mW at TT | sign-off, `make ir-corners` |
 | Latency and throughput | at most 11 samples, fixed; 368.64 Msample/s | 8 samples, spread 0; 368.73 Msample/s | the same | sign-off bench |
 | Die area | at most 46,733 um², and release 1.1's outline (goal at most 40,732 um²) | 254.826 x 159.840 um, 40,731 um²; abstract equal to release 1.1's | the same | sign-off goal, rebuilt |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% and 99.2%; 93.3% and 85.0% caught | 99.1%; 29 of 30 and 18 of 20 | sign-off |
