@@ -4,7 +4,7 @@ Campobasso-DPD release notes
 Release 2.0
 -----------
 
-Release 2.0 is revision B, the block's next tapeout, and a drop-in for release 1.2. Its figures come from run 25, ``signoff run signoff/dpd.toml --record`` on commit 4e53b6e, which gave SIGNOFF PASS with 30 checks passed.
+Release 2.0 is revision B, the block's next tapeout, and a drop-in for release 1.2. Its figures come from run 25, ``signoff run signoff/dpd.toml --record`` on commit 4e53b6e, which gave SIGNOFF PASS with 30 checks passed. Release 2.0 is commit 551513a: ``make release`` on it, from an empty build folder in a clean clone (run 26), gave SIGNOFF PASS with the release bars and nothing open, rebuilt run 25's routed database byte for byte (MD5 81533e56861ba7cdd060b326566019ff) and repeated its figures.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

@@ -266,3 +266,13 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - 0
      - 8,283
      - Revision B
+   * - 26
+     - 551513a
+     - release, from an empty build folder
+     - +44.3
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 8,283
+     - Revision B

@@ -4,7 +4,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 
 ![Routed layout](doc/layout_route.png)
 
-**Status: release 2.0 (revision B), signed off.** Revision B is the block's next tapeout and a drop-in for release 1.2: the same ports, registers, interface version 2, pins, outline and abstract. CAPTURE.TRIGGER is ordinary RTL with release 1.2's behaviour, every macro is clocked through a gate that opens only when its chip enable is 1, and 18 register groups that load under one enable are gated. Power at TT on the workload run falls from 134.4 to 104.4 mW. The figures below come from run 25, `signoff run signoff/dpd.toml --record` on commit `4e53b6e` (SIGNOFF PASS, 30 checks passed, frozen, antenna and levels not applicable), and from the records made on its build folder. The release run, `make release` from an empty build folder on the release commit, is recorded in the release notes.
+**Status: release 2.0 (revision B), signed off.** Revision B is the block's next tapeout and a drop-in for release 1.2: the same ports, registers, interface version 2, pins, outline and abstract. CAPTURE.TRIGGER is ordinary RTL with release 1.2's behaviour, every macro is clocked through a gate that opens only when its chip enable is 1, and 18 register groups that load under one enable are gated. Power at TT on the workload run falls from 134.4 to 104.4 mW. The figures below come from run 25, `signoff run signoff/dpd.toml --record` on commit `4e53b6e` (SIGNOFF PASS, 30 checks passed, frozen, antenna and levels not applicable), and from the records made on its build folder. Release 2.0 is commit `551513a`: `make release` on it, from an empty build folder in a clean clone (run 26, 18 minutes), gave SIGNOFF PASS with the release bars and nothing open (30 checks passed; the lock is not applicable in a clone without the project's shared folder, and run 25 compared it equal), rebuilt run 25's routed database byte for byte and repeated its figures. CI (`.ci/run`, empty HOME, clean clone) passed on that commit in 11 minutes. Later commits change only documents and records.
 
 | Target | Specification | Release 2.0, run 25 | Release 1.2, run 20 | Source |
 |---|---|---|---|---|
@@ -33,7 +33,7 @@ Closed: the specification, interface and integration notes, the reference model,
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
-| 2.0 | the release commit (run 26) | revision B: interface version 2 in RTL, clock gates on every macro and 18 register groups, release 1.1's outline, pins and abstract | `make distclean && make release` at the release commit |
+| 2.0 | `551513a` (run 26) | revision B: interface version 2 in RTL, clock gates on every macro and 18 register groups, release 1.1's outline, pins and abstract | `git checkout 551513a`, then `make distclean && make release` |
 | 1.2 | `ffe8ac9` (run 21) | release 1.1 with CAPTURE.TRIGGER and interface version 2, in metal only: M2 to M5 and V1 to V4 change | `git checkout ffe8ac9`, then `make distclean && make release` |
 | 1.1 | `7880d23` (run 17) | the frozen RTL in a 254.826 x 159.840 um outline, with spare cells | `git checkout 7880d23`, then `make distclean && make release` |
 | 1.0 | `dfd55c8` (run 11) | the first sign-off, 263.844 x 177.120 um | `git checkout dfd55c8`, then `make distclean && make release` |
