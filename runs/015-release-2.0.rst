@@ -73,7 +73,7 @@ Run 26 is ``make release`` on commit 551513a in a clean clone with an empty buil
     figures: ... power_mw=104.41 period_ns=0.67817 setup_slack_ns=0.044268 hold_slack_ns=0.011728 ...
     SIGNOFF PASS dpd: 30 passed; not applicable: lock, frozen, antenna, levels
 
-The lock check is not applicable there, because a clone has no shared folder beside it; run 25, in the project's own checkout, compared the lock equal. CI (``.ci/run`` with an empty HOME in another clean clone) passed on the same commit in 11 minutes. Its first run, on commit 2b64787, stopped at the planted fault of the core reset synchronizer, whose netlist pattern ran past a tie cell into the bus reset synchronizer (commit b97ac5f).
+The lock check did not apply there, because it found no lock beside the clone; run 25, in the project's own checkout, compared the lock equal. CI (``.ci/run`` with an empty HOME in another clean clone) passed on the same commit in 11 minutes. Its first run, on commit 2b64787, stopped at the planted fault of the core reset synchronizer, whose netlist pattern ran past a tie cell into the bus reset synchronizer (commit b97ac5f).
 
 Power by class against release 1.2
 ----------------------------------

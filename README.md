@@ -4,7 +4,7 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 
 ![Routed layout](doc/layout_route.png)
 
-**Status: release 2.0 (revision B), signed off.** Revision B is the block's next tapeout and a drop-in for release 1.2: the same ports, registers, interface version 2, pins, outline and abstract. CAPTURE.TRIGGER is ordinary RTL with release 1.2's behaviour, every macro is clocked through a gate that opens only when its chip enable is 1, and 18 register groups that load under one enable are gated. Power at TT on the workload run falls from 134.4 to 104.4 mW. The figures below come from run 25, `signoff run signoff/dpd.toml --record` on commit `4e53b6e` (SIGNOFF PASS, 30 checks passed, frozen, antenna and levels not applicable), and from the records made on its build folder. Release 2.0 is commit `551513a`: `make release` on it, from an empty build folder in a clean clone (run 26, 18 minutes), gave SIGNOFF PASS with the release bars and nothing open (30 checks passed; the lock is not applicable in a clone without the project's shared folder, and run 25 compared it equal), rebuilt run 25's routed database byte for byte and repeated its figures. CI (`.ci/run`, empty HOME, clean clone) passed on that commit in 11 minutes. Later commits change only documents and records.
+**Status: release 2.0 (revision B), signed off.** Revision B is the block's next tapeout and a drop-in for release 1.2: the same ports, registers, interface version 2, pins, outline and abstract. CAPTURE.TRIGGER is ordinary RTL with release 1.2's behaviour, every macro is clocked through a gate that opens only when its chip enable is 1, and 18 register groups that load under one enable are gated. Power at TT on the workload run falls from 134.4 to 104.4 mW. The figures below come from run 25, `signoff run signoff/dpd.toml --record` on commit `4e53b6e` (SIGNOFF PASS, 30 checks passed, frozen, antenna and levels not applicable), and from the records made on its build folder. Release 2.0 is commit `551513a`: `make release` on it, from an empty build folder in a clean clone (run 26, 18 minutes), gave SIGNOFF PASS with the release bars and nothing open (30 checks passed; the lock check had no lock to compare beside the clone and did not apply, and run 25 compared it equal), rebuilt run 25's routed database byte for byte and repeated its figures. CI (`.ci/run`, empty HOME, clean clone) passed on that commit in 11 minutes. Later commits change only documents and records.
 
 | Target | Specification | Release 2.0, run 25 | Release 1.2, run 20 | Source |
 |---|---|---|---|---|
