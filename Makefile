@@ -9,6 +9,23 @@ SIGNOFF ?= signoff
 
 all: synth layout
 
+# Level: revision B (dpd) or the three-channel derivative (make LEVEL=dpd_h3)
+# Revision B keeps the build folders of its release, and the derivative builds under
+# build/dpd_h3.
+LEVEL ?= dpd
+ifeq ($(LEVEL),dpd)
+LEVEL_BUILD = build
+LEVEL_HIDDEN = 6
+else ifeq ($(LEVEL),dpd_h3)
+LEVEL_BUILD = build/dpd_h3
+LEVEL_HIDDEN = 3
+else
+$(error LEVEL must be dpd or dpd_h3, not $(LEVEL))
+endif
+DESIGN_JSON = $(if $(filter dpd,$(LEVEL)),design.json,design_$(LEVEL).json)
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+LEVEL_DEFINES = +define+DPD_TOP=$(LEVEL) +define+DPD_HIDDEN=$(LEVEL_HIDDEN)
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -29,23 +46,23 @@ test-model:
 
 # Sign-off: lock, design and bench on the RTL, with coverage and mutants
 bench:
-	$(SIGNOFF) run signoff/dpd.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_BUILD)/signoff-bench
 
 # Sign-off: constraints and taps on the placed design
-early: build/layout/3_place.def
-	$(SIGNOFF) run signoff/dpd.toml --early build/layout/3_place.def --out build/signoff-early
+early: $(LAYOUT_DIR)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(LEVEL_BUILD)/signoff-early
 
 # Floorplan and scan targets of the placed design
-check-floorplan: build/layout/3_place.def build/layout/2_1_floorplan.def
-	$(PYTHON) flow/check_floorplan.py build/layout/3_place.def --floorplan build/layout/2_1_floorplan.def
+check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_1_floorplan.def
+	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/3_place.def --floorplan $(LAYOUT_DIR)/2_1_floorplan.def $(FLOORPLAN_TARGETS)
 
 # Feed points of the IR-drop analysis, from the routed grid
-power-sources: build/layout/6_final.def
-	$(PYTHON) flow/power_sources.py $< signoff/dpd.power.toml
+power-sources: $(LAYOUT_DIR)/6_final.def
+	$(PYTHON) flow/power_sources.py $< signoff/$(LEVEL).power.toml
 
 # Pin list of the routed layout, for the integration notes
 pin-list: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v
-	$(PYTHON) flow/pin_list.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v doc/pins.rst
+	$(PYTHON) flow/pin_list.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(PICTURE_FOLDER)/pins.rst
 
 # List the large views, which stay build products, with their sizes and checksums
 views: $(VIEWS_DIR)/MANIFEST.txt
@@ -53,17 +70,17 @@ $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_LARGE) flow/views_manifest.py
 	$(PYTHON) flow/views_manifest.py --command "make views" -o $@ $(VIEW_LARGE)
 
 # Copy the abstract, the models and the manifest into views/RELEASE for commit
-VIEWS_COMMIT ?= views/2.0
+VIEWS_COMMIT ?= views/$(LEVEL_RELEASE)
 .PHONY: views-release
 views-release: views
 	@mkdir -p $(VIEWS_COMMIT)
-	cp $(VIEWS_DIR)/dpd.lef $(VIEW_MODELS) $(VIEWS_DIR)/MANIFEST.txt $(VIEWS_COMMIT)/
+	cp $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEW_MODELS) $(VIEWS_DIR)/MANIFEST.txt $(VIEWS_COMMIT)/
 
 # Static IR drop at the slow and fast corners
 # The sign-off run takes its power at the typical corner, so each corner gets a copy of
 # the configuration that names it.
-IR_CONFIG ?= dpd
-IR_DIR ?= build/ir
+IR_CONFIG ?= $(LEVEL)
+IR_DIR ?= $(LEVEL_BUILD)/ir
 ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(IR_DIR)
 	@for corner in SS FF; do \
@@ -74,7 +91,7 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 
 # SLVT share of the netlist
 check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
-	$(PYTHON) flow/count_vt.py
+	$(PYTHON) flow/count_vt.py $(LAYOUT_DIR)/6_final.v
 
 # Everything CI runs
 ci: test-model check-cases prove-scale sim bench gating-check gating-check-fault synth layout check-floorplan spare-list early \
@@ -84,7 +101,7 @@ ci: test-model check-cases prove-scale sim bench gating-check gating-check-fault
 # and faults checks
 SIGNOFF_ARGS ?=
 signoff: views check-liberty
-	$(SIGNOFF) run signoff/dpd.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean

@@ -1,5 +1,5 @@
 # Liberty model check
-"""Usage: check_liberty.py MODELS_DIR FLAT_DIR
+"""Usage: check_liberty.py MODELS_DIR FLAT_DIR [--cell NAME]
 
 Compares each block model in MODELS_DIR with the flat timing that flow/liberty_timing.tcl wrote
 into FLAT_DIR, mode by mode and corner by corner, and exits 1 on any disagreement, on a missing
@@ -476,11 +476,17 @@ def verdict(failures):
 
 
 def main():
-    if len(sys.argv) != 3:
+    global CELL, CASES
+    arguments = sys.argv[1:]
+    if len(arguments) == 4 and arguments[2] == "--cell":
+        CELL = arguments[3]
+        CASES = [(mode, corner, name.replace("dpd_", f"{CELL}_", 1)) for mode, corner, name in CASES]
+        arguments = arguments[:2]
+    if len(arguments) != 2:
         print(__doc__)
         return 2
-    models = Path(sys.argv[1])
-    flat_dir = Path(sys.argv[2])
+    models = Path(arguments[0])
+    flat_dir = Path(arguments[1])
     print("Liberty check: tolerance " + ", ".join(f"{figure} {value} ps" for figure, value in TOLERANCE.items()))
     failures = []
     for mode, corner, name in CASES:

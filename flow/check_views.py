@@ -1,6 +1,7 @@
 # Hand-off views check
-"""Usage: check_views.py VIEWS_DIR"""
+"""Usage: check_views.py VIEWS_DIR [--top NAME] [--other NETLIST]"""
 
+import argparse
 import gzip
 import os
 import re
@@ -102,12 +103,21 @@ def def_pins(path):
     return design, None
 
 
+def module_names(text):
+    return set(name.lstrip("\\") for name in re.findall(r"^\s*module\s+(\S+?)\s*[#(;]", text, re.M))
+
+
 def main():
-    if len(sys.argv) != 2:
-        print(__doc__)
-        return 2
-    views = Path(sys.argv[1])
-    print(f"Views: checking {views}")
+    global TOP, MODELS
+    parser = argparse.ArgumentParser(description="Check a block's hand-off views.")
+    parser.add_argument("views", type=Path)
+    parser.add_argument("--top", default=TOP, help="block name (default dpd)")
+    parser.add_argument("--other", type=Path, help="another block's netlist that must share no module name")
+    arguments = parser.parse_args()
+    views = arguments.views
+    TOP = arguments.top
+    MODELS = [(f"{TOP}_{corner}.lib", "func", corner) for corner in CORNERS] + [(f"{TOP}_scan_shift_ss.lib", "scan_shift", "ss")]
+    print(f"Views: checking {views} for block {TOP}")
 
     # Check that every view exists
     names = [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.gds", f"{TOP}.def"]
@@ -139,6 +149,17 @@ def main():
     if ports is not None and def_pin_names is not None:
         missing = sorted(ports - def_pin_names)
         check(not missing, f"every netlist port has a DEF pin ({len(def_pin_names)} pins; missing {missing[:5]})")
+
+    # Check that a library holding this block and the other has one definition per module name
+    if arguments.other is not None:
+        check(arguments.other.is_file(), f"the other block's netlist {arguments.other} exists")
+        if arguments.other.is_file():
+            ours = module_names(read_text(views / f"{TOP}.v"))
+            theirs = module_names(read_text(arguments.other))
+            shared = sorted(ours & theirs)
+            check(bool(ours) and bool(theirs) and not shared,
+                  f"{TOP}.v shares no module name with {arguments.other.name} "
+                  f"({len(ours)} and {len(theirs)} modules; shared {shared[:5]})")
 
     # The kit has one set of extraction rules, so every corner's SPEF is the same extraction
     spefs = [views / f"{TOP}_{corner}.spef" for corner in CORNERS]

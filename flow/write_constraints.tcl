@@ -17,7 +17,7 @@ write_sdc -no_timestamp -digits 4 $written
 # Replace the writer's header with a title
 set input [open $written r]
 set output [open $::env(VIEW_FILE) w]
-puts $output "# dpd constraints of the $::env(VIEW_MODE) mode, written by make views (flow/write_constraints.tcl)"
+puts $output "# [[ord::get_db_block] getName] constraints of the $::env(VIEW_MODE) mode, written by make views (flow/write_constraints.tcl)"
 while {[gets $input line] >= 0} {
   if {[regexp {^# (generated-by|libraries):} $line]} {
     continue

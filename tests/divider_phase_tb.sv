@@ -1,4 +1,12 @@
 // Divider phase and core reset release
+
+// Level under test: dpd, or the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3
+`ifndef DPD_TOP
+`define DPD_TOP dpd
+`endif
+`ifndef DPD_HIDDEN
+`define DPD_HIDDEN 6
+`endif
 `timescale 1ns/1ps
 
 module divider_phase_tb;
@@ -26,7 +34,7 @@ module divider_phase_tb;
   int passed = 0;
   int failed = 0;
 
-  dpd dut (
+  `DPD_TOP dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .clk_div4_out  (clk_div4_out),

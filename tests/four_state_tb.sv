@@ -1,4 +1,12 @@
 // Four-state reset check
+
+// Level under test: dpd, or the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3
+`ifndef DPD_TOP
+`define DPD_TOP dpd
+`endif
+`ifndef DPD_HIDDEN
+`define DPD_HIDDEN 6
+`endif
 `timescale 1ns/1ps
 
 module four_state_tb;
@@ -43,7 +51,7 @@ module four_state_tb;
 
   // Every flop and SRAM word starts unknown, as the simulator's four-state
   // default leaves them. No initial value is forced anywhere.
-  dpd dut (
+  `DPD_TOP dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .clk_div4_out  (clk_div4_out),
@@ -190,7 +198,7 @@ module four_state_tb;
   } read_t;
 
   read_t reads [READS] = '{
-    '{16'h0000, "INFO", 1'b0, 1'b1, 32'h0000_0206},
+    '{16'h0000, "INFO", 1'b0, 1'b1, 32'h0000_0200 | `DPD_HIDDEN},
     '{16'h0004, "STATUS", 1'b0, 1'b1, 32'h0000_0000},
     '{16'h000C, "CAPTURE", 1'b0, 1'b1, 32'h0000_0000},
     '{16'h0008, "COMMAND", 1'b0, 1'b0, 32'h0},

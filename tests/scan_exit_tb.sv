@@ -1,4 +1,12 @@
 // Scan exit without a port reset
+
+// Level under test: dpd, or the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3
+`ifndef DPD_TOP
+`define DPD_TOP dpd
+`endif
+`ifndef DPD_HIDDEN
+`define DPD_HIDDEN 6
+`endif
 `timescale 1ns/1ps
 
 module scan_exit_tb;
@@ -35,7 +43,7 @@ module scan_exit_tb;
 
   // Neither port reset is ever asserted, and tx_in_valid stays low, so that
   // tx_out_valid must stay low and tx_out_data zero.
-  dpd dut (
+  `DPD_TOP dut (
     .clk_core      (clk_core),
     .rst_core_n    (1'b1),
     .clk_div4_out  (clk_div4_out),
@@ -195,22 +203,32 @@ module scan_exit_tb;
         record(on_chain[group] == listed[group], $sformatf("every flop behind %s is on a chain", group_gates[group]));
       end
     end
+`ifdef RELEASE_1_2
+    record(gates == 0, $sformatf("%0d register gates listed, where release 1.2 has none", gates));
+`else
     record(gates == 18, $sformatf("%0d register gates listed, not 18", gates));
+`endif
   endtask
 
   // Plan the shift
   // Every flop of a reset group is loaded with the opposite of its reset value,
   // so that only the reset at scan exit can bring it back. Other flops take an
-  // xorshift pattern.
+  // xorshift pattern, which +start=N moves to another start. +zero_load loads
+  // every flop with 0 instead, as a test program can before it leaves scan.
   int cycles;
+  bit zero_load;
 
   task automatic plan_load();
     logic [31:0] state;
+    logic [31:0] start = 32'd0;
     int chain;
     int stage;
     cycles = longest + MARGIN;
+    if ($value$plusargs("start=%d", start)) begin
+      $display("shift pattern from start %0d", start);
+    end
     for (chain = 0; chain < CHAINS; chain++) begin
-      state = 32'h2545_f491 ^ (chain * 32'h9e37_79b9);
+      state = 32'h2545_f491 ^ (chain * 32'h9e37_79b9) ^ (start * 32'h6c07_8965);
       for (int cycle = 0; cycle < cycles; cycle++) begin
         state ^= state << 13;
         state ^= state >> 17;
@@ -224,6 +242,15 @@ module scan_exit_tb;
     for (int flop = 0; flop < FLOPS; flop++) begin
       if (group_reset[flop_group[flop]] && chain_of.exists(flop_cells[flop])) begin
         target[chain_of[flop_cells[flop]]][stage_of[flop_cells[flop]]] = ~flop_reset_value[flop];
+      end
+    end
+    zero_load = $test$plusargs("zero_load");
+    if (zero_load) begin
+      $display("shift pattern: every flop on a chain loaded with 0");
+      for (chain = 0; chain < CHAINS; chain++) begin
+        for (stage = 0; stage < length[chain]; stage++) begin
+          target[chain][stage] = 1'b0;
+        end
       end
     end
     for (chain = 0; chain < CHAINS; chain++) begin
@@ -279,7 +306,7 @@ module scan_exit_tb;
     $display("flops holding their planned value after the shift:");
     for (int group = 0; group < GROUPS; group++) begin
       $display("  %s: %0d of %0d%s", group_names[group], loaded[group], listed[group],
-               group_reset[group] ? ", each the opposite of its reset value" : "");
+               group_reset[group] && !zero_load ? ", each the opposite of its reset value" : "");
     end
     $display("divider counter left at phase %0d", {probe_phase_1, probe_phase_0});
   endtask
@@ -399,7 +426,7 @@ module scan_exit_tb;
     repeat (3) @(posedge hclk);
     bus_read(16'h0000, "INFO", data, response);
     $display("INFO reads %h, interface version %0d", data, data[15:8]);
-    record(data === 32'h0000_0206, $sformatf("INFO reads %h, not 00000206 (version 2, HIDDEN 6)", data));
+    record(data === (32'h0000_0200 | `DPD_HIDDEN), $sformatf("INFO reads %h, not %h (version 2, HIDDEN %0d)", data, 32'h0000_0200 | `DPD_HIDDEN, `DPD_HIDDEN));
     polls = 0;
     do begin
       bus_read(16'h0004, "STATUS", data, response);
@@ -417,7 +444,7 @@ module scan_exit_tb;
     while (bus_running) begin
       read_expect(16'h0004, "STATUS", 32'd0);
       read_expect(16'h000C, "CAPTURE", 32'd0);
-      read_expect(16'h0000, "INFO", 32'h0000_0206);
+      read_expect(16'h0000, "INFO", 32'h0000_0200 | `DPD_HIDDEN);
       bus_read(16'h0008, "COMMAND", data, response);
       bus_read(16'h0010, "SWAP_SLOT", data, response);
       bus_read(16'h0014, "CAPTURE_SLOT", data, response);
@@ -479,6 +506,41 @@ module scan_exit_tb;
     if (dut.\u_capture.g_macro[7].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_output.u_macro .we_in !== 1'b0) macro_writes++;
   always @(posedge dut.\u_capture.g_macro[7].u_feedback.u_macro .clk)
     if (dut.\u_capture.g_macro[7].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+
+`ifdef RELEASE_1_2
+  // Show each write with its address and data
+  // Release 1.2's macros see every clock edge, so the report names the macro and
+  // edge, and known address and data bits after a start from x come from the shift.
+  `define SHOW_WRITE(MACRO, NAME) \
+    always @(posedge dut.MACRO.clk) \
+      if (dut.MACRO.ce_in !== 1'b0 && dut.MACRO.we_in !== 1'b0) \
+        $display("  SRAM write on clk_core edge %0d after scan exit: %s word %0d, data %h, %s", core_edges, NAME, \
+                 dut.MACRO.addr_in, dut.MACRO.wd_in, \
+                 $isunknown({dut.MACRO.addr_in, dut.MACRO.wd_in}) ? "address or data unknown" : "address and data from the shift");
+
+  `SHOW_WRITE(\u_datapath.u_layer1.u_bank_a.u_macro , "layer 1 bank A")
+  `SHOW_WRITE(\u_datapath.u_layer1.u_bank_b.u_macro , "layer 1 bank B")
+  `SHOW_WRITE(\u_datapath.u_layer2.u_bank_a.u_macro , "layer 2 bank A")
+  `SHOW_WRITE(\u_datapath.u_layer2.u_bank_b.u_macro , "layer 2 bank B")
+  `SHOW_WRITE(\u_datapath.u_layer3.u_bank_a.u_macro , "layer 3 bank A")
+  `SHOW_WRITE(\u_datapath.u_layer3.u_bank_b.u_macro , "layer 3 bank B")
+  `SHOW_WRITE(\u_capture.g_macro[0].u_output.u_macro , "capture output 0")
+  `SHOW_WRITE(\u_capture.g_macro[0].u_feedback.u_macro , "capture feedback 0")
+  `SHOW_WRITE(\u_capture.g_macro[1].u_output.u_macro , "capture output 1")
+  `SHOW_WRITE(\u_capture.g_macro[1].u_feedback.u_macro , "capture feedback 1")
+  `SHOW_WRITE(\u_capture.g_macro[2].u_output.u_macro , "capture output 2")
+  `SHOW_WRITE(\u_capture.g_macro[2].u_feedback.u_macro , "capture feedback 2")
+  `SHOW_WRITE(\u_capture.g_macro[3].u_output.u_macro , "capture output 3")
+  `SHOW_WRITE(\u_capture.g_macro[3].u_feedback.u_macro , "capture feedback 3")
+  `SHOW_WRITE(\u_capture.g_macro[4].u_output.u_macro , "capture output 4")
+  `SHOW_WRITE(\u_capture.g_macro[4].u_feedback.u_macro , "capture feedback 4")
+  `SHOW_WRITE(\u_capture.g_macro[5].u_output.u_macro , "capture output 5")
+  `SHOW_WRITE(\u_capture.g_macro[5].u_feedback.u_macro , "capture feedback 5")
+  `SHOW_WRITE(\u_capture.g_macro[6].u_output.u_macro , "capture output 6")
+  `SHOW_WRITE(\u_capture.g_macro[6].u_feedback.u_macro , "capture feedback 6")
+  `SHOW_WRITE(\u_capture.g_macro[7].u_output.u_macro , "capture output 7")
+  `SHOW_WRITE(\u_capture.g_macro[7].u_feedback.u_macro , "capture feedback 7")
+`endif
 
   // Stop a run that hangs
   initial begin

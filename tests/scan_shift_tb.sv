@@ -1,4 +1,12 @@
 // Scan shift testbench
+
+// Level under test: dpd, or the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3
+`ifndef DPD_TOP
+`define DPD_TOP dpd
+`endif
+`ifndef DPD_HIDDEN
+`define DPD_HIDDEN 6
+`endif
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -20,7 +28,7 @@ module scan_shift_tb;
   wire  [31:0]        ahb_hrdata;
   wire                ahb_hresp;
 
-  dpd dut (
+  `DPD_TOP dut (
     .clk_core      (1'b0),
     .rst_core_n    (1'b0),
     .clk_div4_out  (clk_div4_out),
