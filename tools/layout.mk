@@ -1,10 +1,16 @@
 # Layout stages on laypnr
 
-LAYOUT_DIR ?= build/layout
-LAYOUT_NETLIST ?= build/synth/dpd.v
+LAYOUT_DIR ?= $(LEVEL_BUILD)/layout
+LAYOUT_NETLIST ?= $(LEVEL_BUILD)/synth/$(LEVEL).v
 LAYOUT_SDC ?= constraints/dpd_func.sdc
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-LAYOUT_PICTURE ?= doc/layout_place.png
+PICTURE_FOLDER = $(if $(filter dpd,$(LEVEL)),doc,doc/$(LEVEL))
+LAYOUT_PICTURE ?= $(PICTURE_FOLDER)/layout_place.png
+
+# Each level has a macro plan and outline of its own, so that a change to the derivative's
+# floorplan never touches revision B's inputs
+FLOORPLAN_SCRIPT = $(if $(filter dpd,$(LEVEL)),flow/floorplan.tcl,flow/floorplan_$(patsubst dpd_%,%,$(LEVEL)).tcl)
+FLOORPLAN_TARGETS = $(if $(filter dpd,$(LEVEL)),,--targets flow/floorplan_$(patsubst dpd_%,%,$(LEVEL)).targets)
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
 LAYPNR ?= laypnr
@@ -22,7 +28,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(LAYOUT_DIR) REPAIR_ARG
 
 # Inputs of each stage, compared by content
 LAYOUT_SDC_INPUTS = $(LAYOUT_SDC) /opt/signoff/sdc.tcl
-LAYOUT_INPUTS_floorplan = flow/floorplan.tcl flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS)
+LAYOUT_INPUTS_floorplan = $(FLOORPLAN_SCRIPT) flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS)
 LAYOUT_INPUTS_pins = flow/pins.tcl $(LAYOUT_DIR)/2_1_floorplan.odb
 LAYOUT_INPUTS_pdn = flow/pdn.tcl $(LAYOUT_DIR)/2_2_pins.odb
 LAYOUT_INPUTS_scan_swap = flow/scan_swap.tcl $(LAYOUT_DIR)/2_3_pdn.odb
@@ -58,16 +64,16 @@ $(LAYOUT_DIR)/place.md5: $(LAYOUT_DIR)/2_4_scan.odb
 $(LAYOUT_DIR)/report_place.md5: $(LAYOUT_DIR)/3_place.odb
 $(LAYOUT_DIR)/picture.md5: $(LAYOUT_DIR)/3_place.odb
 
-# Run one stage script: name, threads
+# Run one stage script: name, threads, and the script when it is not flow/NAME.tcl
 define run_laypnr
 	@mkdir -p $(LAYOUT_LOGS)
 	@echo "Layout: $(1) on $(2) threads, log $(LAYOUT_LOGS)/$(1).log"
-	@$(LAYOUT_ENV) $(LAYPNR) -threads $(2) -exit flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 \
+	@$(LAYOUT_ENV) $(LAYPNR) -threads $(2) -exit $(or $(3),flow/$(1).tcl) > $(LAYOUT_LOGS)/$(1).log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/$(1).log; echo "Layout: $(1) failed"; exit 1; }
 endef
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_DIR)/floorplan.md5
-	$(call run_laypnr,floorplan,$(STAGE_THREADS))
+	$(call run_laypnr,floorplan,$(STAGE_THREADS),$(FLOORPLAN_SCRIPT))
 	@grep -E '^(Floorplan|Macro)' $(LAYOUT_LOGS)/floorplan.log
 
 $(LAYOUT_DIR)/2_2_pins.odb: $(LAYOUT_DIR)/pins.md5
@@ -114,9 +120,9 @@ $(LAYOUT_PICTURE): $(LAYOUT_DIR)/picture.md5
 	@tail -1 $(LAYOUT_LOGS)/picture.log
 
 # Pictures of the routed layout, its clock trees and the global-route congestion before detailed routing
-ROUTE_PICTURE ?= doc/layout_route.png
-CLOCK_PICTURE ?= doc/clock_trees.png
-CONGESTION_PICTURE ?= doc/congestion.png
+ROUTE_PICTURE ?= $(PICTURE_FOLDER)/layout_route.png
+CLOCK_PICTURE ?= $(PICTURE_FOLDER)/clock_trees.png
+CONGESTION_PICTURE ?= $(PICTURE_FOLDER)/congestion.png
 PICTURE_DIR ?= $(LAYOUT_DIR)/pictures
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM)
 LAYOUT_INPUTS_route_picture = flow/picture.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
@@ -294,7 +300,8 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
 # Tabulate insertion and skew of the routed trees, one corner a session
-CLOCK_TABLE ?= runs/clock-table-2.0.txt
+LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,2.1)
+CLOCK_TABLE ?= runs/clock-table-$(LEVEL_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
 clock-table: $(CLOCK_TABLE)
@@ -314,22 +321,28 @@ $(CLOCK_TABLE): flow/clock_table.tcl flow/clock_table.py $(LAYOUT_CORNER_INPUTS)
 
 # Hand-off views of the block
 VIEWS_DIR = $(LAYOUT_DIR)/views
-VIEW_MODELS = $(VIEWS_DIR)/dpd_ss.lib $(VIEWS_DIR)/dpd_tt.lib $(VIEWS_DIR)/dpd_ff.lib $(VIEWS_DIR)/dpd_scan_shift_ss.lib
-VIEW_LARGE = $(VIEWS_DIR)/dpd.gds $(VIEWS_DIR)/dpd_ss.spef $(VIEWS_DIR)/dpd_tt.spef $(VIEWS_DIR)/dpd_ff.spef \
-  $(VIEWS_DIR)/dpd.def $(VIEWS_DIR)/dpd.v $(VIEWS_DIR)/dpd_func.sdc $(VIEWS_DIR)/dpd_scan_shift.sdc
-LAYOUT_VIEWS = $(VIEWS_DIR)/dpd.lef $(VIEW_MODELS) $(VIEW_LARGE)
+VIEW_CELL = $(LEVEL)
+VIEW_MODELS = $(VIEWS_DIR)/$(VIEW_CELL)_ss.lib $(VIEWS_DIR)/$(VIEW_CELL)_tt.lib $(VIEWS_DIR)/$(VIEW_CELL)_ff.lib \
+  $(VIEWS_DIR)/$(VIEW_CELL)_scan_shift_ss.lib
+VIEW_LARGE = $(VIEWS_DIR)/$(VIEW_CELL).gds $(VIEWS_DIR)/$(VIEW_CELL)_ss.spef $(VIEWS_DIR)/$(VIEW_CELL)_tt.spef \
+  $(VIEWS_DIR)/$(VIEW_CELL)_ff.spef $(VIEWS_DIR)/$(VIEW_CELL).def $(VIEWS_DIR)/$(VIEW_CELL).v \
+  $(VIEWS_DIR)/$(VIEW_CELL)_func.sdc $(VIEWS_DIR)/$(VIEW_CELL)_scan_shift.sdc
+LAYOUT_VIEWS = $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEW_MODELS) $(VIEW_LARGE)
+
+# The derivative's flat netlist must share no module name with revision B's
+VIEWS_OTHER_NETLIST = $(if $(filter dpd,$(LEVEL)),,build/layout/views/dpd.v)
 
 .PHONY: views
-views: $(LAYOUT_VIEWS)
-	$(PYTHON) flow/check_views.py $(VIEWS_DIR)
+views: $(LAYOUT_VIEWS) $(VIEWS_OTHER_NETLIST)
+	$(PYTHON) flow/check_views.py $(VIEWS_DIR) --top $(VIEW_CELL) $(if $(VIEWS_OTHER_NETLIST),--other $(VIEWS_OTHER_NETLIST))
 
-$(VIEWS_DIR)/dpd.lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl flow/lef_pin_order.py flow/view_title.py
+$(VIEWS_DIR)/$(VIEW_CELL).lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl flow/lef_pin_order.py flow/view_title.py
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	@echo "Views: abstract, log $(LAYOUT_LOGS)/views_abstract.log"
 	@$(LAYOUT_ENV) VIEW_FILE=$@ $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/abstract.tcl \
 	  > $(LAYOUT_LOGS)/views_abstract.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/views_abstract.log; exit 1; }
 	@$(PYTHON) flow/lef_pin_order.py $@
-	@$(PYTHON) flow/view_title.py $@ "dpd abstract, written by make views (flow/abstract.tcl)"
+	@$(PYTHON) flow/view_title.py $@ "$(VIEW_CELL) abstract, written by make views (flow/abstract.tcl)"
 
 # Time the models without the boundary driver, which would be counted into every arc
 $(LAYOUT_DIR)/views_model.sdc: $(LAYOUT_SDC)
@@ -352,42 +365,42 @@ define run_timing_model
 	@$(LAYOUT_ENV) SDC_FILE=$(3) CORNERS=$(2) VIEW_FILE=$@ \
 	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/timing_model.tcl > $(LAYOUT_LOGS)/views_model_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/views_model_$(1)_$(2).log; exit 1; }
-	@$(PYTHON) flow/view_title.py $@ "dpd timing model of the $(1) mode at the $(2) corner, written by make views (flow/timing_model.tcl)"
+	@$(PYTHON) flow/view_title.py $@ "$(VIEW_CELL) timing model of the $(1) mode at the $(2) corner, written by make views (flow/timing_model.tcl)"
 endef
 
 # Write each mode and corner's model in a session of its own
-$(VIEWS_DIR)/dpd_scan_shift_ss.lib: $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/views_model_scan_shift.sdc $(VIEW_MODEL_INPUTS)
+$(VIEWS_DIR)/$(VIEW_CELL)_scan_shift_ss.lib: $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/views_model_scan_shift.sdc $(VIEW_MODEL_INPUTS)
 	$(call run_timing_model,scan_shift,ss,$(LAYOUT_DIR)/views_model_scan_shift.sdc)
 
-$(VIEWS_DIR)/dpd_%.lib: $(LAYOUT_DIR)/6_final_%.spef $(LAYOUT_DIR)/views_model.sdc $(VIEW_MODEL_INPUTS)
+$(VIEWS_DIR)/$(VIEW_CELL)_%.lib: $(LAYOUT_DIR)/6_final_%.spef $(LAYOUT_DIR)/views_model.sdc $(VIEW_MODEL_INPUTS)
 	$(call run_timing_model,func,$*,$(LAYOUT_DIR)/views_model.sdc)
 
-$(VIEWS_DIR)/dpd_%.spef: $(LAYOUT_DIR)/6_final_%.spef
+$(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(LAYOUT_DIR)/6_final_%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Write each mode's constraints from the timer, so that the port budgets name their registers
-$(VIEWS_DIR)/dpd_%.sdc: constraints/dpd_%.sdc $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef \
+$(VIEWS_DIR)/$(VIEW_CELL)_%.sdc: constraints/dpd_%.sdc $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef \
   flow/write_constraints.tcl flow/corners.tcl flow/parasitics.tcl
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
 	@$(LAYOUT_ENV) SDC_FILE=$< CORNERS=ss VIEW_FILE=$@ VIEW_MODE=$* \
 	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/write_constraints.tcl > $(LAYOUT_LOGS)/views_sdc_$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_LOGS)/views_sdc_$*.log; exit 1; }
 
-$(VIEWS_DIR)/dpd.v: $(LAYOUT_DIR)/6_final.v
+$(VIEWS_DIR)/$(VIEW_CELL).v: $(LAYOUT_DIR)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dpd.def: $(LAYOUT_DIR)/6_final.def
+$(VIEWS_DIR)/$(VIEW_CELL).def: $(LAYOUT_DIR)/6_final.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/dpd.gds: $(LAYOUT_DIR)/6_final.gds
+$(VIEWS_DIR)/$(VIEW_CELL).gds: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Check the models against the flat routed timing, one mode and corner a session
-LIBERTY_MODELS ?= views/2.0
+LIBERTY_MODELS ?= views/$(LEVEL_RELEASE)
 LIBERTY_CHECK_DIR = $(LAYOUT_DIR)/liberty
 LIBERTY_FLAT = $(LIBERTY_CHECK_DIR)/flat_func_ss.txt $(LIBERTY_CHECK_DIR)/flat_func_tt.txt \
   $(LIBERTY_CHECK_DIR)/flat_func_ff.txt $(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt
@@ -418,12 +431,12 @@ $(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt: $(LIBERTY_CHECK_DIR)/scan_shift.sdc
 $(LIBERTY_CHECK_DIR)/flat_func_%.txt: $(LIBERTY_CHECK_DIR)/func.sdc $(LAYOUT_DIR)/6_final_%.spef $(LIBERTY_FLAT_INPUTS)
 	$(call run_liberty_timing,func,$*)
 
-LIBERTY_CHECK_RECORD ?= runs/liberty-check-2.0.txt
+LIBERTY_CHECK_RECORD ?= runs/liberty-check-$(LEVEL_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 .PHONY: check-liberty
 check-liberty: $(LIBERTY_FLAT)
 	@set -o pipefail; \
 	{ echo "# Written by make check-liberty, models from $(LIBERTY_MODELS), flat timing from $(LIBERTY_CHECK_DIR)"; \
-	  $(PYTHON) flow/check_liberty.py $(LIBERTY_MODELS) $(LIBERTY_CHECK_DIR); } | tee $(LIBERTY_CHECK_RECORD)
+	  $(PYTHON) flow/check_liberty.py $(LIBERTY_MODELS) $(LIBERTY_CHECK_DIR) --cell $(VIEW_CELL); } | tee $(LIBERTY_CHECK_RECORD)
 
 # Closure record by class, one mode and corner a session
 # The TT session reads the SS SPEF, because the kit has one set of extraction rules. The
@@ -433,7 +446,7 @@ CLOSURE_DIR ?= $(LAYOUT_DIR)/closure
 CLOSURE_MODES ?= func scan_shift
 CLOSURE_CORNERS ?= ss ff tt
 CLOSURE_EXCERPT ?=
-CLOSURE_AGAINST ?= runs/closure-1.1-database.tsv
+CLOSURE_AGAINST ?= $(if $(filter dpd,$(LEVEL)),runs/closure-1.1-database.tsv,runs/closure-2.0-database.tsv)
 
 CLOSURE_LAYOUT = $(if $(wildcard $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef),,\
   $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef)

@@ -1,20 +1,20 @@
 # Synthesis rules
 
-SYNTH_DIR ?= build/synth
-SYNTH_TOP ?= dpd
+SYNTH_DIR ?= $(LEVEL_BUILD)/synth
+SYNTH_TOP ?= $(LEVEL)
 SYNTH_SDC ?= constraints/dpd_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-# Take the RTL list from design.json, or every file in rtl/ until it exists
+# Take the RTL list from the level's design file, or every file in rtl/ until it exists
 ifeq ($(origin SYNTH_RTL),undefined)
-ifneq ($(wildcard design.json),)
-SYNTH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ifneq ($(wildcard $(DESIGN_JSON)),)
+SYNTH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 else
 SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
 endif
 endif
 
-SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_SDC) $(wildcard design.json) tools/synth.tcl /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_SDC) $(wildcard $(DESIGN_JSON)) tools/synth.tcl /opt/signoff/sdc.tcl
 
 .PHONY: synth synth-inputs
 

@@ -51,7 +51,7 @@ link_design
 
 # Keep the divider gates and clock muxes as instantiated
 set clock_cells [get_cells -quiet {u_clock_reset.u_div2_gate.u_cell u_clock_reset.u_div4_gate.u_cell u_clock_reset.u_core_clock_mux.* u_clock_reset.u_hclk_mux.*}]
-if {$top eq "dpd" && [llength $clock_cells] < 4} {
+if {[string match dpd* $top] && [llength $clock_cells] < 4} {
     error "synth: divider gates or clock muxes not found"
 }
 if {[llength $clock_cells]} {
