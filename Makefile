@@ -31,15 +31,26 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/verify.mk
+include tools/release12.mk
 
 # Reference model and bench vectors
+# Revision B's vectors (six channels) stay in tests/cases, the derivative's in tests/cases_h3.
 cases:
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/make_cases.py --hidden 3
 
 check-cases:
-	@mkdir -p build/cases
-	$(PYTHON) model/make_cases.py --out build/cases
-	@diff -r -q tests/cases build/cases && echo "cases: committed vectors match the model"
+	@rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/make_cases.py --out build/cases/hidden6
+	@diff -r -q tests/cases build/cases/hidden6 && echo "cases: tests/cases matches the model at six channels"
+	$(PYTHON) model/make_cases.py --hidden 3 --out build/cases/hidden3
+	@diff -r -q tests/cases_h3 build/cases/hidden3 && echo "cases: tests/cases_h3 matches the model at three channels"
+
+# The derivative's top and testbench, compared with their generators' output
+.PHONY: check-generated
+check-generated:
+	$(PYTHON) rtl/make_dpd_h3.py --check
+	$(PYTHON) tb/make_dpd_h3_tb.py --check
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -105,10 +116,18 @@ signoff: views check-liberty
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
+# Revision B's routed database of release 2.0, which a shared change must not move
+RELEASE_2_0_ODB_MD5 = 81533e56861ba7cdd060b326566019ff
+
 release:
 	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "Release: build/ must start empty, run make distclean"; exit 1; fi
-	$(MAKE) synth layout views check-liberty closure clock-table
+	$(MAKE) LEVEL=dpd synth layout views check-liberty closure clock-table
+	$(MAKE) LEVEL=dpd_h3 synth layout views check-liberty closure clock-table
+	@sum=$$(md5sum < build/layout/6_final.odb | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_2_0_ODB_MD5)" ]; then echo "Release: revision B's routed database $$sum equals release 2.0's"; \
+	else echo "Release: revision B's routed database $$sum differs from release 2.0's $(RELEASE_2_0_ODB_MD5)"; fi
 	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
 
 distclean:
 	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +

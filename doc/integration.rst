@@ -407,7 +407,79 @@ SRAM contents
 
 Revision B keeps the contents of every SRAM through a scan test. The shift leaves arbitrary bits in the registers that drive the chip and write enables, and in ``rst_core`` itself, so without a guard the first clk_core edge after ``scan_mode`` falls could write words before the core reset clears them. ``sram_hold`` guards that edge. It holds every chip enable off from the core reset request, which ``scan_mode`` asserts at once, until ``rst_core`` falls (*Campobasso-DPD design review*, row 57). Coefficients loaded before a scan test are therefore still in the banks after it, and the test program need not load them again. The scan exit test of the routed netlist (``make sim-scan-exit``) counts every SRAM write from the shift on and must find none.
 
-Releases 1.0 to 1.2 drive the same enables without the hold. On revision A the first edge after scan exit can therefore write words of the coefficient and capture memories. This follows from the design and was not seen in a run of those releases. Load the coefficients again after a scan test on revision A.
+Releases 1.0 to 1.2 drive the same enables without the hold, and on release 1.2's routed netlist the first edges after scan exit write words of the coefficient and capture memories (see Erratum of release 1.2).
+
+Erratum of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.2 a scan test can overwrite words of the coefficient and capture memories. Its SRAM wrappers hold the chip enables off only while ``scan_mode`` is high, and its macros take a clock on every edge. The registers that drive each macro's chip enable, write enable, address and write data keep the bits that the last shift left in them. When ``scan_mode`` falls and ``clk_core`` starts, the first clk_core edge writes a word into every coefficient bank whose shifted enable and write bits are both 1. Where ``rst_core`` itself was shifted to 0, the second edge can write one more word. A capture output and feedback macro are written in the same way on the first clk_div4 edge when the shifted capture state holds a running capture with an odd count. Every one of these writes happens while the core is still held in reset, before any access can reach it.
+
+The writes corrupt:
+
+- coefficient words in either bank of any layer. The data written is the content of the line buffer (LINE0 to LINE7), and the word is the one that the bank's address register holds.
+- capture words of one output and one feedback macro. The macro pair and word come from the capture count, and the data from the capture's sample registers.
+
+All of these registers are on the chains, so a scan pattern can set any word to any value.
+
+The erratum was found with the scan exit test of the routed netlist, run on release 1.2's own routed netlist and chain map (``make sim-scan-exit-1.2``, which needs a build of release 1.2 at its commit). The test shifts a pattern through every chain, leaves scan shift without a port reset, runs 3,000 clk_core cycles and counts SRAM writes from the shift on. It ran from eight starts of its shift pattern. Every start wrote, 34 words in all, and every written address and data word was known in a simulation that starts from unknown values, so the shift had set each one. Every other check of the test passed, and the core left reset on clk_core edge 11. Revision B's routed netlist wrote no word from the same starts. The test runs without cell delays and with the project's behavioural models of the macros.
+
+.. list-table:: SRAM writes after scan exit without a port reset
+   :header-rows: 1
+
+   * - Start
+     - Coefficient words written (layer and bank, word)
+     - clk_core edge of the capture writes
+     - Writes, release 1.2
+     - Writes, revision B
+   * - 0
+     - 1B 1, 3A 61
+     - 1
+     - 4
+     - 0
+   * - 1
+     - 1B 19, 3B 6
+     - 2
+     - 4
+     - 0
+   * - 2
+     - 2A 44, 3A 0, 3B 15
+     - 7
+     - 5
+     - 0
+   * - 3
+     - 1B 21, 2B 61, 3A 55, 1A 46 (edge 2)
+     - 2
+     - 6
+     - 0
+   * - 4
+     - 1B 10
+     - 3
+     - 3
+     - 0
+   * - 5
+     - 1A 48, 2A 31, 3A 14, 3B 2
+     - 1
+     - 6
+     - 0
+   * - 6
+     - 1A 62, 2A 25
+     - 7
+     - 4
+     - 0
+   * - 7
+     - none
+     - 1
+     - 2
+     - 0
+
+The coefficient words were written on clk_core edge 1 unless the table gives another edge. Each start wrote word 255 of capture output macro 7 and of feedback macro 7, because the test loads the capture state with the opposite of its reset value, a running capture at count 4,095. The capture writes fall on the first clk_div4 edge, which the divider phase left by the shift places 1 to 7 clk_core edges after scan exit.
+
+A port reset cannot prevent the writes. The wrappers gate the chip enables with ``scan_mode`` alone, and the enable registers clear only on the edge that writes, so ``rst_core_n`` held low through the mode change or pulsed after it leaves the words written, and a core reset keeps the SRAM contents. After every scan test of release 1.2, software must therefore:
+
+1. write both banks of every layer again with write line, all 64 words of banks A and B in layers 1 to 3, before the first activation. After scan exit no bank is active, so both banks accept the command.
+2. discard every capture record taken before the test, and capture again where the record is still needed.
+
+A test program can avoid the writes instead. End the chain test with a load that leaves every flop on the chains at 0, taking the inversion of each stage from the chain map, before ``scan_mode`` falls. With that load the test found no write and passed every check. Releases 1.0 and 1.1 have the same wrappers and enable registers and were not simulated, so treat them as release 1.2. Revision B needs none of this, because ``sram_hold`` keeps the chip enables off until ``rst_core`` falls (see SRAM contents).
 
 Chains
 ~~~~~~

@@ -1,9 +1,10 @@
 # Floorplan and scan targets of a placed design
-"""Usage: check_floorplan.py PLACED.def [--floorplan FLOORPLAN.def] [FLOW_SCRIPT ...]"""
+"""Usage: check_floorplan.py PLACED.def [--floorplan FLOORPLAN.def] [--targets TARGETS.toml] [FLOW_SCRIPT ...]"""
 
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -19,6 +20,7 @@ UTILIZATION = (0.60, 0.77)
 # The floorplan's own sum (cells, the scan flops' growth and macros) over the core must reach
 # the specification's starting utilization.
 FLOORPLAN_UTILIZATION = 0.66
+DIE_AREA_UM2 = None
 HALO_X_UM = 5.0
 HALO_Y_UM = 2.0
 NARROWEST_ROW_UM = 14.0
@@ -141,6 +143,22 @@ def overlap(a, b):
     return min(a[2], b[2]) - max(a[0], b[0]) > 1e-3 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-3
 
 
+def use_targets(path):
+    """Replace revision B's targets with a level's own"""
+    global ASPECT, UTILIZATION, FLOORPLAN_UTILIZATION, DIE_AREA_UM2
+    with open(path, "rb") as handle:
+        targets = tomllib.load(handle)
+    known = {"aspect", "utilization", "floorplan_utilization", "die_area_um2"}
+    unknown = sorted(set(targets) - known)
+    if unknown or not set(targets) >= {"aspect", "utilization", "floorplan_utilization"}:
+        raise SystemExit(f"check_floorplan: {path} has unknown keys {unknown} or lacks one of {sorted(known)}")
+    ASPECT = tuple(targets["aspect"])
+    UTILIZATION = tuple(targets["utilization"])
+    FLOORPLAN_UTILIZATION = targets["floorplan_utilization"]
+    DIE_AREA_UM2 = targets.get("die_area_um2")
+    print(f"check_floorplan: targets from {path}")
+
+
 def main():
     if len(sys.argv) < 2:
         raise SystemExit(__doc__)
@@ -149,6 +167,10 @@ def main():
     if "--floorplan" in arguments:
         at = arguments.index("--floorplan")
         floorplan = arguments[at + 1]
+        del arguments[at:at + 2]
+    if "--targets" in arguments:
+        at = arguments.index("--targets")
+        use_targets(arguments[at + 1])
         del arguments[at:at + 2]
     placed = arguments[0]
     scripts = arguments[1:] or sorted(str(path) for path in Path(__file__).resolve().parent.glob("*.tcl"))
@@ -160,6 +182,8 @@ def main():
     # Check the outline
     width, height = die[2] - die[0], die[3] - die[1]
     check(ASPECT[0] <= width / height <= ASPECT[1], f"outline {width:.1f} x {height:.1f} um is {width / height:.2f}:1, not {ASPECT[0]} to {ASPECT[1]}:1 long east-west")
+    if DIE_AREA_UM2 is not None:
+        check(width * height <= DIE_AREA_UM2, f"die {width * height:.0f} um2 is larger than {DIE_AREA_UM2} um2")
     check(rows, "the DEF has no rows")
     core = core_box(rows, components, sizes)
     if floorplan:

@@ -68,6 +68,15 @@ FREE_GROUPS = [
 ]
 
 REGISTER_GATES = 18
+
+# Release 1.2 (revision A with its metal-only change) has no register gates and
+# one 256-bit line buffer, and its trigger request and synchronizer are spare flops.
+RELEASE_1_2_SPARE_FLOPS = {
+    "u_control.capture_trigger": "spare_control_02_flop_0",
+    "u_capture.u_trigger_sync.stage": "spare_capture_02_flop_0",
+    "u_capture.u_trigger_sync.q": "spare_capture_02_flop_1",
+}
+
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "rd_out"}
 SUFFIX = re.compile(r"^(.*)\$_[A-Z0-9_]+_$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
@@ -138,11 +147,26 @@ def trace_gates(instances, loads):
     return flops_by_gate, strays
 
 
+def use_release_1_2():
+    """Replace the group tables with release 1.2's"""
+    global RESET_GROUPS, FREE_GROUPS, RESET_GATES, REGISTER_GATES
+    RESET_GROUPS = [(group, None, registers) for group, _, registers in RESET_GROUPS]
+    FREE_GROUPS = [(group, None, registers, reason) for group, _, registers, reason in FREE_GROUPS
+                   if not group.startswith("line word")]
+    FREE_GROUPS.append(("line buffer", None, [("u_control.line", 256)], "LINE0 to LINE7, kept through every reset"))
+    RESET_GATES = []
+    REGISTER_GATES = 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the register groups and divider probes as an include")
     parser.add_argument("--netlist", help="flat netlist; without it the RTL names are used")
     parser.add_argument("--out", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--release", choices=("2.0", "1.2"), default="2.0",
+                        help="release whose netlist is read, 2.0 unless told")
     args = parser.parse_args()
+    if args.release == "1.2":
+        use_release_1_2()
     errors = []
 
     # Index the netlist's flops by register bit
@@ -155,6 +179,10 @@ def main():
             match = SUFFIX.match(name)
             if is_flop(cell) and match:
                 netlist[match.group(1)] = name
+        if args.release == "1.2":
+            for register, cell in RELEASE_1_2_SPARE_FLOPS.items():
+                if cell in instances:
+                    netlist[register] = cell
         print(f"register groups: {len(instances)} instances and {len(netlist)} flops in {args.netlist}")
 
         # Trace the register gates
@@ -294,10 +322,11 @@ def main():
             target.write(f"assign flop_value[{position}] = {reference};\n")
         target.write(f"localparam int RESET_GATES = {len(gate_probes)};\n")
         names = ", ".join(f'"{gate} ({reset})"' for gate, reset, *_ in gate_probes)
-        target.write(f"string reset_gate_names [RESET_GATES] = '{{{names}}};\n")
-        target.write("wire [RESET_GATES-1:0] reset_gate_clock;\n")
-        target.write("wire [RESET_GATES-1:0] reset_gate_open;\n")
-        target.write("wire [RESET_GATES-1:0] reset_gate_reset;\n")
+        if gate_probes:
+            target.write(f"string reset_gate_names [RESET_GATES] = '{{{names}}};\n")
+            target.write("wire [RESET_GATES-1:0] reset_gate_clock;\n")
+            target.write("wire [RESET_GATES-1:0] reset_gate_open;\n")
+            target.write("wire [RESET_GATES-1:0] reset_gate_reset;\n")
         for position, (_, _, clock, enable, reset) in enumerate(gate_probes):
             target.write(f"assign reset_gate_clock[{position}] = {clock};\n")
             target.write(f"assign reset_gate_open[{position}] = {enable};\n")
