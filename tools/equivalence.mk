@@ -4,7 +4,7 @@ ifndef SYNTH_NETLIST
 include tools/synth.mk
 endif
 
-EQCHECK_DIR ?= build/equivalence
+EQCHECK_DIR ?= $(LEVEL_BUILD)/equivalence
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
     $(wildcard $(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*))) \
@@ -53,8 +53,8 @@ $(EQCHECK_DIR)/proved: $(SYNTH_NETLIST)
 	@echo "eqcheck: proved" && touch $@
 
 # Routed netlist
-EQCHECK_FINAL_DIR ?= build/equivalence-final
-EQCHECK_FINAL_NETLIST ?= $(or $(LAYOUT_DIR),build/layout)/6_final.v
+EQCHECK_FINAL_DIR ?= $(LEVEL_BUILD)/equivalence-final
+EQCHECK_FINAL_NETLIST ?= $(or $(LAYOUT_DIR),$(LEVEL_BUILD)/layout)/6_final.v
 EQCHECK_FINAL_BUDGET ?= 1800
 
 .PHONY: equivalence-final

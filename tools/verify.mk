@@ -1,9 +1,9 @@
-# Netlist simulation rules of revision B
+# Netlist simulation rules
 
-VERIFY_DIR ?= build/verify
-VERIFY_SYNTH_NETLIST ?= build/synth/dpd.v
-VERIFY_ROUTED_NETLIST ?= build/layout/6_final.v
-VERIFY_CHAINS ?= build/layout/scan_chains.txt
+VERIFY_DIR ?= $(LEVEL_BUILD)/verify
+VERIFY_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+VERIFY_ROUTED_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+VERIFY_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 VERIFY_NETLIST_MODELS = -nospecify $(filter-out $(SIM_KIT_MODELS),$(SCAN_KIT_MODELS))
 
 .PHONY: verify verify-four-state four-state-groups-rtl four-state-groups-netlist sim-scan-exit sim-divider-netlist
@@ -60,7 +60,7 @@ sim-scan-exit: SIM_DIR = $(SCAN_EXIT_DIR)
 sim-scan-exit:
 	@test -s $(VERIFY_CHAINS) || { echo "sim: no chain map $(VERIFY_CHAINS)"; exit 1; }
 	$(call prepare_netlist,$(VERIFY_ROUTED_NETLIST),$(SCAN_EXIT_DIR))
-	$(call run_poppy,scan_exit,scan_exit_tb,$(VERIFY_NETLIST_MODELS) $(SCAN_EXIT_DIR)/netlist_rvt.v \
+	$(call run_poppy,scan_exit,scan_exit_tb,$(LEVEL_DEFINES) $(VERIFY_NETLIST_MODELS) $(SCAN_EXIT_DIR)/netlist_rvt.v \
 	  -I $(SCAN_EXIT_DIR) tests/scan_exit_tb.sv,+chains=$(VERIFY_CHAINS))
 	@grep -qE '^[0-9]+ passed, 0 failed$$' $(SIM_DIR)/scan_exit.log || { echo "sim: scan_exit did not pass"; exit 1; }
 
@@ -70,7 +70,7 @@ DIVIDER_NETLIST_DIR = $(VERIFY_DIR)/divider_netlist
 sim-divider-netlist: SIM_DIR = $(DIVIDER_NETLIST_DIR)
 sim-divider-netlist:
 	$(call prepare_netlist,$(VERIFY_ROUTED_NETLIST),$(DIVIDER_NETLIST_DIR))
-	$(call run_poppy,divider_phase_netlist,divider_phase_tb,+define+NETLIST $(VERIFY_NETLIST_MODELS) \
+	$(call run_poppy,divider_phase_netlist,divider_phase_tb,+define+NETLIST $(LEVEL_DEFINES) $(VERIFY_NETLIST_MODELS) \
 	  $(DIVIDER_NETLIST_DIR)/netlist_rvt.v -I $(DIVIDER_NETLIST_DIR) tests/divider_phase_tb.sv,)
 	@grep -qE '^[0-9]+ passed, 0 failed$$' $(SIM_DIR)/divider_phase_netlist.log \
 	  || { echo "sim: divider_phase_netlist did not pass"; exit 1; }
@@ -89,7 +89,7 @@ verify-faults: $(FAULTS)
 define expect_failure
 	@echo "fault: $(1)"
 	@if $(POPPY) sim --threads 1 --build-threads $(SIM_THREADS) --top $(2) --seed 1 --timescale 1ns/1ps \
-	  $(SIM_KIT_MODELS) $(SIM_MACRO_MODELS) $(3) $(4) > $(FAULT_DIR)/$(1)/run.log 2>&1; then \
+	  $(SIM_KIT_MODELS) $(SIM_MACRO_MODELS) $(LEVEL_DEFINES) $(3) $(4) > $(FAULT_DIR)/$(1)/run.log 2>&1; then \
 	  echo "fault: $(1) passed the check, see $(FAULT_DIR)/$(1)/run.log"; exit 1; fi
 	@grep -m 3 -F -- '$(5)' $(FAULT_DIR)/$(1)/run.log \
 	  || { tail -20 $(FAULT_DIR)/$(1)/run.log; echo "fault: $(1) failed without '$(5)'"; exit 1; }

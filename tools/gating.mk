@@ -1,0 +1,109 @@
+# Clock gate checks on the workload run
+
+# RTL check
+# The monitor is a second top beside the bench. A gate tied open changes no
+# function, so the bench passes each fault and only the monitor can catch it.
+GATING_DIR ?= $(LEVEL_BUILD)/gating
+GATING_MONITOR = tests/gating_monitor.sv
+GATING_TOPS = dpd_tb --top gating_monitor
+GATING_FAULTS = rtl_macro_gate_open rtl_bank_gate_open rtl_line_gate_open rtl_capture_read_every_macro
+GATING_FAULT_DIR = $(GATING_DIR)/fault/$(GATING_FAULT)
+
+.PHONY: gating-check gating-check-fault gating-fault-run
+
+gating-check: SIM_DIR = $(GATING_DIR)
+gating-fault-run: SIM_DIR = $(GATING_FAULT_DIR)
+
+gating-check:
+	$(call run_poppy,gating_workload,$(GATING_TOPS),$(SIM_RTL) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
+	@grep -qx "BENCH PASS" $(GATING_DIR)/gating_workload.log || { echo "sim: gating workload did not pass the bench"; exit 1; }
+	@tail -1 $(GATING_DIR)/gating_workload.log | grep -qx "GATING PASS" \
+	  || { grep '^gating: fail' $(GATING_DIR)/gating_workload.log; echo "sim: gating check failed"; exit 1; }
+	@grep '^gating: ' $(GATING_DIR)/gating_workload.log
+
+gating-check-fault:
+	@for fault in $(GATING_FAULTS); do \
+	  $(MAKE) --no-print-directory gating-fault-run GATING_FAULT=$$fault || exit 1; \
+	done
+
+# Patch a copy of the RTL and leave the work tree alone
+gating-fault-run:
+	@rm -rf $(GATING_FAULT_DIR)
+	@mkdir -p $(GATING_FAULT_DIR)
+	@cp --parents $(SIM_RTL) $(GATING_FAULT_DIR)/
+	@patch -s -p1 -d $(GATING_FAULT_DIR) < tests/faults/$(GATING_FAULT).patch
+	@echo "sim: fault $(GATING_FAULT)"
+	$(call run_poppy,gating_workload,$(GATING_TOPS),$(addprefix $(GATING_FAULT_DIR)/,$(SIM_RTL)) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
+	@grep -x "BENCH.*" $(GATING_FAULT_DIR)/gating_workload.log
+	@tail -1 $(GATING_FAULT_DIR)/gating_workload.log | grep -qx "GATING FAIL" \
+	  || { echo "sim: gating check missed fault $(GATING_FAULT)"; exit 1; }
+	@grep '^gating: fail' $(GATING_FAULT_DIR)/gating_workload.log
+	@echo "sim: gating check caught fault $(GATING_FAULT)"
+
+# Routed netlist check
+# The bench drives the netlist. Macro clock pins are held to the RTL check's
+# windows, taken from an RTL copy of the top (module gating_reference) that the
+# bench's port signals drive in the same run, and register gate outputs to their
+# own latched enables. The netlist's flops start from random values, as in the
+# sign-off's gate-level runs, because the divider's phase counter has no reset.
+# From an unknown start clk_div4_out toggles unknown through the power-on reset,
+# and the bench reports divider faults.
+GATING_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+GATING_NETLIST_DIR ?= $(LEVEL_BUILD)/gating-netlist
+GATING_NETLIST_FAULT_DIR ?= $(LEVEL_BUILD)/gating-netlist-fault
+GATING_NETLIST_START ?= random:1
+GATING_NETLIST_MODELS = -nospecify $(filter-out $(SIM_KIT_MODELS),$(SCAN_KIT_MODELS))
+GATING_FAULT_WRAPPER ?= u_datapath.u_layer2.u_bank_b
+GATING_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
+
+.PHONY: gating-check-netlist gating-check-netlist-fault
+
+# Run the monitor on a netlist: netlist, folder
+# The RTL list goes into a file list with the top renamed, because the flat
+# netlist holds a module of the top's name.
+define gating_netlist_run
+	@test -s $(1) || { echo "sim: no netlist $(1)"; exit 1; }
+	@mkdir -p $(2)
+	@rm -f $(2)/netlist_rvt.v $(2)/gating_pins.svh $(2)/pins.log $(2)/gating_reference.sv $(2)/reference.f \
+	  $(2)/gating_workload.log
+	@sed -E 's/(_ASAP7_75t_)S?L\b/\1R/g' $(1) > $(2)/netlist_rvt.v
+	@echo "sim: $(1) with $$(grep -cE '_ASAP7_75t_S?L\b' $(1)) LVT and SLVT cells named by RVT models"
+	@$(PYTHON) tests/gating_pins.py --netlist $(2)/netlist_rvt.v --out $(2)/gating_pins.svh > $(2)/pins.log \
+	  || { cat $(2)/pins.log; echo "sim: no pin list for $(1)"; exit 1; }
+	@grep -E '^gating pins|note:' $(2)/pins.log
+	@for file in $(SIM_RTL); do \
+	  if grep -qE '^module $(GATING_TOP)\b' $$file; then \
+	    sed -E 's/^module $(GATING_TOP)\b/module gating_reference/' $$file > $(2)/gating_reference.sv; \
+	  else echo $$file; fi; \
+	done > $(2)/reference.f
+	@test -s $(2)/gating_reference.sv || { echo "sim: no file of $(DESIGN_JSON) holds module $(GATING_TOP)"; exit 1; }
+	@echo $(2)/gating_reference.sv >> $(2)/reference.f
+	$(call run_poppy,gating_workload,$(GATING_TOPS),+define+GATING_NETLIST -initreg $(GATING_NETLIST_START) \
+	  $(GATING_NETLIST_MODELS) $(2)/netlist_rvt.v -f $(2)/reference.f -I $(2) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
+endef
+
+gating-check-netlist: SIM_DIR = $(GATING_NETLIST_DIR)
+gating-check-netlist:
+	$(call gating_netlist_run,$(GATING_NETLIST),$(GATING_NETLIST_DIR))
+	@grep -qx "BENCH PASS" $(SIM_DIR)/gating_workload.log || { echo "sim: the netlist did not pass the bench"; exit 1; }
+	@tail -1 $(SIM_DIR)/gating_workload.log | grep -qx "GATING PASS" \
+	  || { grep '^gating: fail' $(SIM_DIR)/gating_workload.log; echo "sim: netlist gating check failed"; exit 1; }
+	@grep '^gating: ' $(SIM_DIR)/gating_workload.log
+
+# Move one macro's clock pin onto its gate's clock input
+# Only that pin may fail, and only on edges outside its window.
+gating-check-netlist-fault: SIM_DIR = $(GATING_NETLIST_FAULT_DIR)
+gating-check-netlist-fault:
+	@test -s $(GATING_NETLIST) || { echo "sim: no netlist $(GATING_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@$(PYTHON) tests/faults/netlist_macro_clock_ungated.py $(GATING_NETLIST) $(SIM_DIR)/fault.v $(GATING_FAULT_WRAPPER)
+	$(call gating_netlist_run,$(SIM_DIR)/fault.v,$(SIM_DIR))
+	@grep -x "BENCH.*" $(SIM_DIR)/gating_workload.log
+	@tail -1 $(SIM_DIR)/gating_workload.log | grep -qx "GATING FAIL" \
+	  || { echo "sim: netlist gating check missed fault netlist_macro_clock_ungated"; exit 1; }
+	@grep '^gating: fail' $(SIM_DIR)/gating_workload.log
+	@test "$$(grep -c '^gating: fail' $(SIM_DIR)/gating_workload.log)" = 1 \
+	  && grep -qE '^gating: fail $(subst .,\.,$(subst [,\[,$(GATING_FAULT_WRAPPER)))\.u_macro/clk: [0-9]+ edges outside its window$$' \
+	  $(SIM_DIR)/gating_workload.log \
+	  || { echo "sim: the fault must fail $(GATING_FAULT_WRAPPER).u_macro alone, on edges outside its window"; exit 1; }
+	@echo "sim: netlist gating check caught fault netlist_macro_clock_ungated"
