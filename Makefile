@@ -29,6 +29,7 @@ LEVEL_DEFINES = +define+DPD_TOP=$(LEVEL) +define+DPD_HIDDEN=$(LEVEL_HIDDEN)
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
+include tools/gating.mk
 include tools/equivalence.mk
 include tools/verify.mk
 include tools/release12.mk

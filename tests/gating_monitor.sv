@@ -25,17 +25,63 @@ module gating_monitor;
 
   typedef enum int {CORE, DIV4, BUS} domain_t;
 
+  // Design state of the run
+  // A flat netlist keeps few of the names that the windows need, so on the
+  // netlist they are read from an RTL copy of the top that takes the bench's
+  // own port signals.
+`ifdef GATING_NETLIST
+  `define GATING_STATE reference
+
+  gating_reference reference (
+    .clk_core      (dpd_tb.clk_core),
+    .rst_core_n    (dpd_tb.rst_core_n),
+    .clk_div4_out  (),
+    .tx_in_valid   (dpd_tb.tx_in_valid),
+    .tx_in_data    (dpd_tb.tx_in_data),
+    .fb_in_valid   (dpd_tb.fb_in_valid),
+    .fb_in_data    (dpd_tb.fb_in_data),
+    .tx_out_valid  (),
+    .tx_out_data   (),
+    .hclk          (dpd_tb.hclk),
+    .hresetn       (dpd_tb.hresetn),
+    .ahb_hsel      (dpd_tb.ahb_hsel),
+    .ahb_haddr     (dpd_tb.ahb_haddr),
+    .ahb_htrans    (dpd_tb.ahb_htrans),
+    .ahb_hwrite    (dpd_tb.ahb_hwrite),
+    .ahb_hsize     (dpd_tb.ahb_hsize),
+    .ahb_hready    (dpd_tb.ahb_hready),
+    .ahb_hwdata    (dpd_tb.ahb_hwdata),
+    .ahb_hreadyout (),
+    .ahb_hrdata    (),
+    .ahb_hresp     (),
+    .slot_strobe   (dpd_tb.slot_strobe),
+    .scan_clk      (dpd_tb.scan_clk),
+    .scan_mode     (dpd_tb.scan_mode),
+    .scan_en       (dpd_tb.scan_en),
+    .scan_in       (dpd_tb.scan_in),
+    .scan_out      ()
+  );
+`else
+  `define GATING_STATE dpd_tb.dut
+`endif
+
   // Clocks and test controls
-  wire clk_core = dpd_tb.dut.clk_core_tree;
-  wire clk_div4 = dpd_tb.dut.clk_div4;
-  wire hclk = dpd_tb.dut.hclk_tree;
-  wire scan_mode = dpd_tb.dut.scan_mode;
-  wire scan_en = dpd_tb.dut.scan_en;
+  wire clk_core = `GATING_STATE.clk_core_tree;
+  wire clk_div4 = `GATING_STATE.clk_div4;
+  wire hclk = `GATING_STATE.hclk_tree;
+  wire scan_mode = `GATING_STATE.scan_mode;
+  wire scan_en = `GATING_STATE.scan_en;
 
   // Gate pins
   wire [GATES-1:0] source;
   wire [GATES-1:0] gated;
 
+`ifdef GATING_NETLIST
+  // Take the netlist's pins from the list written for it
+  wire [GATES-1:FIRST_REGISTER] enable;
+
+  `include "gating_pins.svh"
+`else
   `define GATE_PINS(index, gate) \
     assign source[index] = gate.clk; \
     assign gated[index] = gate.gated_clk;
@@ -69,6 +115,7 @@ module gating_monitor;
   `GATE_PINS(CORE_RDATA_GATE, dpd_tb.dut.u_datapath.u_gate_rdata)
 
   `undef GATE_PINS
+`endif
 
   // Gate names and domains
   string   gate_name [GATES];
@@ -103,6 +150,18 @@ module gating_monitor;
     for (int g = STATE_GATE; g <= DATA_GATE; g++) gate_domain[g] = DIV4;
     gate_domain[BOUNDARY_GATE] = CORE;
     gate_domain[CORE_RDATA_GATE] = CORE;
+`ifdef GATING_NETLIST
+
+    // Name each gate by its netlist pin once the list is seen to match
+    if (PIN_ROWS != GATES) $fatal(1, "gating: %0d pins listed for %0d gates", PIN_ROWS, GATES);
+    for (int g = 0; g < GATES; g++) begin
+      if (pin_gates[g] != gate_name[g])
+        $fatal(1, "gating: pin %0d is listed for %s, not %s", g, pin_gates[g], gate_name[g]);
+      gate_name[g] = pin_names[g];
+    end
+    $display("gating: %0d macro clock pins and %0d register gate outputs of %s", FIRST_REGISTER,
+             GATES - FIRST_REGISTER, PIN_NETLIST);
+`endif
   end
 
   function automatic string domain_name(domain_t domain);
@@ -121,9 +180,12 @@ module gating_monitor;
   logic [GATES-1:0] expect_needed;
   logic [GATES-1:0] expect_valid = '0;
 
-  function automatic void expect_register(int g, logic enable);
-    expect_open[g] = enable | scan_en;
+  // On the netlist a register gate is held to its own enable instead, below
+  function automatic void expect_register(int g, logic load);
+`ifndef GATING_NETLIST
+    expect_open[g] = load | scan_en;
     expect_needed[g] = expect_open[g];
+`endif
   endfunction
 
   // Start a domain once its reset has been seen and every window is known
@@ -142,34 +204,34 @@ module gating_monitor;
   endfunction
 
   // Core state
-  wire [15:0] slot = dpd_tb.dut.slot;
-  wire [1:0]  phase = dpd_tb.dut.phase;
-  wire        rst_core = dpd_tb.dut.rst_core;
-  wire        activate = dpd_tb.dut.activate;
-  wire        activate_bank = dpd_tb.dut.activate_bank;
-  wire [15:0] boundary_slot = dpd_tb.dut.boundary_slot;
-  wire        coef_write = dpd_tb.dut.coef_write;
-  wire        coef_read = dpd_tb.dut.coef_read;
-  wire [1:0]  coef_layer = dpd_tb.dut.coef_layer;
-  wire        coef_bank = dpd_tb.dut.coef_bank;
-  wire [2:0]  layer_valid = {dpd_tb.dut.u_datapath.u_layer3.current_valid,
-                             dpd_tb.dut.u_datapath.u_layer2.current_valid,
-                             dpd_tb.dut.u_datapath.u_layer1.current_valid};
-  wire [2:0]  layer_bank = {dpd_tb.dut.u_datapath.u_layer3.current_bank,
-                            dpd_tb.dut.u_datapath.u_layer2.current_bank,
-                            dpd_tb.dut.u_datapath.u_layer1.current_bank};
+  wire [15:0] slot = `GATING_STATE.slot;
+  wire [1:0]  phase = `GATING_STATE.phase;
+  wire        rst_core = `GATING_STATE.rst_core;
+  wire        activate = `GATING_STATE.activate;
+  wire        activate_bank = `GATING_STATE.activate_bank;
+  wire [15:0] boundary_slot = `GATING_STATE.boundary_slot;
+  wire        coef_write = `GATING_STATE.coef_write;
+  wire        coef_read = `GATING_STATE.coef_read;
+  wire [1:0]  coef_layer = `GATING_STATE.coef_layer;
+  wire        coef_bank = `GATING_STATE.coef_bank;
+  wire [2:0]  layer_valid = {`GATING_STATE.u_datapath.u_layer3.current_valid,
+                             `GATING_STATE.u_datapath.u_layer2.current_valid,
+                             `GATING_STATE.u_datapath.u_layer1.current_valid};
+  wire [2:0]  layer_bank = {`GATING_STATE.u_datapath.u_layer3.current_bank,
+                            `GATING_STATE.u_datapath.u_layer2.current_bank,
+                            `GATING_STATE.u_datapath.u_layer1.current_bank};
 
   // Capture state
-  wire        rst_div4 = dpd_tb.dut.rst_div4;
-  wire        capture_running = dpd_tb.dut.capture_running;
-  wire [11:0] capture_count = dpd_tb.dut.u_capture.count;
-  wire        capture_start = dpd_tb.dut.u_capture.start;
-  wire        read_request = dpd_tb.dut.u_capture.request_sync;
-  wire        capture_ack = dpd_tb.dut.capture_ack;
-  wire [12:0] capture_address = dpd_tb.dut.capture_address;
+  wire        rst_div4 = `GATING_STATE.rst_div4;
+  wire        capture_running = `GATING_STATE.capture_running;
+  wire [11:0] capture_count = `GATING_STATE.u_capture.count;
+  wire        capture_start = `GATING_STATE.u_capture.start;
+  wire        read_request = `GATING_STATE.u_capture.request_sync;
+  wire        capture_ack = `GATING_STATE.capture_ack;
+  wire [12:0] capture_address = `GATING_STATE.capture_address;
 
   // Bus state
-  wire        rst_hclk = dpd_tb.dut.rst_hclk;
+  wire        rst_hclk = `GATING_STATE.rst_hclk;
 
   // Place of a core edge in the activation
   // Layer L takes the activation in the slot B + 2L - 4 (phase 0 edge) and
@@ -202,8 +264,8 @@ module gating_monitor;
       expect_open[g] = bank_demand[g] & ~scan_mode;
       expect_needed[g] = expect_open[g];
     end
-    expect_register(BOUNDARY_GATE, dpd_tb.dut.u_datapath.boundary_load);
-    expect_register(CORE_RDATA_GATE, dpd_tb.dut.u_datapath.read_returning);
+    expect_register(BOUNDARY_GATE, `GATING_STATE.u_datapath.boundary_load);
+    expect_register(CORE_RDATA_GATE, `GATING_STATE.u_datapath.read_returning);
 
     // Register the demand for the next edge
     for (int layer = 1; layer <= 3; layer++)
@@ -264,9 +326,9 @@ module gating_monitor;
         expect_open[g] = (writing | reading) & ~scan_mode;
         expect_needed[g] = writing & ~scan_mode;
       end
-    expect_register(STATE_GATE, dpd_tb.dut.u_capture.state_load);
+    expect_register(STATE_GATE, `GATING_STATE.u_capture.state_load);
     expect_register(START_SLOT_GATE, ~rst_div4 & ~capture_running & capture_start);
-    expect_register(DATA_GATE, dpd_tb.dut.u_capture.data_load);
+    expect_register(DATA_GATE, `GATING_STATE.u_capture.data_load);
 
     // Start after reset
     if (rst_div4 === 1'b1) div4_reset_edges++;
@@ -282,13 +344,13 @@ module gating_monitor;
   int bus_reset_edges = 0;
 
   always @(posedge hclk) begin
-    expect_register(ADDRESS_GATE, dpd_tb.dut.u_control.address_load);
-    expect_register(BUS_RDATA_GATE, dpd_tb.dut.u_control.rdata_load);
-    expect_register(COMMAND_GATE, dpd_tb.dut.u_control.command_load);
-    expect_register(SWAP_SLOT_GATE, dpd_tb.dut.u_control.swap_load);
-    expect_register(SLOT_COPY_GATE, dpd_tb.dut.u_control.running_sync);
+    expect_register(ADDRESS_GATE, `GATING_STATE.u_control.address_load);
+    expect_register(BUS_RDATA_GATE, `GATING_STATE.u_control.rdata_load);
+    expect_register(COMMAND_GATE, `GATING_STATE.u_control.command_load);
+    expect_register(SWAP_SLOT_GATE, `GATING_STATE.u_control.swap_load);
+    expect_register(SLOT_COPY_GATE, `GATING_STATE.u_control.running_sync);
     for (int k = 0; k < 8; k++)
-      expect_register(FIRST_LINE_GATE + k, dpd_tb.dut.u_control.line_word_load[k]);
+      expect_register(FIRST_LINE_GATE + k, `GATING_STATE.u_control.line_word_load[k]);
 
     // Start after reset
     if (rst_hclk === 1'b1) bus_reset_edges++;
@@ -299,6 +361,23 @@ module gating_monitor;
     mark_domain(BUS, bus_checking);
   end
 
+`ifdef GATING_NETLIST
+  // Register gates of the netlist
+  // Each enable (ENA or SE) is latched while the gate's clock is low, as the
+  // cell does, and the value held at the rising edge opens that edge.
+  logic [GATES-1:FIRST_REGISTER] latched;
+
+  for (genvar g = FIRST_REGISTER; g < GATES; g++) begin : g_register_enable
+    always @(source[g] or enable[g])
+      if (source[g] === 1'b0) latched[g] = enable[g];
+
+    always @(posedge source[g]) begin
+      expect_open[g] = latched[g];
+      expect_needed[g] = latched[g];
+    end
+  end
+
+`endif
   // Tallies
   int edges [GATES];
   int seen [GATES];
@@ -374,13 +453,32 @@ module gating_monitor;
 
   final begin
     int failures;
+    int total_edges;
+    int total_seen;
+    int total_outside;
+    int total_missed;
+    int total_unknown;
     failures = 0;
+    total_edges = 0;
+    total_seen = 0;
+    total_outside = 0;
+    total_missed = 0;
+    total_unknown = 0;
     $display("gating: %s %s %7s %7s %7s %7s %7s %8s", pad("gate", 46), pad("clock", 8), "edges", "seen", "allowed",
              "outside", "missed", "blocked");
     for (int g = 0; g < GATES; g++)
       $display("gating: %s %s %7d %7d %7d %7d %7d %7.2f%%", pad(gate_name[g], 46), pad(domain_name(gate_domain[g]), 8),
                edges[g], seen[g], allowed[g], outside[g], missed[g],
                edges[g] == 0 ? 0.0 : 100.0 * (edges[g] - seen[g]) / edges[g]);
+    for (int g = 0; g < GATES; g++) begin
+      total_edges += edges[g];
+      total_seen += seen[g];
+      total_outside += outside[g];
+      total_missed += missed[g];
+      total_unknown += unknown[g];
+    end
+    $display("gating: %0d pins, %0d source edges checked, %0d rising, %0d outside, %0d missed, %0d unknown", GATES,
+             total_edges, total_seen, total_outside, total_missed, total_unknown);
     for (int g = 0; g < GATES; g++) begin
       string reason;
       reason = "";
@@ -397,5 +495,7 @@ module gating_monitor;
     if (failures == 0) $display("GATING PASS");
     else $display("GATING FAIL");
   end
+
+  `undef GATING_STATE
 
 endmodule
