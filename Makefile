@@ -105,9 +105,16 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py $(LAYOUT_DIR)/6_final.v
 
-# Everything CI runs
-ci: test-model check-cases prove-scale sim bench gating-check gating-check-fault synth layout check-floorplan spare-list early \
-  equivalence equivalence-final sim-scan verify check-vt views check-liberty closure
+# Everything CI runs, first for revision B, then for the derivative
+# The model, the generated files, the proof and the unit tests do not depend on the level and run once.
+CI_LEVEL = bench gating-check gating-check-fault synth layout check-floorplan spare-list early equivalence \
+  equivalence-final sim-scan verify check-vt views check-liberty closure gating-check-netlist gating-check-netlist-fault
+.PHONY: ci-level
+ci: test-model check-cases check-generated prove-scale sim-units
+	$(MAKE) LEVEL=dpd sim-divider sim-bench ci-level
+	$(MAKE) LEVEL=dpd_h3 sim-divider sim-bench ci-level
+
+ci-level: $(CI_LEVEL)
 
 # Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt
 # and faults checks

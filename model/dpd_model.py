@@ -137,6 +137,18 @@ def pack_set(coefs, inputs, outputs):
     return words
 
 
+def used_bits(inputs, outputs):
+    """Masks of the bits of words {set, 0..3} that a layer of this shape reads."""
+    masks = [0, 0, 0, 0]
+    for j in range(TAPS * inputs * outputs):
+        phase, byte = weight_location(j)
+        masks[phase] |= 0xFF << (8 * byte)
+    for o in range(outputs):
+        masks[o // 2] |= 0xFFFF << (240 if o % 2 else 224)
+    masks[3] |= 0xF << 248
+    return masks
+
+
 def unpack_set(words, inputs, outputs):
     weights = [[[0] * inputs for _ in range(TAPS)] for _ in range(outputs)]
     for o in range(outputs):

@@ -1,5 +1,6 @@
 # Reference model unit tests
 
+import random
 import sys
 from pathlib import Path
 
@@ -7,6 +8,10 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 import dpd_model as dpd
+import make_cases
+
+TESTS = Path(__file__).resolve().parent
+SIZES = [3, 6]
 
 
 def single(taps, bias=0, scale=0):
@@ -206,3 +211,162 @@ def test_network_mixes_sets_for_four_outputs():
     # Old steady state 27, new 216, outputs 10 to 13 mix
     assert [y[0] for y in outputs[8:16]] == [27, 27, 84, 126, 180, 204, 216, 216]
     assert all(y[1] == 0 for y in outputs)
+
+
+# Both sizes of the network
+
+def random_network(rng, hidden, weight_limit=128, scales=(7, 7, 6)):
+    network = []
+    for (inputs, outputs), scale in zip(dpd.layer_shapes(hidden), scales):
+        weights = [[[rng.randint(-weight_limit, weight_limit - 1) for _ in range(inputs)] for _ in range(dpd.TAPS)]
+                   for _ in range(outputs)]
+        biases = [rng.randint(-2048, 2047) for _ in range(outputs)]
+        network.append(dpd.CoefficientSet(weights, biases, scale))
+    return network
+
+
+def used_bytes(mask):
+    return [byte for byte in range(32) if (mask >> (8 * byte)) & 0xFF]
+
+
+@pytest.mark.parametrize("hidden", [2, 7])
+def test_hidden_outside_three_to_six(hidden):
+    with pytest.raises(ValueError):
+        dpd.layer_shapes(hidden)
+
+
+@pytest.mark.parametrize("hidden, multipliers, products", [(3, [9, 7, 5], 81), (4, [12, 12, 6], 120),
+                                                           (5, [15, 19, 8], 165), (6, [18, 27, 9], 216)])
+def test_multipliers_per_layer(hidden, multipliers, products):
+    counts = [dpd.TAPS * inputs * outputs for inputs, outputs in dpd.layer_shapes(hidden)]
+    assert [(count + 3) // 4 for count in counts] == multipliers
+    assert sum(counts) == products
+
+
+@pytest.mark.parametrize("hidden, empty", [
+    (3, {2: [(3, 6)], 3: [(2, 4), (3, 4)]}),
+    (6, {}),
+])
+def test_empty_multiplier_slots(hidden, empty):
+    found = {}
+    for layer, shape in enumerate(dpd.layer_shapes(hidden), start=1):
+        masks = dpd.used_bits(*shape)
+        lanes = max(max(used_bytes(mask & ((1 << 224) - 1))) for mask in masks) + 1
+        slots = [(phase, lane) for phase in range(4) for lane in range(lanes)
+                 if not (masks[phase] >> (8 * lane)) & 0xFF]
+        if slots:
+            found[layer] = slots
+    assert found == empty
+
+
+@pytest.mark.parametrize("hidden, layer, count", [(6, 2, 121), (6, 1, 85), (3, 2, 34), (3, 3, 23)])
+def test_bytes_used_per_set(hidden, layer, count):
+    masks = dpd.used_bits(*dpd.layer_shapes(hidden)[layer - 1])
+    assert sum(len(used_bytes(mask)) for mask in masks) == count
+
+
+@pytest.mark.parametrize("hidden", SIZES)
+def test_pack_unpack_round_trip_every_layer(hidden):
+    rng = random.Random(hidden)
+    for coefs, shape in zip(random_network(rng, hidden), dpd.layer_shapes(hidden)):
+        words = dpd.pack_set(coefs, *shape)
+        assert all(word & ~mask == 0 for word, mask in zip(words, dpd.used_bits(*shape)))
+        assert dpd.unpack_set(words, *shape) == coefs
+
+
+# Padding of unused bytes
+
+@pytest.mark.parametrize("doubled", [False, True])
+@pytest.mark.parametrize("hidden", SIZES)
+def test_padding_fills_only_unused_bytes(hidden, doubled):
+    rng = random.Random(f"padding {hidden}")
+    for coefs, shape in zip(random_network(rng, hidden, weight_limit=64), dpd.layer_shapes(hidden)):
+        words = dpd.pack_set(coefs, *shape)
+        padded = make_cases.pad_words(words, *shape, rng, doubled)
+        for word, new, mask in zip(words, padded, dpd.used_bits(*shape)):
+            assert new & mask == word
+            for byte in range(32):
+                free = ~(mask >> (8 * byte)) & 0xFF
+                assert free == 0 or (new >> (8 * byte)) & free
+                if doubled and byte < 28 and free:
+                    assert -64 <= dpd.to_signed(new >> (8 * byte), 8) <= 63
+
+
+@pytest.mark.parametrize("hidden", SIZES)
+def test_padding_does_not_change_the_result(hidden):
+    rng = random.Random(f"network {hidden}")
+    network = random_network(rng, hidden)
+    shapes = dpd.layer_shapes(hidden)
+    padded = []
+    for coefs, shape in zip(network, shapes):
+        bank = [0] * dpd.WORDS_PER_BANK
+        words = make_cases.pad_words(dpd.pack_set(coefs, *shape), *shape, rng)
+        assert words != dpd.pack_set(coefs, *shape)
+        for phase, word in enumerate(words):
+            bank[dpd.word_address(7, phase)] = word
+        padded.append(dpd.read_set(bank, 7, *shape))
+    assert padded == network
+
+    samples = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(200)]
+    samples += [(-32768, -32768), (32767, 32767), (0, 0)]
+    assert dpd.run_network(samples, padded) == dpd.run_network(samples, network)
+
+
+# Committed vectors
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line.strip() and not line.startswith("//")]
+
+
+@pytest.mark.parametrize("folder, hidden", [("cases", 6), ("cases_h3", 3)])
+@pytest.mark.parametrize("name", ["workload", "swap", "saturation", "invalid"])
+def test_committed_outputs_follow_from_the_coefficient_words(folder, hidden, name):
+    path = TESTS / folder
+    header = f"// generated by {make_cases.command(hidden)}; do not edit"
+    assert (path / f"{name}_coef.hex").read_text().splitlines()[0] == header
+    image = read_hex(path / f"{name}_coef.hex")
+    inputs = read_hex(path / f"{name}_in.hex")
+    expected = read_hex(path / f"{name}_out.hex")
+    size, blocks, boundary, bank1, set1, bank2, set2 = read_hex(path / f"{name}_case.hex")
+    assert len(image) == 384 and len(inputs) == size and len(expected) == size * blocks
+
+    # Decode every layer from the words that the bench loads, padding and all
+    def network(bank, set_number):
+        return [dpd.read_set(image[layer * 128 + bank * 64:layer * 128 + bank * 64 + 64], set_number, *shape)
+                for layer, shape in enumerate(dpd.layer_shapes(hidden))]
+
+    valids = [line >> 32 for line in inputs]
+    words = [line & 0xFFFFFFFF for line in inputs]
+    first = network(bank1, set1)
+    for block in range(blocks):
+        if blocks == 1:
+            stream = dpd.run_stream(valids, words, first)
+        else:
+            stream = dpd.run_stream(valids, words, first, network(bank2, set2), boundary + block)
+        assert [(valid << 32) | data for valid, data in stream] == expected[block * size:(block + 1) * size]
+
+
+# Limits that the cases reach
+
+@pytest.fixture(scope="module")
+def six_channel_statistics(tmp_path_factory):
+    return make_cases.generate(6, tmp_path_factory.mktemp("hidden6")).statistics
+
+
+@pytest.mark.parametrize("hidden", [3, 4, 5])
+def test_cases_reach_the_limits_of_six_channels(hidden, six_channel_statistics, tmp_path):
+    # Count an end as reached when at least 1% of the layer's values sit there
+    statistics = make_cases.generate(hidden, tmp_path).statistics
+    for name, layers in six_channel_statistics.items():
+        for layer, (reference, counts) in enumerate(zip(layers, statistics[name]), start=1):
+            floor = sum(counts) / 100
+            for which, before, after in zip(("low end", "high end", "inside"), reference, counts):
+                if before:
+                    assert after >= floor, f"{name} layer {layer} {which}: {before} at six channels, {after} at {hidden}"
+
+
+def test_three_channel_cases_pass_just_above_six_on_every_channel(tmp_path):
+    above_six = make_cases.generate(3, tmp_path).above_six
+    for layer in range(2):
+        totals = [sum(counts[layer][channel] for counts in above_six.values()) for channel in range(3)]
+        assert all(totals), f"layer {layer + 1}: results just above 6.0 per channel {totals}"
