@@ -2,6 +2,9 @@
 layer1
 layer2
 layer3
+layer1_h3
+layer2_h3
+layer3_h3
 bad
 during_reset
 
@@ -18,6 +21,9 @@ layer2: read_slang --top scale_proof dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_m
 during_reset: read_slang --top scale_proof -D NO_RESET_GUARD dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
 layer3: read_slang --top scale_proof -D LAYER3 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
 bad: read_slang --top scale_proof -D SHADOW_BAD dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
+layer1_h3: read_slang --top scale_proof -D LAYER1 -D HIDDEN=3 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
+layer2_h3: read_slang --top scale_proof -D HIDDEN=3 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
+layer3_h3: read_slang --top scale_proof -D LAYER3 -D HIDDEN=3 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
 prep -top scale_proof
 
 [files]

@@ -42,13 +42,17 @@ endmodule
 bind dpd_conv_layer scale_shadow u_scale_shadow (.*);
 
 // Real clock and reset unit driving one layer (layer 2 unless LAYER1 or LAYER3); one formal clock stands for clk_core, hclk and scan_clk
+// Hidden channels: six for revision B, three for the derivative (-D HIDDEN=3)
+`ifndef HIDDEN
+`define HIDDEN 6
+`endif
 module scale_proof #(
 `ifdef LAYER1
-  parameter int INPUTS = 4, parameter int OUTPUTS = 6, parameter int INPUT_WIDTH = 16, parameter bit INPUT_SIGNED = 1'b1
+  parameter int INPUTS = 4, parameter int OUTPUTS = `HIDDEN, parameter int INPUT_WIDTH = 16, parameter bit INPUT_SIGNED = 1'b1
 `elsif LAYER3
-  parameter int INPUTS = 6, parameter int OUTPUTS = 2, parameter int INPUT_WIDTH = 13, parameter bit INPUT_SIGNED = 1'b0
+  parameter int INPUTS = `HIDDEN, parameter int OUTPUTS = 2, parameter int INPUT_WIDTH = 13, parameter bit INPUT_SIGNED = 1'b0
 `else
-  parameter int INPUTS = 6, parameter int OUTPUTS = 6, parameter int INPUT_WIDTH = 13, parameter bit INPUT_SIGNED = 1'b0
+  parameter int INPUTS = `HIDDEN, parameter int OUTPUTS = `HIDDEN, parameter int INPUT_WIDTH = 13, parameter bit INPUT_SIGNED = 1'b0
 `endif
 ) (
   input logic                  clk,
