@@ -399,3 +399,72 @@ These findings come from the work on release 1.2. Runs 18 to 21 are in the run t
      - moderate
      - Revision B clocks each macro through a gate that opens only on the edges at which its chip enable is 1, and gates 18 register groups that load under one enable. The project's sign-off configuration holds power_mw at most 112 mW.
      - sign-off goal power_mw, ``make gating-check``, ``flow/power_classes.py`` against release 1.2
+
+Three-channel derivative
+------------------------
+
+The plan of the derivative ``dpd_h3`` was reviewed against the requirements, the released RTL at three hidden channels, the vector generator, the locked testbench, the floorplan script and release 1.1's outline study before the work began, and each case was fixed in the plan. The review found the RTL sound at three channels. Rows 69 and 70 come from the work itself, and runs 27 and 28 are in the run table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 60
+     - The testbench instantiates ``dpd`` with no parameter and reads a fixed vector folder, so a testbench that changes only HIDDEN and the folder simulates six channels, and the derivative's netlist has no module ``dpd``. A wrapper would add a level and move every instance path that the constraints and the sign-off configuration name.
+     - serious
+     - The derivative's top ``rtl/dpd_h3.sv`` is generated from revision B's top (module name and HIDDEN default only), and its testbench is generated from the locked one with three changes: HIDDEN, the module and the vector folder.
+     - the derivative's testbench on the RTL, the synthesized and the routed netlist (sign-off bench and gatesim), ``make check-generated`` in CI
+   * - 61
+     - The vector generator's saturation case set unit weights on hidden channels 4 and 5, which do not exist at three channels, and its bias lists assumed six channels.
+     - serious
+     - The generator takes the channel count, and picks channels relative to it. The six-channel vectors stay byte for byte the locked ones.
+     - ``make test-model``, ``make check-cases``, sign-off lock
+   * - 62
+     - An outline of about 232 x 155 um from the area alone does not fit the macros, and release 1.1's narrower candidate failed static IR drop at SS with macro power that does not shrink with the channel count.
+     - serious
+     - The outline was chosen from three routed candidates, each judged at placement, at global route and by static IR drop at TT, SS and FF, with revision B's outline as the fallback. The chosen die becomes the derivative's die-area goal.
+     - run 27; sign-off goal die_area_um2 and ir, ``make ir-corners LEVEL=dpd_h3``
+   * - 63
+     - Editing revision B's floorplan script for the derivative changes revision B's inputs, and signing off revision B again would silently replace a released layout.
+     - serious
+     - The build takes the level as a parameter, and the derivative has its own floorplan script and targets. The release run compares revision B's routed database with release 2.0's by MD5.
+     - ``make release`` (revision B's MD5 line)
+   * - 64
+     - The 256-bit coefficient write bus and the six 256-bit read buses do not shrink while the free rows do.
+     - risk
+     - Each candidate's global route was judged for overflow and full windows.
+     - run 27 (no overflow in any candidate), ``make pictures LEVEL=dpd_h3``
+   * - 65
+     - A hand-off netlist that keeps the hierarchy would hold modules such as ``dpd_control`` with contents other than revision B's, so a library holding both blocks would have two definitions of one name.
+     - serious
+     - The derivative's netlist is flat, with the one module ``dpd_h3``, and the views check compares its module names with revision B's netlist.
+     - ``make views LEVEL=dpd_h3``, seen to fail when given revision B's netlist twice
+   * - 66
+     - The layer scales (7, 7, 6) suit six channels. At three, each output sums half as many products, so the ReLU6 and saturation limits are reached far less, and mutants there can survive.
+     - serious
+     - The scales are set per channel count, so that every limit reached at six channels is reached at three, at both ends, by the case statistics. A raised ReLU6 threshold survived the first mutation run of the derivative, and the invalid case's scales were set so that every channel lands just above 6.0 at times.
+     - case statistics in ``make check-cases``, a model test, sign-off mutants of ``signoff/dpd_h3.toml``
+   * - 67
+     - At three channels multiplier slots are empty for the first time (layer 2 lane 6 in phase 3, layer 3 lane 4 in phases 2 and 3), so the padding branches of the lane and group maps have never run.
+     - serious
+     - Every derivative run fills every unused lane, slot, bias half and scale bit with random non-zero bytes, which must not reach the result. The padding branches sit in constant functions, which the coverage tool evaluates while elaborating and does not count, so coverage cannot show them. A leak of the empty-slot products planted in a copy of the RTL failed the workload and swap runs.
+     - the derivative's testbench, ``make test-model``
+   * - 68
+     - The gating check ran on the RTL only, and the scan exit writes of revision B's first layout could occur on releases 1.0 to 1.2.
+     - moderate
+     - The gating check runs on the routed netlists of both levels, and revision B's scan exit test ran on release 1.2's own routed netlist, which wrote SRAM words (erratum of release 1.2 in the integration notes).
+     - ``make gating-check-netlist``, ``make gating-check-netlist-fault``, ``make sim-scan-exit-1.2``
+   * - 69
+     - The derivative's transfer into clk_div4 (layer 3's result into the output registers) keeps +93.9 ps of setup at SS against revision B's +209.1 ps. At three channels synthesis builds the output word's select as a chain of four OR3 cells, and the hold repair put two delay cells on the same path.
+     - minor
+     - None. The path meets its target with margin, and the closure record gives the reason against revision B.
+     - ``make closure LEVEL=dpd_h3``
+   * - 70
+     - The netlist gating check holds each register gate's output to its own latched enable, not to the windows of the run, so a register gate tied open in a netlist would pass it.
+     - minor
+     - None. The RTL gating check holds the register gates to the run's windows and catches a gate tied open.
+     - ``make gating-check``, ``make gating-check-fault``

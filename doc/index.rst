@@ -12,3 +12,8 @@ The documents are:
 - *Campobasso-DPD pin list*
 - *Campobasso-DPD spare cells*
 - *Campobasso-DPD release notes*
+
+The three-channel derivative ``dpd_h3`` is the same design with three hidden channels, built as a block of its own. Its integration notes give what differs from revision B, and its own pin list and list of spare cells are written from its layout.
+
+- *Campobasso-DPD three-channel derivative: integration notes*
+- *Campobasso-DPD pin list* and *Campobasso-DPD spare cells* of the derivative

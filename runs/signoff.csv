@@ -31,3 +31,19 @@ dpd_eco,setup_slack_ns,0.033686
 dpd_eco,synth_cells,47317
 dpd_eco,timed_endpoints,41315
 dpd_eco,wire_length_um,556841
+dpd_h3,bench_latency_samples,8
+dpd_h3,bench_throughput_msps,368.73
+dpd_h3,cell_area_um2,4684.6
+dpd_h3,core_area_um2,24717
+dpd_h3,die_area_um2,38236.5
+dpd_h3,excepted_endpoints,4295
+dpd_h3,exceptions,12
+dpd_h3,hold_slack_ns,0.016555
+dpd_h3,latency_spread_samples,0
+dpd_h3,max_delays_ns,5.89084
+dpd_h3,period_ns,0.678168
+dpd_h3,power_mw,85.6874
+dpd_h3,setup_slack_ns,0.036874
+dpd_h3,synth_cells,26131
+dpd_h3,timed_endpoints,22969
+dpd_h3,wire_length_um,447819
