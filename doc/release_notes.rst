@@ -1,6 +1,95 @@
 Campobasso-DPD release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 adds a second product, the three-channel derivative ``dpd_h3``, and keeps revision B (release 2.0) released and buildable. The derivative is revision B's RTL at three hidden channels, for a radio unit whose power amplifier needs less model depth or whose chip must cost less. Its figures come from run 28, ``signoff run signoff/dpd_h3.toml --record`` on commit 28d5f69, which gave SIGNOFF PASS with 30 checks passed. Release 2.1 is commit 732ffcc: ``make release`` on it, from an empty build folder in a clean clone (run 29), built both levels in 29 minutes and gave SIGNOFF PASS for ``dpd`` and for ``dpd_h3``, each with the release bars and nothing open (30 checks passed each; the lock check found no lock beside the clone and did not apply, and runs 28 and the main checkout compared it equal). It rebuilt revision B's routed database byte for byte as release 2.0's (MD5 81533e56861ba7cdd060b326566019ff) and the derivative's as run 28's (d72ef6e222f688c262e0d621c273feca), and repeated their figures.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **A second level.** The build takes ``LEVEL=dpd`` (the default) or ``LEVEL=dpd_h3``. Revision B keeps its build folders, scripts and stage inputs, and its routed database is release 2.0's byte for byte. The derivative builds under ``build/dpd_h3`` with its own design file, sign-off configuration, floorplan script and floorplan targets.
+- **RTL.** ``rtl/dpd_h3.sv`` is written by ``rtl/make_dpd_h3.py`` from revision B's top, with the module name and the default of ``HIDDEN`` changed and nothing else, so every instance path that the constraints and the sign-off configuration name stays the same. No unit was edited. The layers hold 9, 7 and 5 multipliers, against 18, 27 and 9. INFO reads 0x0000_0203.
+- **Vectors and testbench.** The vector generator takes the channel count. It sets the layer exponents per size, so that every limit that a run reaches at six channels it also reaches at three, at both ends, and it fills every lane and multiplier slot that three channels leave empty with random non-zero bytes, which must not reach the result. The derivative's testbench is written by ``tb/make_dpd_h3_tb.py`` from the locked one with three changes: HIDDEN, the module and the vector folder. CI checks both generated files against their generators.
+- **Outline.** Three routed candidates were judged at placement, at global route and by static IR drop at TT, SS and FF (run 27). The least outline, 245.862 x 155.520 um, met every target with the lowest IR drop. Its die is 38,236.5 um², 6.1% under revision B, and it is the derivative's sign-off goal. The pins keep revision B's edges, layers and order.
+- **Checks of both levels.** The gating check now also runs on the routed netlists, and a macro clock pin moved onto the ungated clock is caught. The scale proof runs at both sizes. The views check shows that the derivative's flat netlist shares no module name with revision B's.
+- **Erratum of release 1.2.** Revision B's scan exit test, run on release 1.2's own routed netlist, found SRAM words written after scan exit (see Release 1.2, Known limitations).
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds on the derivative in both modes at SS, TT and FF. Setup is +36.9 ps at SS, hold at FF +16.6 ps in both modes. The power at TT on the derivative's whole workload run is 85.7 mW against the goal of 95 mW (revision B: 104.4 mW), and 82.4 mW at SS and 92.1 mW at FF. The static IR drop is at most 2.41% (VSS at SS). Insertion is at most 237.5 ps on clk_core and 255.3 ps on clk_div4, and the worst skew pair is 45.1 ps. SLVT is 13.6% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 8 samples and 368.73 Msample/s, coverage of 99.1% of lines and 99.2% of branches, and 90.0% of mutants caught (85.0% in the control logic).
+
+``runs/power-2.1-dpd_h3.txt`` gives each class against revision B. Registers fall by 10.3 mW, other logic by 7.1 mW and the clock tree by 2.4 mW, and the macro clock pins do not move. The coefficient macros' other power rises by 1.1 mW, because the derivative's workload words carry random padding in every unused lane, which a real coefficient image would leave at zero. The closure record (``runs/closure-record-2.1-dpd_h3.txt``) compares each class with revision B and gives the reason for each class that lost margin. The transfer of layer 3's result into the output registers keeps +93.9 ps of setup against revision B's +209.1 ps, because synthesis builds the output word's select as four OR3 cells at three channels.
+
+Revision B on main
+~~~~~~~~~~~~~~~~~~
+
+On main revision B builds from the same inputs as release 2.0. Its routed database equals release 2.0's (MD5 81533e56861ba7cdd060b326566019ff), which ``make release`` reports, and its committed views in ``views/2.0/`` are held equal by the sign-off.
+
+Views
+~~~~~
+
+The derivative's views are in ``views/2.1/``, named for ``dpd_h3``. The manifest below is ``views/2.1/MANIFEST.txt``, which the sign-off holds equal to the one that the release run rebuilt.
+
+::
+
+    # Written by make views (flow/views_manifest.py)
+    Folder: build/dpd_h3/layout/views
+
+    File                         Bytes  SHA-256
+    dpd_h3.gds                53828646  2980ef85852d83e7486d315076cb63400e019869a847e32e31929652457e876c
+    dpd_h3_ss.spef            58240562  d4515b5af9ebcc7a4662cc3232fe6190052d5cf64e7d21fc7e4e4c7131ef9af8
+    dpd_h3_tt.spef            58240562  d4515b5af9ebcc7a4662cc3232fe6190052d5cf64e7d21fc7e4e4c7131ef9af8
+    dpd_h3_ff.spef            58240562  d4515b5af9ebcc7a4662cc3232fe6190052d5cf64e7d21fc7e4e4c7131ef9af8
+    dpd_h3.def                48615230  04039afce33eb8f49718efe9b02d9e3a62f231fb6544c44ef197db4a1d740080
+    dpd_h3.v                   9430123  3bb2ebb7ff256022781de4de696e30b6ba43073ad56ea4532b48d58b6e420a5a
+    dpd_h3_func.sdc              97928  b22becaa61578b4a888746319fc3ca386c05b2b2226abd0023ed491ea3e83769
+    dpd_h3_scan_shift.sdc       107376  984243c99e620eee7133eb16a01020ce3b42221368a5a9d6180df119c225fb66
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off draws 30 mutants from the whole RTL and 20 from the control logic. Three of each survive the derivative's testbench, and the bars are met (90.0% and 85.0%). Five of the six are survivors of revision B's run too, under another number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Cause, and the test that covers it
+   * - 4 (revision B: 5)
+     - the command's acknowledge in ACTIVATING does not wait for the pending flag
+     - The acknowledge rises one clk_core cycle early, which moves only the AHB-Lite response by one hclk cycle, as the interface allows.
+   * - 15 (revision B: 16)
+     - the capture writes during the SRAM hold
+     - Only a shifted running bit at scan exit makes the difference, which no RTL simulation has. The scan exit run of the routed netlist counts every SRAM write from the shift on (``make sim-scan-exit LEVEL=dpd_h3``, no write).
+   * - 26 (new)
+     - the read data register also loads on an access that ends in an ERROR response
+     - ``ahb_hrdata`` is defined only at the end of an OKAY read, and the testbench samples it only there. The registers run checks every ERROR response, but no run can see the data of one. The control RTL is revision B's, whose draw did not pick this line.
+   * - 100 (revision B: 101)
+     - layer 2 reads bank A on every cycle
+     - The function is unchanged. The layer's own assertion reports it in the simulator, and with the bank's gate tied open the gating check fails.
+   * - 103 (revision B: 104)
+     - a capture read enables macro 3 whatever the address
+     - The function is unchanged. The gating check catches it as the planted fault ``rtl_capture_read_every_macro``.
+   * - 106 (revision B: 107)
+     - the scale sample register of layer 1 loads on the other phases
+     - ``make prove-scale`` proves at both sizes that the register's enable cannot reach the layer's result.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Revision B's limitations hold for the derivative too: power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes, DRC is judged on a sample of windows, antennas are not checked and one set of RC rules serves every corner. These are new or particular to release 2.1:
+
+- **The padding branches are not counted by coverage.** The branches of the lane and group maps that place an empty slot lie in constant functions, which the coverage tool evaluates while elaborating and does not count. The runs fill every empty slot with non-zero bytes and check the result, and a leak of the empty-slot products planted in a copy of the RTL failed the workload and swap runs, but no coverage figure shows these branches run.
+- **The derivative's workload is padded.** Its power includes about 1.1 mW of read-data toggling from the random padding bytes, so it is pessimistic against a coefficient image with zero padding.
+- **Fewer bumps over the derivative.** The IR analysis lays revision B's 50 um bump grid over a narrower die, which places 8 bumps of each rail on the block against 10. Its drop at SS on VSS is 2.41%, against revision B's 2.07%.
+- **The netlist gating check holds register gates only to their own enables,** so a register gate tied open in a netlist would pass it. The RTL check catches that case.
+- **Margins.** Functional hold at FF is +16.6 ps, and the forwarded clock's scan-shift hold at FF is +24.6 ps in the closure record (revision B: +15.6 ps).
+- **Not run.** Chip-level timing with the derivative's models, and a chip holding both blocks.
+
 Release 2.0
 -----------
 
@@ -11,7 +100,7 @@ What changed and why
 
 - **Interface version 2 in RTL.** CAPTURE.TRIGGER, its own two-flop synchronizer, the start on a strobe rise or the synchronized TRIGGER, its hardware clear and INFO version 2 are ordinary RTL with release 1.2's behaviour. The locked bench is release 1.2's, with its 12 runs, and it passes on the RTL, the synthesized and the routed netlist.
 - **Clock gates.** Release 1.2 spent 28.0 mW of its 134.4 mW on macro clock edges with the chip enable off (run record *Release 1.2's power by class*). Every macro is now clocked through a gate whose enable is its own chip enable, and 18 register groups that load under one enable are gated with ``scan_en`` as test enable, each enable being its group's whole next-state condition. The datapath's operand, weight and accumulator registers and the capture's sample registers load every cycle and stay ungated (review rows 54 to 56).
-- **SRAM hold.** The first layout of the gated RTL failed sign-off gatesim from random starts: at scan exit, shifted enable bits wrote SRAM words on the first clk_core edge. Every SRAM is now held off from the core reset request until ``rst_core`` falls (review row 57). Releases 1.0 to 1.2 have the same enables, so the same write can happen there, though their sign-off runs did not show it.
+- **SRAM hold.** The first layout of the gated RTL failed sign-off gatesim from random starts: at scan exit, shifted enable bits wrote SRAM words on the first clk_core edge. Every SRAM is now held off from the core reset request until ``rst_core`` falls (review row 57). Releases 1.0 to 1.2 have the same enables, and release 1.2's own routed netlist makes the same writes (see the erratum under Release 1.2).
 - **Outline, pins and abstract.** The floorplan holds release 1.1's core height instead of sizing it by area, so the die, pins and abstract are release 1.1's, and the sign-off holds the abstract equal to ``views/1.1/dpd.lef``. The gates are set beside their macros' clock pins or at the centre of their registers, and the clock trees are built through them. The spare groups are placed anew, and none is used.
 - **Port buffers.** Setup repair after the tree removed ``rst_core_n``'s buffer in run 24. The tree stage now buffers again every input port that repair left on logic.
 - **Checks.** The gating check holds each gate to the edges that the workload run implies and is seen to fail on four planted faults. The four-state run checks every gated group after reset and after scan exit, the scan exit run shifts through every gated register and counts SRAM writes, and the closure record times the gate enables as a class of their own.
@@ -81,7 +170,7 @@ These stand at release 2.0, in the sign-off command's words where it gives them.
 - **The SRAM macros are black boxes** in DRC, LVS and the GDS, and "paths that touch fakeram7_64x256, fakeram_256x64 are estimates: the timing views are typical only".
 - **Antennas are not checked** ("the kit has no antenna rules"), **one set of RC rules** serves every corner, and **crossings in scan shift are not searched**.
 - **The proofs of the routed netlist are not complete.** They compare only with scan_en = 0, and the project's own proof runs with control_rule off (glitches on clocks and resets unchecked), so a gate's enable in scan shift is covered by the scan exit and scan shift simulations, not by a proof.
-- **New: the gating check runs on the RTL only,** on the workload run. The sign-off's power on the routed netlist agrees with it (the coefficient clock pins keep exactly release 1.2's enabled share), but no netlist run holds each gate to its window.
+- **New: the gating check ran on the RTL only at this release.** Since release 2.1 it also runs on the routed netlist (``make gating-check-netlist``). On release 2.0's routed netlist, which release 2.1 rebuilds byte for byte, no edge of 354,736 falls outside its window, and a macro clock pin moved onto its gate's clock input is caught. The netlist check holds each register gate's output only to its own latched enable, so a register gate tied open in a netlist would still pass it. Only the RTL check holds the register gates to the run's windows.
 - **New: the macros are not clocked in scan shift.** Their gates are closed there, so scan shift neither writes nor reads them, and the chain test does not reach them, as before.
 - **New: the coefficient read word lost 16.1 ps of setup against release 1.1** (+72.5 ps), and the SLVT share rose from 10.0% to 13.8% of cells. Both are far from their limits.
 - **Margins.** The forwarded clock's scan-shift hold at FF is +15.6 ps in the closure record, and the functional hold at FF is +11.7 ps in sign-off.
@@ -137,6 +226,7 @@ These stand at release 1.2, in the sign-off command's words where it gives them.
 - **Antennas are not checked** ("the kit has no antenna rules"), and **one set of RC rules** serves every corner.
 - **Crossings in scan shift are not searched**, and the crossing check is "structure only: Gray coding, pulse widths and the data's stability are left to the bench".
 - **The proofs of the routed netlists are not complete.** They compare only with scan_en = 0, the project's own proofs run with control_rule off (glitches on clocks and resets unchecked), and release 1.2's own proof goes through the changed RTL's synthesis in two steps (review row 50).
+- **Erratum, found after release: a scan test writes SRAM words.** Run on release 1.2's own routed netlist, revision B's scan exit test found coefficient and capture words written on the first edges after scan exit without a port reset, 34 words from eight shift patterns (``make sim-scan-exit-1.2``, run record *Runs 27 to 29*). The *Campobasso-DPD integration notes* (Erratum of release 1.2) give the words at risk and the software's workaround: after every scan test, load both banks of every layer again and repeat any capture.
 - **New: the used spare flops are on no scan chain.** TRIGGER and its two synchronizer flops keep their scan pins tied, so the chain test does not cover them, and a manufacturing fault in them shows only in function. The bench, the proofs and the four-state run of the netlist cover their logic.
 - **New: the frozen check does not hold M1.** It counts the new V1 vias on M1, though the GDS's M1 shapes are unchanged (review row 46).
 - **New: release 1.2's figures come from its layout read back from DEF,** which times some clock nets a few ps slower than the router's own database did for release 1.1 (review row 49). Release 1.2 is compared with release 1.1 read back the same way.

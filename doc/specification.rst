@@ -637,7 +637,7 @@ Sizes and margins
 Multipliers
 ~~~~~~~~~~~
 
-``HIDDEN`` sets the size. It is planned at 6, accepted from 3 to 6, and fixed at the first synthesis at the value whose cell count comes nearest 81,000. Reducing it to 3 is expected to remove about 40% of the cells. You set it as the top-level parameter ``HIDDEN``, and the RTL elaborates for each value from 3 to 6.
+``HIDDEN`` sets the size. It is planned at 6, accepted from 3 to 6, and fixed at the first synthesis at the value whose cell count comes nearest 81,000. Reducing it to 3 is expected to remove about 40% of the cells. You set it as the top-level parameter ``HIDDEN``, and the RTL elaborates for each value from 3 to 6. Revision B is built at 6. The derivative ``dpd_h3`` is the same RTL at 3, whose top is generated from revision B's with only the module name and the default of ``HIDDEN`` changed, so that every instance path stays the same.
 
 .. list-table::
    :header-rows: 1

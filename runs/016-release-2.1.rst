@@ -120,6 +120,19 @@ The power by class (``runs/power-2.1-dpd_h3.txt``) falls by 18.7 mW: registers b
 
 The first mutation run of the derivative's vectors left a raised ReLU6 threshold alive (activation 2, channel 2, 6,144 raised to 7,168). No run put a layer result just above 6.0 where it reached the output. The invalid case's exponents became 4, 4 and 6 at three channels, and the run now catches it. Three mutants survive, each with its cause and test in the release notes.
 
+Run 29: release
+---------------
+
+Run 29 is ``make release`` on commit 732ffcc in a clean clone, from an empty build folder. It built both levels, the views, the Liberty checks, the closure records and the clock tables, and ran both sign-off configurations with ``--release`` in 29 minutes.
+
+::
+
+    Release: revision B's routed database 81533e56861ba7cdd060b326566019ff equals release 2.0's
+    SIGNOFF PASS dpd: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS dpd_h3: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The lock check found no lock beside the clone and did not apply. Run 28 and a sign-off of revision B in the main checkout compared the lock equal, the latter with 31 checks passed. The derivative's routed database equals run 28's (MD5 d72ef6e222f688c262e0d621c273feca), and every figure of both levels equals the recorded one. CI (``.ci/run``, empty HOME, clean clone) passed on commit 61f1c7e, which differs from the release only in documents and records, in 17.5 minutes, running every check of both levels.
+
 Checks on the routed netlists
 -----------------------------
 

@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26 and of the derivative ``dpd_h3`` (``HIDDEN`` = 3) from run 27, where run 29 also covers revision B. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +276,33 @@ Each row is one run of the flow at full size (``HIDDEN`` = 6). Slack is the wors
      - 0
      - 8,283
      - Revision B
+   * - 27
+     - 85dcb8a (candidate scripts)
+     - three derivative outlines routed, power and IR at TT, SS and FF
+     - +52.2 (A), +44.5 (B), +35.2 (C), flow
+     - 0
+     - +16.8, +17.4, +11.1 (FF), flow
+     - 0
+     - n/a
+     - 4,685 (A)
+     - Three-channel derivative
+   * - 28
+     - 28d5f69
+     - derivative sign-off with ``--record``
+     - +36.9
+     - 0
+     - +16.6 (FF)
+     - 0
+     - 0
+     - 4,685
+     - Three-channel derivative
+   * - 29
+     - 732ffcc
+     - release of both levels, from an empty build folder
+     - +44.3 and +36.9
+     - 0
+     - +11.7 and +16.6 (FF)
+     - 0
+     - 0
+     - 8,283 and 4,685
+     - Three-channel derivative
