@@ -9,9 +9,9 @@ SIGNOFF ?= signoff
 
 all: synth layout
 
-# Level: revision B (dpd) or the three-channel derivative (make LEVEL=dpd_h3)
-# Revision B keeps the build folders of its release, and the derivative builds under
-# build/dpd_h3.
+# Level: revision B (dpd), the three-channel derivative (make LEVEL=dpd_h3) or the
+# 491.52 Msample/s grade (make LEVEL=dpd_491)
+# Revision B keeps the build folders of its release, and the others build under build/LEVEL.
 LEVEL ?= dpd
 ifeq ($(LEVEL),dpd)
 LEVEL_BUILD = build
@@ -19,12 +19,21 @@ LEVEL_HIDDEN = 6
 else ifeq ($(LEVEL),dpd_h3)
 LEVEL_BUILD = build/dpd_h3
 LEVEL_HIDDEN = 3
+else ifeq ($(LEVEL),dpd_491)
+LEVEL_BUILD = build/dpd_491
+LEVEL_HIDDEN = 6
 else
-$(error LEVEL must be dpd or dpd_h3, not $(LEVEL))
+$(error LEVEL must be dpd, dpd_h3 or dpd_491, not $(LEVEL))
 endif
 DESIGN_JSON = $(if $(filter dpd,$(LEVEL)),design.json,design_$(LEVEL).json)
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 LEVEL_DEFINES = +define+DPD_TOP=$(LEVEL) +define+DPD_HIDDEN=$(LEVEL_HIDDEN)
+
+# The grade has functional constraints of its own, for its clock periods; the scan shift
+# mode does not depend on them
+FUNC_SDC = constraints/$(if $(filter dpd_491,$(LEVEL)),dpd_491,dpd)_func.sdc
+SYNTH_SDC = $(FUNC_SDC)
+LAYOUT_SDC = $(FUNC_SDC)
 
 include tools/synth.mk
 include tools/layout.mk

@@ -1,5 +1,6 @@
 // Campobasso-DPD top
 module dpd #(
+  parameter int PIPELINE = 0,
   parameter int HIDDEN = 6
 ) (
   input  logic        clk_core,
@@ -106,7 +107,8 @@ module dpd #(
 
   // Run the network
   dpd_datapath #(
-    .HIDDEN (HIDDEN)
+    .HIDDEN   (HIDDEN),
+    .PIPELINE (PIPELINE)
   ) u_datapath (
     .clk_core           (clk_core_tree),
     .clk_div2           (clk_div2),
@@ -143,7 +145,8 @@ module dpd #(
 
   // Serve the bus
   dpd_control #(
-    .HIDDEN (HIDDEN)
+    .HIDDEN   (HIDDEN),
+    .PIPELINE (PIPELINE)
   ) u_control (
     .hclk               (hclk_tree),
     .rst_hclk           (rst_hclk),

@@ -1,6 +1,7 @@
 // AHB-Lite slave and registers
 module dpd_control #(
-  parameter int HIDDEN = 6
+  parameter int HIDDEN = 6,
+  parameter int PIPELINE = 0
 ) (
   input  logic         hclk,
   input  logic         rst_hclk,
@@ -190,7 +191,7 @@ module dpd_control #(
   always_comb begin
     register_data = 32'd0;
     if (select_info) begin
-      register_data = {16'd0, VERSION, 8'(HIDDEN)};
+      register_data = {8'd0, 8'(PIPELINE), VERSION, 8'(HIDDEN)};
     end
     if (select_status) begin
       register_data = status_word;

@@ -4,7 +4,9 @@ module dpd_conv_layer #(
   parameter int INPUTS = 4,
   parameter int OUTPUTS = 6,
   parameter int INPUT_WIDTH = 16,
-  parameter bit INPUT_SIGNED = 1'b1
+  parameter bit INPUT_SIGNED = 1'b1,
+  parameter int PIPELINE = 0,
+  parameter int START_PHASE = 0
 ) (
   input  logic                               clk_core,
   input  logic                               rst_core,
@@ -102,11 +104,18 @@ module dpd_conv_layer #(
 
   // Copy the phase into the layer
   // The counter at the clock root cannot drive every array in one cycle, so each
-  // layer keeps its own copy, loaded one cycle ahead from the counter.
+  // layer keeps its own copy, loaded one cycle ahead from the counter. A layer that
+  // starts its samples on a later clk_div2 edge counts its own phase 0 from there.
   logic [1:0] layer_phase;
 
-  always_ff @(posedge clk_core) begin
-    layer_phase <= phase + 2'd1;
+  if (START_PHASE == 0) begin : g_phase_aligned
+    always_ff @(posedge clk_core) begin
+      layer_phase <= phase + 2'd1;
+    end
+  end else begin : g_phase_offset
+    always_ff @(posedge clk_core) begin
+      layer_phase <= phase + 2'd1 - 2'(START_PHASE);
+    end
   end
 
   // Coefficient set sequencing
@@ -360,18 +369,44 @@ module dpd_conv_layer #(
     logic [31:0]          base_carry;
     carry_save_t          total;
     logic [31:CARRY_LOW]  carry_register;
+    logic                 first_take;
+    logic                 second_take;
+    logic                 group_preload;
 
-    assign first_sum = FIRST_TAKES[product_phase] ? 32'(product_sum[FIRST]) : 32'd0;
-    assign first_carry = FIRST_TAKES[product_phase] ? 32'({product_carry[FIRST], 5'd0}) : 32'd0;
+    // Decode the takes and the preload a cycle ahead, into each group's own registers
+    // The phase sequence is fixed, so the next cycle's selects are known now, and the
+    // decode and its fanout leave the path into the compressors.
+    if (PIPELINE != 0) begin : g_select_ahead
+      logic first_take_ahead;
+      logic second_take_ahead;
+      logic preload_ahead;
+
+      always_ff @(posedge clk_core) begin
+        first_take_ahead <= FIRST_TAKES[product_phase + 2'd1];
+        second_take_ahead <= SECOND_TAKES[product_phase + 2'd1];
+        preload_ahead <= layer_phase == 2'd1;
+      end
+
+      assign first_take = first_take_ahead;
+      assign second_take = second_take_ahead;
+      assign group_preload = preload_ahead;
+    end else begin : g_select_now
+      assign first_take = FIRST_TAKES[product_phase];
+      assign second_take = SECOND_TAKES[product_phase];
+      assign group_preload = preload;
+    end
+
+    assign first_sum = first_take ? 32'(product_sum[FIRST]) : 32'd0;
+    assign first_carry = first_take ? 32'({product_carry[FIRST], 5'd0}) : 32'd0;
 
     // Preload the transposed form at the first product of a sample.
     // Tap 2 starts from the summed product offsets instead of zero.
     if (TAP == 2) begin : g_start
-      assign base_sum = preload ? OUTPUT_OFFSET : accumulator_sum[g];
-      assign base_carry = preload ? 32'd0 : accumulator_carry[g];
+      assign base_sum = group_preload ? OUTPUT_OFFSET : accumulator_sum[g];
+      assign base_carry = group_preload ? 32'd0 : accumulator_carry[g];
     end else begin : g_chain
-      assign base_sum = preload ? accumulator_sum[g+1] : accumulator_sum[g];
-      assign base_carry = preload ? accumulator_carry[g+1] : accumulator_carry[g];
+      assign base_sum = group_preload ? accumulator_sum[g+1] : accumulator_sum[g];
+      assign base_carry = group_preload ? accumulator_carry[g+1] : accumulator_carry[g];
     end
 
     if (SECOND == FIRST && TAP == 0) begin : g_one_with_bias
@@ -379,7 +414,7 @@ module dpd_conv_layer #(
       carry_save_t level1;
       carry_save_t level2;
 
-      assign offset = preload ? bias_constant[g/3] : 32'd0;
+      assign offset = group_preload ? bias_constant[g/3] : 32'd0;
       assign level1 = add3(first_sum, first_carry, offset);
       assign level2 = add3(level1.sum, level1.carry, base_sum);
       assign total = add3(level2.sum, level2.carry, base_carry);
@@ -397,9 +432,9 @@ module dpd_conv_layer #(
       carry_save_t level2;
       carry_save_t level3;
 
-      assign second_sum = SECOND_TAKES[product_phase] ? 32'(product_sum[SECOND]) : 32'd0;
-      assign second_carry = SECOND_TAKES[product_phase] ? 32'({product_carry[SECOND], 5'd0}) : 32'd0;
-      assign offset = (TAP == 0 && preload) ? bias_constant[g/3] : 32'd0;
+      assign second_sum = second_take ? 32'(product_sum[SECOND]) : 32'd0;
+      assign second_carry = second_take ? 32'({product_carry[SECOND], 5'd0}) : 32'd0;
+      assign offset = (TAP == 0 && group_preload) ? bias_constant[g/3] : 32'd0;
       assign level1a = add3(first_sum, first_carry, second_sum);
       assign level1b = add3(second_carry, offset, base_sum);
       assign level2 = add3(level1a.sum, level1a.carry, level1b.sum);
@@ -418,18 +453,37 @@ module dpd_conv_layer #(
   // Result registers, loaded once per sample after the last product
   // Select the shift from a decoded scale to keep the adder and shift within one cycle
   logic [15:0] scale_select;
+  logic [1:0]  result_phase;
 
   assign scale_select = 16'd1 << scale_result;
+  assign result_phase = 2'd2 + 2'(PIPELINE);
 
   for (genvar o = 0; o < OUTPUTS; o++) begin : g_result
     logic signed [31:0] accumulated;
+    logic signed [31:0] resolved;
     logic [15:0][31:0]  candidates;
     logic [31:0]        shifted;
 
     assign accumulated = accumulator_sum[3*o] + accumulator_carry[3*o];
 
+    // Register the resolved sum and shift it in the next cycle
+    // The carry-propagate add and the shift do not both fit one cycle of the fast grade.
+    if (PIPELINE != 0) begin : g_resolve
+      logic signed [31:0] resolved_sum;
+
+      always_ff @(posedge clk_core) begin
+        if (layer_phase == 2'd2) begin
+          resolved_sum <= accumulated;
+        end
+      end
+
+      assign resolved = resolved_sum;
+    end else begin : g_resolve_now
+      assign resolved = accumulated;
+    end
+
     for (genvar e = 0; e < 16; e++) begin : g_candidate
-      assign candidates[e] = accumulated >>> e;
+      assign candidates[e] = resolved >>> e;
     end
 
     always_comb begin
@@ -440,7 +494,7 @@ module dpd_conv_layer #(
     end
 
     always_ff @(posedge clk_core) begin
-      if (layer_phase == 2'd2) begin
+      if (layer_phase == result_phase) begin
         layer_out[o] <= shifted;
       end
     end

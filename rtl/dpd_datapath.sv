@@ -1,7 +1,8 @@
 // Datapath
 
 module dpd_datapath #(
-  parameter int HIDDEN = 6
+  parameter int HIDDEN = 6,
+  parameter int PIPELINE = 0
 ) (
   input  logic         clk_core,
   input  logic         clk_div2,
@@ -56,14 +57,20 @@ module dpd_datapath #(
     end
   end
 
-  // Valid delay line, six stages before the output port register
-  logic [6:1] valid_delay;
+  // Latency in slots, from the input port register to the neighbour's capture
+  // A pipeline cycle added to each layer costs half a slot, because layers 2 and 3 then
+  // start on the next clk_div2 edge. Layer 3's result still waits for the clk_div4 edge.
+  localparam int LATENCY = 8 + 2 * PIPELINE;
+  localparam int VALID_STAGES = LATENCY - 2;
+
+  // Valid delay line, one stage a slot before the output port register
+  logic [VALID_STAGES:1] valid_delay;
 
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
-      valid_delay <= 6'd0;
+      valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[5:1], input_valid};
+      valid_delay <= {valid_delay[VALID_STAGES-1:1], input_valid};
     end
   end
 
@@ -74,12 +81,20 @@ module dpd_datapath #(
   logic       layer3_start;
   logic       switch_done;
 
-  assign layer1_start = activation_pending && phase == 2'd0 && switch_count == 4'd2;
-  assign layer2_start = activation_pending && phase == 2'd0 && switch_count == 4'd4;
-  assign layer3_start = activation_pending && phase == 2'd0 && switch_count == 4'd6;
-  assign switch_done = activation_pending && phase == 2'd0 && switch_count == 4'd8;
+  // Each layer starts its samples half a slot later for each added pipeline cycle, so
+  // layer L begins its switch (L - 1) times that span after layer 1, on its own phase 0.
+  localparam int LAYER_SPAN = 4 + PIPELINE;
+  localparam logic [3:0] LAYER2_COUNT = 4'(2 + LAYER_SPAN / 2);
+  localparam logic [1:0] LAYER2_PHASE = 2'(2 * (LAYER_SPAN % 2));
+  localparam logic [3:0] LAYER3_COUNT = 4'(2 + LAYER_SPAN);
+  localparam logic [3:0] DONE_COUNT = 4'(4 + LAYER_SPAN);
 
-  // Fix the boundary four slots after the accept, and start layer L in slot accept + 2L
+  assign layer1_start = activation_pending && phase == 2'd0 && switch_count == 4'd2;
+  assign layer2_start = activation_pending && phase == LAYER2_PHASE && switch_count == LAYER2_COUNT;
+  assign layer3_start = activation_pending && phase == 2'd0 && switch_count == LAYER3_COUNT;
+  assign switch_done = activation_pending && phase == 2'd0 && switch_count == DONE_COUNT;
+
+  // Fix the boundary four slots after the accept, and start layer 1 in slot accept + 2
   // The boundary has no reset, because the hclk side may still be taking it under a raised
   // acknowledge when a core reset begins.
   // The boundary loads under one enable, so it has a clock gate whose enable is that
@@ -127,23 +142,27 @@ module dpd_datapath #(
                    (activate || coef_write || coef_read) |-> !activation_pending);
 
   // Network enable after core reset
-  // Output B + 4 of the first activation leaves on edge accept + 15, so the flag rises on
-  // edge accept + 14. Four bits of the slot are enough because they match first at accept + 13.
-  logic [3:0] enable_slot;
-  logic       network_enabled;
+  // Output B + 4 of the first activation leaves on edge accept + LATENCY + 7, so the flag
+  // rises on edge accept + LATENCY + 6 and the compare matches first at accept + LATENCY + 5.
+  // The compare takes enough slot bits that it cannot match earlier (four at eight slots).
+  localparam int ENABLE_OFFSET = LATENCY + 5;
+  localparam int ENABLE_BITS = $clog2(ENABLE_OFFSET + 2);
+
+  logic [ENABLE_BITS-1:0] enable_slot;
+  logic                   network_enabled;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      enable_slot <= 4'd0;
+      enable_slot <= '0;
     end else if (activate && !active_valid) begin
-      enable_slot <= slot[3:0] + 4'd13;
+      enable_slot <= slot[ENABLE_BITS-1:0] + ENABLE_BITS'(ENABLE_OFFSET);
     end
   end
 
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
       network_enabled <= 1'b0;
-    end else if (active_valid && slot[3:0] == enable_slot) begin
+    end else if (active_valid && slot[ENABLE_BITS-1:0] == enable_slot) begin
       network_enabled <= 1'b1;
     end
   end
@@ -177,7 +196,9 @@ module dpd_datapath #(
     .INPUTS       (4),
     .OUTPUTS      (HIDDEN),
     .INPUT_WIDTH  (16),
-    .INPUT_SIGNED (1'b1)
+    .INPUT_SIGNED (1'b1),
+    .PIPELINE     (PIPELINE),
+    .START_PHASE  (0)
   ) u_layer1 (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
@@ -216,7 +237,9 @@ module dpd_datapath #(
     .INPUTS       (HIDDEN),
     .OUTPUTS      (HIDDEN),
     .INPUT_WIDTH  (13),
-    .INPUT_SIGNED (1'b0)
+    .INPUT_SIGNED (1'b0),
+    .PIPELINE     (PIPELINE),
+    .START_PHASE  (LAYER2_PHASE)
   ) u_layer2 (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
@@ -254,7 +277,9 @@ module dpd_datapath #(
     .INPUTS       (HIDDEN),
     .OUTPUTS      (2),
     .INPUT_WIDTH  (13),
-    .INPUT_SIGNED (1'b0)
+    .INPUT_SIGNED (1'b0),
+    .PIPELINE     (PIPELINE),
+    .START_PHASE  (0)
   ) u_layer3 (
     .clk_core     (clk_core),
     .rst_core     (rst_core),
@@ -279,7 +304,7 @@ module dpd_datapath #(
     .clk_div4        (clk_div4),
     .rst_div4        (rst_div4),
     .layer_result    (layer3_result),
-    .result_valid    (valid_delay[6]),
+    .result_valid    (valid_delay[VALID_STAGES]),
     .network_enabled (network_enabled),
     .tx_out_valid    (tx_out_valid),
     .tx_out_data     (tx_out_data)
