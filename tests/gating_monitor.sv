@@ -159,8 +159,8 @@ module gating_monitor;
         $fatal(1, "gating: pin %0d is listed for %s, not %s", g, pin_gates[g], gate_name[g]);
       gate_name[g] = pin_names[g];
     end
-    $display("gating: %0d macro clock pins and %0d register gate outputs of %s", FIRST_REGISTER,
-             GATES - FIRST_REGISTER, PIN_NETLIST);
+    $display("gating: %0d macro clock pins and %0d register gate outputs of %s, held to the windows of the RTL copy",
+             FIRST_REGISTER, GATES - FIRST_REGISTER, PIN_NETLIST);
 `endif
   end
 
@@ -180,12 +180,13 @@ module gating_monitor;
   logic [GATES-1:0] expect_needed;
   logic [GATES-1:0] expect_valid = '0;
 
-  // On the netlist a register gate is held to its own enable instead, below
+  // A register gate passes the edge when its load or scan_en is high
+  // On the netlist the load is read from the RTL copy as well, so each register
+  // gate output of the netlist is held to the window in which the same gate of
+  // the copy passes a pulse, as the macro clock pins are.
   function automatic void expect_register(int g, logic load);
-`ifndef GATING_NETLIST
     expect_open[g] = load | scan_en;
     expect_needed[g] = expect_open[g];
-`endif
   endfunction
 
   // Start a domain once its reset has been seen and every window is known
@@ -362,19 +363,19 @@ module gating_monitor;
   end
 
 `ifdef GATING_NETLIST
-  // Register gates of the netlist
+  // Own enables of the netlist's register gates, shown beside a failure only
   // Each enable (ENA or SE) is latched while the gate's clock is low, as the
-  // cell does, and the value held at the rising edge opens that edge.
+  // cell does, and the value held at the rising edge would open that edge.
+  // The window is the RTL copy's, above: a gate tied open in the netlist opens
+  // on its own enable and fails.
   logic [GATES-1:FIRST_REGISTER] latched;
+  logic [GATES-1:FIRST_REGISTER] own_open;
 
   for (genvar g = FIRST_REGISTER; g < GATES; g++) begin : g_register_enable
     always @(source[g] or enable[g])
       if (source[g] === 1'b0) latched[g] = enable[g];
 
-    always @(posedge source[g]) begin
-      expect_open[g] = latched[g];
-      expect_needed[g] = latched[g];
-    end
+    always @(posedge source[g]) own_open[g] = latched[g];
   end
 
 `endif
@@ -403,6 +404,11 @@ module gating_monitor;
       DIV4: detail = capture_state;
       default: detail = "";
     endcase
+`ifdef GATING_NETLIST
+    if (g >= FIRST_REGISTER)
+      detail = $sformatf("%s%sRTL copy's window %b, netlist gate's own enable %b", detail, detail == "" ? "" : ", ",
+                         expect_open[g], own_open[g]);
+`endif
     $display("[%0.3f ns] gating: %s %s at %s edge %0d%s%s", $realtime, gate_name[g], what,
              domain_name(gate_domain[g]), edges[g], detail == "" ? "" : ", ", detail);
   endfunction

@@ -80,6 +80,19 @@ def trace_back(net, instances, drivers):
     return f"net {net}", buffers, inverted
 
 
+def tied(source, instances):
+    """Return high or low for a source from trace_back that is a constant, else None"""
+    if source.startswith("net "):
+        value = re.fullmatch(r"net 1'[bBhHdD]([01])", source)
+        return None if value is None else ("high" if value.group(1) == "1" else "low")
+    cell = instances[source.rsplit("/", 1)[0]][0]
+    if cell.startswith("TIEHI"):
+        return "high"
+    if cell.startswith("TIELO"):
+        return "low"
+    return None
+
+
 def reference(scope, instance, pin):
     return f"{scope}.\\{instance} .{pin}"
 
@@ -140,6 +153,12 @@ def main():
         if pins is None or not {"CLK", "GCLK", "ENA", "SE"} <= set(pins):
             errors.append(f"no clock gate {gate} with CLK, GCLK, ENA and SE")
             continue
+        # A constant enable is noted here; the monitor holds the output to the RTL copy's window
+        for enable_pin in ("ENA", "SE"):
+            driver, _, _ = trace_back(pins[enable_pin], instances, drivers)
+            constant = tied(driver, instances)
+            if constant is not None:
+                print(f"  note: {gate}/{enable_pin} is tied {constant} ({driver})")
         enable = f"{reference(args.scope, gate, 'ENA')} | {reference(args.scope, gate, 'SE')}"
         rows.append((name, f"{gate}/GCLK", reference(args.scope, gate, "CLK"),
                      reference(args.scope, gate, "GCLK"), enable))
