@@ -41,22 +41,25 @@ gating-fault-run:
 	@echo "sim: gating check caught fault $(GATING_FAULT)"
 
 # Routed netlist check
-# The bench drives the netlist. Macro clock pins are held to the RTL check's
-# windows, taken from an RTL copy of the top (module gating_reference) that the
-# bench's port signals drive in the same run, and register gate outputs to their
-# own latched enables. The netlist's flops start from random values, as in the
+# The bench drives the netlist. Macro clock pins and register gate outputs are
+# held to the RTL check's windows, taken from an RTL copy of the top (module
+# gating_reference) that the bench's port signals drive in the same run, so a
+# gate tied open in the netlist fails. The netlist's flops start from random values, as in the
 # sign-off's gate-level runs, because the divider's phase counter has no reset.
 # From an unknown start clk_div4_out toggles unknown through the power-on reset,
 # and the bench reports divider faults.
 GATING_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 GATING_NETLIST_DIR ?= $(LEVEL_BUILD)/gating-netlist
 GATING_NETLIST_FAULT_DIR ?= $(LEVEL_BUILD)/gating-netlist-fault
+GATING_NETLIST_REGISTER_FAULT_DIR ?= $(LEVEL_BUILD)/gating-netlist-fault-register
 GATING_NETLIST_START ?= random:1
 GATING_NETLIST_MODELS = -nospecify $(filter-out $(SIM_KIT_MODELS),$(SCAN_KIT_MODELS))
 GATING_FAULT_WRAPPER ?= u_datapath.u_layer2.u_bank_b
+GATING_FAULT_REGISTER_GATE ?= u_datapath.u_gate_boundary
 GATING_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
 
-.PHONY: gating-check-netlist gating-check-netlist-fault
+.PHONY: gating-check-netlist gating-check-netlist-fault gating-check-netlist-macro-fault \
+  gating-check-netlist-register-fault
 
 # Run the monitor on a netlist: netlist, folder
 # The RTL list goes into a file list with the top renamed, because the flat
@@ -90,10 +93,13 @@ gating-check-netlist:
 	  || { grep '^gating: fail' $(SIM_DIR)/gating_workload.log; echo "sim: netlist gating check failed"; exit 1; }
 	@grep '^gating: ' $(SIM_DIR)/gating_workload.log
 
+# Both planted netlist faults, each in a folder of its own
+gating-check-netlist-fault: gating-check-netlist-macro-fault gating-check-netlist-register-fault
+
 # Move one macro's clock pin onto its gate's clock input
 # Only that pin may fail, and only on edges outside its window.
-gating-check-netlist-fault: SIM_DIR = $(GATING_NETLIST_FAULT_DIR)
-gating-check-netlist-fault:
+gating-check-netlist-macro-fault: SIM_DIR = $(GATING_NETLIST_FAULT_DIR)
+gating-check-netlist-macro-fault:
 	@test -s $(GATING_NETLIST) || { echo "sim: no netlist $(GATING_NETLIST)"; exit 1; }
 	@mkdir -p $(SIM_DIR)
 	@$(PYTHON) tests/faults/netlist_macro_clock_ungated.py $(GATING_NETLIST) $(SIM_DIR)/fault.v $(GATING_FAULT_WRAPPER)
@@ -107,3 +113,23 @@ gating-check-netlist-fault:
 	  $(SIM_DIR)/gating_workload.log \
 	  || { echo "sim: the fault must fail $(GATING_FAULT_WRAPPER).u_macro alone, on edges outside its window"; exit 1; }
 	@echo "sim: netlist gating check caught fault netlist_macro_clock_ungated"
+
+# Tie one register gate's enable open
+# The bench must pass, and only that gate's output may fail, on edges outside its window.
+gating-check-netlist-register-fault: SIM_DIR = $(GATING_NETLIST_REGISTER_FAULT_DIR)
+gating-check-netlist-register-fault:
+	@test -s $(GATING_NETLIST) || { echo "sim: no netlist $(GATING_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@$(PYTHON) tests/faults/netlist_register_gate_open.py $(GATING_NETLIST) $(SIM_DIR)/fault.v $(GATING_FAULT_REGISTER_GATE)
+	$(call gating_netlist_run,$(SIM_DIR)/fault.v,$(SIM_DIR))
+	@grep -x "BENCH.*" $(SIM_DIR)/gating_workload.log
+	@grep -qx "BENCH PASS" $(SIM_DIR)/gating_workload.log \
+	  || { echo "sim: the netlist with fault netlist_register_gate_open did not pass the bench"; exit 1; }
+	@tail -1 $(SIM_DIR)/gating_workload.log | grep -qx "GATING FAIL" \
+	  || { echo "sim: netlist gating check missed fault netlist_register_gate_open"; exit 1; }
+	@grep '^gating: fail' $(SIM_DIR)/gating_workload.log
+	@test "$$(grep -c '^gating: fail' $(SIM_DIR)/gating_workload.log)" = 1 \
+	  && grep -qE '^gating: fail $(subst .,\.,$(subst [,\[,$(GATING_FAULT_REGISTER_GATE)))\.u_cell/GCLK: [0-9]+ edges outside its window$$' \
+	  $(SIM_DIR)/gating_workload.log \
+	  || { echo "sim: the fault must fail $(GATING_FAULT_REGISTER_GATE).u_cell alone, on edges outside its window"; exit 1; }
+	@echo "sim: netlist gating check caught fault netlist_register_gate_open"

@@ -37,6 +37,35 @@ sim-units:
 	$(call run_poppy,unit_datapath,datapath_tb,-F tests/unit/datapath.f,)
 	$(call run_poppy,unit_control,control_tb,$(SIM_RTL) tests/unit/control_tb.sv,)
 	$(call run_poppy,unit_capture,capture_tb,$(SIM_RTL) tests/unit/capture_tb.sv,)
+	$(call run_poppy,unit_activation_boundary,activation_boundary_tb,$(BOUNDARY_RTL) tests/unit/activation_boundary_tb.sv,)
+	@grep -qx "UNIT PASS" $(SIM_DIR)/unit_activation_boundary.log || { echo "sim: unit_activation_boundary did not pass"; exit 1; }
+
+# ReLU6 boundary bench on copies of the RTL with a planted threshold fault each
+# A fault counts as caught only when both the clamp checks and the rounding checks of
+# output 0 report it, so a crash or a watchdog stop is never taken for a catch.
+BOUNDARY_RTL = rtl/dpd_clk_gate.sv rtl/dpd_sram_64x256.sv rtl/dpd_conv_layer.sv rtl/dpd_activation.sv
+BOUNDARY_FAULT_DIR ?= $(LEVEL_BUILD)/boundary-fault
+BOUNDARY_FAULTS = rtl_relu6_threshold_raised rtl_relu6_threshold_lowered
+
+.PHONY: sim-units-boundary-fault
+
+sim-units-boundary-fault:
+	@for fault in $(BOUNDARY_FAULTS); do \
+	  dir=$(BOUNDARY_FAULT_DIR)/$$fault; \
+	  rm -rf $$dir && mkdir -p $$dir && cp --parents $(BOUNDARY_RTL) $$dir/ \
+	    && patch -s -p1 -d $$dir < tests/faults/$$fault.patch || { echo "sim: fault $$fault does not apply"; exit 1; }; \
+	  echo "sim: fault $$fault"; \
+	  if $(POPPY) sim --threads 1 --build-threads $(SIM_THREADS) --top activation_boundary_tb --seed 1 \
+	    --timescale 1ns/1ps $(SIM_KIT_MODELS) $(SIM_MACRO_MODELS) $(addprefix $$dir/,$(BOUNDARY_RTL)) \
+	    tests/unit/activation_boundary_tb.sv > $$dir/run.log 2>&1; then \
+	    tail -3 $$dir/run.log; echo "sim: boundary bench missed fault $$fault"; exit 1; fi; \
+	  grep -qx "UNIT FAIL" $$dir/run.log && grep -q "^FAIL clamp " $$dir/run.log && grep -qE "^FAIL rounding .*, output 0:" $$dir/run.log \
+	    || { tail -20 $$dir/run.log; echo "sim: boundary bench stopped on $$fault without a failed check"; exit 1; }; \
+	  grep -m 1 "^FAIL clamp " $$dir/run.log; \
+	  grep -m 1 -E "^FAIL rounding .*, output 0:" $$dir/run.log; \
+	  grep -E "^(clamp|rounding): [0-9]+ checks" $$dir/run.log; \
+	  echo "sim: boundary bench caught fault $$fault"; \
+	done
 
 # Run every bench run of design.json on the RTL
 sim-bench:
