@@ -22,12 +22,13 @@ LEVEL_HIDDEN = 3
 else ifeq ($(LEVEL),dpd_491)
 LEVEL_BUILD = build/dpd_491
 LEVEL_HIDDEN = 6
+LEVEL_PIPELINE = 1
 else
 $(error LEVEL must be dpd, dpd_h3 or dpd_491, not $(LEVEL))
 endif
 DESIGN_JSON = $(if $(filter dpd,$(LEVEL)),design.json,design_$(LEVEL).json)
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
-LEVEL_DEFINES = +define+DPD_TOP=$(LEVEL) +define+DPD_HIDDEN=$(LEVEL_HIDDEN)
+LEVEL_DEFINES = +define+DPD_TOP=$(LEVEL) +define+DPD_HIDDEN=$(LEVEL_HIDDEN) $(if $(LEVEL_PIPELINE),+define+DPD_PIPELINE=$(LEVEL_PIPELINE))
 
 # The grade has functional constraints of its own, for its clock periods; the scan shift
 # mode does not depend on them

@@ -1,11 +1,15 @@
 // Four-state reset check
 
-// Level under test: dpd, or the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3
+// Level under test: dpd, the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3,
+// or the grade with +define+DPD_TOP=dpd_491 +define+DPD_PIPELINE=1
 `ifndef DPD_TOP
 `define DPD_TOP dpd
 `endif
 `ifndef DPD_HIDDEN
 `define DPD_HIDDEN 6
+`endif
+`ifndef DPD_PIPELINE
+`define DPD_PIPELINE 0
 `endif
 `timescale 1ns/1ps
 
@@ -24,6 +28,9 @@ module four_state_tb;
   localparam int  OUTPUTS = 6;
   localparam int  READS = 9;
   localparam int  BUS_WAIT_LIMIT = 400;
+
+  // INFO value of the level
+  localparam logic [31:0] INFO_VALUE = {8'd0, 8'(`DPD_PIPELINE), 8'd2, 8'(`DPD_HIDDEN)};
 
   logic        clk_core = 1'b0;
   logic        hclk = 1'b0;
@@ -198,7 +205,7 @@ module four_state_tb;
   } read_t;
 
   read_t reads [READS] = '{
-    '{16'h0000, "INFO", 1'b0, 1'b1, 32'h0000_0200 | `DPD_HIDDEN},
+    '{16'h0000, "INFO", 1'b0, 1'b1, INFO_VALUE},
     '{16'h0004, "STATUS", 1'b0, 1'b1, 32'h0000_0000},
     '{16'h000C, "CAPTURE", 1'b0, 1'b1, 32'h0000_0000},
     '{16'h0008, "COMMAND", 1'b0, 1'b0, 32'h0},

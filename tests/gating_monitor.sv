@@ -235,14 +235,24 @@ module gating_monitor;
   wire        rst_hclk = `GATING_STATE.rst_hclk;
 
   // Place of a core edge in the activation
-  // Layer L takes the activation in the slot B + 2L - 4 (phase 0 edge) and
-  // reads both banks in the 8 core cycles after that edge, up to and
-  // including the edge that makes the new bank its own.
+  // Layer L takes the activation on its own phase 0 edge, 8 + 2 * LAYER_SPAN * (L - 1)
+  // core cycles after the phase 0 edge of slot B - 4, and reads both banks in the
+  // 8 core cycles after that edge, up to and including the edge that makes the new
+  // bank its own. The span is read from the design copy, so that a pipelined level
+  // is held to its own windows.
+  function automatic int switch_start(int layer);
+    return 8 + 2 * `GATING_STATE.u_datapath.LAYER_SPAN * (layer - 1);
+  endfunction
+
   function automatic int switch_position(int layer);
     logic [15:0] start_slot;
-    start_slot = boundary_slot - 16'd4 + 16'(2 * layer);
-    return 4 * int'($signed(slot - start_slot)) + int'(phase);
+    start_slot = boundary_slot - 16'd4 + 16'(switch_start(layer) / 4);
+    return 4 * int'($signed(slot - start_slot)) + int'(phase) - switch_start(layer) % 4;
   endfunction
+
+  initial
+    $display("gating: layers take an activation %0d, %0d and %0d clk_core cycles after phase 0 of slot B - 4",
+             switch_start(1), switch_start(2), switch_start(3));
 
   // Coefficient banks, the boundary and the read word
   // The chip enable is registered once from the layer's read or command,

@@ -1,11 +1,15 @@
 // Scan exit without a port reset
 
-// Level under test: dpd, or the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3
+// Level under test: dpd, the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3,
+// or the grade with +define+DPD_TOP=dpd_491 +define+DPD_PIPELINE=1
 `ifndef DPD_TOP
 `define DPD_TOP dpd
 `endif
 `ifndef DPD_HIDDEN
 `define DPD_HIDDEN 6
+`endif
+`ifndef DPD_PIPELINE
+`define DPD_PIPELINE 0
 `endif
 `timescale 1ns/1ps
 
@@ -22,6 +26,9 @@ module scan_exit_tb;
   localparam int  STATUS_POLLS = 40;
   localparam int  BUS_WAIT_LIMIT = 400;
   localparam int  SHOW_FAILURES = 30;
+
+  // INFO value of the level
+  localparam logic [31:0] INFO_VALUE = {8'd0, 8'(`DPD_PIPELINE), 8'd2, 8'(`DPD_HIDDEN)};
 
   logic               clk_core = 1'b0;
   logic               hclk = 1'b0;
@@ -426,7 +433,8 @@ module scan_exit_tb;
     repeat (3) @(posedge hclk);
     bus_read(16'h0000, "INFO", data, response);
     $display("INFO reads %h, interface version %0d", data, data[15:8]);
-    record(data === (32'h0000_0200 | `DPD_HIDDEN), $sformatf("INFO reads %h, not %h (version 2, HIDDEN %0d)", data, 32'h0000_0200 | `DPD_HIDDEN, `DPD_HIDDEN));
+    record(data === INFO_VALUE, $sformatf("INFO reads %h, not %h (version 2, HIDDEN %0d, PIPELINE %0d)", data, INFO_VALUE,
+                                          `DPD_HIDDEN, `DPD_PIPELINE));
     polls = 0;
     do begin
       bus_read(16'h0004, "STATUS", data, response);
@@ -444,7 +452,7 @@ module scan_exit_tb;
     while (bus_running) begin
       read_expect(16'h0004, "STATUS", 32'd0);
       read_expect(16'h000C, "CAPTURE", 32'd0);
-      read_expect(16'h0000, "INFO", 32'h0000_0200 | `DPD_HIDDEN);
+      read_expect(16'h0000, "INFO", INFO_VALUE);
       bus_read(16'h0008, "COMMAND", data, response);
       bus_read(16'h0010, "SWAP_SLOT", data, response);
       bus_read(16'h0014, "CAPTURE_SLOT", data, response);
