@@ -72,9 +72,10 @@ set_output_delay {*}$hclk_edge -max 1250 $ahb_outputs
 set_output_delay {*}$hclk_edge -min 0 $ahb_outputs
 
 # Scan inputs
-# scan_in reaches only scan-flop SI pins, which scan_en = 0 deselects in this mode. Give it half a clk_core period so that every input still carries a delay.
+# scan_in reaches only scan-flop SI pins, which scan_en = 0 deselects in this mode, so its delay only keeps the input constrained.
+# Give it a quarter of a clk_core period, because the hold delay cells that scan shift needs at the chain heads take about 100 ps of the cycle.
 set core_edge [at_mean_arrival clk_core]
-set_input_delay {*}$core_edge -max 254 [get_ports {scan_in*}]
+set_input_delay {*}$core_edge -max 127 [get_ports {scan_in*}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in*}]
 
 # Asynchronous inputs
