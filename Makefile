@@ -62,6 +62,8 @@ check-cases:
 check-generated:
 	$(PYTHON) rtl/make_dpd_h3.py --check
 	$(PYTHON) tb/make_dpd_h3_tb.py --check
+	$(PYTHON) rtl/make_dpd_491.py --check
+	$(PYTHON) tb/make_dpd_491_tb.py --check
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -115,14 +117,15 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py $(LAYOUT_DIR)/6_final.v
 
-# Everything CI runs, first for revision B, then for the derivative
+# Everything CI runs, for revision B, the derivative and the grade in turn
 # The model, the generated files, the proof and the unit tests do not depend on the level and run once.
 CI_LEVEL = bench gating-check gating-check-fault synth layout check-floorplan spare-list early equivalence \
   equivalence-final sim-scan verify check-vt views check-liberty closure gating-check-netlist gating-check-netlist-fault
 .PHONY: ci-level
-ci: test-model check-cases check-generated prove-scale sim-units
+ci: test-model check-cases check-generated prove-scale sim-units sim-units-boundary-fault
 	$(MAKE) LEVEL=dpd sim-divider sim-bench ci-level
 	$(MAKE) LEVEL=dpd_h3 sim-divider sim-bench ci-level
+	$(MAKE) LEVEL=dpd_491 sim-divider sim-bench ci-level
 
 ci-level: $(CI_LEVEL)
 
@@ -136,16 +139,23 @@ signoff: views check-liberty
 .PHONY: release distclean
 # Revision B's routed database of release 2.0, which a shared change must not move
 RELEASE_2_0_ODB_MD5 = 81533e56861ba7cdd060b326566019ff
+# The derivative's routed database of release 2.1
+RELEASE_2_1_ODB_MD5 = d72ef6e222f688c262e0d621c273feca
 
 release:
 	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "Release: build/ must start empty, run make distclean"; exit 1; fi
 	$(MAKE) LEVEL=dpd synth layout views check-liberty closure clock-table
 	$(MAKE) LEVEL=dpd_h3 synth layout views check-liberty closure clock-table
+	$(MAKE) LEVEL=dpd_491 synth layout views check-liberty closure clock-table
 	@sum=$$(md5sum < build/layout/6_final.odb | cut -d' ' -f1); \
 	if [ "$$sum" = "$(RELEASE_2_0_ODB_MD5)" ]; then echo "Release: revision B's routed database $$sum equals release 2.0's"; \
 	else echo "Release: revision B's routed database $$sum differs from release 2.0's $(RELEASE_2_0_ODB_MD5)"; fi
+	@sum=$$(md5sum < build/dpd_h3/layout/6_final.odb | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_2_1_ODB_MD5)" ]; then echo "Release: dpd_h3's routed database $$sum equals release 2.1's"; \
+	else echo "Release: dpd_h3's routed database $$sum differs from release 2.1's $(RELEASE_2_1_ODB_MD5)"; fi
 	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/dpd_491.toml --release $(SIGNOFF_ARGS)
 
 distclean:
 	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +

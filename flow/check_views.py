@@ -1,5 +1,5 @@
 # Hand-off views check
-"""Usage: check_views.py VIEWS_DIR [--top NAME] [--other NETLIST]"""
+"""Usage: check_views.py VIEWS_DIR [--top NAME] [--other NETLIST ...]"""
 
 import argparse
 import gzip
@@ -112,7 +112,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check a block's hand-off views.")
     parser.add_argument("views", type=Path)
     parser.add_argument("--top", default=TOP, help="block name (default dpd)")
-    parser.add_argument("--other", type=Path, help="another block's netlist that must share no module name")
+    parser.add_argument("--other", type=Path, action="append", default=[],
+                        help="another block's netlist that must share no module name (repeatable)")
     arguments = parser.parse_args()
     views = arguments.views
     TOP = arguments.top
@@ -150,15 +151,15 @@ def main():
         missing = sorted(ports - def_pin_names)
         check(not missing, f"every netlist port has a DEF pin ({len(def_pin_names)} pins; missing {missing[:5]})")
 
-    # Check that a library holding this block and the other has one definition per module name
-    if arguments.other is not None:
-        check(arguments.other.is_file(), f"the other block's netlist {arguments.other} exists")
-        if arguments.other.is_file():
+    # Check that a library holding this block and each other one has one definition per module name
+    for other in arguments.other:
+        check(other.is_file(), f"the other block's netlist {other} exists")
+        if other.is_file():
             ours = module_names(read_text(views / f"{TOP}.v"))
-            theirs = module_names(read_text(arguments.other))
+            theirs = module_names(read_text(other))
             shared = sorted(ours & theirs)
             check(bool(ours) and bool(theirs) and not shared,
-                  f"{TOP}.v shares no module name with {arguments.other.name} "
+                  f"{TOP}.v shares no module name with {other.name} "
                   f"({len(ours)} and {len(theirs)} modules; shared {shared[:5]})")
 
     # The kit has one set of extraction rules, so every corner's SPEF is the same extraction
