@@ -170,7 +170,7 @@ prove-scale:
 	@mkdir -p build/proofs
 	@cp tests/proofs/scale_sample.sby tests/proofs/scale_shadow.sv build/proofs/
 	@cd build/proofs && sed -i 's|\.\./\.\./rtl/|$(CURDIR)/rtl/|; s|^scale_shadow.sv|$(CURDIR)/tests/proofs/scale_shadow.sv|' scale_sample.sby
-	@cd build/proofs && for task in layer1 layer2 layer3 layer1_h3 layer2_h3 layer3_h3; do \
+	@cd build/proofs && for task in layer1 layer2 layer3 layer1_h3 layer2_h3 layer3_h3 layer1_491 layer2_491 layer3_491; do \
 	  sby -f scale_sample.sby $$task > $$task.log 2>&1 && echo "Proof $$task: PASS" \
 	    || { echo "Proof $$task: FAIL, see build/proofs/$$task.log"; exit 1; }; \
 	done

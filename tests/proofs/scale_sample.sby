@@ -5,6 +5,9 @@ layer3
 layer1_h3
 layer2_h3
 layer3_h3
+layer1_491
+layer2_491
+layer3_491
 bad
 during_reset
 
@@ -24,6 +27,9 @@ bad: read_slang --top scale_proof -D SHADOW_BAD dpd_reset_sync.sv dpd_clk_gate.s
 layer1_h3: read_slang --top scale_proof -D LAYER1 -D HIDDEN=3 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
 layer2_h3: read_slang --top scale_proof -D HIDDEN=3 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
 layer3_h3: read_slang --top scale_proof -D LAYER3 -D HIDDEN=3 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
+layer1_491: read_slang --top scale_proof -D LAYER1 -D PIPELINE=1 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
+layer2_491: read_slang --top scale_proof -D PIPELINE=1 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
+layer3_491: read_slang --top scale_proof -D LAYER3 -D PIPELINE=1 dpd_reset_sync.sv dpd_clk_gate.sv dpd_clk_mux.sv dpd_clock_reset.sv dpd_conv_layer.sv scale_shadow.sv
 prep -top scale_proof
 
 [files]

@@ -1,4 +1,8 @@
 // Shadow of the scale registers as mutants 105 and 114 leave them, checked against the layer's own
+// Pipeline cycles added to each layer: none for revision B, one for the grade (-D PIPELINE=1)
+`ifndef PIPELINE
+`define PIPELINE 0
+`endif
 module scale_shadow (
   input logic       clk_core,
   input logic       rst_core,
@@ -26,12 +30,12 @@ module scale_shadow (
     armed <= armed | rst_core;
   end
 
-  // scale_result is read only in phase-2 cycles, by the layer_out registers
+  // scale_result is read only in phase-2 cycles (phase 3 on the grade), by the layer_out registers
   always_comb begin
 `ifdef NO_RESET_GUARD
-    if (armed && layer_phase == 2'd2) begin
+    if (armed && layer_phase == 2'(2 + `PIPELINE)) begin
 `else
-    if (armed && !rst_core && layer_phase == 2'd2) begin
+    if (armed && !rst_core && layer_phase == 2'(2 + `PIPELINE)) begin
 `endif
       assert (result_inverted == scale_result);
       assert (result_always == scale_result);
@@ -81,7 +85,8 @@ module scale_proof #(
     .rst_div4 (rst_div4), .rst_hclk (rst_hclk)
   );
 
-  dpd_conv_layer #(.INPUTS (INPUTS), .OUTPUTS (OUTPUTS), .INPUT_WIDTH (INPUT_WIDTH), .INPUT_SIGNED (INPUT_SIGNED)) u_layer (
+  dpd_conv_layer #(.INPUTS (INPUTS), .OUTPUTS (OUTPUTS), .INPUT_WIDTH (INPUT_WIDTH), .INPUT_SIGNED (INPUT_SIGNED),
+    .PIPELINE (`PIPELINE)) u_layer (
     .clk_core (clk), .rst_core (rst_core), .phase (phase), .scan_mode (scan_mode), .layer_in (layer_in),
     .layer_out (layer_out), .switch_start (switch_start), .switch_bank (switch_bank), .switch_set (switch_set),
     .coef_write (1'b0), .coef_read (1'b0), .coef_bank (1'b0), .coef_word (6'd0), .coef_wdata (256'd0),
