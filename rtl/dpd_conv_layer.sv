@@ -13,6 +13,7 @@ module dpd_conv_layer #(
   input  logic                               sram_hold,
   input  logic [1:0]                         phase,
   input  logic                               scan_mode,
+  input  logic                               scan_en,
   input  logic [INPUTS-1:0][INPUT_WIDTH-1:0] layer_in,
   output logic [OUTPUTS-1:0][31:0]           layer_out,
   input  logic                               switch_start,
@@ -273,6 +274,41 @@ module dpd_conv_layer #(
     end
   end
 
+  // Clocks of the once-per-sample registers
+  // The fast grade gates the bias constants, resolved sums and results, which load in one
+  // phase of four. Each gate's enable is its group's load, since these registers have no
+  // reset, and scan_en opens it in scan shift. Revision B clocks them directly.
+  logic bias_clk;
+  logic resolved_clk;
+  logic result_clk;
+
+  if (PIPELINE != 0) begin : g_sample_gates
+    dpd_clk_gate u_gate_bias (
+      .clk         (clk_core),
+      .enable      (layer_phase == 2'd0),
+      .test_enable (scan_en),
+      .gated_clk   (bias_clk)
+    );
+
+    dpd_clk_gate u_gate_resolved (
+      .clk         (clk_core),
+      .enable      (layer_phase == 2'd2),
+      .test_enable (scan_en),
+      .gated_clk   (resolved_clk)
+    );
+
+    dpd_clk_gate u_gate_result (
+      .clk         (clk_core),
+      .enable      (layer_phase == 2'd3),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+  end else begin : g_sample_clocks
+    assign bias_clk = clk_core;
+    assign resolved_clk = clk_core;
+    assign result_clk = clk_core;
+  end
+
   // Biases and scale of the next sample
   logic [OUTPUTS-1:0][15:0] bias_stream;
   logic [3:0]               scale_stream;
@@ -294,7 +330,7 @@ module dpd_conv_layer #(
     assign bias_extended = {{15{bias_stream[o][15]}}, bias_stream[o], 1'b1};
     assign bias_rounded = (bias_extended <<< scale_stream) >>> 1;
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge bias_clk) begin
       if (layer_phase == 2'd0) begin
         bias_constant[o] <= bias_rounded;
       end
@@ -471,7 +507,7 @@ module dpd_conv_layer #(
     if (PIPELINE != 0) begin : g_resolve
       logic signed [31:0] resolved_sum;
 
-      always_ff @(posedge clk_core) begin
+      always_ff @(posedge resolved_clk) begin
         if (layer_phase == 2'd2) begin
           resolved_sum <= accumulated;
         end
@@ -493,7 +529,7 @@ module dpd_conv_layer #(
       end
     end
 
-    always_ff @(posedge clk_core) begin
+    always_ff @(posedge result_clk) begin
       if (layer_phase == result_phase) begin
         layer_out[o] <= shifted;
       end

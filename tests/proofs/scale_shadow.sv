@@ -87,7 +87,7 @@ module scale_proof #(
 
   dpd_conv_layer #(.INPUTS (INPUTS), .OUTPUTS (OUTPUTS), .INPUT_WIDTH (INPUT_WIDTH), .INPUT_SIGNED (INPUT_SIGNED),
     .PIPELINE (`PIPELINE)) u_layer (
-    .clk_core (clk), .rst_core (rst_core), .phase (phase), .scan_mode (scan_mode), .layer_in (layer_in),
+    .clk_core (clk), .rst_core (rst_core), .phase (phase), .scan_mode (scan_mode), .scan_en (scan_mode), .layer_in (layer_in),
     .layer_out (layer_out), .switch_start (switch_start), .switch_bank (switch_bank), .switch_set (switch_set),
     .coef_write (1'b0), .coef_read (1'b0), .coef_bank (1'b0), .coef_word (6'd0), .coef_wdata (256'd0),
     .bank_a_rdata (bank_a_rdata), .bank_b_rdata (bank_b_rdata)

@@ -8,6 +8,7 @@ module activation_boundary_tb;
   parameter int OUTPUTS = 6;
   parameter int INPUT_WIDTH = 16;
   parameter bit INPUT_SIGNED = 1'b1;
+  parameter int PIPELINE = 0;
   parameter int HOLD_SAMPLES = 10;
   parameter int CHECK_SAMPLES = 3;
 
@@ -19,6 +20,7 @@ module activation_boundary_tb;
   wire                                sram_hold = rst_core;
   logic [1:0]                         phase = 2'd0;
   logic                               scan_mode = 1'b0;
+  logic                               scan_en = 1'b0;
   logic [INPUTS-1:0][INPUT_WIDTH-1:0] layer_in = '0;
   logic [OUTPUTS-1:0][31:0]           layer_out;
   logic                               switch_start = 1'b0;
@@ -39,7 +41,8 @@ module activation_boundary_tb;
     .INPUTS       (INPUTS),
     .OUTPUTS      (OUTPUTS),
     .INPUT_WIDTH  (INPUT_WIDTH),
-    .INPUT_SIGNED (INPUT_SIGNED)
+    .INPUT_SIGNED (INPUT_SIGNED),
+    .PIPELINE     (PIPELINE)
   ) u_layer (.*);
 
   dpd_activation #(.CHANNELS(OUTPUTS)) u_activation (

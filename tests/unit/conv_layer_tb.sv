@@ -15,6 +15,7 @@ module conv_layer_tb;
   wire                                sram_hold = rst_core;
   logic [1:0]                         phase = 2'd0;
   logic                               scan_mode = 1'b0;
+  logic                               scan_en = 1'b0;
   logic [INPUTS-1:0][INPUT_WIDTH-1:0] layer_in = '0;
   logic [OUTPUTS-1:0][31:0]           layer_out;
   logic                               switch_start = 1'b0;
