@@ -7,8 +7,20 @@ module gating_monitor;
   localparam int CAPTURE_GATES = 16;
   localparam int FIRST_CAPTURE = BANK_GATES;
   localparam int FIRST_REGISTER = FIRST_CAPTURE + CAPTURE_GATES;
-  localparam int GATES = FIRST_REGISTER + 18;
   localparam int SHOW_LIMIT = 3;
+
+  // Pipeline of the level under test
+  // The pipelined grade gates each layer's once-per-sample registers, nine gates
+  // that the other levels lack. The design's own parameter is compared with this
+  // at the start of the run.
+`ifdef DPD_PIPELINE
+  localparam int PIPELINE = `DPD_PIPELINE;
+`else
+  localparam int PIPELINE = 0;
+`endif
+  localparam int FIRST_SAMPLE_GATE = FIRST_REGISTER + 18;
+  localparam int SAMPLE_GATES = PIPELINE != 0 ? 9 : 0;
+  localparam int GATES = FIRST_SAMPLE_GATE + SAMPLE_GATES;
 
   // Register gates
   localparam int ADDRESS_GATE = FIRST_REGISTER;
@@ -22,6 +34,10 @@ module gating_monitor;
   localparam int DATA_GATE = FIRST_REGISTER + 15;
   localparam int BOUNDARY_GATE = FIRST_REGISTER + 16;
   localparam int CORE_RDATA_GATE = FIRST_REGISTER + 17;
+
+  // Sample register gates of each layer, with the layer phase that loads them
+  localparam string SAMPLE_GATE_NAMES [3] = '{"u_gate_bias", "u_gate_resolved", "u_gate_result"};
+  localparam logic [1:0] SAMPLE_LOAD_PHASES [3] = '{2'd0, 2'd2, 2'd3};
 
   typedef enum int {CORE, DIV4, BUS} domain_t;
 
@@ -114,6 +130,18 @@ module gating_monitor;
   `GATE_PINS(BOUNDARY_GATE, dpd_tb.dut.u_datapath.u_gate_boundary)
   `GATE_PINS(CORE_RDATA_GATE, dpd_tb.dut.u_datapath.u_gate_rdata)
 
+  if (PIPELINE != 0) begin : g_sample_pins
+    `GATE_PINS(FIRST_SAMPLE_GATE, dpd_tb.dut.u_datapath.u_layer1.g_sample_gates.u_gate_bias)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 1, dpd_tb.dut.u_datapath.u_layer1.g_sample_gates.u_gate_resolved)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 2, dpd_tb.dut.u_datapath.u_layer1.g_sample_gates.u_gate_result)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 3, dpd_tb.dut.u_datapath.u_layer2.g_sample_gates.u_gate_bias)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 4, dpd_tb.dut.u_datapath.u_layer2.g_sample_gates.u_gate_resolved)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 5, dpd_tb.dut.u_datapath.u_layer2.g_sample_gates.u_gate_result)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 6, dpd_tb.dut.u_datapath.u_layer3.g_sample_gates.u_gate_bias)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 7, dpd_tb.dut.u_datapath.u_layer3.g_sample_gates.u_gate_resolved)
+    `GATE_PINS(FIRST_SAMPLE_GATE + 8, dpd_tb.dut.u_datapath.u_layer3.g_sample_gates.u_gate_result)
+  end
+
   `undef GATE_PINS
 `endif
 
@@ -150,6 +178,18 @@ module gating_monitor;
     for (int g = STATE_GATE; g <= DATA_GATE; g++) gate_domain[g] = DIV4;
     gate_domain[BOUNDARY_GATE] = CORE;
     gate_domain[CORE_RDATA_GATE] = CORE;
+    for (int g = FIRST_SAMPLE_GATE; g < GATES; g++) begin
+      gate_name[g] = $sformatf("u_datapath.u_layer%0d.g_sample_gates.%s", (g - FIRST_SAMPLE_GATE) / 3 + 1,
+                               SAMPLE_GATE_NAMES[(g - FIRST_SAMPLE_GATE) % 3]);
+      gate_domain[g] = CORE;
+    end
+
+    // Stop on a design of another pipeline, whose sample gates this list would miss
+    if (`GATING_STATE.PIPELINE != PIPELINE)
+      $fatal(1, "gating: the design has PIPELINE = %0d, the monitor was built for PIPELINE = %0d",
+             `GATING_STATE.PIPELINE, PIPELINE);
+    $display("gating: PIPELINE = %0d, %0d register gates, %0d of them sample register gates of the layers", PIPELINE,
+             GATES - FIRST_REGISTER, SAMPLE_GATES);
 `ifdef GATING_NETLIST
 
     // Name each gate by its netlist pin once the list is seen to match
@@ -221,6 +261,9 @@ module gating_monitor;
   wire [2:0]  layer_bank = {`GATING_STATE.u_datapath.u_layer3.current_bank,
                             `GATING_STATE.u_datapath.u_layer2.current_bank,
                             `GATING_STATE.u_datapath.u_layer1.current_bank};
+  wire [2:0][1:0] layer_phase = {`GATING_STATE.u_datapath.u_layer3.layer_phase,
+                                 `GATING_STATE.u_datapath.u_layer2.layer_phase,
+                                 `GATING_STATE.u_datapath.u_layer1.layer_phase};
 
   // Capture state
   wire        rst_div4 = `GATING_STATE.rst_div4;
@@ -263,6 +306,7 @@ module gating_monitor;
   logic                  switch_bank;
   bit                    core_checking = 0;
   int                    core_reset_edges = 0;
+  int                    phase_loaded_edges = -1;
   string                 core_state;
 
   always @(posedge clk_core) begin
@@ -277,6 +321,8 @@ module gating_monitor;
     end
     expect_register(BOUNDARY_GATE, `GATING_STATE.u_datapath.boundary_load);
     expect_register(CORE_RDATA_GATE, `GATING_STATE.u_datapath.read_returning);
+    for (int g = FIRST_SAMPLE_GATE; g < GATES; g++)
+      expect_register(g, layer_phase[(g - FIRST_SAMPLE_GATE) / 3] == SAMPLE_LOAD_PHASES[(g - FIRST_SAMPLE_GATE) % 3]);
 
     // Register the demand for the next edge
     for (int layer = 1; layer <= 3; layer++)
@@ -308,6 +354,20 @@ module gating_monitor;
       $display("[%0.3f ns] gating: checking the clk_core gates", $realtime);
     end
     mark_domain(CORE, core_checking);
+`ifdef GATING_NETLIST
+
+    // Hold the sample gates back until the phase counters agree
+    // The netlist's phase counter and the copy's run from different random values
+    // until the phase load of the power-on reset, and the layers copy the phase one
+    // edge after it. The sample gates open on the layer phase even in reset, so
+    // they are held to the copy's windows from the second edge after that load.
+    if (phase_loaded_edges >= 0) phase_loaded_edges++;
+    else if (`GATING_STATE.u_clock_reset.phase_load === 1'b1) phase_loaded_edges = 0;
+    if (SAMPLE_GATES > 0 && phase_loaded_edges == 2)
+      $display("[%0.3f ns] gating: checking the sample register gates, two edges after the phase load", $realtime);
+    if (phase_loaded_edges < 2)
+      for (int g = FIRST_SAMPLE_GATE; g < GATES; g++) expect_valid[g] = 1'b0;
+`endif
   end
 
   // Capture macros and capture registers
@@ -474,17 +534,21 @@ module gating_monitor;
     int total_outside;
     int total_missed;
     int total_unknown;
+    int name_width;
     failures = 0;
     total_edges = 0;
     total_seen = 0;
     total_outside = 0;
     total_missed = 0;
     total_unknown = 0;
-    $display("gating: %s %s %7s %7s %7s %7s %7s %8s", pad("gate", 46), pad("clock", 8), "edges", "seen", "allowed",
-             "outside", "missed", "blocked");
+    name_width = 46;
     for (int g = 0; g < GATES; g++)
-      $display("gating: %s %s %7d %7d %7d %7d %7d %7.2f%%", pad(gate_name[g], 46), pad(domain_name(gate_domain[g]), 8),
-               edges[g], seen[g], allowed[g], outside[g], missed[g],
+      if (gate_name[g].len() > name_width) name_width = gate_name[g].len();
+    $display("gating: %s %s %7s %7s %7s %7s %7s %8s", pad("gate", name_width), pad("clock", 8), "edges", "seen",
+             "allowed", "outside", "missed", "blocked");
+    for (int g = 0; g < GATES; g++)
+      $display("gating: %s %s %7d %7d %7d %7d %7d %7.2f%%", pad(gate_name[g], name_width),
+               pad(domain_name(gate_domain[g]), 8), edges[g], seen[g], allowed[g], outside[g], missed[g],
                edges[g] == 0 ? 0.0 : 100.0 * (edges[g] - seen[g]) / edges[g]);
     for (int g = 0; g < GATES; g++) begin
       total_edges += edges[g];

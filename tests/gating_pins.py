@@ -23,6 +23,9 @@ REGISTER_GATES = [
     "u_datapath.u_gate_boundary",
     "u_datapath.u_gate_rdata",
 ]
+# The pipelined grade adds three gates to each layer, after the others
+SAMPLE_GATES = [f"u_datapath.u_layer{layer}.g_sample_gates.{gate}" for layer in (1, 2, 3)
+                for gate in ("u_gate_bias", "u_gate_resolved", "u_gate_result")]
 DIVIDER_GATES = ["u_clock_reset.u_div2_gate", "u_clock_reset.u_div4_gate"]
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
@@ -102,8 +105,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="flat routed netlist")
     parser.add_argument("--out", required=True, help="SystemVerilog include to write")
     parser.add_argument("--scope", default="dpd_tb.dut", help="hierarchical name of the netlist in the bench")
+    parser.add_argument("--pipeline", type=int, required=True, help="PIPELINE parameter of the level")
     args = parser.parse_args()
     errors = []
+    register_gates = REGISTER_GATES + (SAMPLE_GATES if args.pipeline != 0 else [])
 
     # Read the netlist
     top, instances, drivers = read_netlist(args.netlist)
@@ -114,7 +119,7 @@ def main():
 
     # Account for every gate and macro of the netlist
     listed = {f"{wrapper}.u_clock_gate.u_cell" for wrapper in MACRO_WRAPPERS}
-    listed |= {f"{gate}.u_cell" for gate in REGISTER_GATES + DIVIDER_GATES}
+    listed |= {f"{gate}.u_cell" for gate in register_gates + DIVIDER_GATES}
     for name in sorted(set(gates) - listed):
         errors.append(f"clock gate {name} is not listed")
     for name in sorted(listed - set(gates)):
@@ -147,7 +152,7 @@ def main():
                      reference(args.scope, macro, pin), None))
 
     # Take each register gate's output and enables
-    for name in REGISTER_GATES:
+    for name in register_gates:
         gate = f"{name}.u_cell"
         pins = gates.get(gate)
         if pins is None or not {"CLK", "GCLK", "ENA", "SE"} <= set(pins):
@@ -162,7 +167,7 @@ def main():
         enable = f"{reference(args.scope, gate, 'ENA')} | {reference(args.scope, gate, 'SE')}"
         rows.append((name, f"{gate}/GCLK", reference(args.scope, gate, "CLK"),
                      reference(args.scope, gate, "GCLK"), enable))
-    print(f"gating pins: {len(MACRO_WRAPPERS)} macro clock pins, {len(REGISTER_GATES)} register gate outputs, "
+    print(f"gating pins: {len(MACRO_WRAPPERS)} macro clock pins, {len(register_gates)} register gate outputs, "
           f"{len(DIVIDER_GATES)} divider gates left to the divider checks")
 
     if errors:
