@@ -9,13 +9,28 @@ GATING_TOPS = dpd_tb --top gating_monitor
 GATING_FAULTS = rtl_macro_gate_open rtl_bank_gate_open rtl_line_gate_open rtl_capture_read_every_macro
 GATING_FAULT_DIR = $(GATING_DIR)/fault/$(GATING_FAULT)
 
+# Pipeline of the level
+# The monitor and the pin finder list the layers' sample register gates only when
+# it is set, and the monitor stops when the design's parameter differs.
+GATING_PIPELINE = $(or $(LEVEL_PIPELINE),0)
+GATING_DEFINES = +define+DPD_PIPELINE=$(GATING_PIPELINE)
+
+# Sample register gates exist on the pipelined grade alone
+# A fault listed with a pattern must fail exactly the gates whose names match it.
+ifneq ($(GATING_PIPELINE),0)
+GATING_FAULTS += rtl_result_gate_open
+endif
+GATING_FAULT_GATES_rtl_result_gate_open = u_datapath\.u_layer[123]\.g_sample_gates\.u_gate_result
+
 .PHONY: gating-check gating-check-fault gating-fault-run
 
 gating-check: SIM_DIR = $(GATING_DIR)
 gating-fault-run: SIM_DIR = $(GATING_FAULT_DIR)
+gating-fault-run: GATING_FAULT_GATES = $(GATING_FAULT_GATES_$(GATING_FAULT))
 
 gating-check:
-	$(call run_poppy,gating_workload,$(GATING_TOPS),$(SIM_RTL) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
+	$(call run_poppy,gating_workload,$(GATING_TOPS),$(GATING_DEFINES) $(SIM_RTL) $(SIM_BENCH) $(GATING_MONITOR),\
+	  +test=workload)
 	@grep -qx "BENCH PASS" $(GATING_DIR)/gating_workload.log || { echo "sim: gating workload did not pass the bench"; exit 1; }
 	@tail -1 $(GATING_DIR)/gating_workload.log | grep -qx "GATING PASS" \
 	  || { grep '^gating: fail' $(GATING_DIR)/gating_workload.log; echo "sim: gating check failed"; exit 1; }
@@ -26,6 +41,16 @@ gating-check-fault:
 	  $(MAKE) --no-print-directory gating-fault-run GATING_FAULT=$$fault || exit 1; \
 	done
 
+# Check the gates that a fault fails against the fault's pattern: log
+# The bench must pass, every failing gate must match and every matching gate must fail.
+define gating_fault_gates
+grep -qx "BENCH PASS" $(1) || { echo "sim: the bench did not pass fault $(GATING_FAULT)"; exit 1; }; \
+	  expected=$$(sed -nE 's/^gating: ($(GATING_FAULT_GATES)) .*/\1/p' $(1) | sort -u); \
+	  failed=$$(sed -nE 's/^gating: fail ([^:]+):.*/\1/p' $(1) | sort -u); \
+	  test -n "$$expected" && test "$$expected" = "$$failed" \
+	    || { echo "sim: fault $(GATING_FAULT) must fail exactly the gates matching $(GATING_FAULT_GATES)"; exit 1; }
+endef
+
 # Patch a copy of the RTL and leave the work tree alone
 gating-fault-run:
 	@rm -rf $(GATING_FAULT_DIR)
@@ -33,11 +58,13 @@ gating-fault-run:
 	@cp --parents $(SIM_RTL) $(GATING_FAULT_DIR)/
 	@patch -s -p1 -d $(GATING_FAULT_DIR) < tests/faults/$(GATING_FAULT).patch
 	@echo "sim: fault $(GATING_FAULT)"
-	$(call run_poppy,gating_workload,$(GATING_TOPS),$(addprefix $(GATING_FAULT_DIR)/,$(SIM_RTL)) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
+	$(call run_poppy,gating_workload,$(GATING_TOPS),$(GATING_DEFINES) \
+	  $(addprefix $(GATING_FAULT_DIR)/,$(SIM_RTL)) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
 	@grep -x "BENCH.*" $(GATING_FAULT_DIR)/gating_workload.log
 	@tail -1 $(GATING_FAULT_DIR)/gating_workload.log | grep -qx "GATING FAIL" \
 	  || { echo "sim: gating check missed fault $(GATING_FAULT)"; exit 1; }
 	@grep '^gating: fail' $(GATING_FAULT_DIR)/gating_workload.log
+	$(if $(GATING_FAULT_GATES),@$(call gating_fault_gates,$(GATING_FAULT_DIR)/gating_workload.log))
 	@echo "sim: gating check caught fault $(GATING_FAULT)"
 
 # Routed netlist check
@@ -71,7 +98,8 @@ define gating_netlist_run
 	  $(2)/gating_workload.log
 	@sed -E 's/(_ASAP7_75t_)S?L\b/\1R/g' $(1) > $(2)/netlist_rvt.v
 	@echo "sim: $(1) with $$(grep -cE '_ASAP7_75t_S?L\b' $(1)) LVT and SLVT cells named by RVT models"
-	@$(PYTHON) tests/gating_pins.py --netlist $(2)/netlist_rvt.v --out $(2)/gating_pins.svh > $(2)/pins.log \
+	@$(PYTHON) tests/gating_pins.py --netlist $(2)/netlist_rvt.v --out $(2)/gating_pins.svh --pipeline $(GATING_PIPELINE) \
+	  > $(2)/pins.log \
 	  || { cat $(2)/pins.log; echo "sim: no pin list for $(1)"; exit 1; }
 	@grep -E '^gating pins|note:' $(2)/pins.log
 	@for file in $(SIM_RTL); do \
@@ -81,7 +109,7 @@ define gating_netlist_run
 	done > $(2)/reference.f
 	@test -s $(2)/gating_reference.sv || { echo "sim: no file of $(DESIGN_JSON) holds module $(GATING_TOP)"; exit 1; }
 	@echo $(2)/gating_reference.sv >> $(2)/reference.f
-	$(call run_poppy,gating_workload,$(GATING_TOPS),+define+GATING_NETLIST -initreg $(GATING_NETLIST_START) \
+	$(call run_poppy,gating_workload,$(GATING_TOPS),+define+GATING_NETLIST $(GATING_DEFINES) -initreg $(GATING_NETLIST_START) \
 	  $(GATING_NETLIST_MODELS) $(2)/netlist_rvt.v -f $(2)/reference.f -I $(2) $(SIM_BENCH) $(GATING_MONITOR),+test=workload)
 endef
 

@@ -39,6 +39,8 @@ sim-units:
 	$(call run_poppy,unit_capture,capture_tb,$(SIM_RTL) tests/unit/capture_tb.sv,)
 	$(call run_poppy,unit_activation_boundary,activation_boundary_tb,$(BOUNDARY_RTL) tests/unit/activation_boundary_tb.sv,)
 	@grep -qx "UNIT PASS" $(SIM_DIR)/unit_activation_boundary.log || { echo "sim: unit_activation_boundary did not pass"; exit 1; }
+	$(call run_poppy,unit_activation_boundary_491,activation_boundary_tb,-G PIPELINE=1 $(BOUNDARY_RTL) tests/unit/activation_boundary_tb.sv,)
+	@grep -qx "UNIT PASS" $(SIM_DIR)/unit_activation_boundary_491.log || { echo "sim: unit_activation_boundary_491 did not pass"; exit 1; }
 
 # ReLU6 boundary bench on copies of the RTL with a planted threshold fault each
 # A fault counts as caught only when both the clamp checks and the rounding checks of
