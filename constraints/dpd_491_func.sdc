@@ -89,8 +89,10 @@ set_max_delay -ignore_clock_latency -from [get_ports slot_strobe] 2034.505
 set_false_path -hold -from [get_ports slot_strobe]
 
 # Crossings between hclk and the core clocks
-# Commands reach clk_core through a two-flop synchronizer on the request, and the line buffer and command fields are held until the acknowledge returns. Bound the paths to one clk_core period so the held words settle before the synchronized request is used.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core] 508.626
+# Commands reach clk_core through a two-flop synchronizer on the request, and the line buffer and command fields are held until the acknowledge returns.
+# The fields are first taken on the clk_core edge after the synchronized request rises, at least two clk_core periods after the hclk edge that launched request and fields together, so bound the paths to two periods.
+# The request itself only enters the synchronizer, whose release the bound delays by at most one more cycle.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core] 1017.253
 # The acknowledge and the command result return to hclk the same way, the result held while the acknowledge is high, so bound them to one hclk period
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk] 2500
 # The capture arm and capture reads reach clk_div4 through synchronizers with their address held, so bound them to one clk_div4 period

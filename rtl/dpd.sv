@@ -46,6 +46,8 @@ module dpd #(
   logic         rst_div2;
   logic         rst_div4;
   logic         rst_hclk;
+  logic         core_reset_async;
+  logic         core_reset_next;
   logic         capture_trigger;
 
   logic         command_request;
@@ -100,7 +102,9 @@ module dpd #(
     .sram_hold     (sram_hold),
     .rst_div2      (rst_div2),
     .rst_div4      (rst_div4),
-    .rst_hclk      (rst_hclk)
+    .rst_hclk      (rst_hclk),
+    .core_reset_async (core_reset_async),
+    .core_reset_next  (core_reset_next)
   );
 
   assign clk_div4_out = clk_div4;
@@ -209,10 +213,15 @@ module dpd #(
   );
 
   // Record the streams
-  dpd_capture u_capture (
-    .clk_div4        (clk_div4),
-    .rst_div4        (rst_div4),
-    .sram_hold       (sram_hold),
+  dpd_capture #(
+    .PIPELINE (PIPELINE)
+  ) u_capture (
+    .clk_core         (clk_core_tree),
+    .clk_div4         (clk_div4),
+    .rst_div4         (rst_div4),
+    .sram_hold        (sram_hold),
+    .core_reset_async (core_reset_async),
+    .core_reset_next  (core_reset_next),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
     .fb_in_valid     (fb_in_valid),

@@ -1,8 +1,13 @@
 // Output and feedback capture
-module dpd_capture (
+module dpd_capture #(
+  parameter int PIPELINE = 0
+) (
+  input  logic        clk_core,
   input  logic        clk_div4,
   input  logic        rst_div4,
   input  logic        sram_hold,
+  input  logic        core_reset_async,
+  input  logic        core_reset_next,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        fb_in_valid,
@@ -48,7 +53,6 @@ module dpd_capture (
   logic              read_issued;
   logic              read_feedback;
   logic [11:0]       read_pair;
-  logic [7:0]        macro_address;
   logic [63:0]       output_rd [MACROS];
   logic [63:0]       feedback_rd [MACROS];
   logic [63:0]       read_word;
@@ -140,8 +144,43 @@ module dpd_capture (
     end
   end
 
+  // Hold each capture corner's macros in the core reset
+  // The fast grade takes the hold from a copy of the reset request in each corner, since the
+  // shared hold reaches the far corners' address and enable pins with no margin in one
+  // clk_core period. Each copy is a non-scan flop set at once by the asynchronous core reset
+  // and loaded from the same next-reset term as rst_core, so it holds the macros exactly while
+  // sram_hold does, the first edge after scan exit included, and keeps no shifted bit.
+  logic output_hold;
+  logic feedback_hold;
+
+  if (PIPELINE != 0) begin : g_hold_copies
+    logic output_copy;
+    logic feedback_copy;
+
+    always_ff @(posedge clk_core or posedge core_reset_async) begin
+      if (core_reset_async) begin
+        output_copy <= 1'b1;
+        feedback_copy <= 1'b1;
+      end else begin
+        output_copy <= core_reset_next;
+        feedback_copy <= core_reset_next;
+      end
+    end
+
+    assign output_hold = output_copy;
+    assign feedback_hold = feedback_copy;
+  end else begin : g_hold_shared
+    assign output_hold = sram_hold;
+    assign feedback_hold = sram_hold;
+  end
+
   // Write no word in reset, when the running bit may still hold a shifted value
-  assign write_now = ~sram_hold & capture_running & count[0];
+  logic write_output;
+  logic write_feedback;
+
+  assign write_output = ~output_hold & capture_running & count[0];
+  assign write_feedback = ~feedback_hold & capture_running & count[0];
+  assign write_now = write_output;
 
   // Serve read requests
   // A read waits for a cycle without a write and is answered one edge
@@ -189,21 +228,25 @@ module dpd_capture (
   assign read_word = read_feedback ? feedback_rd[read_pair[11:9]] : output_rd[read_pair[11:9]];
 
   // Connect the capture memories
-  assign macro_address = write_now ? count[8:1] : read_pair[8:1];
+  logic [7:0] output_address;
+  logic [7:0] feedback_address;
+
+  assign output_address = write_output ? count[8:1] : read_pair[8:1];
+  assign feedback_address = write_feedback ? count[8:1] : read_pair[8:1];
 
   for (genvar k = 0; k < MACROS; k++) begin : g_macro
     logic write_select;
     logic read_select;
 
-    assign write_select = write_now & (count[11:9] == k);
+    assign write_select = (count[11:9] == k);
     assign read_select = read_start & (read_pair[11:9] == k);
 
     dpd_sram_256x64 u_output (
       .clk        (clk_div4),
       .scan_mode  (scan_mode),
-      .enable     (write_select | (read_select & ~read_feedback)),
-      .write      (write_now),
-      .address    (macro_address),
+      .enable     ((write_output & write_select) | (read_select & ~read_feedback)),
+      .write      (write_output),
+      .address    (output_address),
       .write_data ({output_pair, output_last}),
       .read_data  (output_rd[k])
     );
@@ -211,9 +254,9 @@ module dpd_capture (
     dpd_sram_256x64 u_feedback (
       .clk        (clk_div4),
       .scan_mode  (scan_mode),
-      .enable     (write_select | (read_select & read_feedback)),
-      .write      (write_now),
-      .address    (macro_address),
+      .enable     ((write_feedback & write_select) | (read_select & read_feedback)),
+      .write      (write_feedback),
+      .address    (feedback_address),
       .write_data ({feedback, feedback_last}),
       .read_data  (feedback_rd[k])
     );

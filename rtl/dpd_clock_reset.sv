@@ -16,10 +16,11 @@ module dpd_clock_reset (
   output logic       sram_hold,
   output logic       rst_div2,
   output logic       rst_div4,
-  output logic       rst_hclk
+  output logic       rst_hclk,
+  output logic       core_reset_async,
+  output logic       core_reset_next
 );
 
-  logic core_reset_async;
   logic core_reset_request;
   logic core_reset_last;
   logic phase_load;
@@ -27,7 +28,6 @@ module dpd_clock_reset (
   logic phase_last;
   logic div2_enable;
   logic div4_enable;
-  logic core_reset_next;
   logic hclk_scan_reset;
 
   // Select the scan clock
