@@ -47,7 +47,7 @@ module dpd_491 #(
   logic         rst_div2;
   logic         rst_div4;
   logic         rst_hclk;
-  logic         core_reset_async;
+  logic         core_reset_request;
   logic         core_reset_next;
   logic         capture_trigger;
 
@@ -104,8 +104,8 @@ module dpd_491 #(
     .rst_div2      (rst_div2),
     .rst_div4      (rst_div4),
     .rst_hclk      (rst_hclk),
-    .core_reset_async (core_reset_async),
-    .core_reset_next  (core_reset_next)
+    .core_reset_request (core_reset_request),
+    .core_reset_next    (core_reset_next)
   );
 
   assign clk_div4_out = clk_div4;
@@ -221,7 +221,7 @@ module dpd_491 #(
     .clk_div4         (clk_div4),
     .rst_div4         (rst_div4),
     .sram_hold        (sram_hold),
-    .core_reset_async (core_reset_async),
+    .core_reset_request (core_reset_request),
     .core_reset_next  (core_reset_next),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),

@@ -6,7 +6,7 @@ module dpd_capture #(
   input  logic        clk_div4,
   input  logic        rst_div4,
   input  logic        sram_hold,
-  input  logic        core_reset_async,
+  input  logic        core_reset_request,
   input  logic        core_reset_next,
   input  logic        scan_mode,
   input  logic        scan_en,
@@ -147,9 +147,10 @@ module dpd_capture #(
   // Hold each capture corner's macros in the core reset
   // The fast grade takes the hold from a copy of the reset request in each corner, since the
   // shared hold reaches the far corners' address and enable pins with no margin in one
-  // clk_core period. Each copy is a non-scan flop set at once by the asynchronous core reset
-  // and loaded from the same next-reset term as rst_core, so it holds the macros exactly while
-  // sram_hold does, the first edge after scan exit included, and keeps no shifted bit.
+  // clk_core period. Each copy is a non-scan flop set by the synchronized reset request, which
+  // asserts at once and releases on a clk_core edge, and loaded from the same next-reset term
+  // as rst_core, so it holds the macros exactly while sram_hold does, the first edge after
+  // scan exit included, and keeps no shifted bit.
   logic output_hold;
   logic feedback_hold;
 
@@ -157,8 +158,8 @@ module dpd_capture #(
     logic output_copy;
     logic feedback_copy;
 
-    always_ff @(posedge clk_core or posedge core_reset_async) begin
-      if (core_reset_async) begin
+    always_ff @(posedge clk_core or posedge core_reset_request) begin
+      if (core_reset_request) begin
         output_copy <= 1'b1;
         feedback_copy <= 1'b1;
       end else begin

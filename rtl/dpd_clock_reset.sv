@@ -17,11 +17,11 @@ module dpd_clock_reset (
   output logic       rst_div2,
   output logic       rst_div4,
   output logic       rst_hclk,
-  output logic       core_reset_async,
+  output logic       core_reset_request,
   output logic       core_reset_next
 );
 
-  logic core_reset_request;
+  logic core_reset_async;
   logic core_reset_last;
   logic phase_load;
   logic divided_reset_done;

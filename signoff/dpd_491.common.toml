@@ -54,8 +54,8 @@ input_ns = [0.0, 0.127]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_clock_reset.u_core_reset_sync.reset_out", "u_clock_reset.u_core_reset_sync.stage", "u_capture.g_hold_copies.output_copy", "u_capture.g_hold_copies.feedback_copy"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer on clk_core; the capture corners' hold copies are set by it at once and release from the synchronized request"
+to = ["u_clock_reset.u_core_reset_sync.reset_out", "u_clock_reset.u_core_reset_sync.stage"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"

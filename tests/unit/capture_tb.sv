@@ -35,7 +35,7 @@ module capture_tb;
     .rst_div4        (rst_div4),
     .sram_hold       (rst_div4),
     .clk_core        (1'b0),
-    .core_reset_async (1'b0),
+    .core_reset_request (1'b0),
     .core_reset_next (1'b0),
     .scan_mode       (scan_mode),
     .scan_en         (1'b0),
