@@ -11,6 +11,15 @@ LAYOUT_PICTURE ?= $(PICTURE_FOLDER)/layout_place.png
 # floorplan never touches revision B's inputs
 FLOORPLAN_SCRIPT = $(if $(filter dpd,$(LEVEL)),flow/floorplan.tcl,flow/floorplan_$(patsubst dpd_%,%,$(LEVEL)).tcl)
 FLOORPLAN_TARGETS = $(if $(filter dpd,$(LEVEL)),,--targets flow/floorplan_$(patsubst dpd_%,%,$(LEVEL)).targets)
+
+# The grade draws a third more current through revision B's bumps, so it has a grid of its own
+PDN_SCRIPT = $(if $(filter dpd_491,$(LEVEL)),flow/pdn_491.tcl,flow/pdn.tcl)
+
+# The grade's floorplan builds one of several outlines, named by FLOORPLAN_OUTLINE (empty for the
+# script's own). The name joins the stage's inputs, so that another outline reruns the floorplan.
+FLOORPLAN_OUTLINE ?=
+LAYOUT_SETTINGS_floorplan = $(if $(filter dpd_491,$(LEVEL)),FLOORPLAN_OUTLINE=$(FLOORPLAN_OUTLINE))
+
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
 LAYPNR ?= laypnr
@@ -30,7 +39,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(LAYOUT_DIR) REPAIR_ARG
 LAYOUT_SDC_INPUTS = $(LAYOUT_SDC) /opt/signoff/sdc.tcl
 LAYOUT_INPUTS_floorplan = $(FLOORPLAN_SCRIPT) flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS)
 LAYOUT_INPUTS_pins = flow/pins.tcl $(LAYOUT_DIR)/2_1_floorplan.odb
-LAYOUT_INPUTS_pdn = flow/pdn.tcl $(LAYOUT_DIR)/2_2_pins.odb
+LAYOUT_INPUTS_pdn = $(PDN_SCRIPT) $(LAYOUT_DIR)/2_2_pins.odb
 LAYOUT_INPUTS_scan_swap = flow/scan_swap.tcl $(LAYOUT_DIR)/2_3_pdn.odb
 LAYOUT_INPUTS_place = flow/place.tcl flow/libraries.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS) \
   $(LAYOUT_DIR)/2_4_scan.odb
@@ -49,7 +58,7 @@ layout-picture: $(LAYOUT_PICTURE)
 # Rewrite a stage's md5 list only when an input or the tool changed, so that its date moves only then
 $(LAYOUT_DIR)/%.md5: layout-force
 	@mkdir -p $(@D)
-	@{ md5sum $(LAYOUT_INPUTS_$*) && $(LAYPNR) --version; } > $@.new
+	@{ md5sum $(LAYOUT_INPUTS_$*) && $(if $(LAYOUT_SETTINGS_$*),echo '$(LAYOUT_SETTINGS_$*)' &&) $(LAYPNR) --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Layout: inputs of $* changed"; fi
 
 layout-force:
@@ -72,6 +81,7 @@ define run_laypnr
 	  || { tail -20 $(LAYOUT_LOGS)/$(1).log; echo "Layout: $(1) failed"; exit 1; }
 endef
 
+$(LAYOUT_DIR)/2_1_floorplan.odb: export FLOORPLAN_OUTLINE := $(FLOORPLAN_OUTLINE)
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_DIR)/floorplan.md5
 	$(call run_laypnr,floorplan,$(STAGE_THREADS),$(FLOORPLAN_SCRIPT))
 	@grep -E '^(Floorplan|Macro)' $(LAYOUT_LOGS)/floorplan.log
@@ -81,7 +91,7 @@ $(LAYOUT_DIR)/2_2_pins.odb: $(LAYOUT_DIR)/pins.md5
 	@grep -E '^Pins' $(LAYOUT_LOGS)/pins.log
 
 $(LAYOUT_DIR)/2_3_pdn.odb: $(LAYOUT_DIR)/pdn.md5
-	$(call run_laypnr,pdn,$(STAGE_THREADS))
+	$(call run_laypnr,pdn,$(STAGE_THREADS),$(PDN_SCRIPT))
 
 $(LAYOUT_DIR)/2_4_scan.odb: $(LAYOUT_DIR)/scan_swap.md5
 	$(call run_laypnr,scan_swap,$(STAGE_THREADS))
@@ -186,7 +196,9 @@ LAYOUT_INPUTS_cts = flow/cts.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/3_2_stitc
 LAYOUT_INPUTS_report_clocks = flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/4_cts.odb
 LAYOUT_INPUTS_scan_hold = flow/scan_hold.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_cts.odb
 LAYOUT_INPUTS_route = flow/route.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_2_scan_hold.odb
-LAYOUT_INPUTS_eco = flow/eco.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/5_route.odb
+# The grade follows the hold ECO with a threshold recovery of its own
+ECO_SCRIPTS = $(if $(filter dpd_491,$(LEVEL)),flow/eco_491.tcl flow/eco.tcl,flow/eco.tcl)
+LAYOUT_INPUTS_eco = $(ECO_SCRIPTS) $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/5_route.odb
 LAYOUT_INPUTS_finish = flow/finish.tcl flow/corners.tcl $(LAYOUT_DIR)/5_3_eco.odb
 LAYOUT_INPUTS_gds = flow/gds.py $(LAYOUT_DIR)/6_final.def
 LAYOUT_INPUTS_report_final = flow/report_final.tcl flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) \
@@ -234,8 +246,8 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.md5
 # Lift hold margins on the routed layout with delay cells
 $(LAYOUT_DIR)/5_3_eco.odb: export SCAN_SDC_FILE := $(LAYOUT_SCAN_SDC)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.md5
-	$(call run_laypnr,eco,$(ROUTE_THREADS))
-	@grep -aE '^ECO( (before|after|detailed route)|:)' $(LAYOUT_LOGS)/eco.log
+	$(call run_laypnr,eco,$(ROUTE_THREADS),$(firstword $(ECO_SCRIPTS)))
+	@grep -aE '^(ECO( (before|after|detailed route)|:)|Threshold recovery)' $(LAYOUT_LOGS)/eco.log
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.md5
 	$(call run_laypnr,finish,$(ROUTE_THREADS))
@@ -300,7 +312,7 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
 # Tabulate insertion and skew of the routed trees, one corner a session
-LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,2.1)
+LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_h3,$(LEVEL)),2.1,3.0))
 CLOCK_TABLE ?= runs/clock-table-$(LEVEL_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
@@ -329,12 +341,14 @@ VIEW_LARGE = $(VIEWS_DIR)/$(VIEW_CELL).gds $(VIEWS_DIR)/$(VIEW_CELL)_ss.spef $(V
   $(VIEWS_DIR)/$(VIEW_CELL)_func.sdc $(VIEWS_DIR)/$(VIEW_CELL)_scan_shift.sdc
 LAYOUT_VIEWS = $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEW_MODELS) $(VIEW_LARGE)
 
-# The derivative's flat netlist must share no module name with revision B's
-VIEWS_OTHER_NETLIST = $(if $(filter dpd,$(LEVEL)),,build/layout/views/dpd.v)
+# The derivative's flat netlist must share no module name with revision B's, and the grade's
+# with either
+VIEWS_OTHER_NETLIST = $(if $(filter dpd_h3,$(LEVEL)),build/layout/views/dpd.v) \
+  $(if $(filter dpd_491,$(LEVEL)),build/layout/views/dpd.v build/dpd_h3/layout/views/dpd_h3.v)
 
 .PHONY: views
 views: $(LAYOUT_VIEWS) $(VIEWS_OTHER_NETLIST)
-	$(PYTHON) flow/check_views.py $(VIEWS_DIR) --top $(VIEW_CELL) $(if $(VIEWS_OTHER_NETLIST),--other $(VIEWS_OTHER_NETLIST))
+	$(PYTHON) flow/check_views.py $(VIEWS_DIR) --top $(VIEW_CELL) $(addprefix --other ,$(VIEWS_OTHER_NETLIST))
 
 $(VIEWS_DIR)/$(VIEW_CELL).lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl flow/lef_pin_order.py flow/view_title.py
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
@@ -458,7 +472,7 @@ closure: $(CLOSURE_LAYOUT)
 	  spef=$(LAYOUT_DIR)/6_final_$$([ $$corner = tt ] && echo ss || echo $$corner).spef; \
 	  echo "Closure: $$mode $$corner, log $(CLOSURE_DIR)/$${mode}_$$corner.log"; \
 	  rm -f $(CLOSURE_DIR)/$${mode}_$$corner.tsv; \
-	  $(LAYOUT_ENV) SDC_FILE=constraints/dpd_$$mode.sdc SPEF_FILE=$$spef CORNERS=$$corner CLOSURE_MODE=$$mode \
+	  $(LAYOUT_ENV) SDC_FILE=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo constraints/dpd_$$mode.sdc) SPEF_FILE=$$spef CORNERS=$$corner CLOSURE_MODE=$$mode \
 	    CLOSURE_FILE=$(CLOSURE_DIR)/$${mode}_$$corner.tsv \
 	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/closure_report.tcl > $(CLOSURE_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -5 $(CLOSURE_DIR)/$${mode}_$$corner.log; echo "Closure: $$mode $$corner session failed"; status=1; }; \
@@ -476,7 +490,7 @@ spare-list: $(LAYOUT_DIR)/6_final.odb flow/spare_report.tcl flow/spare_list.py f
 	@mkdir -p $(SPARE_DIR)
 	@for mode in func scan_shift; do \
 	  echo "Spares: $$mode mode, log $(SPARE_DIR)/spares_$$mode.log"; \
-	  $(LAYOUT_ENV) SDC_FILE=constraints/dpd_$$mode.sdc CORNERS=ss SPARE_FILE=$(SPARE_DIR)/spares_$$mode.tsv \
+	  $(LAYOUT_ENV) SDC_FILE=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo constraints/dpd_$$mode.sdc) CORNERS=ss SPARE_FILE=$(SPARE_DIR)/spares_$$mode.tsv \
 	    SPARE_USED_FILE=$(SPARE_USED_FILE) \
 	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/spare_report.tcl > $(SPARE_DIR)/spares_$$mode.log 2>&1 \
 	    || { grep -a '^FAIL' $(SPARE_DIR)/spares_$$mode.log | head -20; tail -3 $(SPARE_DIR)/spares_$$mode.log; exit 1; }; \
