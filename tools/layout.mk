@@ -460,7 +460,7 @@ CLOSURE_DIR ?= $(LAYOUT_DIR)/closure
 CLOSURE_MODES ?= func scan_shift
 CLOSURE_CORNERS ?= ss ff tt
 CLOSURE_EXCERPT ?=
-CLOSURE_AGAINST ?= $(if $(filter dpd,$(LEVEL)),runs/closure-1.1-database.tsv,runs/closure-2.0-database.tsv)
+CLOSURE_AGAINST ?= $(if $(filter dpd,$(LEVEL)),runs/closure-1.1-database.tsv,runs/closure-2.0-database$(if $(filter dpd_491,$(LEVEL)),-dpd_491).tsv)
 
 CLOSURE_LAYOUT = $(if $(wildcard $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef),,\
   $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef)
