@@ -92,11 +92,10 @@ name = "rtl_hclk_reset_clears_command"
 patch = "tests/faults/rtl_hclk_reset_clears_command.patch"
 fails = "bench:run/test=hclk_reset"
 
-[[fault]]
-name = "rtl_command_start_on_ack"
-patch = "tests/faults/rtl_command_start_on_ack.patch"
-fails = "bench:run/test=core_reset"
-
+# The testbench does not see a command started again on a raised acknowledge at the grade's
+# clocks: clk_core outruns hclk by more, the repeated command is an identical line write or
+# activation, and no run of the locked testbench ends up with a different result. Revision B's
+# core_reset run catches it, and at every level the unit testbench does, below.
 [[fault]]
 name = "rtl_command_start_on_ack_units"
 patch = "tests/faults/rtl_command_start_on_ack.patch"
