@@ -15,6 +15,22 @@ dpd,setup_slack_ns,0.044268
 dpd,synth_cells,46527
 dpd,timed_endpoints,38633
 dpd,wire_length_um,540847
+dpd_491,bench_latency_samples,10
+dpd_491,bench_throughput_msps,492.13
+dpd_491,cell_area_um2,9182.12
+dpd_491,core_area_um2,29403.8
+dpd_491,die_area_um2,43697.3
+dpd_491,excepted_endpoints,4293
+dpd_491,exceptions,12
+dpd_491,hold_slack_ns,0.01454
+dpd_491,latency_spread_samples,0
+dpd_491,max_delays_ns,6.06038
+dpd_491,period_ns,0.508626
+dpd_491,power_mw,139.032
+dpd_491,setup_slack_ns,0.022426
+dpd_491,synth_cells,53733
+dpd_491,timed_endpoints,40811
+dpd_491,wire_length_um,602443
 dpd_eco,bench_latency_samples,8
 dpd_eco,bench_throughput_msps,368.73
 dpd_eco,cell_area_um2,8355.9
