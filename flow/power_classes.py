@@ -117,7 +117,9 @@ def read_instances(path):
             if not name or not cell:
                 raise PowerError(f"{where}: empty instance or cell name")
             internal, switching, leakage, total = (number(text, where) for text in fields[2:])
-            if min(internal, switching, leakage) < 0:
+            # Liberty's internal power tables hold small negative entries, so a cell's internal
+            # power may be just under zero, while switching and leakage never are
+            if min(switching, leakage) < 0 or internal < -1e-12:
                 raise PowerError(f"{where}: negative power: {line.strip()}")
             if abs(internal + switching + leakage - total) > 1e-9 * max(1.0, abs(total)) + 1e-15:
                 raise PowerError(f"{where}: total_w {total} is not internal + switching + leakage")
