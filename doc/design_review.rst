@@ -468,3 +468,62 @@ The plan of the derivative ``dpd_h3`` was reviewed against the requirements, the
      - minor
      - None. The RTL gating check holds the register gates to the run's windows and catches a gate tied open.
      - ``make gating-check``, ``make gating-check-fault``
+
+491.52 Msample/s grade
+----------------------
+
+The plan of the speed grade ``dpd_491`` was reviewed against the requirements, the whole plan, revision B's closure record, RTL and power record at the new clocks before the work began, and each case was fixed in the plan. The plan's table of failing classes was an estimate from revision B's closure record. Run 30 placed and routed revision B's RTL at the grade's clocks instead, and it decided the RTL changes. Rows 71 to 79 restate the review's cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 71
+     - Moving the clamp detection into the accumulate stage adds logic to the failing clk_core path from the accumulator to the layer result (the 32-bit carry-propagate add and the scale shift), while the transfer into clk_div2 keeps margin.
+     - serious
+     - The resolved tap-0 sum is registered and shifted in the next cycle, and the clamp stays in the transfer. In run 30 this class kept +2.1 ps only with 35.7% SLVT cells.
+     - runs 30 and 31, the grade's closure record (risk accumulator_result)
+   * - 72
+     - The multiplier is already split into a carry-save product stage. The tight path starts at the layer's phase copy, decodes the take selects and the preload flag and steers every accumulator bit before the compressors.
+     - serious
+     - Each accumulator group decodes its takes and preload a cycle ahead into registers of its own.
+     - first synthesis of the grade (52,446 cells), the grade's testbench on the RTL and both netlists, equivalence
+   * - 73
+     - Shifting every class by one core period misses the feature stage, which loses a whole clk_div4 period's difference, the hclk to clk_core bound, ``scan_in`` in the functional mode and the weight read.
+     - serious
+     - Run 30 measured every class at the grade's clocks. The feature stage kept +444.5 ps and needs no change. The hclk bound held at one clk_core period in run 30 (+56.6 ps) but missed by 61 ps on a later layout, and it is two periods, because the command fields are first taken on the edge after the synchronized request rises. ``scan_in`` failed by 22.7 ps at half a period through the chain heads' hold cells, and its functional budget is a quarter period with that reason.
+     - run 30, the grade's closure record (ports scan_in, clock pair hclk to clk_core)
+   * - 74
+     - A cycle added to each layer costs a whole slot while layers start only on phase-0 edges, giving 11 slots with none in reserve, and revision B's 4-bit enable compare at slot + 13 would wrap at 11 slots and raise the network enable 16 slots early.
+     - serious
+     - Layer 2 counts its phase from global phase 2 and starts on the next clk_div2 edge, so the latency is 10 slots. The valid delay, the switch schedule and the enable compare derive from the latency, and the compare takes five slot bits at an offset of 15.
+     - the grade's testbench (latency 10 in every streaming run, core_reset and core_reset_activate runs), sign-off goal bench_max_latency_samples
+   * - 75
+     - Regional reset copies and enables registered a cycle ahead as scan flops would hold shifted bits at scan exit, so ``sram_hold`` would no longer cover the first edge.
+     - serious
+     - The capture corners take the hold from copies of their own, flops outside the chains that the synchronized reset request sets at once and that load the next-reset term, so they hold exactly while ``sram_hold`` does. Run 30 kept +8.6 ps on this path and the grade's first layout with the new grid +1.8 ps. The coefficient macros keep the shared ``sram_hold``.
+     - scan exit on the grade's routed netlist (no SRAM write), scan shift simulation, divider phase on the RTL and the routed netlist
+   * - 76
+     - The line read-back word (six macros' ``rd_out`` through a select into ``coef_rdata``) was untouched by the planned changes.
+     - moderate
+     - None needed. The path meets at SS on the grade's routed layout and stays a single-cycle path without an exception.
+     - the grade's closure record (risk coefficient_read_word), the testbench's line read runs
+   * - 77
+     - Reading a cycle further ahead would move each macro's chip enable an edge earlier, and the gating check's switch slot B + 2L - 4 holds only for two-slot layers.
+     - moderate
+     - The grade reads at revision B's cycle of each layer's own phase. The specification states the grade's switch cycles (8, 18 and 28 clk_core cycles after slot B - 4) and the gating check derives them from the level's layer span.
+     - ``make gating-check LEVEL=dpd_491`` and its planted faults, ``make gating-check-netlist LEVEL=dpd_491``, revision B's window rule seen to fail on the grade
+   * - 78
+     - Revision B's power at four thirds of the rate with the grade's macro figures is about 138 mW, and a few thousand new clk_core registers reach the 150 mW goal.
+     - moderate
+     - The grade adds about 560 registers, not 3,500, and the threshold recovery returns SLVT cells to LVT. The goal stays in the grade's configuration.
+     - sign-off goal power_mw of ``signoff/dpd_491.toml``, power by class against revision B
+   * - 79
+     - A latency field in INFO that reads 8 at the default, or generate blocks around revision B's registers, change revision B's netlist.
+     - risk
+     - INFO bits 23:16 give the added pipeline cycles (0 at the default), and the new registers sit in generate blocks of their own. Revision B's and ``dpd_h3``'s synthesized netlists are byte for byte the released ones.
+     - ``make release`` MD5 lines for revision B and ``dpd_h3``

@@ -17,3 +17,8 @@ The three-channel derivative ``dpd_h3`` is the same design with three hidden cha
 
 - *Campobasso-DPD three-channel derivative: integration notes*
 - *Campobasso-DPD pin list* and *Campobasso-DPD spare cells* of the derivative
+
+The speed grade ``dpd_491`` is the same design at 491.52 Msample/s, with one more pipeline cycle in each layer, built as a block of its own. Its integration notes give what differs from revision B, and its own pin list and list of spare cells are written from its layout.
+
+- *Campobasso-DPD 491.52 Msample/s grade: integration notes*
+- *Campobasso-DPD pin list* and *Campobasso-DPD spare cells* of the grade

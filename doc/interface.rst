@@ -1,7 +1,7 @@
 Campobasso-DPD interface
 ========================
 
-Campobasso-DPD predistorts one transmit chain's complex baseband stream at 368.64 Msample/s. This document gives what you see at the ports and in the registers, exactly enough to verify the block from. The architecture, floorplan and clocking are in the *Campobasso-DPD specification*.
+Campobasso-DPD predistorts one transmit chain's complex baseband stream at 368.64 Msample/s, and its speed grade ``dpd_491`` at 491.52 Msample/s. This document gives what you see at the ports and in the registers, exactly enough to verify the block from. The architecture, floorplan and clocking are in the *Campobasso-DPD specification*.
 
 Ports
 -----
@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1474.56 MHz
+     - core clock, 1474.56 MHz (1966.08 MHz on ``dpd_491``)
    * - ``rst_core_n``
      - in
      - 1
@@ -105,6 +105,8 @@ Latency
 ~~~~~~~
 
 The latency is exactly 8 slots for every coefficient set, valid pattern and activation. A sample captured at the input port on edge s is captured by the neighbour from ``tx_out_data`` on edge s + 8 (``tx_out_data`` changes just after edge s + 7). The specification's limit is 11.
+
+On the speed grade ``dpd_491`` each layer holds one more clk_core cycle, and the latency is exactly 10 slots (20.35 ns): the neighbour captures the sample of edge s on edge s + 10, and ``tx_out_data`` changes just after edge s + 9. INFO bits 23:16 read 1 there and 0 on the other levels, so software can find the latency as 8 + 2 × INFO[23:16] slots. Everything else in this document holds for every level. Outputs are numbered by the input slot that they belong to, so every rule about output n keeps its meaning, and a duration given in time (such as the capture's 11.1 us) is three quarters as long on the grade.
 
 Network
 -------
@@ -211,7 +213,7 @@ Registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize
    * - 0x0000
      - INFO
      - RO
-     - bits 7:0 ``HIDDEN``; bits 15:8 interface version, 2
+     - bits 7:0 ``HIDDEN``; bits 15:8 interface version, 2; bits 23:16 pipeline cycles added to each layer (0 on revision B and ``dpd_h3``, 1 on ``dpd_491``)
    * - 0x0004
      - STATUS
      - RO

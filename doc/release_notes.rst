@@ -1,6 +1,80 @@
 Campobasso-DPD release notes
 ============================
 
+Release 3.0
+-----------
+
+Release 3.0 adds a third product, the speed grade ``dpd_491``, and keeps revision B (release 2.0) and the derivative ``dpd_h3`` (release 2.1) released and buildable. The grade runs revision B's network at 491.52 Msample/s, from clk_core at 1966.08 MHz, for carriers up to 200 MHz wide. Its figures come from run 34, ``signoff run signoff/dpd_491.toml --record`` on commit 43719a7, which gave SIGNOFF PASS with 30 checks passed.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Measured first.** Revision B's RTL, synthesized, placed and routed at the grade's clocks (run 30), met every class but ``scan_in`` and the SLVT limit: the repair stages had made 35.7% of the cells SLVT, and the accumulator-to-result path kept +2.1 ps. The plan's table had estimated failures of 100 to 130 ps in six classes.
+- **Revision C in the shared RTL.** A parameter ``PIPELINE`` (0 elaborates revision B and ``dpd_h3`` unchanged) decodes each accumulator group's takes and preload a cycle ahead into its own registers, registers the resolved tap-0 sum before the scale shift, starts layer 2 on the next clk_div2 edge, and derives the valid delay, the switch schedule and a non-wrapping network-enable compare from the latency. The accumulator-to-result class went from +2.1 ps to +301.5 ps. The latency is 10 slots. ``rtl/dpd_491.sv`` is generated from ``dpd.sv`` (module name and ``PIPELINE`` default). INFO bits 23:16 give the added pipeline cycles and read 0 on the other levels.
+- **Power.** Each layer's bias constants, resolved sums and results, which load in one phase of four, are clocked through gates of their own. The grade has no read-word register per bank, so there is no idle bank's register to gate; the weight registers take the selected bank on every cycle, as on revision B.
+- **Reset.** Each capture corner takes its SRAM hold from a copy of its own, a flop outside the scan chains that the synchronized reset request sets at once, since the shared hold reached the far capture macros with +1.8 ps.
+- **Constraints.** The grade's functional constraints are revision B's at the new periods, with no exception among the three core clocks. hclk into clk_core is bounded at two clk_core periods, because the command fields are first taken on the edge after the synchronized request rises (at one period they missed by 61 ps), and ``scan_in`` has a quarter of a clk_core period in the functional mode.
+- **Threshold recovery.** After its hold ECO the grade returns SLVT cells to LVT wherever every path keeps 25 ps of setup at SS. The routed grade has 4.1% SLVT cells, against 32.9% before the recovery.
+- **Grid and outline.** M8 and M9 are twice as dense as on revision B, which took the static IR drop from 3.32% to under 2.1% (run 33). Of three outlines, revision B's, release 1.0's and one between, the one between was taken, 259.362 x 168.480 um: revision B's met timing with the least margin and the most full routing windows, and release 1.0's is under the specification's 66% starting utilization with this netlist.
+- **Testbench.** ``tb/dpd_491_tb.sv`` is generated from the locked testbench by ``tb/make_dpd_491_tb.py`` with the changes that the rate and the pipeline imply, each listed there with its reason: the module, the clock period, the latency constant and its two messages, INFO, and one hresetn case. At the grade's rate a clk_div4 period is shorter than an hclk period, so the case "CAPTURE = 0x3, hresetn in the next cycle, no clk_div4 edge in that cycle" cannot be built, and it runs with the edge. CI compares the file with its generator's output.
+- **Findings of release 2.1.** The routed-netlist gating check now holds every register gate output to the window of the same gate in the RTL copy, and a netlist with a register gate's enable tied high fails it while the testbench passes (all three levels). A unit testbench of the ReLU6 clamp checks 6143, 6144 and 6145 and the rounding step into each at two scales, through a loaded layer, at both pipeline depths, and fails on a raised or a lowered threshold.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds on the grade in both modes at SS, TT and FF, in its absolute figures at the new clocks. Setup is +22.4 ps at SS, hold at FF +14.5 ps (functional) and +14.9 ps (scan shift). The power at TT on the grade's whole workload run is 139.0 mW against the goal of 150 mW. The static IR drop is at most 1.65% at TT. Insertion is at most 269.3 ps on clk_core and 262.0 ps on clk_div4, and the worst skew pair is 52.5 ps. SLVT is 4.1% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 10 samples and 492.13 Msample/s (the testbench rounds the core period to 0.508 ns), coverage of 99.2% of lines and 99.2% of branches, and 93.3% of mutants caught (85.0% in the control logic). The first synthesis gave 52,446 cells, against about 55,000 expected, and the signed-off netlist 53,733.
+
+``runs/power-3.0-dpd_491.txt`` gives each class against revision B: 16.0 mW are the larger fixed macro figures, and the rest follows the four-thirds clock rate, with 559 more registers. The closure record (``runs/closure-record-3.0-dpd_491.txt``) compares each class with revision B and gives the reason for each class that lost margin.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off draws 30 mutants from the whole RTL and 20 from the control logic. Two and three survive the grade's testbench, and the bars are met (93.3% and 85.0%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Cause, and the test that covers it
+   * - 5
+     - the command's acknowledge in ACTIVATING does not wait for the pending flag
+     - As on revision B: the acknowledge rises one clk_core cycle early, which moves only the AHB-Lite response, as the interface allows.
+   * - 21 (new)
+     - bit 1 of the zero arm of layer 3's first take select, in accumulator group 2
+     - That group's first multiplier lane holds four of its own products, so its take is 1 in every phase and the zero arm is never chosen. No test can see it. At ``PIPELINE`` = 0 synthesis folds the constant select away; the grade's select register keeps it.
+   * - 92 (new)
+     - the feedback corner's hold copy stuck at 0
+     - The hold only matters on the first edge after scan exit, when enables hold shifted bits, which no RTL simulation has. The scan exit run of the routed netlist counts every SRAM write from the shift on (``make verify LEVEL=dpd_491``, no write).
+   * - 103 (revision B: 101)
+     - layer 2 reads bank A on every cycle
+     - The function is unchanged. With the bank's gate tied open the gating check fails.
+   * - 107 (revision B: 104)
+     - a capture read enables macro 3 whatever the address
+     - The function is unchanged. The gating check catches it as the planted fault ``rtl_capture_read_every_macro``.
+
+Revision B and the derivative on main
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shared RTL changed, with ``PIPELINE`` at 0 for both levels. Their synthesized netlists are byte for byte those of releases 2.0 and 2.1, and ``make release`` compares their routed databases with the releases' by MD5. The sign-off's mutants are drawn from the RTL's lines, so on main they are other mutants than those of releases 2.0 and 2.1. Three planted faults were rewritten against the changed lines (``rtl_output_enable_early``, ``rtl_capture_read_first``, ``rtl_capture_read_every_macro``) and still fail on revision B.
+
+Views
+~~~~~
+
+The grade's views are in ``views/3.0/``, named for ``dpd_491``. ``views/3.0/MANIFEST.txt`` lists the large views with their checksums, and the sign-off holds it equal to the one that the release run rebuilds.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Revision B's limitations hold for the grade too: power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes, DRC is judged on a sample of windows, antennas are not checked and one set of RC rules serves every corner. These are new or particular to release 3.0:
+
+- **The locked testbench reaches the ReLU6 threshold weakly.** In a model emulation only layer 1 channel 3 of revision B's locked vectors lands just above 6.0, and a raised threshold survived the derivative's first mutation run. The locked vectors stay as they are. The unit testbench of the clamp boundary covers the threshold on every level.
+- **One planted fault is not seen by the testbench on the grade.** A command started again while its acknowledge is high repeats an identical line write or activation. Revision B's core_reset run sees it through its timing, but no run of the grade's testbench does, so the grade's fault list claims only the unit testbench, which catches it on every level.
+- **Thin margins.** Setup at SS is +22.4 ps in a 508.6 ps period, and the capture corners' hold copies to the capture macros (clk_core into clk_div4) keep +21.6 ps.
+- **The gating check on the netlist** checks the grade's nine new register gates from the second edge after the power-on reset's phase load, because the netlist's phase counter starts from a random value until then. The RTL check covers those edges.
+- **The workload's throughput** is measured at the testbench's clk_core period of 0.508 ns, 0.1% faster than 508.626 ps, and gives 492.13 Msample/s. At the exact period the same count gives 491.52 Msample/s, the grade's rate, above the floor of 491.5.
+- **Not run.** Chip-level timing with the grade's models, and a chip holding more than one of the blocks.
+
 Release 2.1
 -----------
 
@@ -86,7 +160,7 @@ Revision B's limitations hold for the derivative too: power and IR drop are esti
 - **The padding branches are not counted by coverage.** The branches of the lane and group maps that place an empty slot lie in constant functions, which the coverage tool evaluates while elaborating and does not count. The runs fill every empty slot with non-zero bytes and check the result, and a leak of the empty-slot products planted in a copy of the RTL failed the workload and swap runs, but no coverage figure shows these branches run.
 - **The derivative's workload is padded.** Its power includes about 1.1 mW of read-data toggling from the random padding bytes, so it is pessimistic against a coefficient image with zero padding.
 - **Fewer bumps over the derivative.** The IR analysis lays revision B's 50 um bump grid over a narrower die, which places 8 bumps of each rail on the block against 10. Its drop at SS on VSS is 2.41%, against revision B's 2.07%.
-- **The netlist gating check holds register gates only to their own enables,** so a register gate tied open in a netlist would pass it. The RTL check catches that case.
+- **The netlist gating check holds register gates only to their own enables,** so a register gate tied open in a netlist would pass it. The RTL check catches that case. Release 3.0 holds them to the RTL copy's windows.
 - **Margins.** Functional hold at FF is +16.6 ps, and the forwarded clock's scan-shift hold at FF is +24.6 ps in the closure record (revision B: +15.6 ps).
 - **Not run.** Chip-level timing with the derivative's models, and a chip holding both blocks.
 

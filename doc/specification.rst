@@ -820,3 +820,111 @@ Revision B (release 2.0) is the block's next tapeout. It is a drop-in for releas
 The capture trigger of release 1.2 is ordinary RTL with release 1.2's behaviour. CAPTURE bit 1 TRIGGER is a register on hclk with the arm request's synchronous clear, and it clears once the synchronized running bit is seen. A two-flop synchronizer of its own (``u_capture.u_trigger_sync``) carries it into clk_div4, and an armed capture starts on a rising strobe or while the synchronized TRIGGER is high. INFO reports version 2.
 
 The macros and 18 register groups are clocked through gates (Clock gating), which lowers the power at TT on the workload run from release 1.2's 134.4 mW to at most 112 mW. Release 1.2's spare cells are free again, and the 43 spare groups are placed anew.
+
+491.52 Msample/s grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``dpd_491`` serves carriers up to 200 MHz wide. It is revision B's function, network (``HIDDEN`` = 6), registers, macros, ports and pin edges, built and signed off as a third level from the same RTL. Its clocks are faster, and its layers hold one more pipeline cycle, which the RTL parameter ``PIPELINE`` selects. Revision B and ``dpd_h3`` elaborate with ``PIPELINE`` = 0, so their netlists and layouts do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+   * - clk_core
+     - 1966.08 MHz
+     - 508.626 ps
+   * - clk_div2
+     - 983.04 MHz
+     - 1017.253 ps
+   * - clk_div4
+     - 491.52 MHz
+     - 2034.505 ps
+   * - hclk
+     - 400 MHz
+     - 2.5 ns
+   * - scan_clk
+     - 100 MHz
+     - 10 ns
+
+Every target of the specification holds in its absolute figures: the uncertainties, the port delays, insertion, skew, SLVT share, IR drop and latency limit are those of Targets. For IR drop each coefficient macro counts 5.333 mW and each capture macro 2.0 mW, four thirds of the figures at the base rate.
+
+Pipeline
+^^^^^^^^
+
+Placed at the grade's clocks, revision B's RTL met setup only with 35.7% SLVT cells after routing, and its accumulator-to-result path kept 2.1 ps (run 30). Two changes in each layer take that class and the select decode off the critical paths, at no other cost than one clk_core cycle a layer.
+
+- The take selects and the preload flag of each accumulator group are decoded one cycle ahead into the group's own registers, since the phase sequence is fixed. The decode and its fanout leave the path into the compressors.
+- The tap-0 sum is resolved by the carry-propagate add into a register (``resolved_sum``) at the edge where revision B loads the result, and the scale shift is made in the next cycle into ``layer_out``. The clamp stays in the transfer into clk_div2.
+
+The table counts clk_core edges from the layer's own phase-0 edge on which its input register launches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core edge
+     - Register
+   * - 1 to 4
+     - operand registers, phases 0 to 3
+   * - 2 to 5
+     - carry-save registers and the select and preload registers
+   * - 3 to 6
+     - accumulators
+   * - 7
+     - resolved tap-0 sums
+   * - 8
+     - result registers, after the scale shift
+   * - 10
+     - activation registers on clk_div2 (layers 1 and 2)
+   * - 12
+     - output port register on clk_div4 (layer 3)
+
+Edge 8 is a phase-0 edge of the layer, on which clk_div2 also rises, so the activation takes the result on the next clk_div2 edge, two clk_core periods later. Layer 2 therefore counts its phase from global phase 2 (``START_PHASE``), and it starts its samples half a slot after a layer that began on a phase-0 edge. Layer 3 is back on phase 0, and its result waits for the next clk_div4 edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_div4 edge
+     - Register that captures sample s
+   * - s
+     - input port register
+   * - s + 1
+     - feature register
+   * - s + 3.5
+     - activation 1 register (a clk_div2 edge at phase 2)
+   * - s + 6
+     - activation 2 register
+   * - s + 9
+     - output port register
+   * - s + 10
+     - the neighbour's input register
+
+The latency is 10 slots (20.35 ns), one below the limit of 11. A whole slot per layer would have given 11. The valid delay line has 8 stages, and the network enable after a core reset compares five bits of the slot, so that its offset of 15 slots (accept + LATENCY + 5) cannot wrap. The grade's testbench measures 10 slots in every streaming run.
+
+The feature stage keeps one clk_div4 cycle for the two chained squarings. At the grade's clocks it kept +444.5 ps of setup at SS in run 30, so it needs no enabled registers and no multicycle path.
+
+Activation and gate windows
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A layer takes an activation on its own phase-0 edge, reads both banks for the two samples before its boundary and makes the new bank its own on the third, as in revision B. With the layers 2.5 slots apart, layer L takes the activation 8 + 10(L - 1) clk_core cycles after the phase-0 edge of slot B - 4: layer 1 in slot B - 2 at phase 0, layer 2 in slot B at phase 2 and layer 3 in slot B + 3 at phase 0. The activation stops pending in slot B + 5. A bank's gate is open while the bank is active, for the 8 clk_core cycles after its layer takes an activation to it, and in the cycles of a command aimed at it. Each read happens at the same cycle of the layer's own phase as in revision B, so the chip enable of the first read from the new bank (the tap-2 lanes, two samples before the boundary) lies in that window. The gating check derives these windows from the level's layer span (4 clk_div2 cycles on revision B, 5 on the grade).
+
+INFO bits 23:16 read 1 on the grade and 0 on the other levels.
+
+Constraints
+^^^^^^^^^^^
+
+The grade's functional constraints are revision B's at the new periods. No exception is added among clk_core, clk_div2 and clk_div4. The bounds of the asynchronous inputs and of the hclk crossings scale with the periods they name (one clk_core period for ``rst_core_n``, one clk_div4 period for ``slot_strobe`` and hclk into clk_div4), with two changes:
+
+- hclk into clk_core is bounded at two clk_core periods (1017.253 ps). The command fields are first taken on the clk_core edge after the synchronized request rises, which comes at least two periods after the hclk edge that launched request and fields together, and the line buffer is written into a macro later still. At one period the fields missed by 61 ps on the grade's layout.
+- ``scan_in`` gets a quarter of a clk_core period in the functional mode: its delay only keeps the input constrained, and the hold delay cells that scan shift needs at the chain heads take about 100 ps of the cycle.
+
+SRAM hold in the capture corners
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SRAM hold reaches the capture macros' enable and address pins in one clk_core period, from the reset synchronizer at the south middle to both south corners, and on the grade's layout it kept only +1.8 ps there. Each capture corner therefore takes its hold from a copy of its own (``u_capture.g_hold_copies.output_copy`` and ``feedback_copy``). A copy is a flop outside the scan chains, set by the synchronized reset request, which asserts at once with ``rst_core_n`` low or ``scan_mode`` high and releases on a clk_core edge, and loaded on clk_core from the same next-reset term as ``rst_core``. The raw reset therefore still reaches only the synchronizer, and the release of the set is timed as a recovery check on clk_core. It is therefore 1 exactly while ``sram_hold`` is, the first edge after scan exit included, and it never holds a shifted bit. The coefficient macros keep the shared ``sram_hold``.
+
+Threshold recovery
+^^^^^^^^^^^^^^^^^^
+
+The repair stages take SLVT cells for any path under their margin, which left 45.0% of the grade's cells SLVT. After the hold ECO, every SLVT cell outside the clock tree whose paths keep enough setup is returned to LVT, in steps of falling slack, and a swap is taken back where a path falls under 25 ps at SS. A swap keeps the footprint and pins, so the routing stands. The first routed grade fell from 45.0% to 4.9% SLVT with its setup at SS going from +7.2 to +6.9 ps.

@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26 and of the derivative ``dpd_h3`` (``HIDDEN`` = 3) from run 27, where run 29 also covers revision B. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, and of the 491.52 Msample/s grade ``dpd_491`` from run 30. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -306,3 +306,53 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 8,283 and 4,685
      - Three-channel derivative
+   * - 30
+     - 63d1175 with the grade's top and constraints (99671dc)
+     - revision B's RTL at the grade's clocks, synthesized, placed and routed
+     - -0.1 placed, -23.3 routed
+     - -24.8
+     - +17.3 (FF), flow
+     - 0
+     - 0
+     - 8,810
+     - 491.52 Msample/s grade
+   * - 31
+     - 99671dc, 6a4f85d
+     - the revised RTL routed, before and after the threshold recovery
+     - +7.2, +6.9
+     - 0
+     - +14.8 (FF), flow
+     - 0
+     - 0
+     - 9,128
+     - 491.52 Msample/s grade
+   * - 32
+     - 6a4f85d
+     - first sign-off of the grade (revision B's outline and grid)
+     - +10.8
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 9,128
+     - 491.52 Msample/s grade
+   * - 33
+     - 40c894d (candidate runs)
+     - grid variants and three outlines routed, power and IR at TT, SS and FF
+     - +11.4 (A), +20.9 (B), flow
+     - 0
+     - +13.1, +14.2 (FF), flow
+     - 0
+     - 0
+     - 9,078 (A), 9,251 (B)
+     - 491.52 Msample/s grade
+   * - 34
+     - 43719a7
+     - grade sign-off with ``--record``
+     - +22.4
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0
+     - 9,182
+     - 491.52 Msample/s grade
