@@ -909,6 +909,24 @@ Activation and gate windows
 
 A layer takes an activation on its own phase-0 edge, reads both banks for the two samples before its boundary and makes the new bank its own on the third, as in revision B. With the layers 2.5 slots apart, layer L takes the activation 8 + 10(L - 1) clk_core cycles after the phase-0 edge of slot B - 4: layer 1 in slot B - 2 at phase 0, layer 2 in slot B at phase 2 and layer 3 in slot B + 3 at phase 0. The activation stops pending in slot B + 5. A bank's gate is open while the bank is active, for the 8 clk_core cycles after its layer takes an activation to it, and in the cycles of a command aimed at it. Each read happens at the same cycle of the layer's own phase as in revision B, so the chip enable of the first read from the new bank (the tap-2 lanes, two samples before the boundary) lies in that window. The gating check derives these windows from the level's layer span (4 clk_div2 cycles on revision B, 5 on the grade).
 
+The grade adds three register gates in each layer, so it has 27 register gates against revision B's 18. They clock the registers that load in one phase of four, and each gate's enable is that load, since these registers have no reset. The gating check holds them to their phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (in each ``u_datapath.u_layerN``)
+     - Registers
+     - Enable
+   * - ``g_sample_gates.u_gate_bias``
+     - bias constants
+     - the layer's phase 0
+   * - ``g_sample_gates.u_gate_resolved``
+     - resolved tap-0 sums
+     - the layer's phase 2
+   * - ``g_sample_gates.u_gate_result``
+     - results (``layer_out``)
+     - the layer's phase 3
+
 INFO bits 23:16 read 1 on the grade and 0 on the other levels.
 
 Constraints
