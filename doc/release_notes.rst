@@ -22,7 +22,7 @@ What changed and why
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Every target of the specification holds on the grade in both modes at SS, TT and FF, in its absolute figures at the new clocks. Setup is +22.4 ps at SS, hold at FF +14.5 ps (functional) and +14.9 ps (scan shift). The power at TT on the grade's whole workload run is 139.0 mW against the goal of 150 mW. The static IR drop is at most 1.65% at TT. Insertion is at most 269.3 ps on clk_core and 262.0 ps on clk_div4, and the worst skew pair is 52.5 ps. SLVT is 4.1% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 10 samples and 492.13 Msample/s (the testbench rounds the core period to 0.508 ns), coverage of 99.2% of lines and 99.2% of branches, and 93.3% of mutants caught (85.0% in the control logic). The first synthesis gave 52,446 cells, against about 55,000 expected, and the signed-off netlist 53,733.
+Every target of the specification holds on the grade in both modes at SS, TT and FF, in its absolute figures at the new clocks. Setup is +22.4 ps at SS, hold at FF +14.5 ps (functional) and +14.9 ps (scan shift). The power at TT on the grade's whole workload run is 139.0 mW against the goal of 150 mW, and 129.4 mW at SS and 156.4 mW at FF. The static IR drop is at most 1.77% (VDD at FF). Insertion is at most 269.3 ps on clk_core and 262.0 ps on clk_div4, and the worst skew pair is 52.5 ps. SLVT is 4.1% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 10 samples and 492.13 Msample/s (the testbench rounds the core period to 0.508 ns), coverage of 99.2% of lines and 99.2% of branches, and 93.3% of mutants caught (85.0% in the control logic). The first synthesis gave 52,446 cells, against about 55,000 expected, and the signed-off netlist 53,733.
 
 ``runs/power-3.0-dpd_491.txt`` gives each class against revision B: 16.0 mW are the larger fixed macro figures, and the rest follows the four-thirds clock rate, with 559 more registers. The closure record (``runs/closure-record-3.0-dpd_491.txt``) compares each class with revision B and gives the reason for each class that lost margin.
 

@@ -137,7 +137,7 @@ The stream budgets are the same absolute figures as on revision B, in a clk_div4
 Power
 -----
 
-Sign-off gives 139.0 mW at TT on the grade's workload run, the whole run with no window, against the project's goal of 150 mW and revision B's 104.4 mW. As for revision B, the total holds the specification's fixed macro figures on top of the macros' Liberty power, so it counts the macros twice, and for the grade those figures are four thirds of the specification's (5.333 mW a coefficient macro, 2.0 mW a capture macro, 64.0 mW in all).
+Sign-off gives 139.0 mW at TT on the grade's workload run, the whole run with no window, against the project's goal of 150 mW and revision B's 104.4 mW. At SS it is 129.4 mW and at FF 156.4 mW (``make ir-corners LEVEL=dpd_491``). The goal is set at TT, and a supply that you size for the FF corner must carry the larger figure. As for revision B, the total holds the specification's fixed macro figures on top of the macros' Liberty power, so it counts the macros twice, and for the grade those figures are four thirds of the specification's (5.333 mW a coefficient macro, 2.0 mW a capture macro, 64.0 mW in all).
 
 ``runs/power-3.0-dpd_491.txt`` (``flow/power_classes.py``) gives each class against revision B.
 
@@ -191,6 +191,12 @@ The static drop stays within 3% on each rail at every corner, with the grade's d
    * - TT (sign-off)
      - 1.65%
      - 1.42%
+   * - SS
+     - 1.71%
+     - 1.52%
+   * - FF
+     - 1.77%
+     - 1.46%
 
 The analysis assumes revision B's bump grid, 50 um apart over the die, with 10 bumps of each rail on the block, and feeds each rail at 255 points of the M9 straps (``signoff/dpd_491.power.toml``, written by ``make power-sources LEVEL=dpd_491``). Real bump positions need the analysis again.
 
