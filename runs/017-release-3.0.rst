@@ -167,3 +167,20 @@ Both patches were rewritten against the changed lines and still fail revision B 
    * - mutants caught, all and control
      - 90.0%, 85.0%
      - 93.3%, 85.0%
+
+Run 35: release of the three levels
+-----------------------------------
+
+``make release`` on commit 9b2e0cd, from an empty build folder in a clean clone, took 48 minutes while CI shared the machine. It gave SIGNOFF PASS for ``dpd``, ``dpd_h3`` and ``dpd_491``, 30 checks each, with the lock check not applicable beside the clone.
+
+::
+
+    Release: revision B's routed database 81533e56861ba7cdd060b326566019ff equals release 2.0's
+    Release: dpd_h3's routed database d72ef6e222f688c262e0d621c273feca equals release 2.1's
+    SIGNOFF PASS dpd: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS dpd_h3: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS dpd_491: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The grade's routed database equalled run 34's (MD5 26d3a7d9d06a6f516506587f82360e12). Revision B and the derivative repeated their figures of releases 2.0 and 2.1 (104.4 and 85.7 mW, +44.3 and +36.9 ps at SS). Their mutants are drawn from the changed RTL lines, so the survivors differ from those releases' (release notes 3.0). One of the derivative's, layer 3's rounding bit of output 1 inverted, was not traced and stays open.
+
+Not run: chip-level timing with any of the three blocks' models.

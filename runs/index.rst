@@ -356,3 +356,13 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 9,182
      - 491.52 Msample/s grade
+   * - 35
+     - 9b2e0cd
+     - release of all three levels, from an empty build folder
+     - +44.3, +36.9 and +22.4
+     - 0
+     - +11.7, +16.6 and +14.5 (FF)
+     - 0
+     - 0
+     - 8,283, 4,685 and 9,182
+     - 491.52 Msample/s grade
