@@ -72,7 +72,7 @@ The shared RTL changed, with ``PIPELINE`` at 0 for both levels. Their synthesize
      - As in release 2.1: ``ahb_hrdata`` is undefined there.
    * - ``dpd_h3``, 28 (new)
      - layer 3's bias constant of output 1, bit 5, inverted
-     - Not traced. At layer 3's exponent of 6 in the realistic sets, bit 5 is the rounding constant, so a change of the output's last bit was expected in some slots. No run of the derivative's testbench showed one. This is open.
+     - Not traced. At layer 3's exponent of 6 in the realistic sets, bit 5 is the rounding constant, so the output's last bit should change in some slots. A copy of the RTL with that bit inverted where the accumulator reads it fails the derivative's workload, swap and invalid runs (``tx_out`` off by one LSB from slot 16), so the testbench sees the change. Why the sign-off's mutant of the register's output survives was not found. This is open.
    * - both, 102
      - layer 2 reads bank A on every cycle
      - The function is unchanged, and the gating check fails with the bank's gate tied open.
