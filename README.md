@@ -12,7 +12,7 @@ The repository builds three blocks from one RTL:
 |---|---|---|
 | ![Revision B](doc/layout_route.png) | ![Derivative](doc/dpd_h3/layout_route.png) | ![Grade](doc/dpd_491/layout_route.png) |
 
-**Status: release 3.0, all three levels signed off.** The figures below come from run 25 (`signoff run signoff/dpd.toml --record` on commit `4e53b6e`, release 2.0's layout), run 28 (`signoff/dpd_h3.toml` on commit `28d5f69`) and run 34 (`signoff/dpd_491.toml` on commit `43719a7`), each SIGNOFF PASS with 30 checks passed, and from the records made on their build folders. Release 3.0 is commit `9b2e0cd`: `make release` on it, from an empty build folder in a clean clone (run 35, 48 minutes), built all three levels and gave SIGNOFF PASS for `dpd`, `dpd_h3` and `dpd_491` with the release bars and nothing open (30 checks passed each; the lock check had no lock beside the clone and did not apply, and the main checkout compared it equal). It rebuilt revision B's and the derivative's routed databases byte for byte as releases 2.0's and 2.1's, and the grade's as run 34's. CI (`.ci/run`, empty HOME, clean clone, all three levels) passed on commit `234a3db` in 31.5 minutes, while the release run shared the machine; `234a3db` differs from the release in the grade's fault list, its sign-off record row and the power-by-class script, none of which CI runs. Later commits change only documents and records.
+**Status: release 3.0, all three levels signed off.** The figures below come from run 25 (`signoff run signoff/dpd.toml --record` on commit `4e53b6e`, release 2.0's layout), run 28 (`signoff/dpd_h3.toml` on commit `28d5f69`) and run 34 (`signoff/dpd_491.toml` on commit `43719a7`), each SIGNOFF PASS with 30 checks passed, and from the records made on their build folders. Release 3.0 is commit `9b2e0cd`: `make release` on it, from an empty build folder in a clean clone (run 35, 48 minutes), built all three levels and gave SIGNOFF PASS for `dpd`, `dpd_h3` and `dpd_491` with the release bars and nothing open (30 checks passed each; the lock check had no lock beside the clone and did not apply, and the main checkout compared it equal). It rebuilt revision B's and the derivative's routed databases byte for byte as releases 2.0's and 2.1's, and the grade's as run 34's. CI (`.ci/run`, empty HOME, clean clone, all three levels) passed on commit `8dbc990`, which differs from the release only in documents, in 35.4 minutes while the release run shared the machine, above the 30-minute aim. Later commits change only documents and records.
 
 | Target | Specification | Revision B, run 25 | Derivative, run 28 | Grade, run 34 | Source |
 |---|---|---|---|---|---|
