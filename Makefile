@@ -9,8 +9,8 @@ SIGNOFF ?= signoff
 
 all: synth layout
 
-# Level: revision B (dpd), the three-channel derivative (make LEVEL=dpd_h3) or the
-# 491.52 Msample/s grade (make LEVEL=dpd_491)
+# Level: revision B (dpd), the three-channel derivative (make LEVEL=dpd_h3), the
+# 491.52 Msample/s grade (make LEVEL=dpd_491) or the ten-macro derivative (make LEVEL=dpd_m10)
 # Revision B keeps the build folders of its release, and the others build under build/LEVEL.
 LEVEL ?= dpd
 ifeq ($(LEVEL),dpd)
@@ -23,12 +23,17 @@ else ifeq ($(LEVEL),dpd_491)
 LEVEL_BUILD = build/dpd_491
 LEVEL_HIDDEN = 6
 LEVEL_PIPELINE = 1
+else ifeq ($(LEVEL),dpd_m10)
+LEVEL_BUILD = build/dpd_m10
+LEVEL_HIDDEN = 6
+LEVEL_PAIRS_PER_WORD = 8
 else
-$(error LEVEL must be dpd, dpd_h3 or dpd_491, not $(LEVEL))
+$(error LEVEL must be dpd, dpd_h3, dpd_491 or dpd_m10, not $(LEVEL))
 endif
 DESIGN_JSON = $(if $(filter dpd,$(LEVEL)),design.json,design_$(LEVEL).json)
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
-LEVEL_DEFINES = +define+DPD_TOP=$(LEVEL) +define+DPD_HIDDEN=$(LEVEL_HIDDEN) $(if $(LEVEL_PIPELINE),+define+DPD_PIPELINE=$(LEVEL_PIPELINE))
+LEVEL_DEFINES = +define+DPD_TOP=$(LEVEL) +define+DPD_HIDDEN=$(LEVEL_HIDDEN) $(if $(LEVEL_PIPELINE),+define+DPD_PIPELINE=$(LEVEL_PIPELINE)) \
+  $(if $(LEVEL_PAIRS_PER_WORD),+define+DPD_PAIRS_PER_WORD=$(LEVEL_PAIRS_PER_WORD))
 
 # The grade has functional constraints of its own, for its clock periods; the scan shift
 # mode does not depend on them
@@ -64,6 +69,8 @@ check-generated:
 	$(PYTHON) tb/make_dpd_h3_tb.py --check
 	$(PYTHON) rtl/make_dpd_491.py --check
 	$(PYTHON) tb/make_dpd_491_tb.py --check
+	$(PYTHON) rtl/make_dpd_m10.py --check
+	$(PYTHON) tb/make_dpd_m10_tb.py --check
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py

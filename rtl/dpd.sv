@@ -1,5 +1,6 @@
 // Campobasso-DPD top
 module dpd #(
+  parameter int PAIRS_PER_WORD = 2,
   parameter int PIPELINE = 0,
   parameter int HIDDEN = 6
 ) (
@@ -214,7 +215,8 @@ module dpd #(
 
   // Record the streams
   dpd_capture #(
-    .PIPELINE (PIPELINE)
+    .PAIRS_PER_WORD (PAIRS_PER_WORD),
+    .PIPELINE       (PIPELINE)
   ) u_capture (
     .clk_core         (clk_core_tree),
     .clk_div4         (clk_div4),

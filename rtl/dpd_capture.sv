@@ -1,5 +1,6 @@
 // Output and feedback capture
 module dpd_capture #(
+  parameter int PAIRS_PER_WORD = 2,
   parameter int PIPELINE = 0
 ) (
   input  logic        clk_core,
@@ -30,6 +31,11 @@ module dpd_capture #(
 
   localparam int PAIRS = 4096;
   localparam int MACROS = 8;
+
+  // Revision B writes two pairs to a 64-bit word of eight 256x64 macros a record. With eight
+  // pairs to a word (the ten-macro derivative), a record is two 256x256 macros, and the
+  // capture takes each pair into a staging register of its lane (the g_wide block below).
+  localparam bit WIDE = PAIRS_PER_WORD != 2;
 
   logic [31:0]       feedback;
   logic [31:0]       feedback_last;
@@ -179,9 +185,12 @@ module dpd_capture #(
   logic write_output;
   logic write_feedback;
 
-  assign write_output = ~output_hold & capture_running & count[0];
-  assign write_feedback = ~feedback_hold & capture_running & count[0];
-  assign write_now = write_output;
+  // With eight pairs to a word, each macro is written once in eight slots, on the edge after
+  // its lane 7 is staged. A read still waits for a slot in which revision B would not write, so
+  // that its wait states and its data are revision B's (see the read-back bypass below).
+  assign write_output = ~output_hold & capture_running & (WIDE ? &count[2:0] : count[0]);
+  assign write_feedback = ~feedback_hold & capture_running & (WIDE ? &count[2:0] : count[0]);
+  assign write_now = WIDE ? ~output_hold & capture_running & count[0] : write_output;
 
   // Serve read requests
   // A read waits for a cycle without a write and is answered one edge
@@ -220,13 +229,15 @@ module dpd_capture #(
     .gated_clk   (data_clk)
   );
 
+  logic [31:0] wide_read_data;
+
   always_ff @(posedge data_clk) begin
     if (data_load) begin
-      capture_data <= read_pair[0] ? read_word[63:32] : read_word[31:0];
+      capture_data <= WIDE ? wide_read_data : read_pair[0] ? read_word[63:32] : read_word[31:0];
     end
   end
 
-  assign read_word = read_feedback ? feedback_rd[read_pair[11:9]] : output_rd[read_pair[11:9]];
+  assign read_word = WIDE ? 64'd0 : read_feedback ? feedback_rd[read_pair[11:9]] : output_rd[read_pair[11:9]];
 
   // Connect the capture memories
   logic [7:0] output_address;
@@ -235,7 +246,7 @@ module dpd_capture #(
   assign output_address = write_output ? count[8:1] : read_pair[8:1];
   assign feedback_address = write_feedback ? count[8:1] : read_pair[8:1];
 
-  for (genvar k = 0; k < MACROS; k++) begin : g_macro
+  for (genvar k = 0; k < (WIDE ? 0 : MACROS); k++) begin : g_macro
     logic write_select;
     logic read_select;
 
@@ -261,6 +272,114 @@ module dpd_capture #(
       .write_data ({feedback, feedback_last}),
       .read_data  (feedback_rd[k])
     );
+  end
+
+  // Eight pairs to a word: each record in two 256x256 macros
+  // Macro k of a record holds pairs 2,048k to 2,048k + 2,047: pair n is in word (n mod 2,048) / 8,
+  // lane n mod 8 (bits 32 x lane + 31 down to 32 x lane). Pair n is taken at edge c + n into the
+  // staging register of its lane, as revision B takes it into its sample and feedback registers,
+  // and the word is written from the eight staging registers on the edge after lane 7 is taken,
+  // so every data input of a capture macro comes from a register.
+  if (WIDE) begin : g_wide
+    localparam int RECORD_MACROS = PAIRS / (256 * PAIRS_PER_WORD);
+
+    logic [31:0]  output_lane [PAIRS_PER_WORD];
+    logic [31:0]  feedback_lane [PAIRS_PER_WORD];
+    logic [255:0] output_word;
+    logic [255:0] feedback_word;
+    logic [255:0] output_rd_word [RECORD_MACROS];
+    logic [255:0] feedback_rd_word [RECORD_MACROS];
+    logic [255:0] read_wide;
+    logic [7:0]   wide_output_address;
+    logic [7:0]   wide_feedback_address;
+    logic         staged_hit;
+    logic         read_staged;
+
+    // Stage each lane
+    // Lane 0 takes pair 0 on the start edge, before the capture is running, and every eighth
+    // pair after it; lane l > 0 takes a pair on the edges after count l - 1 mod 8. No lane loads
+    // after the last pair, nor in reset. Each lane has its own gate, whose enable is the lane's
+    // whole load condition; scan_en opens it in scan shift.
+    for (genvar l = 0; l < PAIRS_PER_WORD; l++) begin : g_lane
+      logic lane_load;
+      logic lane_clk;
+
+      if (l == 0) begin : g_first
+        assign lane_load = ~rst_div4 & (capture_running ? (&count[2:0] & (count != 12'(PAIRS - 1)))
+                                                        : start);
+      end else begin : g_next
+        assign lane_load = ~rst_div4 & capture_running & (count[2:0] == 3'(l - 1));
+      end
+
+      dpd_clk_gate u_gate_lane (
+        .clk         (clk_div4),
+        .enable      (lane_load),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        if (lane_load) begin
+          output_lane[l] <= tx_out_data;
+          feedback_lane[l] <= fb_in_valid ? fb_in_data : 32'd0;
+        end
+      end
+
+      assign output_word[32*l +: 32] = output_lane[l];
+      assign feedback_word[32*l +: 32] = feedback_lane[l];
+    end
+
+    // Serve a pair that is taken but still staged from its staging register
+    // A read that reaches the macros while the capture is running, in the word being staged,
+    // of a pair below the count (taken on an earlier edge), finds the macro word not yet
+    // written. Revision B would already have written that pair (it writes a word on every
+    // second edge and reads only between writes), so the read takes the staging register
+    // instead, and returns what revision B returns from the same slot. The pair at the count
+    // itself was taken on the edge before and revision B has not written it either, so it is
+    // read from the macro, as are all pairs once their word is written.
+    assign staged_hit = capture_running & (read_pair[11:3] == count[11:3]) & (read_pair[2:0] < count[2:0]);
+
+    always_ff @(posedge clk_div4) begin
+      read_staged <= read_start & staged_hit;
+    end
+
+    assign read_wide = read_feedback ? feedback_rd_word[read_pair[11]] : output_rd_word[read_pair[11]];
+    assign wide_read_data = read_staged
+        ? (read_feedback ? feedback_lane[read_pair[2:0]] : output_lane[read_pair[2:0]])
+        : read_wide[32*read_pair[2:0] +: 32];
+
+    assign wide_output_address = write_output ? count[10:3] : read_pair[10:3];
+    assign wide_feedback_address = write_feedback ? count[10:3] : read_pair[10:3];
+
+    for (genvar k = 0; k < RECORD_MACROS; k++) begin : g_record_macro
+      logic write_select;
+      logic read_select;
+
+      assign write_select = (count[11] == k);
+      assign read_select = read_start & (read_pair[11] == k);
+
+      dpd_sram_256x256 u_output (
+        .clk        (clk_div4),
+        .scan_mode  (scan_mode),
+        .enable     ((write_output & write_select) | (read_select & ~read_feedback)),
+        .write      (write_output),
+        .address    (wide_output_address),
+        .write_data (output_word),
+        .read_data  (output_rd_word[k])
+      );
+
+      dpd_sram_256x256 u_feedback (
+        .clk        (clk_div4),
+        .scan_mode  (scan_mode),
+        .enable     ((write_feedback & write_select) | (read_select & read_feedback)),
+        .write      (write_feedback),
+        .address    (wide_feedback_address),
+        .write_data (feedback_word),
+        .read_data  (feedback_rd_word[k])
+      );
+    end
+  end else begin : g_narrow
+    assign wide_read_data = 32'd0;
   end
 
 endmodule
