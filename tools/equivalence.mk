@@ -8,7 +8,7 @@ EQCHECK_DIR ?= $(LEVEL_BUILD)/equivalence
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
     $(wildcard $(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*))) \
-    $(EQCHECK_LIB_DIR)/fakeram7_64x256.lib $(EQCHECK_LIB_DIR)/fakeram_256x64.lib
+    $(EQCHECK_LIB_DIR)/fakeram7_64x256.lib $(EQCHECK_LIB_DIR)/fakeram_256x64.lib $(EQCHECK_LIB_DIR)/fakeram7_256x256.lib
 EQCHECK_CLOCKS := clk_core hclk scan_clk
 eqcheck_comma := ,
 eqcheck_space := $() $()

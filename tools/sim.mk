@@ -5,7 +5,7 @@ SIM_THREADS ?= 4
 POPPY ?= poppy
 SIM_KIT_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
-SIM_MACRO_MODELS = sim/fakeram7_64x256.sv sim/fakeram_256x64.sv
+SIM_MACRO_MODELS = sim/fakeram7_64x256.sv sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
 SIM_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SIM_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 SIM_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")

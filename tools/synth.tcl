@@ -15,6 +15,7 @@ foreach flavour {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
 
 # Read LEF and wire values for the layout estimate
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -23,6 +24,7 @@ foreach flavour {L R SL} {
 }
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x256.lef
 flow_source $platform/setRC.tcl
 
 # Bar the weak fractional sizes and the cells that layout places itself, as the platform does
