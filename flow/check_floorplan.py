@@ -9,7 +9,7 @@ from pathlib import Path
 
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 CELL_LEFS = [PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-MACRO_LEFS = [PLATFORM / "lef" / "fakeram7_64x256.lef", PLATFORM / "lef" / "fakeram_256x64.lef"]
+MACRO_LEFS = [PLATFORM / "lef" / f"{macro}.lef" for macro in ("fakeram7_64x256", "fakeram_256x64", "fakeram7_256x256")]
 
 ASPECT = (1.4, 1.6)
 # Cells and macros over the core after placement. The upper bound was 72%, around the
@@ -21,6 +21,9 @@ UTILIZATION = (0.60, 0.77)
 # the specification's starting utilization.
 FLOORPLAN_UTILIZATION = 0.66
 DIE_AREA_UM2 = None
+# Capture macro and macros per record; the ten-macro derivative's targets name its own
+CAPTURE_MASTER = "fakeram_256x64"
+CAPTURE_PER_RECORD = 8
 HALO_X_UM = 5.0
 HALO_Y_UM = 2.0
 NARROWEST_ROW_UM = 14.0
@@ -105,7 +108,7 @@ def core_box(rows, components, sizes):
     """The box around the rows and the macros, which lie flush with the core's edges."""
     boxes = [(row[0], row[1], row[2], row[1] + 0.27) for row in rows]
     for name, master, status, x, y, orient in components:
-        if master in ("fakeram7_64x256", "fakeram_256x64") and status != "UNPLACED":
+        if master in ("fakeram7_64x256", CAPTURE_MASTER) and status != "UNPLACED":
             size = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
             boxes.append((x, y, x + size[0], y + size[1]))
     return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
@@ -125,7 +128,7 @@ def check_floorplan_sum(path, sizes):
         if master not in sizes or PHYSICAL_CELLS.match(master):
             continue
         area = sizes[master][0] * sizes[master][1]
-        if master in ("fakeram7_64x256", "fakeram_256x64"):
+        if master in ("fakeram7_64x256", CAPTURE_MASTER):
             macro_area += area
             continue
         cell_area += area
@@ -145,10 +148,10 @@ def overlap(a, b):
 
 def use_targets(path):
     """Replace revision B's targets with a level's own"""
-    global ASPECT, UTILIZATION, FLOORPLAN_UTILIZATION, DIE_AREA_UM2
+    global ASPECT, UTILIZATION, FLOORPLAN_UTILIZATION, DIE_AREA_UM2, CAPTURE_MASTER, CAPTURE_PER_RECORD
     with open(path, "rb") as handle:
         targets = tomllib.load(handle)
-    known = {"aspect", "utilization", "floorplan_utilization", "die_area_um2"}
+    known = {"aspect", "utilization", "floorplan_utilization", "die_area_um2", "capture_master", "capture_per_record"}
     unknown = sorted(set(targets) - known)
     if unknown or not set(targets) >= {"aspect", "utilization", "floorplan_utilization"}:
         raise SystemExit(f"check_floorplan: {path} has unknown keys {unknown} or lacks one of {sorted(known)}")
@@ -156,6 +159,8 @@ def use_targets(path):
     UTILIZATION = tuple(targets["utilization"])
     FLOORPLAN_UTILIZATION = targets["floorplan_utilization"]
     DIE_AREA_UM2 = targets.get("die_area_um2")
+    CAPTURE_MASTER = targets.get("capture_master", CAPTURE_MASTER)
+    CAPTURE_PER_RECORD = targets.get("capture_per_record", CAPTURE_PER_RECORD)
     print(f"check_floorplan: targets from {path}")
 
 
@@ -195,7 +200,7 @@ def main():
     check(not unknown, f"masters without a LEF size: {unknown[:5]}")
     unplaced = [name for name, _, status, *_ in components if status == "UNPLACED"]
     check(not unplaced, f"{len(unplaced)} instances are not placed, e.g. {unplaced[:3]}")
-    macros = [c for c in components if c[1] in ("fakeram7_64x256", "fakeram_256x64")]
+    macros = [c for c in components if c[1] in ("fakeram7_64x256", CAPTURE_MASTER)]
     cells = [c for c in components if c[1] in sizes and c not in macros and not PHYSICAL_CELLS.match(c[1])]
     cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in cells)
     macro_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in macros)
@@ -216,11 +221,12 @@ def main():
         layer = re.search(r"u_layer([123])\W+u_bank_([ab])", name)
         if master == "fakeram7_64x256" and layer:
             coefficient[layer[1] + layer[2]] = (box, facing, orient)
-        elif master == "fakeram_256x64":
+        elif master == CAPTURE_MASTER:
             record = "feedback" if re.search(r"feedback|fb", name) else "output"
             capture[record].append((box, facing, name))
     check(len(coefficient) == 6, f"{len(coefficient)} coefficient macros found, 6 expected")
-    check(len(capture["feedback"]) == 8 and len(capture["output"]) == 8, "8 feedback and 8 output capture macros expected")
+    check(len(capture["feedback"]) == CAPTURE_PER_RECORD and len(capture["output"]) == CAPTURE_PER_RECORD,
+          f"{CAPTURE_PER_RECORD} feedback and {CAPTURE_PER_RECORD} output capture macros expected")
     if len(coefficient) == 6:
         for layer in "123":
             bank_a, bank_b = coefficient[layer + "a"], coefficient[layer + "b"]
@@ -232,7 +238,7 @@ def main():
     for record, west in (("feedback", True), ("output", False)):
         for box, facing, name in capture[record]:
             check((box[2] <= middle) if west else (box[0] >= middle), f"{record} capture macro {name} is on the wrong side")
-            check(box[1] < core[1] + 42.0 + 2.1, f"{record} capture macro {name} is not in the south rows")
+            check(box[1] < core[1] + sizes[CAPTURE_MASTER][1] + 2.1, f"{record} capture macro {name} is not in the south rows")
         boxes = sorted(capture[record], key=lambda item: (round(item[0][1], 1), item[0][0]))
         for left, right in zip(boxes[0::2], boxes[1::2]):
             check(left[1] == "right" and right[1] == "left" and abs(left[0][1] - right[0][1]) < 0.01,

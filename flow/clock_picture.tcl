@@ -5,8 +5,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x64.lef
+source [file join [file dirname [info script]] macros.tcl]
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $::env(PICTURE_DEF)
 
 # Walk the nets down from the clk_core port

@@ -163,8 +163,8 @@ set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 1.0 [get_lib_cells [lmap macro $macro_masters {string cat */ $macro}]]
+set_timing_derate -late -cell_delay 1.0 [get_lib_cells [lmap macro $macro_masters {string cat */ $macro}]]
 foreach name [dict keys $sinks] {
   dict set sinks $name plain [get_property [dict get $sinks $name pin] arrival_max_rise]
 }

@@ -611,7 +611,7 @@ if {"clk_div4" in $clock_names} {
 
 # Report the SRAM macro pins
 puts "Closure: SRAM pins"
-set macro_types {coefficient fakeram7_64x256 capture fakeram_256x64}
+set macro_types [list coefficient $coefficient_macro capture $capture_macro]
 foreach {use master} $macro_types {
   set macros [get_cells -quiet -filter "ref_name == $master" *]
   set pin_groups [dict create write_data {} address {} write_enable {} chip_enable {}]
@@ -658,7 +658,7 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICGx*" *] {
     error "Closure: clock gate $name belongs to no group"
   }
 }
-set macro_count [llength [get_cells -quiet -filter "ref_name == fakeram7_64x256 || ref_name == fakeram_256x64" *]]
+set macro_count [llength [get_cells -quiet -filter "ref_name == $coefficient_macro || ref_name == $capture_macro" *]]
 dict for {group gates} $gate_groups {
   if {[llength $gates] == 0} {
     error "Closure: no $group clock gates found"

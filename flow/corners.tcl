@@ -6,6 +6,7 @@ set lib_dir $platform/lib/NLDM
 # Load each corner, standard cells before macros
 # Where the kit ships two releases of a library, the older one is read, as at the slow corner.
 # The macros have a typical view only, so both corners read the same file; the SDC widens their derate.
+source [file join [file dirname [info script]] macros.tcl]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
 define_corners {*}$corners
 foreach corner $corners {
@@ -16,7 +17,7 @@ foreach corner $corners {
       read_liberty -corner $corner [lindex $files 0]
     }
   }
-  foreach macro {fakeram7_64x256 fakeram_256x64} {
+  foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
 }

@@ -40,7 +40,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 # Add scan shift at the fast corner
 # A scene of its own keeps the shift constraints beside the functional ones, and its port
 # budgets follow the fast corner alone, as in a session that loads only that corner.
-set fast_libraries [concat [lmap library [get_libs *_FF_*] {get_name $library}] fakeram7_64x256 fakeram_256x64]
+set fast_libraries [concat [lmap library [get_libs *_FF_*] {get_name $library}] $macro_masters]
 set_mode scan_shift
 define_scene scan_ff -mode scan_shift -liberty $fast_libraries
 read_sdc $::env(SCAN_SDC_FILE)

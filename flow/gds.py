@@ -7,6 +7,7 @@ import sys
 import pya
 
 platform = os.environ["PLATFORM_DIR"]
+capture_macro = os.environ.get("CAPTURE_MACRO") or "fakeram_256x64"
 def_file = source
 gds_file = target
 
@@ -20,7 +21,7 @@ config = options.lefdef_config
 # The technology file names them relative to the DEF's folder, which would drop the vias.
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")
-] + [os.path.join(platform, "lef", f"{macro}.lef") for macro in ("fakeram7_64x256", "fakeram_256x64")]
+] + [os.path.join(platform, "lef", f"{macro}.lef") for macro in ("fakeram7_64x256", capture_macro)]
 
 # Take the standard cells from their GDS, and the macros, which have none, from their LEF
 libraries = []

@@ -10,6 +10,7 @@ foreach vt {R L SL} {
   }
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib*]
 }
-foreach macro {fakeram7_64x256 fakeram_256x64} {
+source [file join [file dirname [info script]] macros.tcl]
+foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib
 }

@@ -39,7 +39,8 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
 # M5 straps cross the macros' M4 supply bars and join the core grid's M6 straps.
-define_pdn_grid -name macro_grid -macro -cells {fakeram7_64x256 fakeram_256x64} -grid_over_boundary
+source [file join [file dirname [info script]] macros.tcl]
+define_pdn_grid -name macro_grid -macro -cells $macro_masters -grid_over_boundary
 add_pdn_stripe -grid macro_grid -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}
