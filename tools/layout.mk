@@ -18,7 +18,16 @@ PDN_SCRIPT = $(if $(filter dpd_491,$(LEVEL)),flow/pdn_491.tcl,flow/pdn.tcl)
 # The grade's floorplan builds one of several outlines, named by FLOORPLAN_OUTLINE (empty for the
 # script's own). The name joins the stage's inputs, so that another outline reruns the floorplan.
 FLOORPLAN_OUTLINE ?=
-LAYOUT_SETTINGS_floorplan = $(if $(filter dpd_491,$(LEVEL)),FLOORPLAN_OUTLINE=$(FLOORPLAN_OUTLINE))
+LAYOUT_SETTINGS_floorplan = $(strip $(if $(filter dpd_491,$(LEVEL)),FLOORPLAN_OUTLINE=$(FLOORPLAN_OUTLINE)) \
+  $(if $(filter dpd_m10,$(LEVEL)),CAPTURE_CHANNEL=$(CAPTURE_CHANNEL)))
+
+# The ten-macro derivative has its own capture macro, and its capture channel width is set by
+# CAPTURE_CHANNEL (empty for the floorplan script's own). It takes every signal pin from
+# revision B's released abstract.
+CAPTURE_MACRO = $(if $(filter dpd_m10,$(LEVEL)),fakeram7_256x256,fakeram_256x64)
+CAPTURE_CHANNEL ?=
+PINS_SCRIPT = $(if $(filter dpd_m10,$(LEVEL)),flow/pins_m10.tcl,flow/pins.tcl)
+PIN_ABSTRACT = $(if $(filter dpd_m10,$(LEVEL)),views/2.0/dpd.lef)
 
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 
@@ -33,19 +42,19 @@ STAGE_THREADS ?= 4
 REPAIR_ARGS ?= -case_ports
 
 LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(LAYOUT_DIR) REPAIR_ARGS="$(REPAIR_ARGS)" \
-  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) CAPTURE_MACRO=$(CAPTURE_MACRO) PIN_ABSTRACT=$(PIN_ABSTRACT)
 
 # Inputs of each stage, compared by content
 LAYOUT_SDC_INPUTS = $(LAYOUT_SDC) /opt/signoff/sdc.tcl
-LAYOUT_INPUTS_floorplan = $(FLOORPLAN_SCRIPT) flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS)
-LAYOUT_INPUTS_pins = flow/pins.tcl $(LAYOUT_DIR)/2_1_floorplan.odb
-LAYOUT_INPUTS_pdn = $(PDN_SCRIPT) $(LAYOUT_DIR)/2_2_pins.odb
+LAYOUT_INPUTS_floorplan = $(FLOORPLAN_SCRIPT) flow/libraries.tcl flow/macros.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC_INPUTS)
+LAYOUT_INPUTS_pins = $(PINS_SCRIPT) $(PIN_ABSTRACT) $(LAYOUT_DIR)/2_1_floorplan.odb
+LAYOUT_INPUTS_pdn = $(PDN_SCRIPT) flow/macros.tcl $(LAYOUT_DIR)/2_2_pins.odb
 LAYOUT_INPUTS_scan_swap = flow/scan_swap.tcl $(LAYOUT_DIR)/2_3_pdn.odb
-LAYOUT_INPUTS_place = flow/place.tcl flow/libraries.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS) \
+LAYOUT_INPUTS_place = flow/place.tcl flow/libraries.tcl flow/macros.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS) \
   $(LAYOUT_DIR)/2_4_scan.odb
-LAYOUT_INPUTS_report_place = flow/report_place.tcl flow/libraries.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS) \
+LAYOUT_INPUTS_report_place = flow/report_place.tcl flow/libraries.tcl flow/macros.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS) \
   $(LAYOUT_DIR)/3_place.odb
-LAYOUT_INPUTS_picture = flow/picture.tcl flow/shrink_picture.py $(LAYOUT_DIR)/3_place.def
+LAYOUT_INPUTS_picture = flow/picture.tcl flow/macros.tcl flow/shrink_picture.py $(LAYOUT_DIR)/3_place.def
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-clean layout-force
 
@@ -82,12 +91,13 @@ define run_laypnr
 endef
 
 $(LAYOUT_DIR)/2_1_floorplan.odb: export FLOORPLAN_OUTLINE := $(FLOORPLAN_OUTLINE)
+$(LAYOUT_DIR)/2_1_floorplan.odb: export CAPTURE_CHANNEL := $(CAPTURE_CHANNEL)
 $(LAYOUT_DIR)/2_1_floorplan.odb: $(LAYOUT_DIR)/floorplan.md5
 	$(call run_laypnr,floorplan,$(STAGE_THREADS),$(FLOORPLAN_SCRIPT))
 	@grep -E '^(Floorplan|Macro)' $(LAYOUT_LOGS)/floorplan.log
 
 $(LAYOUT_DIR)/2_2_pins.odb: $(LAYOUT_DIR)/pins.md5
-	$(call run_laypnr,pins,$(STAGE_THREADS))
+	$(call run_laypnr,pins,$(STAGE_THREADS),$(PINS_SCRIPT))
 	@grep -E '^Pins' $(LAYOUT_LOGS)/pins.log
 
 $(LAYOUT_DIR)/2_3_pdn.odb: $(LAYOUT_DIR)/pdn.md5
@@ -122,7 +132,7 @@ $(LAYOUT_DIR)/reports/3_place.rpt: $(LAYOUT_DIR)/report_place.md5
 # Draw the placed layout at full size, then scale it to 800 px
 $(LAYOUT_PICTURE): $(LAYOUT_DIR)/picture.md5
 	@mkdir -p $(LAYOUT_LOGS) $(@D)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) PICTURE_DEF=$(LAYOUT_DIR)/3_place.def \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) CAPTURE_MACRO=$(CAPTURE_MACRO) PICTURE_DEF=$(LAYOUT_DIR)/3_place.def \
 	  PICTURE=$(LAYOUT_DIR)/3_place_full.png \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
 	$(KLAYOUT) -zz -rd source=$(LAYOUT_DIR)/3_place_full.png -rd target=$@ -rd width=800 \
@@ -134,10 +144,10 @@ ROUTE_PICTURE ?= $(PICTURE_FOLDER)/layout_route.png
 CLOCK_PICTURE ?= $(PICTURE_FOLDER)/clock_trees.png
 CONGESTION_PICTURE ?= $(PICTURE_FOLDER)/congestion.png
 PICTURE_DIR ?= $(LAYOUT_DIR)/pictures
-PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM)
-LAYOUT_INPUTS_route_picture = flow/picture.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
-LAYOUT_INPUTS_clock_picture = flow/clock_picture.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
-LAYOUT_INPUTS_congestion = flow/congestion.tcl flow/congestion_picture.py flow/corners.tcl $(LAYOUT_SDC_INPUTS) \
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(LAYOUT_PLATFORM) CAPTURE_MACRO=$(CAPTURE_MACRO)
+LAYOUT_INPUTS_route_picture = flow/picture.tcl flow/macros.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
+LAYOUT_INPUTS_clock_picture = flow/clock_picture.tcl flow/macros.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
+LAYOUT_INPUTS_congestion = flow/congestion.tcl flow/congestion_picture.py flow/corners.tcl flow/macros.tcl $(LAYOUT_SDC_INPUTS) \
   $(LAYOUT_DIR)/4_2_scan_hold.def
 $(LAYOUT_DIR)/route_picture.md5 $(LAYOUT_DIR)/clock_picture.md5: $(LAYOUT_DIR)/6_final.odb
 $(LAYOUT_DIR)/congestion.md5: $(LAYOUT_DIR)/4_2_scan_hold.odb
@@ -191,7 +201,7 @@ layout-clean:
 CTS_ARGS ?= -max_skew 40 -no_gate_clones
 ROUTE_THREADS ?= 8
 LAYOUT_SCAN_SDC ?= constraints/dpd_scan_shift.sdc
-LAYOUT_CORNER_INPUTS = flow/corners.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS)
+LAYOUT_CORNER_INPUTS = flow/corners.tcl flow/macros.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS)
 LAYOUT_INPUTS_cts = flow/cts.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/3_2_stitch.odb
 LAYOUT_INPUTS_report_clocks = flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/4_cts.odb
 LAYOUT_INPUTS_scan_hold = flow/scan_hold.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_cts.odb
@@ -275,7 +285,7 @@ layout-eco-check: $(LAYOUT_DIR)/5_3_eco.odb
 # Stream the GDS from the final DEF and the cells' own layouts
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.md5
 	@mkdir -p $(LAYOUT_LOGS)
-	PLATFORM_DIR=$(LAYOUT_PLATFORM) $(KLAYOUT) -zz -rd source=$(LAYOUT_DIR)/6_final.def -rd target=$@ \
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) CAPTURE_MACRO=$(CAPTURE_MACRO) $(KLAYOUT) -zz -rd source=$(LAYOUT_DIR)/6_final.def -rd target=$@ \
 	  -r flow/gds.py > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/gds.log; exit 1; }
 	@grep -E '^GDS: (top|cells)' $(LAYOUT_LOGS)/gds.log
 
