@@ -87,6 +87,25 @@ early: $(LAYOUT_DIR)/3_place.def
 check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_1_floorplan.def
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/3_place.def --floorplan $(LAYOUT_DIR)/2_1_floorplan.def $(FLOORPLAN_TARGETS)
 
+# Outline and pins of the abstract against revision B's released one
+# Revision B and the ten-macro derivative hold release 2.0's outline and pins, so that the chip
+# floorplan takes either. The fault moves one pin by an M5 pitch and must fail the check.
+ABSTRACT_REFERENCE = views/2.0/dpd.lef
+.PHONY: check-abstract check-abstract-fault
+check-abstract: $(VIEWS_DIR)/$(VIEW_CELL).lef
+	$(PYTHON) flow/check_abstract.py $< $(ABSTRACT_REFERENCE)
+
+check-abstract-fault: $(VIEWS_DIR)/$(VIEW_CELL).lef
+	@mkdir -p $(LEVEL_BUILD)/abstract-fault
+	$(PYTHON) tests/faults/lef_pin_moved.py $< $(LEVEL_BUILD)/abstract-fault/$(VIEW_CELL).lef
+	@if $(PYTHON) flow/check_abstract.py $(LEVEL_BUILD)/abstract-fault/$(VIEW_CELL).lef $(ABSTRACT_REFERENCE) \
+	  > $(LEVEL_BUILD)/abstract-fault/check.log 2>&1; then \
+	  cat $(LEVEL_BUILD)/abstract-fault/check.log; echo "fault: lef_pin_moved passed the check"; exit 1; fi
+	@grep -F 'FAIL pin ahb_haddr[3] shapes' $(LEVEL_BUILD)/abstract-fault/check.log \
+	  || { cat $(LEVEL_BUILD)/abstract-fault/check.log; echo "fault: lef_pin_moved failed on another item"; exit 1; }
+	@tail -1 $(LEVEL_BUILD)/abstract-fault/check.log
+	@echo "fault: lef_pin_moved fails as it must"
+
 # Feed points of the IR-drop analysis, from the routed grid
 power-sources: $(LAYOUT_DIR)/6_final.def
 	$(PYTHON) flow/power_sources.py $< signoff/$(LEVEL).power.toml
@@ -124,15 +143,43 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py $(LAYOUT_DIR)/6_final.v
 
-# Everything CI runs, for revision B, the derivative and the grade in turn
+# Everything CI runs, for the four levels side by side
 # The model, the generated files, the proof and the unit tests do not depend on the level and run once.
+# Each level then runs in its own build folder with CI_THREADS threads for every tool, so that the four
+# stay within the machine's cores; the netlists and routed databases do not depend on the thread
+# count. The views of the later levels are checked against the earlier levels' netlists once all
+# four have ended, since each level's run builds only its own views.
 CI_LEVEL = bench gating-check gating-check-fault synth layout check-floorplan spare-list early equivalence \
-  equivalence-final sim-scan verify check-vt views check-liberty closure gating-check-netlist gating-check-netlist-fault
-.PHONY: ci-level
+  equivalence-final sim-scan verify check-vt views check-liberty closure gating-check-netlist gating-check-netlist-fault \
+  $(if $(filter dpd dpd_m10,$(LEVEL)),check-abstract check-abstract-fault)
+CI_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
+CI_THREADS ?= 3
+CI_LOGS = build/ci
+.PHONY: ci-level ci-levels
 ci: test-model check-cases check-generated prove-scale sim-units sim-units-boundary-fault
-	$(MAKE) LEVEL=dpd sim-divider sim-bench ci-level
-	$(MAKE) LEVEL=dpd_h3 sim-divider sim-bench ci-level
-	$(MAKE) LEVEL=dpd_491 sim-divider sim-bench ci-level
+	$(MAKE) ci-levels
+
+ci-levels:
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	for level in $(CI_LEVELS); do \
+	  echo "ci: $$level on $(CI_THREADS) threads, log $(CI_LOGS)/$$level.log"; \
+	  { $(MAKE) --no-print-directory LEVEL=$$level PLACE_THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_THREADS) \
+	      STAGE_THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) \
+	      EQUIVALENCE_THREADS=$(CI_THREADS) VIEWS_OTHER_NETLIST= sim-divider sim-bench ci-level \
+	      > $(CI_LOGS)/$$level.log 2>&1; echo $$? > $(CI_LOGS)/$$level.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for level in $(CI_LEVELS); do \
+	  echo "ci: ---- $$level ----"; cat $(CI_LOGS)/$$level.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$level.status)" != 0 ]; then echo "ci: $$level FAILED"; status=1; fi; \
+	done; \
+	echo "ci: four levels in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	exit $$status
+	$(MAKE) LEVEL=dpd_h3 views
+	$(MAKE) LEVEL=dpd_491 views
+	$(MAKE) LEVEL=dpd_m10 views
 
 ci-level: $(CI_LEVEL)
 

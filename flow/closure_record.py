@@ -356,7 +356,7 @@ class Record:
                               f"worst slack {row['slack']}")
 
     # Write the record
-    def write(self, command, brief):
+    def write(self, command, brief, note=None):
         lines = [f"# Written by: {command}", ""]
         lines += [
             "Closure record of the routed block",
@@ -386,6 +386,8 @@ class Record:
         lines += self.electrical_section()
         lines += self.near_section()
         lines += self.baseline_section()
+        if note:
+            lines += note.rstrip("\n").split("\n") + [""]
         if self.failures:
             lines += ["Failures", "--------", ""] + [f"- {text}" for text in self.failures] + [""]
         else:
@@ -722,7 +724,9 @@ def main():
     parser.add_argument("--out", type=Path)
     parser.add_argument("--excerpt", type=Path)
     parser.add_argument("--against", type=Path, help="worst figures and reasons of a baseline release (TSV)")
+    parser.add_argument("--note", type=Path, help="text that the record carries as a section of its own")
     arguments = parser.parse_args()
+    note = arguments.note.read_text() if arguments.note else None
 
     record = Record(arguments.folder, arguments.modes, arguments.corners)
     if arguments.against:
@@ -732,10 +736,10 @@ def main():
     command = "python3 flow/closure_record.py " + " ".join(sys.argv[1:])
     out = arguments.out or arguments.folder / "closure-record.txt"
     if record.sessions:
-        out.write_text(record.write(command, brief=False))
+        out.write_text(record.write(command, brief=False, note=note))
         print(f"Closure: record written to {out}")
         if arguments.excerpt:
-            arguments.excerpt.write_text(record.write(command, brief=True))
+            arguments.excerpt.write_text(record.write(command, brief=True, note=note))
             print(f"Closure: excerpt written to {arguments.excerpt}")
     for text in record.failures:
         print(f"Closure FAIL: {text}")
