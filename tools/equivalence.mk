@@ -1,5 +1,8 @@
 # Equivalence rules
 
+# Threads of each proof
+EQUIVALENCE_THREADS ?= 4
+
 ifndef SYNTH_NETLIST
 include tools/synth.mk
 endif
@@ -42,7 +45,7 @@ $(EQCHECK_DIR)/proved: $(SYNTH_NETLIST)
 	   echo "clock: $(call eqcheck_list,$(EQCHECK_CLOCKS))"; \
 	   echo "control_rule: off"; \
 	   echo "hints: ['out/stages']"; \
-	   echo "threads: 4"; \
+	   echo "threads: $(EQUIVALENCE_THREADS)"; \
 	   echo "budget_wall_s: 3600"; \
 	   echo "report_json: report.json"; \
 	   echo "log_file: eqcheck.log"; } > $(EQCHECK_DIR)/job.yaml
@@ -101,7 +104,7 @@ equivalence-final:
 	   echo "constants: {scan_en: 0}"; \
 	   echo "control_rule: off"; \
 	   echo "hints: ['out/stages']"; \
-	   echo "threads: 4"; \
+	   echo "threads: $(EQUIVALENCE_THREADS)"; \
 	   echo "budget_wall_s: $(EQCHECK_FINAL_BUDGET)"; \
 	   echo "report_json: report.json"; \
 	   echo "log_file: eqcheck.log"; } > $(EQCHECK_FINAL_DIR)/job.yaml

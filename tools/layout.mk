@@ -322,7 +322,7 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
 # Tabulate insertion and skew of the routed trees, one corner a session
-LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_h3,$(LEVEL)),2.1,3.0))
+LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_h3,$(LEVEL)),2.1,$(if $(filter dpd_491,$(LEVEL)),3.0,3.1)))
 CLOCK_TABLE ?= runs/clock-table-$(LEVEL_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
@@ -351,10 +351,12 @@ VIEW_LARGE = $(VIEWS_DIR)/$(VIEW_CELL).gds $(VIEWS_DIR)/$(VIEW_CELL)_ss.spef $(V
   $(VIEWS_DIR)/$(VIEW_CELL)_func.sdc $(VIEWS_DIR)/$(VIEW_CELL)_scan_shift.sdc
 LAYOUT_VIEWS = $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEW_MODELS) $(VIEW_LARGE)
 
-# The derivative's flat netlist must share no module name with revision B's, and the grade's
-# with either
+# The derivative's flat netlist must share no module name with revision B's, the grade's with
+# either, and the ten-macro derivative's with any of the three
 VIEWS_OTHER_NETLIST = $(if $(filter dpd_h3,$(LEVEL)),build/layout/views/dpd.v) \
-  $(if $(filter dpd_491,$(LEVEL)),build/layout/views/dpd.v build/dpd_h3/layout/views/dpd_h3.v)
+  $(if $(filter dpd_491,$(LEVEL)),build/layout/views/dpd.v build/dpd_h3/layout/views/dpd_h3.v) \
+  $(if $(filter dpd_m10,$(LEVEL)),build/layout/views/dpd.v build/dpd_h3/layout/views/dpd_h3.v \
+    build/dpd_491/layout/views/dpd_491.v)
 
 .PHONY: views
 views: $(LAYOUT_VIEWS) $(VIEWS_OTHER_NETLIST)
@@ -470,7 +472,9 @@ CLOSURE_DIR ?= $(LAYOUT_DIR)/closure
 CLOSURE_MODES ?= func scan_shift
 CLOSURE_CORNERS ?= ss ff tt
 CLOSURE_EXCERPT ?=
-CLOSURE_AGAINST ?= $(if $(filter dpd,$(LEVEL)),runs/closure-1.1-database.tsv,runs/closure-2.0-database$(if $(filter dpd_491,$(LEVEL)),-dpd_491).tsv)
+CLOSURE_AGAINST ?= $(if $(filter dpd,$(LEVEL)),runs/closure-1.1-database.tsv,runs/closure-2.0-database$(if $(filter dpd_491 dpd_m10,$(LEVEL)),-$(LEVEL)).tsv)
+# A level's note on its record, where one is committed, goes into the record as a section
+CLOSURE_NOTE ?= $(wildcard runs/closure-note-$(LEVEL).txt)
 
 CLOSURE_LAYOUT = $(if $(wildcard $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef),,\
   $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef)
@@ -488,7 +492,7 @@ closure: $(CLOSURE_LAYOUT)
 	    || { tail -5 $(CLOSURE_DIR)/$${mode}_$$corner.log; echo "Closure: $$mode $$corner session failed"; status=1; }; \
 	done; done; \
 	$(PYTHON) flow/closure_record.py $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
-	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) $(if $(CLOSURE_AGAINST),--against $(CLOSURE_AGAINST)) || status=1; \
+	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) $(if $(CLOSURE_AGAINST),--against $(CLOSURE_AGAINST)) $(if $(CLOSURE_NOTE),--note $(CLOSURE_NOTE)) || status=1; \
 	exit $$status
 
 # Check the spare cells and list them, in each mode a session

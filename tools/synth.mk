@@ -27,7 +27,9 @@ $(SYNTH_DIR)/inputs.md5: synth-inputs
 	@{ md5sum $(SYNTH_INPUTS) && gatesyn --version; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
 
-# Synthesize with 8 threads, and drop the old netlist if the run fails
+export SYNTH_THREADS
+
+# Synthesize, with SYNTH_THREADS threads (8 unless told), and drop the old netlist if the run fails
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@echo "synth: $(SYNTH_TOP), log in $(SYNTH_DIR)/synth.log"
 	@gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) \

@@ -45,7 +45,10 @@ set_design_rules -same_polarity
 # The phase counter has no reset, and without this a four-state netlist simulation
 # showed X on ahb_hreadyout.
 set_design_rules -needed_arms
-set_thread_count 8
+
+# Take the thread count from SYNTH_THREADS, 8 unless told
+# The netlist is the same at any count, so levels built side by side can take fewer.
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne "" ? $::env(SYNTH_THREADS) : 8}]
 
 # Read the RTL
 read_rtl -top $top {*}$sources
