@@ -156,7 +156,7 @@ CI_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 CI_THREADS ?= 3
 CI_LOGS = build/ci
 .PHONY: ci-level ci-levels
-ci: test-model check-cases check-generated prove-scale sim-units sim-units-boundary-fault
+ci: test-model check-cases check-generated prove-scale prove-bias sim-units sim-units-boundary-fault
 	$(MAKE) ci-levels
 
 ci-levels:
@@ -216,6 +216,26 @@ distclean:
 
 clean:
 	rm -rf build/synth build/layout build/sim build/signoff* build/cases build/equivalence
+
+# Proof that a bias constant register with its output inverted for every reader still gives the
+# accumulator the true constant outside the core reset, at both sizes and in every layer (the
+# derivative's surviving mutant 28 inverts bit 5 of layer 3's output 1). The read_only and
+# during_reset tasks must fail, which shows that the proof can, and so must the grade's, whose
+# bias register has no hold edge between its load and the preload.
+.PHONY: prove-bias
+prove-bias:
+	@mkdir -p build/proofs
+	@cp tests/proofs/bias_hold.sby tests/proofs/bias_shadow.sv build/proofs/
+	@cd build/proofs && sed -i 's|\.\./\.\./rtl/|$(CURDIR)/rtl/|; s|^bias_shadow.sv|$(CURDIR)/tests/proofs/bias_shadow.sv|' bias_hold.sby
+	@cd build/proofs && for task in layer3_h3 every_layer1_h3 every_layer2_h3 every_layer3_h3 every_layer1 every_layer2 every_layer3; do \
+	  sby -f bias_hold.sby $$task > bias_$$task.log 2>&1 && echo "Proof bias $$task: PASS" \
+	    || { echo "Proof bias $$task: FAIL, see build/proofs/bias_$$task.log"; exit 1; }; \
+	done
+	@cd build/proofs && for task in read_only_h3 during_reset_h3 layer3_491; do \
+	  sby -f bias_hold.sby $$task > bias_$$task.log 2>&1; \
+	  if grep -q 'DONE (FAIL' bias_$$task.log && grep -q 'Assert failed' bias_$$task.log; then echo "Proof bias $$task: fails as it must"; \
+	  else echo "Proof bias $$task: no counterexample, see build/proofs/bias_$$task.log"; exit 1; fi; \
+	done
 
 # Proof that the scale sample register's enable is not seen at the layer's result
 # The bad and during_reset tasks must fail, which shows that the proof can.
