@@ -527,3 +527,37 @@ The plan of the speed grade ``dpd_491`` was reviewed against the requirements, t
      - risk
      - INFO bits 23:16 give the added pipeline cycles (0 at the default), and the new registers sit in generate blocks of their own. Revision B's and ``dpd_h3``'s synthesized netlists are byte for byte the released ones.
      - ``make release`` MD5 lines for revision B and ``dpd_h3``
+
+Ten-macro derivative
+--------------------
+
+The plan of the derivative ``dpd_m10`` was reviewed before the work began, and each case below was fixed in the plan. The project's capture test (``make capture-test LEVEL=dpd_m10``) reads every lane at every slot of one word while a capture runs and compares each read with revision B's outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 80
+     - A read of a pair that is already staged but whose word is not yet written would return the previous record's pair, where revision B, which writes every second slot, returns the new one. INFO reads the same on both, so software could not tell which block it reads.
+     - moderate
+     - A staged pair is read from its lane's staging register (the staging bypass), so a read during a running capture returns what revision B returns from the same slot, with revision B's wait states.
+     - ``make capture-test LEVEL=dpd_m10``, and its planted fault with the bypass removed, ``make capture-test-fault LEVEL=dpd_m10``
+   * - 81
+     - Writing the word on the edge that takes lane 7 would send ``fb_in_data``, whose minimum input delay is 0, straight to 32 data inputs of each feedback macro, which would need about 315 ps of hold delay at FF.
+     - minor
+     - Every lane is staged, lane 7 included, and the word is written on the next edge, so every capture data input comes from a register. CAPTURE_DONE still rises on revision B's edge, c + 4,096.
+     - routed hold at FF in the sign-off, the hold of the capture data inputs in the derivative's closure record, and the end-of-record case of the capture test
+   * - 82
+     - The 6 mW figure for a 256x256 capture macro has no source in the requirements, and the kit's Liberty gives that macro the clock energy and leakage of the 256x64.
+     - minor
+     - The derivative's locked limits set the figure, derived from the four 256x64 macros whose bits the macro holds at the same write rate per bit (4 x 1.5 mW), so the 48 mW total stands. The specification states it as conservative against the views.
+     - sign-off ir at TT, ``make ir-corners LEVEL=dpd_m10``
+   * - 83
+     - The plan kept revision B's outline because the coefficient row over the capture corners set the least height. That stack needs only about 135 um and one tapped row (148.8 um), so a smaller outline would raise utilization.
+     - minor
+     - The height is set by the 1.4 to 1.6:1 aspect. The coefficient band sets 254.826 um of die width, which asks for at least 159.27 um of die height, 154.95 um of core inside the 2.16 um margins, and 155.52 um in whole 16-row steps. That is revision B's core, and 35 steps would give 1.64:1. The *Campobasso-DPD specification* derives it (Ten-macro derivative, Outline and capture records).
+     - ``make check-floorplan LEVEL=dpd_m10`` (aspect, utilization), and the abstract check, ``make check-abstract LEVEL=dpd_m10`` (outline and pins equal to release 2.0's abstract)

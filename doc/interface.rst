@@ -106,7 +106,7 @@ Latency
 
 The latency is exactly 8 slots for every coefficient set, valid pattern and activation. A sample captured at the input port on edge s is captured by the neighbour from ``tx_out_data`` on edge s + 8 (``tx_out_data`` changes just after edge s + 7). The specification's limit is 11.
 
-On the speed grade ``dpd_491`` each layer holds one more clk_core cycle, and the latency is exactly 10 slots (20.35 ns): the neighbour captures the sample of edge s on edge s + 10, and ``tx_out_data`` changes just after edge s + 9. INFO bits 23:16 read 1 there and 0 on the other levels, so software can find the latency as 8 + 2 × INFO[23:16] slots. Everything else in this document holds for every level. Outputs are numbered by the input slot that they belong to, so every rule about output n keeps its meaning, and a duration given in time (such as the capture's 11.1 us) is three quarters as long on the grade.
+On the speed grade ``dpd_491`` each layer holds one more clk_core cycle, and the latency is exactly 10 slots (20.35 ns): the neighbour captures the sample of edge s on edge s + 10, and ``tx_out_data`` changes just after edge s + 9. INFO bits 23:16 read 1 there and 0 on the other levels, so software can find the latency as 8 + 2 × INFO[23:16] slots. Everything else in this document holds for every level, except the record that a core reset leaves on ``dpd_m10`` (Capture). Outputs are numbered by the input slot that they belong to, so every rule about output n keeps its meaning, and a duration given in time (such as the capture's 11.1 us) is three quarters as long on the grade.
 
 Network
 -------
@@ -213,7 +213,7 @@ Registers are 32 bits wide at word addresses. Only 32-bit transfers (``ahb_hsize
    * - 0x0000
      - INFO
      - RO
-     - bits 7:0 ``HIDDEN``; bits 15:8 interface version, 2; bits 23:16 pipeline cycles added to each layer (0 on revision B and ``dpd_h3``, 1 on ``dpd_491``)
+     - bits 7:0 ``HIDDEN``; bits 15:8 interface version, 2; bits 23:16 pipeline cycles added to each layer (0 on revision B, ``dpd_h3`` and ``dpd_m10``, 1 on ``dpd_491``)
    * - 0x0004
      - STATUS
      - RO
@@ -352,6 +352,11 @@ ARM clears once the hclk side sees the capture armed, and TRIGGER once it sees t
 
 A read of a capture window returns the pair stored at that moment. The read crosses into clk_div4 and back, so it takes wait states.
 
+Ten-macro derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``dpd_m10`` holds each record in two macros of eight pairs to a word, where revision B uses eight of two. You see the same windows, registers and wait states. INFO reads revision B's value (0x00000206), so software cannot tell the two apart by INFO, and only the module name differs. A read during a running capture returns exactly what revision B returns for a read in the same slot, a pair that is taken but not yet written to its macro included. CAPTURE_DONE rises and CAPTURE_RUNNING falls on edge c + 4,096, as on revision B. The record that a core reset leaves when it stops a running capture can end up to six pairs earlier than revision B's (Requests that meet).
+
 Resets
 ------
 
@@ -397,8 +402,12 @@ Requests that meet
      - carried out whole or not at all
    * - capture write and capture read of one SRAM in one clk_div4 cycle
      - the write goes first, and the read is served in the next cycle without a write; it returns the pair stored then
+   * - capture read during a running capture on ``dpd_m10``
+     - served in the same cycle as on revision B, and returns the same pair
    * - capture read and core reset
      - ERROR
+   * - running capture and core reset
+     - The capture stops. If c + k (k = 1 to 4,096) is the first clk_div4 edge after ``rst_core_n`` falls, the record keeps pairs 0 to m - 1, where m is the largest multiple of 2 (of 8 on ``dpd_m10``) not above k - 1. Pairs m to 4,095 read what the macros held before, the previous record's pairs or the content from power-up. Of the pairs taken before edge c + k, up to two are lost on revision B and up to eight on ``dpd_m10``.
    * - ARM and TRIGGER in one write (0x3)
      - the capture is armed and starts without ``slot_strobe``
    * - TRIGGER while no capture is armed

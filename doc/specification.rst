@@ -946,3 +946,140 @@ Threshold recovery
 ^^^^^^^^^^^^^^^^^^
 
 The repair stages take SLVT cells for any path under their margin, which left 45.0% of the grade's cells SLVT. After the hold ECO, every SLVT cell outside the clock tree whose paths keep enough setup is returned to LVT, in steps of falling slack, and a swap is taken back where a path falls under 25 ps at SS. A swap keeps the footprint and pins, so the routing stands. The first routed grade fell from 45.0% to 4.9% SLVT with its setup at SS going from +7.2 to +6.9 ps.
+
+Ten-macro derivative
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``dpd_m10`` is revision B with each capture record held in two fakeram7_256x256 macros instead of eight fakeram_256x64. It has 10 macros against revision B's 22: the six coefficient macros of revision B and four capture macros. The requirements list eight 256x64 macros for each capture buffer, and the derivative departs from that by design. It is built and signed off as a fourth level from the same RTL. Its top is generated from revision B's with only the module name and the default of the capture parameter ``PAIRS_PER_WORD`` changed, from 2 to 8. The other levels elaborate with 2, which is revision B's capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Organization
+   * - coefficients
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 6
+     - as on revision B
+   * - output capture
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2
+     - 512 words of eight 32-bit samples
+   * - feedback capture
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2
+     - 512 words of eight 32-bit samples
+
+Each capture macro sits behind the wrapper ``dpd_sram_256x256``, which holds its chip enable off in scan shift and clocks the macro through a gate of its own, as the other wrappers do. ``sram_hold`` keeps the capture's writes off from the core reset request on, as on revision B. The kit ships no usable simulation model of this macro either, so a behavioural model is provided.
+
+Record map
+^^^^^^^^^^
+
+Macro k of a record (``u_capture.g_wide.g_record_macro[k].u_output`` or ``u_feedback``, k = 0 or 1) holds pairs 2,048k to 2,048k + 2,047. The capture windows are revision B's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair n
+     - Value
+   * - macro k
+     - n div 2,048
+   * - word
+     - (n mod 2,048) div 8
+   * - lane
+     - n mod 8, bits 32·lane + 31 to 32·lane of the word
+   * - AHB address
+     - 0x4000 + 4n in the output window, 0x8000 + 4n in the feedback window
+
+Staging and write timing
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Pair n is taken at clk_div4 edge c + n into the staging registers of lane n mod 8 (``u_capture.g_wide.output_lane[l]`` and ``feedback_lane[l]``, 32 bits each, 512 flops in all). Lane 0 takes pair 0 on the start edge itself, before the capture is running. The word of pairs 8w to 8w + 7 is written from the eight lanes on edge c + 8w + 8, the edge after lane 7 takes its pair. Each macro is therefore written once in eight slots, and every one of the 1,024 capture data inputs comes from a register. The lanes take ``fb_in_data`` and ``tx_out_data`` directly, in place of revision B's sample and feedback registers, which synthesis removes as unused.
+
+CAPTURE_DONE rises and CAPTURE_RUNNING falls on edge c + 4,096, which writes the word of pairs 4,088 to 4,095. Revision B writes its last word (pairs 4,094 and 4,095) and raises CAPTURE_DONE on the same edge, so STATUS keeps revision B's timing.
+
+Reads
+^^^^^
+
+A capture read still waits out the slots in which revision B writes (a running capture with an odd count), so its wait states are revision B's. A read of a pair that has been taken but whose word is not yet written (in the word being staged, below the count) is served from its lane's staging register. The registered flag ``read_staged`` selects this bypass. Every other pair is read from its macro as a 256-bit word, and its lane is selected on the clk_div4 side before the read crosses back. A read during a running capture therefore returns exactly what revision B returns for a read in the same slot.
+
+Core reset during a capture
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core reset that stops a running capture blocks the write on the first clk_div4 edge after ``rst_core_n`` falls, through ``sram_hold``, on both levels. The record ends with the last word written before that edge, and the staged pairs of the unfinished word are lost. On the derivative that is up to eight of the pairs taken before that edge (a whole word when that edge would have written it), against up to two on revision B. Their addresses return what the macro word held before, the previous record's pairs or the content from power-up. The *Campobasso-DPD interface* gives the exact outcome under Requests that meet.
+
+Capture gates
+^^^^^^^^^^^^^
+
+Each capture macro has its own gate (``u_clock_gate`` in its wrapper), four against revision B's 16. A gate is open on the edges at which a running capture writes a word of its macro and on the edge of an AHB read of its window. Each lane is a register group with a gate of its own, so the derivative has 26 register gates against revision B's 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enable
+   * - ``u_capture.g_wide.g_lane[l].u_gate_lane``
+     - clk_div4
+     - staged output and feedback pair of lane l (64 each, 8 gates)
+     - out of reset, the start for lane 0, and while running the edge after each count of l - 1 mod 8 (7 mod 8 below 4,095 for lane 0)
+
+Outline and capture records
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative keeps revision B's outline and pins, so that a chip floorplan can take it in place of revision B. Its die is 254.826 x 159.840 um (40,731 um²) and its core 250.506 x 155.520 um, and every signal pin stands where release 2.0's abstract has it. The coefficient band is revision B's. Each capture record is one mirrored pair of 256x256 macros, 84 um high and flush with the south edge, with the feedback record in the south-west and the output record in the south-east. Both macros of a pair face their pins into one shared channel under a hard placement blockage. The channel carries the 256-bit write bus, both read words and the controls of two macros, as a coefficient channel does, so it starts at a coefficient channel's 17 um. The layout's ``CAPTURE_CHANNEL`` sets another width. Channels of 14, 17 and 21 um were judged at global route (runs 36 and 37). None overflowed, and no 2.3 um window in a channel or at its mouth reached 100% of its free tracks on any layer, so the channel does not limit the layout. The block keeps 17 um, which of the two widths taken through routing gave the better setup (+29.1 ps at SS in the router's report, against +0.5 ps at 14 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - macros
+     - 6 x 33.25 x 46.8 um and 4 x 33.25 x 84.0 um
+     - 20,509 um² (revision B 20,572 um²)
+   * - capture record
+     - two 33.25 um macros and a 17 um channel
+     - 83.5 x 84.0 um
+   * - south band
+     - two records, two 5 um halos and 40 um of south middle
+     - 217 um, so the coefficient band (250.506 um) sets the width
+   * - least height of the macro stack
+     - coefficient row 46.8 um, capture record 84.0 um, two 2 um keep-outs and one tapped row of 14 um
+     - 148.8 um
+   * - least core height at 1.6:1
+     - die height 254.826 / 1.6 = 159.27 um, less two 2.16 um margins
+     - 154.95 um
+   * - core height
+     - rounded up to whole steps of 16 rows (4.32 um)
+     - 155.52 um, 36 steps, revision B's
+
+A core of 35 steps (151.20 um) would hold the macro stack, but its die would be 1.64:1, outside the 1.4 to 1.6:1 of the floorplan check. The aspect therefore sets the height, and it gives revision B's.
+
+Limits and goals
+^^^^^^^^^^^^^^^^
+
+For IR analysis each coefficient macro counts 4.0 mW and each capture macro 6.0 mW. The requirements give no figure for a 256x256 macro. The 6.0 mW is derived from the four 256x64 macros whose bits it holds, 4 x 1.5 mW at the same write rate per bit, so the macros still draw 48 mW in all and the density under a capture macro stays at 2.1 W/mm². The kit's Liberty gives the 256x256 macro the clock energy and leakage of the 256x64, so the figure is conservative against the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit or goal
+     - Value
+   * - cells after synthesis
+     - at most 96,000, twice the estimate of about 48,000
+   * - macro power for IR analysis
+     - 4.0 mW for each fakeram7_64x256, 6.0 mW for each fakeram7_256x256, 48 mW in all
+   * - die area, goal
+     - at most 40,732 um²
+   * - power at TT on the whole workload run, goal
+     - at most 104.4 mW, revision B's sign-off figure
+
+Every other target is revision B's (Targets). Nothing else differs from revision B: the ports, registers, INFO, interface version 2, clocks, latency of 8 slots, throughput and network are the same.
