@@ -48,6 +48,7 @@ include tools/gating.mk
 include tools/equivalence.mk
 include tools/verify.mk
 include tools/release12.mk
+include tools/capture.mk
 
 # Reference model and bench vectors
 # Revision B's vectors (six channels) stay in tests/cases, the derivative's in tests/cases_h3.
@@ -151,7 +152,7 @@ check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 # four have ended, since each level's run builds only its own views.
 CI_LEVEL = bench gating-check gating-check-fault synth layout check-floorplan spare-list early equivalence \
   equivalence-final sim-scan verify check-vt views check-liberty closure gating-check-netlist gating-check-netlist-fault \
-  $(if $(filter dpd dpd_m10,$(LEVEL)),check-abstract check-abstract-fault)
+  capture-test capture-test-fault $(if $(filter dpd dpd_m10,$(LEVEL)),check-abstract check-abstract-fault)
 CI_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 CI_THREADS ?= 3
 CI_LOGS = build/ci
