@@ -22,6 +22,26 @@ GATING_FAULTS += rtl_result_gate_open
 endif
 GATING_FAULT_GATES_rtl_result_gate_open = u_datapath\.u_layer[123]\.g_sample_gates\.u_gate_result
 
+# Capture word of the level
+# With more than two pairs to a word the capture has its own macro wrapper and
+# staging lanes, so the monitor and the pin finder take the parameter, and the
+# capture faults are the wide branch's own: every 256x256 macro gate tied open,
+# a read enabling both macros of its record, and one lane gate tied open.
+GATING_PAIRS_PER_WORD = $(or $(LEVEL_PAIRS_PER_WORD),2)
+GATING_PINS_ARGS = $(if $(LEVEL_PAIRS_PER_WORD),--pairs-per-word $(LEVEL_PAIRS_PER_WORD))
+
+ifneq ($(GATING_PAIRS_PER_WORD),2)
+GATING_DEFINES += +define+DPD_PAIRS_PER_WORD=$(GATING_PAIRS_PER_WORD)
+GATING_FAULTS := $(strip $(patsubst rtl_macro_gate_open,rtl_m10_macro_gate_open,\
+  $(patsubst rtl_capture_read_every_macro,rtl_m10_capture_read_every_macro,$(GATING_FAULTS))) rtl_m10_lane_gate_open)
+endif
+GATING_FAULT_GATES_rtl_m10_macro_gate_open = u_capture\.g_wide\.g_record_macro\[[0-9]+\]\.u_(output|feedback)\.u_clock_gate
+GATING_FAULT_GATES_rtl_m10_lane_gate_open = u_capture\.g_wide\.g_lane\[3\]\.u_gate_lane
+
+# The workload reads one feedback pair of the first macro's window, so the read
+# that enables both macros of its record shows at the second feedback macro alone
+GATING_FAULT_GATES_rtl_m10_capture_read_every_macro = u_capture\.g_wide\.g_record_macro\[1\]\.u_feedback\.u_clock_gate
+
 .PHONY: gating-check gating-check-fault gating-fault-run
 
 gating-check: SIM_DIR = $(GATING_DIR)
@@ -85,8 +105,20 @@ GATING_FAULT_WRAPPER ?= u_datapath.u_layer2.u_bank_b
 GATING_FAULT_REGISTER_GATE ?= u_datapath.u_gate_boundary
 GATING_TOP := $(shell python3 -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])")
 
+# Netlist faults of a wide capture
+# Revision B's two faults stay, and the same two are planted again in a 256x256
+# macro and in a lane gate, each in a folder of its own.
+GATING_NETLIST_FAULTS = gating-check-netlist-macro-fault gating-check-netlist-register-fault
+ifneq ($(GATING_PAIRS_PER_WORD),2)
+GATING_NETLIST_FAULTS += gating-check-netlist-capture-fault gating-check-netlist-lane-fault
+endif
+GATING_CAPTURE_FAULT_WRAPPER ?= u_capture.g_wide.g_record_macro[1].u_output
+GATING_LANE_FAULT_GATE ?= u_capture.g_wide.g_lane[3].u_gate_lane
+GATING_NETLIST_CAPTURE_FAULT_DIR ?= $(LEVEL_BUILD)/gating-netlist-fault-capture
+GATING_NETLIST_LANE_FAULT_DIR ?= $(LEVEL_BUILD)/gating-netlist-fault-lane
+
 .PHONY: gating-check-netlist gating-check-netlist-fault gating-check-netlist-macro-fault \
-  gating-check-netlist-register-fault
+  gating-check-netlist-register-fault gating-check-netlist-capture-fault gating-check-netlist-lane-fault
 
 # Run the monitor on a netlist: netlist, folder
 # The RTL list goes into a file list with the top renamed, because the flat
@@ -99,7 +131,7 @@ define gating_netlist_run
 	@sed -E 's/(_ASAP7_75t_)S?L\b/\1R/g' $(1) > $(2)/netlist_rvt.v
 	@echo "sim: $(1) with $$(grep -cE '_ASAP7_75t_S?L\b' $(1)) LVT and SLVT cells named by RVT models"
 	@$(PYTHON) tests/gating_pins.py --netlist $(2)/netlist_rvt.v --out $(2)/gating_pins.svh --pipeline $(GATING_PIPELINE) \
-	  > $(2)/pins.log \
+	  $(GATING_PINS_ARGS) > $(2)/pins.log \
 	  || { cat $(2)/pins.log; echo "sim: no pin list for $(1)"; exit 1; }
 	@grep -E '^gating pins|note:' $(2)/pins.log
 	@for file in $(SIM_RTL); do \
@@ -121,43 +153,59 @@ gating-check-netlist:
 	  || { grep '^gating: fail' $(SIM_DIR)/gating_workload.log; echo "sim: netlist gating check failed"; exit 1; }
 	@grep '^gating: ' $(SIM_DIR)/gating_workload.log
 
-# Both planted netlist faults, each in a folder of its own
-gating-check-netlist-fault: gating-check-netlist-macro-fault gating-check-netlist-register-fault
+# The planted netlist faults, each in a folder of its own
+gating-check-netlist-fault: $(GATING_NETLIST_FAULTS)
 
-# Move one macro's clock pin onto its gate's clock input
+# Move one macro's clock pin onto its gate's clock input: wrapper, folder
 # Only that pin may fail, and only on edges outside its window.
+define gating_netlist_macro_fault
+	@test -s $(GATING_NETLIST) || { echo "sim: no netlist $(GATING_NETLIST)"; exit 1; }
+	@mkdir -p $(2)
+	@$(PYTHON) tests/faults/netlist_macro_clock_ungated.py $(GATING_NETLIST) $(2)/fault.v '$(1)'
+	$(call gating_netlist_run,$(2)/fault.v,$(2))
+	@grep -x "BENCH.*" $(2)/gating_workload.log
+	@tail -1 $(2)/gating_workload.log | grep -qx "GATING FAIL" \
+	  || { echo "sim: netlist gating check missed fault netlist_macro_clock_ungated"; exit 1; }
+	@grep '^gating: fail' $(2)/gating_workload.log
+	@test "$$(grep -c '^gating: fail' $(2)/gating_workload.log)" = 1 \
+	  && grep -qE '^gating: fail $(subst .,\.,$(subst [,\[,$(1)))\.u_macro/clk: [0-9]+ edges outside its window$$' \
+	  $(2)/gating_workload.log \
+	  || { echo "sim: the fault must fail $(1).u_macro alone, on edges outside its window"; exit 1; }
+	@echo "sim: netlist gating check caught fault netlist_macro_clock_ungated"
+endef
+
+# Tie one register gate's enable open: gate, folder
+# The bench must pass, and only that gate's output may fail, on edges outside its window.
+define gating_netlist_register_fault
+	@test -s $(GATING_NETLIST) || { echo "sim: no netlist $(GATING_NETLIST)"; exit 1; }
+	@mkdir -p $(2)
+	@$(PYTHON) tests/faults/netlist_register_gate_open.py $(GATING_NETLIST) $(2)/fault.v '$(1)'
+	$(call gating_netlist_run,$(2)/fault.v,$(2))
+	@grep -x "BENCH.*" $(2)/gating_workload.log
+	@grep -qx "BENCH PASS" $(2)/gating_workload.log \
+	  || { echo "sim: the netlist with fault netlist_register_gate_open did not pass the bench"; exit 1; }
+	@tail -1 $(2)/gating_workload.log | grep -qx "GATING FAIL" \
+	  || { echo "sim: netlist gating check missed fault netlist_register_gate_open"; exit 1; }
+	@grep '^gating: fail' $(2)/gating_workload.log
+	@test "$$(grep -c '^gating: fail' $(2)/gating_workload.log)" = 1 \
+	  && grep -qE '^gating: fail $(subst .,\.,$(subst [,\[,$(1)))\.u_cell/GCLK: [0-9]+ edges outside its window$$' \
+	  $(2)/gating_workload.log \
+	  || { echo "sim: the fault must fail $(1).u_cell alone, on edges outside its window"; exit 1; }
+	@echo "sim: netlist gating check caught fault netlist_register_gate_open"
+endef
+
 gating-check-netlist-macro-fault: SIM_DIR = $(GATING_NETLIST_FAULT_DIR)
 gating-check-netlist-macro-fault:
-	@test -s $(GATING_NETLIST) || { echo "sim: no netlist $(GATING_NETLIST)"; exit 1; }
-	@mkdir -p $(SIM_DIR)
-	@$(PYTHON) tests/faults/netlist_macro_clock_ungated.py $(GATING_NETLIST) $(SIM_DIR)/fault.v $(GATING_FAULT_WRAPPER)
-	$(call gating_netlist_run,$(SIM_DIR)/fault.v,$(SIM_DIR))
-	@grep -x "BENCH.*" $(SIM_DIR)/gating_workload.log
-	@tail -1 $(SIM_DIR)/gating_workload.log | grep -qx "GATING FAIL" \
-	  || { echo "sim: netlist gating check missed fault netlist_macro_clock_ungated"; exit 1; }
-	@grep '^gating: fail' $(SIM_DIR)/gating_workload.log
-	@test "$$(grep -c '^gating: fail' $(SIM_DIR)/gating_workload.log)" = 1 \
-	  && grep -qE '^gating: fail $(subst .,\.,$(subst [,\[,$(GATING_FAULT_WRAPPER)))\.u_macro/clk: [0-9]+ edges outside its window$$' \
-	  $(SIM_DIR)/gating_workload.log \
-	  || { echo "sim: the fault must fail $(GATING_FAULT_WRAPPER).u_macro alone, on edges outside its window"; exit 1; }
-	@echo "sim: netlist gating check caught fault netlist_macro_clock_ungated"
+	$(call gating_netlist_macro_fault,$(GATING_FAULT_WRAPPER),$(GATING_NETLIST_FAULT_DIR))
 
-# Tie one register gate's enable open
-# The bench must pass, and only that gate's output may fail, on edges outside its window.
 gating-check-netlist-register-fault: SIM_DIR = $(GATING_NETLIST_REGISTER_FAULT_DIR)
 gating-check-netlist-register-fault:
-	@test -s $(GATING_NETLIST) || { echo "sim: no netlist $(GATING_NETLIST)"; exit 1; }
-	@mkdir -p $(SIM_DIR)
-	@$(PYTHON) tests/faults/netlist_register_gate_open.py $(GATING_NETLIST) $(SIM_DIR)/fault.v $(GATING_FAULT_REGISTER_GATE)
-	$(call gating_netlist_run,$(SIM_DIR)/fault.v,$(SIM_DIR))
-	@grep -x "BENCH.*" $(SIM_DIR)/gating_workload.log
-	@grep -qx "BENCH PASS" $(SIM_DIR)/gating_workload.log \
-	  || { echo "sim: the netlist with fault netlist_register_gate_open did not pass the bench"; exit 1; }
-	@tail -1 $(SIM_DIR)/gating_workload.log | grep -qx "GATING FAIL" \
-	  || { echo "sim: netlist gating check missed fault netlist_register_gate_open"; exit 1; }
-	@grep '^gating: fail' $(SIM_DIR)/gating_workload.log
-	@test "$$(grep -c '^gating: fail' $(SIM_DIR)/gating_workload.log)" = 1 \
-	  && grep -qE '^gating: fail $(subst .,\.,$(subst [,\[,$(GATING_FAULT_REGISTER_GATE)))\.u_cell/GCLK: [0-9]+ edges outside its window$$' \
-	  $(SIM_DIR)/gating_workload.log \
-	  || { echo "sim: the fault must fail $(GATING_FAULT_REGISTER_GATE).u_cell alone, on edges outside its window"; exit 1; }
-	@echo "sim: netlist gating check caught fault netlist_register_gate_open"
+	$(call gating_netlist_register_fault,$(GATING_FAULT_REGISTER_GATE),$(GATING_NETLIST_REGISTER_FAULT_DIR))
+
+gating-check-netlist-capture-fault: SIM_DIR = $(GATING_NETLIST_CAPTURE_FAULT_DIR)
+gating-check-netlist-capture-fault:
+	$(call gating_netlist_macro_fault,$(GATING_CAPTURE_FAULT_WRAPPER),$(GATING_NETLIST_CAPTURE_FAULT_DIR))
+
+gating-check-netlist-lane-fault: SIM_DIR = $(GATING_NETLIST_LANE_FAULT_DIR)
+gating-check-netlist-lane-fault:
+	$(call gating_netlist_register_fault,$(GATING_LANE_FAULT_GATE),$(GATING_NETLIST_LANE_FAULT_DIR))

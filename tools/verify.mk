@@ -13,7 +13,9 @@ verify: verify-four-state sim-scan-exit sim-divider sim-divider-netlist verify-f
 # Register groups of the four-state check
 # The bench includes the list that tests/register_groups.py writes, with the RTL
 # names or with the flops of the netlist under test, so both four-state rules of
-# sim.mk take it as a prerequisite and find it through an include folder.
+# sim.mk take it as a prerequisite and find it through an include folder. A wide
+# capture adds its staging lanes, each a group behind its own gate.
+REGISTER_GROUPS_ARGS = $(if $(LEVEL_PAIRS_PER_WORD),--pairs-per-word $(LEVEL_PAIRS_PER_WORD))
 FOUR_STATE_RTL += -I $(FOUR_STATE_DIR)/rtl_groups
 FOUR_STATE_MORE_MODELS += -I $(FOUR_STATE_DIR)/netlist_groups
 
@@ -22,14 +24,14 @@ sim-four-state-netlist: four-state-groups-netlist
 
 four-state-groups-rtl:
 	@mkdir -p $(FOUR_STATE_DIR)/rtl_groups
-	@$(PYTHON) tests/register_groups.py --out $(FOUR_STATE_DIR)/rtl_groups/register_groups.svh \
+	@$(PYTHON) tests/register_groups.py $(REGISTER_GROUPS_ARGS) --out $(FOUR_STATE_DIR)/rtl_groups/register_groups.svh \
 	  > $(FOUR_STATE_DIR)/rtl_groups/groups.log || { cat $(FOUR_STATE_DIR)/rtl_groups/groups.log; exit 1; }
 	@tail -1 $(FOUR_STATE_DIR)/rtl_groups/groups.log
 
 four-state-groups-netlist:
 	@test -s $(FOUR_STATE_NETLIST) || { echo "sim: no netlist $(FOUR_STATE_NETLIST)"; exit 1; }
 	@mkdir -p $(FOUR_STATE_DIR)/netlist_groups
-	@$(PYTHON) tests/register_groups.py --netlist $(FOUR_STATE_NETLIST) \
+	@$(PYTHON) tests/register_groups.py $(REGISTER_GROUPS_ARGS) --netlist $(FOUR_STATE_NETLIST) \
 	  --out $(FOUR_STATE_DIR)/netlist_groups/register_groups.svh > $(FOUR_STATE_DIR)/netlist_groups/groups.log \
 	  || { cat $(FOUR_STATE_DIR)/netlist_groups/groups.log; exit 1; }
 	@grep -E '^  [a-z].*: [0-9]+ flops?' $(FOUR_STATE_DIR)/netlist_groups/groups.log
@@ -48,7 +50,7 @@ define prepare_netlist
 	@test -s $(1) || { echo "sim: no netlist $(1)"; exit 1; }
 	@mkdir -p $(2)
 	@sed -E 's/(_ASAP7_75t_)S?L\b/\1R/g' $(1) > $(2)/netlist_rvt.v
-	@$(PYTHON) tests/register_groups.py --netlist $(2)/netlist_rvt.v --out $(2)/register_groups.svh \
+	@$(PYTHON) tests/register_groups.py $(REGISTER_GROUPS_ARGS) --netlist $(2)/netlist_rvt.v --out $(2)/register_groups.svh \
 	  > $(2)/groups.log || { cat $(2)/groups.log; exit 1; }
 	@tail -1 $(2)/groups.log
 endef
@@ -81,6 +83,11 @@ FAULT_DIR = $(VERIFY_DIR)/faults
 FAULTS = fault-four-state-rtl fault-four-state-netlist fault-scan-exit-netlist fault-scan-exit-chains \
   fault-divider-netlist
 
+# A wide capture has its own macro wrappers, whose writes the scan exit run counts by name
+ifneq ($(LEVEL_PAIRS_PER_WORD),)
+FAULTS += fault-scan-exit-writes
+endif
+
 .PHONY: verify-faults $(FAULTS)
 
 verify-faults: $(FAULTS)
@@ -102,7 +109,8 @@ fault-four-state-rtl:
 	@rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@/rtl
 	@cp rtl/*.sv $(FAULT_DIR)/$@/rtl/
 	@patch -s -p1 -d $(FAULT_DIR)/$@ < tests/faults/rtl_state_gate_blocks_reset.patch
-	@$(PYTHON) tests/register_groups.py --out $(FAULT_DIR)/$@/register_groups.svh > $(FAULT_DIR)/$@/groups.log
+	@$(PYTHON) tests/register_groups.py $(REGISTER_GROUPS_ARGS) --out $(FAULT_DIR)/$@/register_groups.svh \
+	  > $(FAULT_DIR)/$@/groups.log
 	$(call expect_failure,$@,four_state_tb,$(addprefix $(FAULT_DIR)/$@/,$(SIM_RTL)) -I $(FAULT_DIR)/$@ \
 	  tests/four_state_tb.sv,,is closed on an edge with its reset asserted)
 
@@ -130,6 +138,18 @@ fault-scan-exit-chains:
 	$(call prepare_netlist,$(VERIFY_ROUTED_NETLIST),$(FAULT_DIR)/$@)
 	$(call expect_failure,$@,scan_exit_tb,$(VERIFY_NETLIST_MODELS) $(FAULT_DIR)/$@/netlist_rvt.v \
 	  -I $(FAULT_DIR)/$@ tests/scan_exit_tb.sv,+chains=$(FAULT_DIR)/$@/scan_chains.txt,is on no chain)
+
+# Write enable of the first output capture macro tied high, on the routed netlist
+# The run reads the output capture window, so each of those reads writes the word.
+SCAN_EXIT_WRITES_WRAPPER ?= u_capture.g_wide.g_record_macro[0].u_output
+
+fault-scan-exit-writes:
+	@rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@
+	@$(PYTHON) tests/faults/netlist_macro_write_tied.py $(VERIFY_ROUTED_NETLIST) $(FAULT_DIR)/$@/fault.v \
+	  '$(SCAN_EXIT_WRITES_WRAPPER)'
+	$(call prepare_netlist,$(FAULT_DIR)/$@/fault.v,$(FAULT_DIR)/$@)
+	$(call expect_failure,$@,scan_exit_tb,$(VERIFY_NETLIST_MODELS) $(FAULT_DIR)/$@/netlist_rvt.v \
+	  -I $(FAULT_DIR)/$@ tests/scan_exit_tb.sv,+chains=$(VERIFY_CHAINS),where the run makes none)
 
 # Core reset synchronizer deaf to scan_mode, on the routed netlist
 fault-divider-netlist:
