@@ -4,10 +4,29 @@
 module gating_monitor;
 
   localparam int BANK_GATES = 6;
-  localparam int CAPTURE_GATES = 16;
+  localparam int SHOW_LIMIT = 3;
+
+  // Capture words of the level under test
+  // Revision B writes two pairs to a 64-bit word, so each record fills eight 256x64
+  // macros. The ten-macro derivative writes eight pairs to a 256-bit word, so each
+  // record fills two 256x256 macros, and each lane of the word is staged in a register
+  // behind a gate of its own. The design's own parameter is compared with this at
+  // the start of the run.
+`ifdef DPD_PAIRS_PER_WORD
+  localparam int PAIRS_PER_WORD = `DPD_PAIRS_PER_WORD;
+`else
+  localparam int PAIRS_PER_WORD = 2;
+`endif
+  localparam bit WIDE = PAIRS_PER_WORD != 2;
+  localparam int PAIRS = 4096;
+  localparam int MACRO_PAIRS = 256 * PAIRS_PER_WORD;
+  localparam int WORD_BITS = $clog2(PAIRS_PER_WORD);
+  localparam int MACRO_BITS = $clog2(MACRO_PAIRS);
+  localparam int RECORD_MACROS = PAIRS / MACRO_PAIRS;
+  localparam int CAPTURE_GATES = 2 * RECORD_MACROS;
+  localparam int LANE_GATES = WIDE ? PAIRS_PER_WORD : 0;
   localparam int FIRST_CAPTURE = BANK_GATES;
   localparam int FIRST_REGISTER = FIRST_CAPTURE + CAPTURE_GATES;
-  localparam int SHOW_LIMIT = 3;
 
   // Pipeline of the level under test
   // The pipelined grade gates each layer's once-per-sample registers, nine gates
@@ -18,7 +37,8 @@ module gating_monitor;
 `else
   localparam int PIPELINE = 0;
 `endif
-  localparam int FIRST_SAMPLE_GATE = FIRST_REGISTER + 18;
+  localparam int FIRST_LANE_GATE = FIRST_REGISTER + 18;
+  localparam int FIRST_SAMPLE_GATE = FIRST_LANE_GATE + LANE_GATES;
   localparam int SAMPLE_GATES = PIPELINE != 0 ? 9 : 0;
   localparam int GATES = FIRST_SAMPLE_GATE + SAMPLE_GATES;
 
@@ -109,9 +129,20 @@ module gating_monitor;
   `GATE_PINS(4, dpd_tb.dut.u_datapath.u_layer3.u_bank_a.u_clock_gate)
   `GATE_PINS(5, dpd_tb.dut.u_datapath.u_layer3.u_bank_b.u_clock_gate)
 
-  for (genvar k = 0; k < 8; k++) begin : g_capture_pins
-    `GATE_PINS(FIRST_CAPTURE + 2 * k, dpd_tb.dut.u_capture.g_macro[k].u_output.u_clock_gate)
-    `GATE_PINS(FIRST_CAPTURE + 2 * k + 1, dpd_tb.dut.u_capture.g_macro[k].u_feedback.u_clock_gate)
+  if (WIDE) begin : g_wide_pins
+    for (genvar k = 0; k < RECORD_MACROS; k++) begin : g_capture_pins
+      `GATE_PINS(FIRST_CAPTURE + 2 * k, dpd_tb.dut.u_capture.g_wide.g_record_macro[k].u_output.u_clock_gate)
+      `GATE_PINS(FIRST_CAPTURE + 2 * k + 1, dpd_tb.dut.u_capture.g_wide.g_record_macro[k].u_feedback.u_clock_gate)
+    end
+
+    for (genvar l = 0; l < LANE_GATES; l++) begin : g_lane_pins
+      `GATE_PINS(FIRST_LANE_GATE + l, dpd_tb.dut.u_capture.g_wide.g_lane[l].u_gate_lane)
+    end
+  end else begin : g_narrow_pins
+    for (genvar k = 0; k < RECORD_MACROS; k++) begin : g_capture_pins
+      `GATE_PINS(FIRST_CAPTURE + 2 * k, dpd_tb.dut.u_capture.g_macro[k].u_output.u_clock_gate)
+      `GATE_PINS(FIRST_CAPTURE + 2 * k + 1, dpd_tb.dut.u_capture.g_macro[k].u_feedback.u_clock_gate)
+    end
   end
 
   `GATE_PINS(ADDRESS_GATE, dpd_tb.dut.u_control.u_gate_address)
@@ -156,13 +187,21 @@ module gating_monitor;
                                                       bank ? "b" : "a");
         gate_domain[2 * (layer - 1) + bank] = CORE;
       end
-    for (int k = 0; k < 8; k++) begin
-      gate_name[FIRST_CAPTURE + 2 * k] = $sformatf("u_capture.g_macro[%0d].u_output.u_clock_gate", k);
-      gate_name[FIRST_CAPTURE + 2 * k + 1] = $sformatf("u_capture.g_macro[%0d].u_feedback.u_clock_gate", k);
+    for (int k = 0; k < RECORD_MACROS; k++) begin
+      gate_name[FIRST_CAPTURE + 2 * k] = $sformatf("u_capture.%s[%0d].u_output.u_clock_gate",
+                                                   WIDE ? "g_wide.g_record_macro" : "g_macro", k);
+      gate_name[FIRST_CAPTURE + 2 * k + 1] = $sformatf("u_capture.%s[%0d].u_feedback.u_clock_gate",
+                                                       WIDE ? "g_wide.g_record_macro" : "g_macro", k);
       gate_domain[FIRST_CAPTURE + 2 * k] = DIV4;
       gate_domain[FIRST_CAPTURE + 2 * k + 1] = DIV4;
+    end
+    for (int k = 0; k < 8; k++) begin
       gate_name[FIRST_LINE_GATE + k] = $sformatf("u_control.g_line[%0d].u_gate_line", k);
       gate_domain[FIRST_LINE_GATE + k] = BUS;
+    end
+    for (int l = 0; l < LANE_GATES; l++) begin
+      gate_name[FIRST_LANE_GATE + l] = $sformatf("u_capture.g_wide.g_lane[%0d].u_gate_lane", l);
+      gate_domain[FIRST_LANE_GATE + l] = DIV4;
     end
     gate_name[ADDRESS_GATE] = "u_control.u_gate_address";
     gate_name[BUS_RDATA_GATE] = "u_control.u_gate_rdata";
@@ -190,6 +229,16 @@ module gating_monitor;
              `GATING_STATE.PIPELINE, PIPELINE);
     $display("gating: PIPELINE = %0d, %0d register gates, %0d of them sample register gates of the layers", PIPELINE,
              GATES - FIRST_REGISTER, SAMPLE_GATES);
+
+    // Stop on a design of another capture word, whose macro and lane gates this list would miss
+    if (2 ** WORD_BITS != PAIRS_PER_WORD)
+      $fatal(1, "gating: PAIRS_PER_WORD = %0d is not a power of two", PAIRS_PER_WORD);
+    if (`GATING_STATE.PAIRS_PER_WORD != PAIRS_PER_WORD)
+      $fatal(1, "gating: the design has PAIRS_PER_WORD = %0d, the monitor was built for PAIRS_PER_WORD = %0d",
+             `GATING_STATE.PAIRS_PER_WORD, PAIRS_PER_WORD);
+    if (WIDE)
+      $display("gating: PAIRS_PER_WORD = %0d, %0d capture macro gates of %0d pairs each and %0d lane gates",
+               PAIRS_PER_WORD, CAPTURE_GATES, MACRO_PAIRS, LANE_GATES);
 `ifdef GATING_NETLIST
 
     // Name each gate by its netlist pin once the list is seen to match
@@ -371,9 +420,12 @@ module gating_monitor;
   end
 
   // Capture macros and capture registers
-  // A macro is written on every second pair of its 512-pair window, and read
-  // from the synchronized request to the acknowledge in a slot without a
-  // write. The chip enable is not registered, so there is no latency.
+  // A macro holds MACRO_PAIRS pairs of a record and is written on the edge after
+  // the last pair of each word is taken (count mod PAIRS_PER_WORD is
+  // PAIRS_PER_WORD - 1). A read is issued from the synchronized request to the
+  // acknowledge outside the slots in which revision B writes (odd counts while
+  // running), whatever the word width. The chip enable is not registered, so there
+  // is no latency.
   bit    div4_checking = 0;
   int    div4_reset_edges = 0;
   string capture_state;
@@ -388,11 +440,11 @@ module gating_monitor;
 
     // Expect this edge
     write_slot = capture_running & capture_count[0];
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < RECORD_MACROS; k++)
       for (int record = 0; record < 2; record++) begin
         g = FIRST_CAPTURE + 2 * k + record;
-        writing = write_slot & (capture_count[11:9] == 3'(k));
-        reading = ~rst_div4 & read_request & ~capture_ack & ~write_slot & (capture_address[11:9] == 3'(k))
+        writing = capture_running & (&capture_count[WORD_BITS-1:0]) & (capture_count[11:MACRO_BITS] == 12'(k));
+        reading = ~rst_div4 & read_request & ~capture_ack & ~write_slot & (capture_address[11:MACRO_BITS] == 12'(k))
                 & (capture_address[12] == record[0]);
         expect_open[g] = (writing | reading) & ~scan_mode;
         expect_needed[g] = writing & ~scan_mode;
@@ -400,6 +452,18 @@ module gating_monitor;
     expect_register(STATE_GATE, `GATING_STATE.u_capture.state_load);
     expect_register(START_SLOT_GATE, ~rst_div4 & ~capture_running & capture_start);
     expect_register(DATA_GATE, `GATING_STATE.u_capture.data_load);
+
+    // Stage the lanes
+    // Lane 0 takes pair 0 on the start edge and the first pair of each later word
+    // on the edge that writes the word before it. Lane l > 0 takes a pair on the
+    // edge after a count of l - 1 mod PAIRS_PER_WORD.
+    for (int l = 0; l < LANE_GATES; l++)
+      if (l == 0)
+        expect_register(FIRST_LANE_GATE, ~rst_div4 & (capture_running
+            ? (&capture_count[WORD_BITS-1:0]) & (capture_count != 12'(PAIRS - 1)) : capture_start));
+      else
+        expect_register(FIRST_LANE_GATE + l,
+                        ~rst_div4 & capture_running & (capture_count[WORD_BITS-1:0] == 12'(l - 1)));
 
     // Start after reset
     if (rst_div4 === 1'b1) div4_reset_edges++;

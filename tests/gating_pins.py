@@ -7,9 +7,8 @@ import sys
 
 # Gates in the order of the gating monitor
 # Each macro gate is named with the wrapper that holds it, which also holds the macro.
-MACRO_WRAPPERS = [f"u_datapath.u_layer{layer}.u_bank_{bank}" for layer in (1, 2, 3) for bank in "ab"] + [
-    f"u_capture.g_macro[{k}].{record}" for k in range(8) for record in ("u_output", "u_feedback")
-]
+BANK_WRAPPERS = [f"u_datapath.u_layer{layer}.u_bank_{bank}" for layer in (1, 2, 3) for bank in "ab"]
+PAIRS = 4096
 REGISTER_GATES = [
     "u_control.u_gate_address",
     "u_control.u_gate_rdata",
@@ -27,6 +26,17 @@ REGISTER_GATES = [
 SAMPLE_GATES = [f"u_datapath.u_layer{layer}.g_sample_gates.{gate}" for layer in (1, 2, 3)
                 for gate in ("u_gate_bias", "u_gate_resolved", "u_gate_result")]
 DIVIDER_GATES = ["u_clock_reset.u_div2_gate", "u_clock_reset.u_div4_gate"]
+
+
+def capture_gates(pairs_per_word):
+    """Return the capture macro wrappers and the staging lane gates of a capture word"""
+    macros = PAIRS // (256 * pairs_per_word)
+    if pairs_per_word == 2:
+        return [f"u_capture.g_macro[{k}].{record}" for k in range(macros) for record in ("u_output", "u_feedback")], []
+    wrappers = [f"u_capture.g_wide.g_record_macro[{k}].{record}" for k in range(macros)
+                for record in ("u_output", "u_feedback")]
+    return wrappers, [f"u_capture.g_wide.g_lane[{lane}].u_gate_lane" for lane in range(pairs_per_word)]
+
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
@@ -106,9 +116,13 @@ def main():
     parser.add_argument("--out", required=True, help="SystemVerilog include to write")
     parser.add_argument("--scope", default="dpd_tb.dut", help="hierarchical name of the netlist in the bench")
     parser.add_argument("--pipeline", type=int, required=True, help="PIPELINE parameter of the level")
+    parser.add_argument("--pairs-per-word", type=int, default=2, choices=(2, 8),
+                        help="PAIRS_PER_WORD parameter of the level's capture, 2 unless told")
     args = parser.parse_args()
     errors = []
-    register_gates = REGISTER_GATES + (SAMPLE_GATES if args.pipeline != 0 else [])
+    capture_wrappers, lane_gates = capture_gates(args.pairs_per_word)
+    macro_wrappers = BANK_WRAPPERS + capture_wrappers
+    register_gates = REGISTER_GATES + lane_gates + (SAMPLE_GATES if args.pipeline != 0 else [])
 
     # Read the netlist
     top, instances, drivers = read_netlist(args.netlist)
@@ -118,20 +132,20 @@ def main():
           f"{len(gates)} clock gates and {len(macros)} macros")
 
     # Account for every gate and macro of the netlist
-    listed = {f"{wrapper}.u_clock_gate.u_cell" for wrapper in MACRO_WRAPPERS}
+    listed = {f"{wrapper}.u_clock_gate.u_cell" for wrapper in macro_wrappers}
     listed |= {f"{gate}.u_cell" for gate in register_gates + DIVIDER_GATES}
     for name in sorted(set(gates) - listed):
         errors.append(f"clock gate {name} is not listed")
     for name in sorted(listed - set(gates)):
         errors.append(f"no clock gate {name}")
-    wrappers = {f"{wrapper}.u_macro" for wrapper in MACRO_WRAPPERS}
+    wrappers = {f"{wrapper}.u_macro" for wrapper in macro_wrappers}
     for name in sorted(set(macros) - wrappers):
         errors.append(f"macro {name} has no listed gate")
 
     rows = []
 
     # Pair each macro's clock pin with its gate's clock input
-    for wrapper in MACRO_WRAPPERS:
+    for wrapper in macro_wrappers:
         gate = f"{wrapper}.u_clock_gate.u_cell"
         macro = f"{wrapper}.u_macro"
         if gate not in gates or macro not in macros:
@@ -167,7 +181,7 @@ def main():
         enable = f"{reference(args.scope, gate, 'ENA')} | {reference(args.scope, gate, 'SE')}"
         rows.append((name, f"{gate}/GCLK", reference(args.scope, gate, "CLK"),
                      reference(args.scope, gate, "GCLK"), enable))
-    print(f"gating pins: {len(MACRO_WRAPPERS)} macro clock pins, {len(register_gates)} register gate outputs, "
+    print(f"gating pins: {len(macro_wrappers)} macro clock pins, {len(register_gates)} register gate outputs, "
           f"{len(DIVIDER_GATES)} divider gates left to the divider checks")
 
     if errors:

@@ -69,6 +69,18 @@ FREE_GROUPS = [
 
 REGISTER_GATES = 18
 
+
+def use_wide_capture(pairs_per_word):
+    """Add the staging lanes of a capture with more than two pairs to a word"""
+    global FREE_GROUPS, REGISTER_GATES
+    FREE_GROUPS = FREE_GROUPS + [
+        (f"capture lane {lane}", f"u_capture.g_wide.g_lane[{lane}].u_gate_lane",
+         [(f"u_capture.g_wide.output_lane[{lane}]", 32), (f"u_capture.g_wide.feedback_lane[{lane}]", 32)],
+         f"staged pair of lane {lane}, loaded while a capture runs")
+        for lane in range(pairs_per_word)
+    ]
+    REGISTER_GATES += pairs_per_word
+
 # Release 1.2 (revision A with its metal-only change) has no register gates and
 # one 256-bit line buffer, and its trigger request and synchronizer are spare flops.
 RELEASE_1_2_SPARE_FLOPS = {
@@ -164,9 +176,15 @@ def main():
     parser.add_argument("--out", required=True, help="SystemVerilog include to write")
     parser.add_argument("--release", choices=("2.0", "1.2"), default="2.0",
                         help="release whose netlist is read, 2.0 unless told")
+    parser.add_argument("--pairs-per-word", type=int, default=2, choices=(2, 8),
+                        help="PAIRS_PER_WORD parameter of the level's capture, 2 unless told")
     args = parser.parse_args()
     if args.release == "1.2":
         use_release_1_2()
+    if args.pairs_per_word != 2:
+        if args.release == "1.2":
+            parser.error("release 1.2 has two pairs to a capture word")
+        use_wide_capture(args.pairs_per_word)
     errors = []
 
     # Index the netlist's flops by register bit

@@ -1,7 +1,8 @@
 // Scan exit without a port reset
 
 // Level under test: dpd, the derivative with +define+DPD_TOP=dpd_h3 +define+DPD_HIDDEN=3,
-// or the grade with +define+DPD_TOP=dpd_491 +define+DPD_PIPELINE=1
+// the grade with +define+DPD_TOP=dpd_491 +define+DPD_PIPELINE=1, or the ten-macro
+// derivative with +define+DPD_TOP=dpd_m10 +define+DPD_PAIRS_PER_WORD=8
 `ifndef DPD_TOP
 `define DPD_TOP dpd
 `endif
@@ -10,6 +11,9 @@
 `endif
 `ifndef DPD_PIPELINE
 `define DPD_PIPELINE 0
+`endif
+`ifndef DPD_PAIRS_PER_WORD
+`define DPD_PAIRS_PER_WORD 2
 `endif
 `timescale 1ns/1ps
 
@@ -26,6 +30,14 @@ module scan_exit_tb;
   localparam int  STATUS_POLLS = 40;
   localparam int  BUS_WAIT_LIMIT = 400;
   localparam int  SHOW_FAILURES = 30;
+
+  // Capture word of the level
+  // More than two pairs to a word stage each lane in a register behind a gate of
+  // its own, and fill each record's 4096 pairs into 256-word macros.
+  localparam int  PAIRS_PER_WORD = `DPD_PAIRS_PER_WORD;
+  localparam bit  WIDE = PAIRS_PER_WORD != 2;
+  localparam int  RECORD_MACROS = 4096 / (256 * PAIRS_PER_WORD);
+  localparam int  REGISTER_GATES = 18 + (WIDE ? PAIRS_PER_WORD : 0);
 
   // INFO value of the level
   localparam logic [31:0] INFO_VALUE = {8'd0, 8'(`DPD_PIPELINE), 8'd2, 8'(`DPD_HIDDEN)};
@@ -213,7 +225,7 @@ module scan_exit_tb;
 `ifdef RELEASE_1_2
     record(gates == 0, $sformatf("%0d register gates listed, where release 1.2 has none", gates));
 `else
-    record(gates == 18, $sformatf("%0d register gates listed, not 18", gates));
+    record(gates == REGISTER_GATES, $sformatf("%0d register gates listed, not %0d", gates, REGISTER_GATES));
 `endif
   endtask
 
@@ -468,6 +480,7 @@ module scan_exit_tb;
   // The run writes no SRAM, so a write from the shift on means that a chip enable
   // and write enable shifted in at scan exit reached a macro with a clock edge.
   int macro_writes = 0;
+  int capture_writes = 0;
 
   always @(posedge dut.\u_datapath.u_layer1.u_bank_a.u_macro .clk)
     if (dut.\u_datapath.u_layer1.u_bank_a.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer1.u_bank_a.u_macro .we_in !== 1'b0) macro_writes++;
@@ -482,38 +495,69 @@ module scan_exit_tb;
   always @(posedge dut.\u_datapath.u_layer3.u_bank_b.u_macro .clk)
     if (dut.\u_datapath.u_layer3.u_bank_b.u_macro .ce_in !== 1'b0 && dut.\u_datapath.u_layer3.u_bank_b.u_macro .we_in !== 1'b0) macro_writes++;
 
-  always @(posedge dut.\u_capture.g_macro[0].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[0].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[0].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[0].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[0].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[0].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[1].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[1].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[1].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[1].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[1].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[1].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[2].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[2].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[2].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[2].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[2].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[2].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[3].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[3].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[3].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[3].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[3].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[3].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[4].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[4].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[4].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[4].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[4].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[4].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[5].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[5].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[5].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[5].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[5].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[5].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[6].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[6].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[6].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[6].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[6].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[6].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[7].u_output.u_macro .clk)
-    if (dut.\u_capture.g_macro[7].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_output.u_macro .we_in !== 1'b0) macro_writes++;
-  always @(posedge dut.\u_capture.g_macro[7].u_feedback.u_macro .clk)
-    if (dut.\u_capture.g_macro[7].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  // The capture macros of the level
+  // A flat netlist keeps each macro's escaped name, so the two sets are listed in full.
+  if (WIDE) begin : g_wide_writes
+    initial
+      if (RECORD_MACROS != 2) $fatal(1, "%0d capture macros a record, the counters list 2", RECORD_MACROS);
+
+    always @(posedge dut.\u_capture.g_wide.g_record_macro[0].u_output.u_macro .clk)
+      if (dut.\u_capture.g_wide.g_record_macro[0].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_wide.g_record_macro[0].u_output.u_macro .we_in !== 1'b0) begin
+        macro_writes++;
+        capture_writes++;
+      end
+
+    always @(posedge dut.\u_capture.g_wide.g_record_macro[0].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_wide.g_record_macro[0].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_wide.g_record_macro[0].u_feedback.u_macro .we_in !== 1'b0) begin
+        macro_writes++;
+        capture_writes++;
+      end
+
+    always @(posedge dut.\u_capture.g_wide.g_record_macro[1].u_output.u_macro .clk)
+      if (dut.\u_capture.g_wide.g_record_macro[1].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_wide.g_record_macro[1].u_output.u_macro .we_in !== 1'b0) begin
+        macro_writes++;
+        capture_writes++;
+      end
+
+    always @(posedge dut.\u_capture.g_wide.g_record_macro[1].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_wide.g_record_macro[1].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_wide.g_record_macro[1].u_feedback.u_macro .we_in !== 1'b0) begin
+        macro_writes++;
+        capture_writes++;
+      end
+  end else begin : g_narrow_writes
+    always @(posedge dut.\u_capture.g_macro[0].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[0].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[0].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[0].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[0].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[0].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[1].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[1].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[1].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[1].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[1].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[1].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[2].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[2].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[2].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[2].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[2].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[2].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[3].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[3].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[3].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[3].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[3].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[3].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[4].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[4].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[4].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[4].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[4].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[4].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[5].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[5].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[5].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[5].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[5].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[5].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[6].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[6].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[6].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[6].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[6].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[6].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[7].u_output.u_macro .clk)
+      if (dut.\u_capture.g_macro[7].u_output.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_output.u_macro .we_in !== 1'b0) macro_writes++;
+    always @(posedge dut.\u_capture.g_macro[7].u_feedback.u_macro .clk)
+      if (dut.\u_capture.g_macro[7].u_feedback.u_macro .ce_in !== 1'b0 && dut.\u_capture.g_macro[7].u_feedback.u_macro .we_in !== 1'b0) macro_writes++;
+  end
 
 `ifdef RELEASE_1_2
   // Show each write with its address and data
@@ -636,6 +680,10 @@ module scan_exit_tb;
     record(phase_errors == 0, "phase 0 after every clk_div4_out rise");
     record(status_reads >= 10, $sformatf("STATUS read %0d times", status_reads));
     $display("  SRAM writes from the shift on: %0d", macro_writes);
+    if (WIDE) begin
+      $display("  writes to the %0d capture macros of %0d pairs to a word: %0d", 2 * RECORD_MACROS, PAIRS_PER_WORD,
+               capture_writes);
+    end
     record(macro_writes == 0, $sformatf("%0d SRAM writes from the shift on, where the run makes none", macro_writes));
 
     $display("%0d passed, %0d failed", passed, failed);
