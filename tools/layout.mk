@@ -207,7 +207,8 @@ LAYOUT_INPUTS_report_clocks = flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(L
 LAYOUT_INPUTS_scan_hold = flow/scan_hold.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_cts.odb
 LAYOUT_INPUTS_route = flow/route.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_2_scan_hold.odb
 # The grade follows the hold ECO with a threshold recovery of its own
-ECO_SCRIPTS = $(if $(filter dpd_491,$(LEVEL)),flow/eco_491.tcl flow/eco.tcl,flow/eco.tcl)
+# and the ten-macro derivative with a setup recovery on its crossing paths
+ECO_SCRIPTS = $(if $(filter dpd_491,$(LEVEL)),flow/eco_491.tcl flow/eco.tcl,$(if $(filter dpd_m10,$(LEVEL)),flow/eco_m10.tcl flow/eco.tcl,flow/eco.tcl))
 LAYOUT_INPUTS_eco = $(ECO_SCRIPTS) $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/5_route.odb
 LAYOUT_INPUTS_finish = flow/finish.tcl flow/corners.tcl $(LAYOUT_DIR)/5_3_eco.odb
 LAYOUT_INPUTS_gds = flow/gds.py $(LAYOUT_DIR)/6_final.def
@@ -257,7 +258,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.md5
 $(LAYOUT_DIR)/5_3_eco.odb: export SCAN_SDC_FILE := $(LAYOUT_SCAN_SDC)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.md5
 	$(call run_laypnr,eco,$(ROUTE_THREADS),$(firstword $(ECO_SCRIPTS)))
-	@grep -aE '^(ECO( (before|after|detailed route)|:)|Threshold recovery)' $(LAYOUT_LOGS)/eco.log
+	@grep -aE '^(ECO( (before|after|detailed route)|:)|Threshold recovery|Setup recovery)' $(LAYOUT_LOGS)/eco.log
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.md5
 	$(call run_laypnr,finish,$(ROUTE_THREADS))
