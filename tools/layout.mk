@@ -493,7 +493,8 @@ closure: $(CLOSURE_LAYOUT)
 	    || { tail -5 $(CLOSURE_DIR)/$${mode}_$$corner.log; echo "Closure: $$mode $$corner session failed"; status=1; }; \
 	done; done; \
 	$(PYTHON) flow/closure_record.py $(CLOSURE_DIR) --modes $(CLOSURE_MODES) --corners $(CLOSURE_CORNERS) \
-	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) $(if $(CLOSURE_AGAINST),--against $(CLOSURE_AGAINST)) $(if $(CLOSURE_NOTE),--note $(CLOSURE_NOTE)) || status=1; \
+	  $(if $(CLOSURE_EXCERPT),--excerpt $(CLOSURE_EXCERPT)) $(if $(CLOSURE_AGAINST),--against $(CLOSURE_AGAINST)) $(if $(CLOSURE_NOTE),--note $(CLOSURE_NOTE)) \
+	  $(if $(filter-out fakeram_256x64,$(CAPTURE_MACRO)),--capture-macro $(CAPTURE_MACRO)) || status=1; \
 	exit $$status
 
 # Check the spare cells and list them, in each mode a session
