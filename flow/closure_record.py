@@ -192,7 +192,8 @@ def table(header, rows):
 
 
 class Record:
-    def __init__(self, folder, modes, corners):
+    def __init__(self, folder, modes, corners, capture_macro="fakeram_256x64"):
+        self.capture_macro = capture_macro
         self.folder = folder
         self.modes = modes
         self.corners = corners
@@ -501,7 +502,7 @@ class Record:
                                 + [figures_text(cell) for cell in cells])
         lines += table(["Macros", "Pins", "Check", "Kind", "Endpoints"] + self.corner_columns(), rows)
         lines += ["", "Read data counts paths out of the macros' clock pins, the other rows paths into their input "
-                  "pins. Coefficient macros are fakeram7_64x256, capture macros fakeram_256x64.", ""]
+                  f"pins. Coefficient macros are fakeram7_64x256, capture macros {self.capture_macro}.", ""]
         return lines
 
     def gate_section(self, mode):
@@ -725,10 +726,11 @@ def main():
     parser.add_argument("--excerpt", type=Path)
     parser.add_argument("--against", type=Path, help="worst figures and reasons of a baseline release (TSV)")
     parser.add_argument("--note", type=Path, help="text that the record carries as a section of its own")
+    parser.add_argument("--capture-macro", default="fakeram_256x64", help="the capture macro's master")
     arguments = parser.parse_args()
     note = arguments.note.read_text() if arguments.note else None
 
-    record = Record(arguments.folder, arguments.modes, arguments.corners)
+    record = Record(arguments.folder, arguments.modes, arguments.corners, arguments.capture_macro)
     if arguments.against:
         record.read_baseline(arguments.against)
     record.load()
