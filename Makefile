@@ -168,7 +168,8 @@ ci-levels:
 	  { $(MAKE) --no-print-directory LEVEL=$$level PLACE_THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_THREADS) \
 	      STAGE_THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) \
 	      EQUIVALENCE_THREADS=$(CI_THREADS) VIEWS_OTHER_NETLIST= sim-divider sim-bench ci-level \
-	      > $(CI_LOGS)/$$level.log 2>&1; echo $$? > $(CI_LOGS)/$$level.status; } & \
+	      > $(CI_LOGS)/$$level.log 2>&1; result=$$?; echo $$result > $(CI_LOGS)/$$level.status; \
+	    echo "ci: $$level ended with status $$result after $$(( ($$(date +%s) - start) / 60 )) minutes"; } & \
 	done; \
 	wait; \
 	status=0; \
@@ -196,21 +197,28 @@ signoff: views check-liberty
 RELEASE_2_0_ODB_MD5 = 81533e56861ba7cdd060b326566019ff
 # The derivative's routed database of release 2.1
 RELEASE_2_1_ODB_MD5 = d72ef6e222f688c262e0d621c273feca
+# The grade's routed database of release 3.0
+RELEASE_3_0_ODB_MD5 = 26d3a7d9d06a6f516506587f82360e12
 
 release:
 	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "Release: build/ must start empty, run make distclean"; exit 1; fi
 	$(MAKE) LEVEL=dpd synth layout views check-liberty closure clock-table
 	$(MAKE) LEVEL=dpd_h3 synth layout views check-liberty closure clock-table
 	$(MAKE) LEVEL=dpd_491 synth layout views check-liberty closure clock-table
+	$(MAKE) LEVEL=dpd_m10 synth layout views check-liberty closure clock-table
 	@sum=$$(md5sum < build/layout/6_final.odb | cut -d' ' -f1); \
 	if [ "$$sum" = "$(RELEASE_2_0_ODB_MD5)" ]; then echo "Release: revision B's routed database $$sum equals release 2.0's"; \
 	else echo "Release: revision B's routed database $$sum differs from release 2.0's $(RELEASE_2_0_ODB_MD5)"; fi
 	@sum=$$(md5sum < build/dpd_h3/layout/6_final.odb | cut -d' ' -f1); \
 	if [ "$$sum" = "$(RELEASE_2_1_ODB_MD5)" ]; then echo "Release: dpd_h3's routed database $$sum equals release 2.1's"; \
 	else echo "Release: dpd_h3's routed database $$sum differs from release 2.1's $(RELEASE_2_1_ODB_MD5)"; fi
+	@sum=$$(md5sum < build/dpd_491/layout/6_final.odb | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_3_0_ODB_MD5)" ]; then echo "Release: dpd_491's routed database $$sum equals release 3.0's"; \
+	else echo "Release: dpd_491's routed database $$sum differs from release 3.0's $(RELEASE_3_0_ODB_MD5)"; fi
 	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/dpd_491.toml --release $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/dpd_m10.toml --release $(SIGNOFF_ARGS)
 
 distclean:
 	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
