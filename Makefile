@@ -157,7 +157,7 @@ CI_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 CI_THREADS ?= 3
 CI_LOGS = build/ci
 .PHONY: ci-level ci-levels
-ci: test-model check-cases check-generated prove-scale prove-bias sim-units sim-units-boundary-fault
+ci: test-model check-cases check-generated prove-scale prove-bias prove-start sim-units sim-units-boundary-fault
 	$(MAKE) ci-levels
 
 ci-levels:
@@ -225,6 +225,23 @@ distclean:
 
 clean:
 	rm -rf build/synth build/layout build/sim build/signoff* build/cases build/equivalence
+
+# Proof that layer 1's switch start needs no phase term: a layer that sees the start in every phase
+# of its slot sequences its coefficient sets exactly as one that sees it in phase 0 alone, at both
+# sizes and on the grade (dpd_m10's surviving mutant 100 drops the term). The bad task, whose start
+# comes in phase 1, must fail, which shows that the proof can.
+.PHONY: prove-start
+prove-start:
+	@mkdir -p build/proofs
+	@cp tests/proofs/start_phase.sby tests/proofs/start_phase.sv build/proofs/
+	@cd build/proofs && sed -i 's|\.\./\.\./rtl/|$(CURDIR)/rtl/|; s|^start_phase.sv|$(CURDIR)/tests/proofs/start_phase.sv|' start_phase.sby
+	@cd build/proofs && for task in layer1 layer1_h3 layer1_491; do \
+	  sby -f start_phase.sby $$task > start_$$task.log 2>&1 && echo "Proof start $$task: PASS" \
+	    || { echo "Proof start $$task: FAIL, see build/proofs/start_$$task.log"; exit 1; }; \
+	done
+	@cd build/proofs && sby -f start_phase.sby bad > start_bad.log 2>&1; \
+	if grep -q 'DONE (FAIL' start_bad.log && grep -q 'Assert failed' start_bad.log; then echo "Proof start bad: fails as it must"; \
+	else echo "Proof start bad: no counterexample, see build/proofs/start_bad.log"; exit 1; fi
 
 # Proof that a bias constant register with its output inverted for every reader still gives the
 # accumulator the true constant outside the core reset, at both sizes and in every layer (the
