@@ -46,9 +46,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Widen the derate to 10% on the SRAM macros because their Liberty has a typical corner only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+# Widen the derate to 10% on every SRAM macro of the kit because their Liberty has a typical corner only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl

@@ -8,15 +8,17 @@ source [file join [file dirname [info script]] eco.tcl]
 # clk_core crossing bounded by set_max_delay. Hold repair put delay cells on both ends of it for
 # the hold of other paths that share those pins, and on the routed layout it missed its bound at
 # SS. Each cell on a path under the floor goes one threshold faster (RVT to LVT, LVT to SLVT),
-# which keeps its footprint and pins, so the routing stands. The delay cells, the clock tree and
-# the macros stay as they are, and a swap is taken back when hold at FF falls under the floor.
+# which keeps its footprint and pins, so the routing stands. Delay cells go faster too, since
+# repair also used them as buffers on long port wires (scan_in[2] into a staging lane drove
+# 10.9 fF from an HB1xp67). The clock tree and the macros stay as they are, and a swap is taken
+# back when hold at FF falls under the floor.
 set swap_floor 15.0
 set swap_hold_floor 12.0
 set swap_rounds 6
 set swap_keep {^(clkbuf|clkload|hclk_delay|clk_div4_out_delay)}
 
 proc faster_twin {master} {
-  if {[regexp {^(HB\d|TAPCELL|FILLER|DECAP)} $master]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     return ""
   }
   if {[string match *_R $master]} {

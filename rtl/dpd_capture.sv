@@ -283,8 +283,8 @@ module dpd_capture #(
   if (WIDE) begin : g_wide
     localparam int RECORD_MACROS = PAIRS / (256 * PAIRS_PER_WORD);
 
-    logic [31:0]  output_lane [PAIRS_PER_WORD];
-    logic [31:0]  feedback_lane [PAIRS_PER_WORD];
+    logic [PAIRS_PER_WORD-1:0][31:0] output_lane;
+    logic [PAIRS_PER_WORD-1:0][31:0] feedback_lane;
     logic [255:0] output_word;
     logic [255:0] feedback_word;
     logic [255:0] output_rd_word [RECORD_MACROS];

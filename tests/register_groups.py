@@ -70,12 +70,21 @@ FREE_GROUPS = [
 REGISTER_GATES = 18
 
 
-def use_wide_capture(pairs_per_word):
-    """Add the staging lanes of a capture with more than two pairs to a word"""
+def use_wide_capture(pairs_per_word, flat):
+    """Add the staging lanes of a capture with more than two pairs to a word
+
+    The lanes are packed arrays, which a netlist names bit by bit from the low lane on
+    (output_lane[32 x lane + bit]), where the RTL names them output_lane[lane][bit]."""
     global FREE_GROUPS, REGISTER_GATES
+
+    def lane_bits(name, lane):
+        if flat:
+            return [(f"{name}[{32 * lane + bit}]", 1) for bit in range(32)]
+        return [(f"{name}[{lane}]", 32)]
+
     FREE_GROUPS = FREE_GROUPS + [
         (f"capture lane {lane}", f"u_capture.g_wide.g_lane[{lane}].u_gate_lane",
-         [(f"u_capture.g_wide.output_lane[{lane}]", 32), (f"u_capture.g_wide.feedback_lane[{lane}]", 32)],
+         lane_bits("u_capture.g_wide.output_lane", lane) + lane_bits("u_capture.g_wide.feedback_lane", lane),
          f"staged pair of lane {lane}, loaded while a capture runs")
         for lane in range(pairs_per_word)
     ]
@@ -184,7 +193,7 @@ def main():
     if args.pairs_per_word != 2:
         if args.release == "1.2":
             parser.error("release 1.2 has two pairs to a capture word")
-        use_wide_capture(args.pairs_per_word)
+        use_wide_capture(args.pairs_per_word, flat=bool(args.netlist))
     errors = []
 
     # Index the netlist's flops by register bit
