@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 59ebeba3654da147f463263a1ed5dbfa5f439d1d5464d3f2bbbd24d34b374773
-.. 6_final.v SHA-256 bb802564c7036eb61c77a83668b99f94dd30bce25b2b8a6619a43088efd6a15f
+.. 6_final.def SHA-256 8bf1a97125d8465164c6fad53f00e6db85e781df277a529800810c6c910716ec
+.. 6_final.v SHA-256 f1f1ee3b1cac517ffa38810284ef088a68f0bfb3f6cab88e254fdae1b9cbc72d
 
 Campobasso-DPD pin list
 =======================
