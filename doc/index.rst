@@ -22,3 +22,8 @@ The speed grade ``dpd_491`` is the same design at 491.52 Msample/s, with one mor
 
 - *Campobasso-DPD 491.52 Msample/s grade: integration notes*
 - *Campobasso-DPD pin list* and *Campobasso-DPD spare cells* of the grade
+
+The ten-macro derivative ``dpd_m10`` is the same design with each capture record in two 256x256 SRAM macros, 10 macros in all, in revision B's outline and pins, built as a block of its own. Its integration notes give what differs from revision B, and its own pin list and list of spare cells are written from its layout.
+
+- *Campobasso-DPD ten-macro derivative: integration notes*
+- *Campobasso-DPD pin list* and *Campobasso-DPD spare cells* of the ten-macro derivative

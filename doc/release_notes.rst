@@ -1,6 +1,77 @@
 Campobasso-DPD release notes
 ============================
 
+Release 3.1
+-----------
+
+Release 3.1 adds a fourth product, the ten-macro derivative ``dpd_m10``, and keeps revision B (release 2.0), ``dpd_h3`` (release 2.1) and ``dpd_491`` (release 3.0) released and buildable. The derivative holds each capture record in two 256x256 SRAM macros instead of eight 256x64 macros, so the block has 10 macros against 22, with revision B's function, ports, registers, INFO, clocks, latency, outline and pins. Its figures come from run 38, ``signoff run signoff/dpd_m10.toml --record`` on commit 45ad149, which gave SIGNOFF PASS with 30 checks passed. The release run of all four levels from an empty build folder (run 40) has not ended yet.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Capture RTL.** A parameter ``PAIRS_PER_WORD`` of the shared capture (2 elaborates revision B unchanged) builds, at 8, a staging register per lane, one 256-bit word written on the edge after lane 7 is taken, one clock gate per macro and per lane, and a bypass that serves a taken but unwritten pair from its staging register. ``rtl/dpd_m10.sv`` is generated from revision B's top. The new wrapper ``dpd_sram_256x256`` has a behavioural model. CAPTURE_DONE rises on edge c + 4,096, the same edge as on revision B, not one slot later as the plan had expected. Only the record that a core reset leaves when it stops a capture differs (up to eight staged pairs lost, against two).
+- **Layout.** The derivative holds revision B's outline and places every signal pin on release 2.0's abstract, and ``make check-abstract`` finds no difference in outline, pin order or pin shapes (a pin moved by one M5 pitch fails it). Each capture record is one mirrored pair flush with the south edge around a 17 um channel. Channels of 14, 17 and 21 um showed no overflow and no full window in the channel or its mouth at global route (runs 36 and 37). 17 um gave the better routed setup. After revision B's hold ECO, a setup recovery swaps cells on paths under 15 ps one threshold faster, keeping footprints and routing. On the hclk to clk_core command path, which carries four hold delay cells, and on a scan input driven by a delay cell, it took the router's worst setup at SS from -24.8 ps to +25.0 ps.
+- **Constraints.** Every SRAM macro of the kit now takes the 10% derate of a typical-only view, by pattern. The 256x256 macros had been left at 5%, which the sign-off's sdc check refused in the first whole sign-off (run 36). Revision B's, ``dpd_h3``'s and ``dpd_491``'s synthesized netlists, routed databases and views are byte for byte unchanged.
+- **RTL reader.** The staging lanes are packed arrays. As unpacked arrays of registers the sign-off's RTL reader took them for a memory and its rtl check could not run (run 36).
+- **Capture map test.** ``make capture-test`` runs on every level. It reads every address of both windows after a full capture and after one stopped by a core reset, every lane at every slot of one word during a capture, and a read that meets a write at every lane, and on ``dpd_m10`` it runs revision B's top beside the derivative and compares every read and its wait states. It fails on two lanes swapped in the read select, a lane staged one slot late and the bypass removed. The locked workload never reads a staged pair, so the bypass branch (``rtl/dpd_capture.sv`` line 348) is one of the five lines that the sign-off's coverage leaves uncovered on the derivative. The capture test covers it.
+- **Checks of revision B on the derivative.** The gating check on the RTL and the routed netlist takes the capture windows and lane gates from ``PAIRS_PER_WORD`` and catches the derivative's own planted faults (a macro gate tied open, a read that enables both macros of its record, a lane gate tied open, a 256x256 macro clock pin moved onto the ungated clock, a lane gate's enable tied high). The four-state, scan exit, divider, scan shift and equivalence runs pass on both netlists, and scan exit writes no SRAM word, which a netlist with a capture macro's write enable tied high fails.
+- **Findings of release 3.0.** The grade's closure record now says why it reads +12.8 ps of setup at SS where the sign-off reads +22.4 ps: 9.30 ps come from the router's SPEF, which holds 7.3% more net capacitance than the sign-off's own extraction, and 0.34 ps from the two timers. The README quotes the sign-off's figure. ``dpd_h3``'s surviving mutant 28 is traced (see Surviving mutants). CI runs the four levels side by side on 3 threads each, since the netlists and routed databases do not depend on the thread count (``dpd_h3`` at 3 threads gave release 2.1's database byte for byte). CI took 17.7 minutes alone on the otherwise idle machine (run 39, ``.ci/run`` with an empty HOME on a clean clone of commit d6e12bc), within the 30-minute aim, with the four levels' part in 16 minutes.
+- **A planted fault that no longer applied.** ``rtl_capture_read_first``, in the fault lists of revision B, ``dpd_h3`` and ``dpd_491``, no longer patched the shared capture after the parameter was added. It is rewritten against the current RTL and fails revision B's capture run with 124 errors, as before.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds on the derivative in both modes at SS, TT and FF. Setup is +21.5 ps at SS, hold at FF +15.4 ps in both modes. The power at TT on the whole workload run is 102.2 mW against the goal of 104.4 mW, revision B's figure, and 95.3 mW at SS and 114.7 mW at FF. The static IR drop is at most 2.20% (VDD at SS). Insertion is at most 270.7 ps on clk_core and 265.0 ps on clk_div4, and the worst skew pair is 52.2 ps. SLVT is 9.7% of cells. The die is revision B's, 40,731 um² against the goal of 40,732 um². The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 8 samples and 368.73 Msample/s, coverage of 98.9% of lines and 98.0% of branches, and 96.7% of mutants caught (90.0% in the control logic). The first synthesis gave 48,936 cells, against about 48,000 expected, and the signed-off netlist 49,017.
+
+``runs/power-3.1-dpd_m10.txt`` gives each class against revision B. The capture macros' clock pins draw 0.19 mW against 0.75 mW, because each macro is clocked once in eight slots, and leakage falls from 2.95 to 1.38 mW, because the kit gives a 256x256 macro the leakage of a 256x64 and there are 4 capture macros against 16. The closure record (``runs/closure-record-3.1-dpd_m10.txt``) compares each class with revision B and gives the reason for each class that lost margin. The 1,024 capture data inputs keep +18.4 ps of hold at FF there, at the hold ECO's aim.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off draws 30 mutants from the whole RTL and 20 from the control logic. In run 38 one and two survive the derivative's testbench, and the bars are met (96.7% and 90.0%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Cause, and the test that covers it
+   * - ``dpd_m10``, 5
+     - the command's acknowledge in ACTIVATING does not wait for the pending flag
+     - As on revision B: the acknowledge rises one clk_core cycle early, which moves only the AHB-Lite response, as the interface allows.
+   * - ``dpd_m10``, 105
+     - layer 2 reads bank A on every cycle
+     - The function is unchanged. With the bank's gate tied open the gating check fails.
+   * - ``dpd_m10``, 111
+     - the scale sample register of layer 1 loads on the other phases
+     - ``make prove-scale`` proves that this enable cannot reach the layer's result.
+   * - ``dpd_m10``, 100 (run 36's draw)
+     - the phase term of layer 1's switch start stuck at 1
+     - Equivalent. The layer takes a switch start only where its own copy of the phase is 0, so a start held over the whole slot sequences the sets as one in phase 0. ``make prove-start`` proves this at both sizes and on the grade, and fails on a start moved to phase 1.
+   * - ``dpd_h3``, 28 (release 3.0)
+     - layer 3's bias constant of output 1, bit 5, inverted
+     - Equivalent. The sign-off's mutant inverts the register's output for every reader, the hold path of its own enable included, so the stored bit flips on every edge outside phase 0 and the phase-2 preload, one hold edge after the load, reads the true constant. A phase load can break that order only while the core is held in reset. ``make prove-bias`` proves that the accumulator reads the true constant outside reset, in every layer at both sizes, and fails on the inversion at the accumulator alone (the hand-made copy of release 3.0's notes, which fails seven runs of the testbench), without its reset guard, and on the grade, whose bias register has no hold edge between load and preload.
+   * - revision B, 105 (release 3.0)
+     - a capture read enables macro 3 whatever the address
+     - The read data are unchanged, since the addressed macro's word is still selected. The capture map test checks that each capture read enables only the macro that holds the pair, as the specification's gating rule asks, and fails on this mutant with every data check passing (``make capture-test-fault``).
+
+Views
+~~~~~
+
+The derivative's views are in ``views/3.1/``, named for ``dpd_m10``. ``views/3.1/MANIFEST.txt`` lists the large views with their checksums, and the sign-off holds it equal to the one that the release run rebuilds. Its flat netlist shares no module name with the other three levels'.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Revision B's limitations hold for the derivative too: power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes, DRC is judged on a sample of windows, antennas are not checked and one set of RC rules serves every corner. These are new or particular to release 3.1:
+
+- **The 6.0 mW figure of a capture macro is derived**, from four 256x64 macros' bits at the same write rate per bit, and is not a datasheet figure.
+- **The locked workload does not read a staged pair.** The bypass line is uncovered in the sign-off's coverage and is covered by the capture map test alone, which the sign-off does not run.
+- **The capture map test runs in the project's simulator only**, not in Verilator, which the sign-off uses for the locked testbench.
+- **scan_clk's root** carries two inverters that timing repair put on its input net, so it arrives about 110 ps later than on revision B at SS (378.2 ps). It clocks scan shift alone, and its budgets are met: ``clk_div4_out`` keeps +25.6 ps of hold at FF in the sign-off and +11.2 ps in the closure record.
+- **Thin margins.** Setup at SS is +21.5 ps, on a ``scan_in`` path through three hold delay cells.
+- **Not run.** Chip-level timing with the derivative's models, a memory test of the 256x256 macros, and a chip holding more than one of the blocks.
+
 Release 3.0
 -----------
 

@@ -1,4 +1,4 @@
-Runs 30 to 36: the 491.52 Msample/s grade
+Runs 30 to 35: the 491.52 Msample/s grade
 =========================================
 
 Release 3.0 adds ``dpd_491``, revision B's function at clk_core 1966.08 MHz (508.626 ps), as a third level of the repository. Run 30 measured revision B's RTL at the grade's clocks, run 31 routed the revised RTL, run 32 was the first sign-off, run 33 the study of the grid and the outline, run 34 the grade's sign-off with ``--record`` and run 35 the release of all three levels.

@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, and of the 491.52 Msample/s grade ``dpd_491`` from run 30. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +366,33 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 8,283, 4,685 and 9,182
      - 491.52 Msample/s grade
+   * - 36
+     - 8de257c, e1fa7bc
+     - ten-macro derivative routed at a 17 um capture channel, setup recovery, first whole sign-off (FAIL: rtl, sdc)
+     - +10.4 (sign-off, before the recovery); -12.5 and +29.4 (closure record, before and after)
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 8,721
+     - ten-macro derivative
+   * - 37
+     - 8de257c (candidate runs)
+     - capture channels of 14 and 21 um at global route, 14 um routed
+     - +21.3 (14 um) and +20.2 (21 um) at placement; +0.5 (14 um) routed, flow
+     - 0
+     - not judged
+     - 0
+     - 0
+     - 8,761 (14 um)
+     - ten-macro derivative
+   * - 38
+     - 45ad149
+     - ten-macro derivative rebuilt with the macro derate and packed lanes, sign-off with ``--record``
+     - +21.5
+     - 0
+     - +15.4 (FF)
+     - 0
+     - 0
+     - 8,729
+     - ten-macro derivative
