@@ -4,7 +4,7 @@ Campobasso-DPD release notes
 Release 3.1
 -----------
 
-Release 3.1 adds a fourth product, the ten-macro derivative ``dpd_m10``, and keeps revision B (release 2.0), ``dpd_h3`` (release 2.1) and ``dpd_491`` (release 3.0) released and buildable. The derivative holds each capture record in two 256x256 SRAM macros instead of eight 256x64 macros, so the block has 10 macros against 22, with revision B's function, ports, registers, INFO, clocks, latency, outline and pins. Its figures come from run 38, ``signoff run signoff/dpd_m10.toml --record`` on commit 45ad149, which gave SIGNOFF PASS with 30 checks passed. The release run of all four levels from an empty build folder (run 40) has not ended yet.
+Release 3.1 adds a fourth product, the ten-macro derivative ``dpd_m10``, and keeps revision B (release 2.0), ``dpd_h3`` (release 2.1) and ``dpd_491`` (release 3.0) released and buildable. The derivative holds each capture record in two 256x256 SRAM macros instead of eight 256x64 macros, so the block has 10 macros against 22, with revision B's function, ports, registers, INFO, clocks, latency, outline and pins. Its figures come from run 38, ``signoff run signoff/dpd_m10.toml --record`` on commit 45ad149, which gave SIGNOFF PASS with 30 checks passed. Release 3.1 is commit d6e12bc: ``make release`` on it, from an empty build folder in a clean clone (run 40), built all four levels in 57 minutes and gave SIGNOFF PASS for ``dpd``, ``dpd_h3``, ``dpd_491`` and ``dpd_m10``, each with the release bars and nothing open (30 checks passed each; the lock check found no lock beside the clone and did not apply, and the main checkout compared it equal). It rebuilt the routed databases of revision B (MD5 81533e56861ba7cdd060b326566019ff), ``dpd_h3`` (d72ef6e222f688c262e0d621c273feca) and ``dpd_491`` (26d3a7d9d06a6f516506587f82360e12) byte for byte as releases 2.0's, 2.1's and 3.0's, and the derivative's as run 38's (103bee3262e87991fb6c4555039995fa), and repeated their figures.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

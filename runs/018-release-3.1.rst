@@ -1,7 +1,7 @@
 Runs 36 to 40: the ten-macro derivative
 =======================================
 
-Release 3.1 adds ``dpd_m10``, revision B with each capture record in two 256x256 macros, as a fourth level. Run 36 was the first layout, its setup recovery and its first whole sign-off, run 37 the capture channel trials, run 38 the rebuilt layout after the constraint and RTL fixes with its sign-off, run 39 the timed CI run and run 40 the release of all four levels.
+Release 3.1 (commit d6e12bc) adds ``dpd_m10``, revision B with each capture record in two 256x256 macros, as a fourth level. Run 36 was the first layout, its setup recovery and its first whole sign-off, run 37 the capture channel trials, run 38 the rebuilt layout after the constraint and RTL fixes with its sign-off, run 39 the timed CI run and run 40 the release of all four levels.
 
 Run 36: first layout and first sign-off
 ---------------------------------------
@@ -121,7 +121,17 @@ At 3 threads every level's routed database came out byte for byte as at the rele
 Run 40: release of the four levels
 ----------------------------------
 
-Not ended yet.
+``make release`` on a clean clone of commit d6e12bc, from an empty build folder, ran for 3,444 s (57 minutes): synthesis, layout, views, the Liberty check, the closure record and the clock table of the four levels in about 20 minutes, then the four sign-off runs with their release bars::
+
+    Release: revision B's routed database 81533e56861ba7cdd060b326566019ff equals release 2.0's
+    Release: dpd_h3's routed database d72ef6e222f688c262e0d621c273feca equals release 2.1's
+    Release: dpd_491's routed database 26d3a7d9d06a6f516506587f82360e12 equals release 3.0's
+    SIGNOFF PASS dpd: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS dpd_h3: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS dpd_491: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS dpd_m10: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The derivative's routed database is run 38's (103bee3262e87991fb6c4555039995fa), and every level repeated its figures (setup at SS +44.3, +36.9, +22.4 and +21.5 ps). The lock check has no lock beside a clone, and ``signoff lock`` in the main checkout gave LOCK PASS.
 
 Not run
 -------

@@ -396,3 +396,23 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 8,729
      - ten-macro derivative
+   * - 39
+     - d6e12bc
+     - CI alone: the four levels side by side on 3 threads each, every routed database byte for byte as at 8 threads
+     - +44.3, +36.9, +22.4 and +21.5 (the releases' and run 38's databases)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as runs 25, 28, 34 and 38
+     - ten-macro derivative
+   * - 40
+     - d6e12bc
+     - release of all four levels, from an empty build folder
+     - +44.3, +36.9, +22.4 and +21.5
+     - 0
+     - +11.7, +16.6, +14.5 and +15.4 (FF)
+     - 0
+     - 0
+     - 8,283, 4,685, 9,182 and 8,729
+     - ten-macro derivative

@@ -13,7 +13,7 @@ The repository builds four blocks from one RTL:
 |---|---|---|---|
 | ![Revision B](doc/layout_route.png) | ![Derivative](doc/dpd_h3/layout_route.png) | ![Grade](doc/dpd_491/layout_route.png) | ![Ten-macro derivative](doc/dpd_m10/layout_route.png) |
 
-**Status: release 3.1, all four levels signed off.** The figures below come from run 25 (`signoff run signoff/dpd.toml --record` on commit `4e53b6e`, release 2.0's layout), run 28 (`signoff/dpd_h3.toml` on commit `28d5f69`), run 34 (`signoff/dpd_491.toml` on commit `43719a7`) and run 38 (`signoff/dpd_m10.toml` on commit `45ad149`), each SIGNOFF PASS with 30 checks passed, and from the records made on their build folders. The release run of all four levels from an empty build folder (run 40) has not ended yet, so release 3.1 has no commit here yet.
+**Status: release 3.1, all four levels signed off.** The figures below come from run 25 (`signoff run signoff/dpd.toml --record` on commit `4e53b6e`, release 2.0's layout), run 28 (`signoff/dpd_h3.toml` on commit `28d5f69`), run 34 (`signoff/dpd_491.toml` on commit `43719a7`) and run 38 (`signoff/dpd_m10.toml` on commit `45ad149`), each SIGNOFF PASS with 30 checks passed, and from the records made on their build folders. Release 3.1 is commit `d6e12bc`: `make release` on it, from an empty build folder in a clean clone (run 40, 57 minutes), built all four levels and gave SIGNOFF PASS for `dpd`, `dpd_h3`, `dpd_491` and `dpd_m10` with the release bars and nothing open (30 checks passed each; the lock check had no lock beside the clone and did not apply, and the main checkout compared it equal). It rebuilt the routed databases of revision B, the derivative and the grade byte for byte as releases 2.0's, 2.1's and 3.0's, and the ten-macro derivative's as run 38's. CI (`.ci/run`, empty HOME, clean clone, the four levels side by side) passed on the same commit in 17.7 minutes alone on the machine (run 39). Later commits change only documents and records.
 
 | Target | Specification | Revision B, run 25 | Derivative, run 28 | Grade, run 34 | Ten-macro derivative, run 38 | Source |
 |---|---|---|---|---|---|---|
@@ -45,6 +45,7 @@ Open, in short: power and IR drop are estimates that count the macros twice, and
 
 | Release | Commit | What it is | How to rebuild |
 |---|---|---|---|
+| 3.1 | `d6e12bc` (run 40) | the ten-macro derivative `dpd_m10` in revision B's outline and pins, with revision B, the derivative and the grade unchanged | `git checkout d6e12bc`, then `make distclean && make release` |
 | 3.0 | `9b2e0cd` (run 35) | the 491.52 Msample/s grade `dpd_491` in a 259.362 x 168.480 um outline, with revision B and the derivative unchanged | `git checkout 9b2e0cd`, then `make distclean && make release` |
 | 2.1 | `732ffcc` (run 29) | the three-channel derivative `dpd_h3` in a 245.862 x 155.520 um outline, with revision B unchanged | `git checkout 732ffcc`, then `make distclean && make release` |
 | 2.0 | `551513a` (run 26) | revision B: interface version 2 in RTL, clock gates on every macro and 18 register groups, release 1.1's outline, pins and abstract | `git checkout 551513a`, then `make distclean && make release` |
