@@ -39,7 +39,7 @@ The grade's targets are the specification's absolute figures at its own clocks, 
 
 Closed for all four levels: the specification, interface and integration notes, the reference model, the RTL, the locked testbench and the testbenches generated from it on the RTL and both netlists, the capture map test, the gating check on the RTL and the routed netlists, the four-state, scan exit and divider runs of both netlists, synthesis, the layouts with their views in `views/2.0/`, `views/2.1/`, `views/3.0/` and `views/3.1/`, the routed netlists proved equal to the RTL, both modes' constraints, and the whole sign-off. The ten-macro derivative's abstract has revision B's outline, pins and pin order (`make check-abstract`). Revision B's scan exit test on release 1.2's routed netlist found SRAM words written after a scan test, which the integration notes give as an erratum of release 1.2 with its workaround.
 
-Open, in short: power and IR drop are estimates that count the macros twice, and the ten-macro derivative's 6.0 mW capture macro figure is derived rather than specified; the SRAM macros are black boxes in the GDS; DRC is judged on a sample of windows; coverage cannot count the derivative's padding branches (they lie in constant functions); the locked vectors reach the ReLU6 threshold weakly (a unit testbench covers it) and never read a staged capture pair (the capture map test covers it, in the project's simulator only); and one planted fault is seen on the grade only by the unit testbench. Some RTL mutants survive, each with its cause and test in the release notes, and the two that earlier releases left untraced are now proved equivalent (`make prove-bias`, `make prove-start`). The *Campobasso-DPD release notes* give every open item and weak spot, and the integration notes of each level give the chip team's view.
+Open, in short: power and IR drop are estimates that count the macros twice, and the ten-macro derivative's 6.0 mW capture macro figure is derived rather than specified; the SRAM macros are black boxes in the GDS; DRC is judged on a sample of windows; coverage cannot count the derivative's padding branches (they lie in constant functions); the locked vectors reach the ReLU6 threshold weakly (a unit testbench covers it) and never read a staged capture pair (the capture map test covers it, in the project's simulator only); and one planted fault is seen on the grade only by the unit testbench. Some RTL mutants survive, each with its cause and test in the release notes. The derivative's mutant 28, which release 3.0 left untraced, and a mutant of the ten-macro derivative's first sign-off are proved equivalent (`make prove-bias`, `make prove-start`), and the capture map test kills revision B's mutant 105. The *Campobasso-DPD release notes* give every open item and weak spot, and the integration notes of each level give the chip team's view.
 
 ## Releases
 
