@@ -148,6 +148,10 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Hold the clock roots for the repairs below
+source [file join [file dirname [info script]] clock_roots.tcl]
+hold_clock_roots
+
 # Repair setup at SS
 repair_timing -setup -setup_margin 10
 
@@ -196,5 +200,6 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+release_clock_roots
 write_db $layout_dir/4_cts.odb
 write_def $layout_dir/4_cts.def

@@ -6,6 +6,8 @@ read_db $layout_dir/4_2_scan_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] clock_roots.tcl]
+hold_clock_roots
 file mkdir $layout_dir/reports
 
 # Routing settings
@@ -102,5 +104,6 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
+release_clock_roots
 write_db $layout_dir/5_route.odb
 write_def $layout_dir/5_route.def
