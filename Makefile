@@ -199,6 +199,8 @@ RELEASE_2_0_ODB_MD5 = 81533e56861ba7cdd060b326566019ff
 RELEASE_2_1_ODB_MD5 = d72ef6e222f688c262e0d621c273feca
 # The grade's routed database of release 3.0
 RELEASE_3_0_ODB_MD5 = 26d3a7d9d06a6f516506587f82360e12
+# The ten-macro derivative's routed database of release 3.1
+RELEASE_3_1_ODB_MD5 = 103bee3262e87991fb6c4555039995fa
 
 release:
 	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "Release: build/ must start empty, run make distclean"; exit 1; fi
@@ -215,6 +217,9 @@ release:
 	@sum=$$(md5sum < build/dpd_491/layout/6_final.odb | cut -d' ' -f1); \
 	if [ "$$sum" = "$(RELEASE_3_0_ODB_MD5)" ]; then echo "Release: dpd_491's routed database $$sum equals release 3.0's"; \
 	else echo "Release: dpd_491's routed database $$sum differs from release 3.0's $(RELEASE_3_0_ODB_MD5)"; fi
+	@sum=$$(md5sum < build/dpd_m10/layout/6_final.odb | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_3_1_ODB_MD5)" ]; then echo "Release: dpd_m10's routed database $$sum equals release 3.1's"; \
+	else echo "Release: dpd_m10's routed database $$sum differs from release 3.1's $(RELEASE_3_1_ODB_MD5)"; fi
 	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/dpd_491.toml --release $(SIGNOFF_ARGS)
