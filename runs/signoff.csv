@@ -65,17 +65,17 @@ dpd_h3,timed_endpoints,22969
 dpd_h3,wire_length_um,447819
 dpd_m10,bench_latency_samples,8
 dpd_m10,bench_throughput_msps,368.73
-dpd_m10,cell_area_um2,8728.77
+dpd_m10,cell_area_um2,8729.75
 dpd_m10,core_area_um2,26716.5
 dpd_m10,die_area_um2,40731.4
 dpd_m10,excepted_endpoints,4055
 dpd_m10,exceptions,12
-dpd_m10,hold_slack_ns,0.015385
+dpd_m10,hold_slack_ns,0.016105
 dpd_m10,latency_spread_samples,0
 dpd_m10,max_delays_ns,5.89084
 dpd_m10,period_ns,0.678168
-dpd_m10,power_mw,102.24
-dpd_m10,setup_slack_ns,0.02151
+dpd_m10,power_mw,102.26
+dpd_m10,setup_slack_ns,0.03084
 dpd_m10,synth_cells,49017
 dpd_m10,timed_endpoints,40057
-dpd_m10,wire_length_um,623654
+dpd_m10,wire_length_um,621613
