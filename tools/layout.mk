@@ -64,23 +64,41 @@ layout-place: $(LAYOUT_DIR)/3_place.odb
 layout-report: $(LAYOUT_DIR)/reports/3_place.rpt
 layout-picture: $(LAYOUT_PICTURE)
 
-# Rewrite a stage's md5 list only when an input or the tool changed, so that its date moves only then
-$(LAYOUT_DIR)/%.md5: layout-force
-	@mkdir -p $(@D)
-	@{ md5sum $(LAYOUT_INPUTS_$*) && $(if $(LAYOUT_SETTINGS_$*),echo '$(LAYOUT_SETTINGS_$*)' &&) $(LAYPNR) --version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Layout: inputs of $* changed"; fi
+# Check a stage when an input is newer than its stamp, and rewrite its md5 list only when a sum
+# changed, so that the list's date and the stage move only then. The check runs while make
+# expands the recipe, so that a dry run checks too and prints only the outcome.
+LAYPNR_PATH := $(shell command -v $(LAYPNR))
+LAYOUT_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+layout_record = $(strip $(LAYOUT_INPUTS_$(1)) $(LAYOUT_SETTINGS_$(1)) $(LAYPNR_PATH))
+
+# List the inputs that a dry run takes as rebuilt but that are not newer than the stamp on disk
+layout_pending = $(notdir $(shell for file in $(filter-out layout-force,$?); do [ $$file -nt $@ ] || echo $$file; done))
+
+# Write the sums of stage $(1) beside its md5 list, and replace the list when they differ
+layout_sums = mkdir -p $(@D) && list=$(@D)/$(1).md5 && \
+  { md5sum $(LAYOUT_INPUTS_$(1)) && $(if $(LAYOUT_SETTINGS_$(1)),echo '$(LAYOUT_SETTINGS_$(1))' &&) $(LAYPNR) --version; } > $$list.$$$$ \
+  || { rm -f $$list.$$$$; exit 1; }; if cmp -s $$list.$$$$ $$list; then rm $$list.$$$$; else mv $$list.$$$$ $$list && echo changed; fi
+
+# Check stage $(1), or only name what it waits for when a dry run lacks one of its inputs
+define layout_check
+$(eval layout_waits := $(if $(LAYOUT_DRY_RUN),$(layout_pending)))
+$(if $(layout_waits),$(info Layout: $(1) is checked after the rebuild of $(layout_waits)))
+$(if $(and $(LAYOUT_DRY_RUN),$(filter-out $(wildcard $(LAYOUT_INPUTS_$(1))),$(LAYOUT_INPUTS_$(1)))),,$(call layout_compare,$(1)))
+endef
+
+define layout_compare
+$(if $(shell $(call layout_sums,$(1))),$(info Layout: inputs of $(1) changed))
+$(if $(filter 0,$(.SHELLSTATUS)),$(file >$@,$(call layout_record,$(1))),$(error Layout: check of $(1) failed))
+endef
+
+$(LAYOUT_DIR)/%.checked:
+	+$(call layout_check,$*)
+
+# The + makes make read the list's date again after the check, also in a dry run
+$(LAYOUT_DIR)/%.md5: $(LAYOUT_DIR)/%.checked
+	+
 
 layout-force:
-
-# Synthesize first when the layout's netlist is missing
-$(LAYOUT_DIR)/floorplan.md5: $(LAYOUT_NETLIST)
-
-$(LAYOUT_DIR)/pins.md5: $(LAYOUT_DIR)/2_1_floorplan.odb
-$(LAYOUT_DIR)/pdn.md5: $(LAYOUT_DIR)/2_2_pins.odb
-$(LAYOUT_DIR)/scan_swap.md5: $(LAYOUT_DIR)/2_3_pdn.odb
-$(LAYOUT_DIR)/place.md5: $(LAYOUT_DIR)/2_4_scan.odb
-$(LAYOUT_DIR)/report_place.md5: $(LAYOUT_DIR)/3_place.odb
-$(LAYOUT_DIR)/picture.md5: $(LAYOUT_DIR)/3_place.odb
 
 # Run one stage script: name, threads, and the script when it is not flow/NAME.tcl
 define run_laypnr
@@ -110,18 +128,17 @@ $(LAYOUT_DIR)/2_4_scan.odb: $(LAYOUT_DIR)/scan_swap.md5
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/place.md5
 	$(call run_laypnr,place,$(PLACE_THREADS))
 
-$(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb ;
 
 # Stitch the scan chains by placement
 LAYOUT_INPUTS_scan_stitch = flow/scan_stitch.tcl $(LAYOUT_DIR)/3_place.odb
 .PHONY: layout-stitch
 layout: layout-stitch
 layout-stitch: $(LAYOUT_DIR)/3_2_stitch.odb
-$(LAYOUT_DIR)/scan_stitch.md5: $(LAYOUT_DIR)/3_place.odb
 $(LAYOUT_DIR)/3_2_stitch.odb: $(LAYOUT_DIR)/scan_stitch.md5
 	$(call run_laypnr,scan_stitch,$(STAGE_THREADS))
 	@grep -E '^Scan (chains|wire|enable)' $(LAYOUT_LOGS)/scan_stitch.log
-$(LAYOUT_DIR)/3_2_stitch.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_2_stitch.odb
+$(LAYOUT_DIR)/3_2_stitch.def $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_2_stitch.odb ;
 
 $(LAYOUT_DIR)/reports/3_place.rpt: $(LAYOUT_DIR)/report_place.md5
 	@mkdir -p $(@D)
@@ -149,8 +166,6 @@ LAYOUT_INPUTS_route_picture = flow/picture.tcl flow/macros.tcl flow/finish_pictu
 LAYOUT_INPUTS_clock_picture = flow/clock_picture.tcl flow/macros.tcl flow/finish_picture.py $(LAYOUT_DIR)/6_final.def
 LAYOUT_INPUTS_congestion = flow/congestion.tcl flow/congestion_picture.py flow/corners.tcl flow/macros.tcl $(LAYOUT_SDC_INPUTS) \
   $(LAYOUT_DIR)/4_2_scan_hold.def
-$(LAYOUT_DIR)/route_picture.md5 $(LAYOUT_DIR)/clock_picture.md5: $(LAYOUT_DIR)/6_final.odb
-$(LAYOUT_DIR)/congestion.md5: $(LAYOUT_DIR)/4_2_scan_hold.odb
 
 .PHONY: pictures
 pictures: $(LAYOUT_PICTURE) $(ROUTE_PICTURE) $(CLOCK_PICTURE) $(CONGESTION_PICTURE)
@@ -202,10 +217,10 @@ CTS_ARGS ?= -max_skew 40 -no_gate_clones
 ROUTE_THREADS ?= 8
 LAYOUT_SCAN_SDC ?= constraints/dpd_scan_shift.sdc
 LAYOUT_CORNER_INPUTS = flow/corners.tcl flow/macros.tcl flow/parasitics.tcl $(LAYOUT_SDC_INPUTS)
-LAYOUT_INPUTS_cts = flow/cts.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/3_2_stitch.odb
+LAYOUT_INPUTS_cts = flow/cts.tcl flow/clock_roots.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/3_2_stitch.odb
 LAYOUT_INPUTS_report_clocks = flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_DIR)/4_cts.odb
 LAYOUT_INPUTS_scan_hold = flow/scan_hold.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_cts.odb
-LAYOUT_INPUTS_route = flow/route.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_2_scan_hold.odb
+LAYOUT_INPUTS_route = flow/route.tcl flow/clock_roots.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/4_2_scan_hold.odb
 # The grade follows the hold ECO with a threshold recovery of its own
 # and the ten-macro derivative with a setup recovery on its crossing paths
 ECO_SCRIPTS = $(if $(filter dpd_491,$(LEVEL)),flow/eco_491.tcl flow/eco.tcl,$(if $(filter dpd_m10,$(LEVEL)),flow/eco_m10.tcl flow/eco.tcl,flow/eco.tcl))
@@ -227,15 +242,6 @@ layout-final: $(LAYOUT_DIR)/6_final.odb
 layout-gds: $(LAYOUT_DIR)/6_final.gds
 layout-clocks: $(LAYOUT_DIR)/reports/4_cts_clocks.rpt
 layout-final-report: $(LAYOUT_DIR)/reports/6_final.rpt
-
-$(LAYOUT_DIR)/cts.md5: $(LAYOUT_DIR)/3_2_stitch.odb
-$(LAYOUT_DIR)/report_clocks.md5: $(LAYOUT_DIR)/4_cts.odb
-$(LAYOUT_DIR)/scan_hold.md5: $(LAYOUT_DIR)/4_cts.odb
-$(LAYOUT_DIR)/route.md5: $(LAYOUT_DIR)/4_2_scan_hold.odb
-$(LAYOUT_DIR)/eco.md5: $(LAYOUT_DIR)/5_route.odb
-$(LAYOUT_DIR)/finish.md5: $(LAYOUT_DIR)/5_3_eco.odb
-$(LAYOUT_DIR)/gds.md5: $(LAYOUT_DIR)/6_final.def
-$(LAYOUT_DIR)/report_final.md5: $(LAYOUT_DIR)/6_final.odb
 
 $(LAYOUT_DIR)/4_cts.odb: export CTS_ARGS := $(CTS_ARGS)
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/cts.md5
@@ -263,25 +269,34 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.md5
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.md5
 	$(call run_laypnr,finish,$(ROUTE_THREADS))
 
-$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
-$(LAYOUT_DIR)/4_2_scan_hold.def: $(LAYOUT_DIR)/4_2_scan_hold.odb
-$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
-$(LAYOUT_DIR)/5_3_eco.def $(LAYOUT_DIR)/reports/5_3_eco.rpt: $(LAYOUT_DIR)/5_3_eco.odb
+# Each stage writes these with its database. The empty recipes make a dry run take them as
+# rebuilt with the database, and a real run read their dates again.
+$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb ;
+$(LAYOUT_DIR)/4_2_scan_hold.def: $(LAYOUT_DIR)/4_2_scan_hold.odb ;
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb ;
+$(LAYOUT_DIR)/5_3_eco.def $(LAYOUT_DIR)/reports/5_3_eco.rpt: $(LAYOUT_DIR)/5_3_eco.odb ;
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef: \
-  $(LAYOUT_DIR)/6_final.odb
+  $(LAYOUT_DIR)/6_final.odb ;
 
-# Fail on any violation that the router left
-layout-route-check: $(LAYOUT_DIR)/5_route.odb
+# Fail on any violation that the router left. The count line is kept once it passes, so that a
+# later dry run lists nothing and a failed check runs again.
+layout-route-check: $(LAYOUT_DIR)/reports/route_check.txt
+$(LAYOUT_DIR)/reports/route_check.txt: $(LAYOUT_DIR)/5_route.odb
+	@mkdir -p $(@D) && rm -f $@
 	@grep -aE '^Detailed route: [0-9]+ violations' $(LAYOUT_LOGS)/route.log
 	@grep -aqE '^Detailed route: 0 violations' $(LAYOUT_LOGS)/route.log \
 	  || { echo "Layout: the router left violations, see $(LAYOUT_DIR)/reports/5_2_route_drc.rpt"; exit 1; }
+	@grep -aE '^Detailed route: 0 violations' $(LAYOUT_LOGS)/route.log > $@
 
 # Fail on any violation that the ECO's routing left, or on a log without the count
-layout-eco-check: $(LAYOUT_DIR)/5_3_eco.odb
+layout-eco-check: $(LAYOUT_DIR)/reports/eco_check.txt
+$(LAYOUT_DIR)/reports/eco_check.txt: $(LAYOUT_DIR)/5_3_eco.odb
+	@mkdir -p $(@D) && rm -f $@
 	@grep -aE '^ECO detailed route: [0-9]+ violations' $(LAYOUT_LOGS)/eco.log \
 	  || { echo "Layout: no violation count in $(LAYOUT_LOGS)/eco.log"; exit 1; }
 	@grep -aqE '^ECO detailed route: 0 violations' $(LAYOUT_LOGS)/eco.log \
 	  || { echo "Layout: the ECO left routing violations, see $(LAYOUT_DIR)/reports/5_3_eco_drc.rpt"; exit 1; }
+	@grep -aE '^ECO detailed route: 0 violations' $(LAYOUT_LOGS)/eco.log > $@
 
 # Stream the GDS from the final DEF and the cells' own layouts
 $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/gds.md5
@@ -323,7 +338,7 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
 # Tabulate insertion and skew of the routed trees, one corner a session
-LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_h3,$(LEVEL)),2.1,$(if $(filter dpd_491,$(LEVEL)),3.0,3.1)))
+LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_h3,$(LEVEL)),2.1,$(if $(filter dpd_491,$(LEVEL)),3.0,3.2)))
 CLOCK_TABLE ?= runs/clock-table-$(LEVEL_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
@@ -341,6 +356,19 @@ $(CLOCK_TABLE): flow/clock_table.tcl flow/clock_table.py $(LAYOUT_CORNER_INPUTS)
 	if [ $$status -ne 0 ]; then echo "Layout: clock table failed, logs in $(CLOCK_TABLE_DIR)"; exit 1; fi
 	$(PYTHON) flow/clock_table.py --command "make clock-table" -o $@ \
 	  $(CLOCK_TABLE_DIR)/clocks_ss.tsv $(CLOCK_TABLE_DIR)/clocks_ff.tsv
+
+# Time scan_clk in scan shift, one corner a session
+SCAN_CLOCK_DIR ?= $(LAYOUT_DIR)/scan_clock
+.PHONY: scan-clock
+scan-clock: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef flow/scan_clock.tcl
+	@mkdir -p $(SCAN_CLOCK_DIR)
+	@status=0; for corner in ss ff; do \
+	  $(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/6_final.odb SPEF_FILE=$(LAYOUT_DIR)/6_final_$$corner.spef SDC_FILE=$(LAYOUT_SCAN_SDC) \
+	    CORNERS=$$corner $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/scan_clock.tcl > $(SCAN_CLOCK_DIR)/scan_clock_$$corner.log 2>&1 \
+	    || { tail -5 $(SCAN_CLOCK_DIR)/scan_clock_$$corner.log; status=1; }; \
+	  grep -a '^Scan clock' $(SCAN_CLOCK_DIR)/scan_clock_$$corner.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "Layout: scan clock report failed, logs in $(SCAN_CLOCK_DIR)"; exit 1; fi
 
 # Hand-off views of the block
 VIEWS_DIR = $(LAYOUT_DIR)/views
@@ -513,3 +541,16 @@ spare-list: $(LAYOUT_DIR)/6_final.odb flow/spare_report.tcl flow/spare_list.py f
 	  grep -a '^Spares' $(SPARE_DIR)/spares_$$mode.log; \
 	done
 	$(PYTHON) flow/spare_list.py $(SPARE_DIR)/spares_func.tsv $(SPARE_LIST)
+
+# Stamp rules, one for each LAYOUT_INPUTS_ variable. A stage is checked regardless when its
+# record (input list, settings and router) differs from its stamp's or its md5 list is missing.
+define layout_stamp
+$(LAYOUT_DIR)/$(1).checked: $(LAYOUT_INPUTS_$(1)) $(LAYPNR_PATH)
+ifneq ($$(call layout_record,$(1)),$$(file <$(LAYOUT_DIR)/$(1).checked))
+$(LAYOUT_DIR)/$(1).checked: layout-force
+endif
+ifeq ($$(wildcard $(LAYOUT_DIR)/$(1).md5),)
+$(LAYOUT_DIR)/$(1).checked: layout-force
+endif
+endef
+$(foreach stage,$(patsubst LAYOUT_INPUTS_%,%,$(filter LAYOUT_INPUTS_%,$(.VARIABLES))),$(eval $(call layout_stamp,$(stage))))

@@ -20,12 +20,34 @@ SYNTH_INPUTS = $(SYNTH_RTL) $(SYNTH_SDC) $(wildcard $(DESIGN_JSON)) tools/synth.
 
 synth: $(SYNTH_NETLIST)
 
-# Rewrite the sum list only when a sum changes, so that dates never trigger a run
-$(SYNTH_DIR)/inputs.md5: synth-inputs
-	@mkdir -p $(@D)
-	@test -n "$(SYNTH_RTL)" || { echo "synth: no RTL files found"; exit 1; }
-	@{ md5sum $(SYNTH_INPUTS) && gatesyn --version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+# Check the inputs when one is newer than the stamp, and rewrite the sum list only when a sum
+# changes, so that dates never trigger a run. The check runs while make expands the recipe, so
+# that a dry run checks too and prints only the outcome.
+GATESYN_PATH := $(shell command -v gatesyn)
+SYNTH_RECORD = $(strip $(SYNTH_INPUTS) $(GATESYN_PATH))
+synth_sums = mkdir -p $(SYNTH_DIR) && list=$(SYNTH_DIR)/inputs.md5 && \
+  { md5sum $(SYNTH_INPUTS) && gatesyn --version; } > $$list.$$$$ \
+  || { rm -f $$list.$$$$; exit 1; }; if cmp -s $$list.$$$$ $$list; then rm $$list.$$$$; else mv $$list.$$$$ $$list && echo changed; fi
+
+define synth_check
+$(if $(SYNTH_RTL),,$(error synth: no RTL files found))
+$(if $(shell $(synth_sums)),$(info synth: inputs changed))
+$(if $(filter 0,$(.SHELLSTATUS)),$(file >$@,$(SYNTH_RECORD)),$(error synth: input check failed))
+endef
+
+# Check regardless when the input list or the tool differs from the stamp's, or the list is missing
+$(SYNTH_DIR)/inputs.checked: $(SYNTH_INPUTS) $(GATESYN_PATH)
+	+$(synth_check)
+ifneq ($(SYNTH_RECORD),$(file <$(SYNTH_DIR)/inputs.checked))
+$(SYNTH_DIR)/inputs.checked: synth-inputs
+endif
+ifeq ($(wildcard $(SYNTH_DIR)/inputs.md5),)
+$(SYNTH_DIR)/inputs.checked: synth-inputs
+endif
+
+# The + makes make read the list's date again after the check, also in a dry run
+$(SYNTH_DIR)/inputs.md5: $(SYNTH_DIR)/inputs.checked
+	+
 
 export SYNTH_THREADS
 
