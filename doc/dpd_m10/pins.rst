@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 8bf1a97125d8465164c6fad53f00e6db85e781df277a529800810c6c910716ec
-.. 6_final.v SHA-256 f1f1ee3b1cac517ffa38810284ef088a68f0bfb3f6cab88e254fdae1b9cbc72d
+.. 6_final.def SHA-256 6988c5b38b36e782d16c7c571797a1d3c68723274d2e701c2924711b2ff528ff
+.. 6_final.v SHA-256 df0071efbd198ce9ef42858d5c5587eb9623b86814264fb921385d85bfd18985
 
 Campobasso-DPD pin list
 =======================
