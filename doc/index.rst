@@ -1,7 +1,7 @@
 Campobasso-DPD
 ==============
 
-Campobasso-DPD is the neural-network predistortion engine of a radio transmit ASIC. It runs a three-layer causal convolutional network on one transmit chain's 368.64 Msample/s stream, as one flat ASAP7 block closed at 1474.56 MHz. The specification gives the design, its clocking, floorplan and power plan. The interface gives what you see at the ports and in the registers, and the design review records the faults found in the plan and the tests that cover them. The integration notes, the pin list and the list of spare cells give what a chip team needs to place and mend the block, and the release notes give the figures and views of each release.
+Campobasso-DPD is the neural-network predistortion engine of a radio transmit ASIC. It runs a three-layer causal convolutional network on one transmit chain's 368.64 Msample/s stream, as one flat ASAP7 block closed at 1474.56 MHz. The specification gives the design, its clocking, floorplan and power plan. The interface gives what you see at the ports and in the registers, and the design review records the faults found in the plan and the tests that cover them. The integration notes, the pin list and the list of spare cells give what a chip team needs to place and mend the block. The release notes give the figures and views of each release, and the build guide gives the commands that build and check every level.
 
 The documents are:
 
@@ -12,6 +12,7 @@ The documents are:
 - *Campobasso-DPD pin list*
 - *Campobasso-DPD spare cells*
 - *Campobasso-DPD release notes*
+- *Campobasso-DPD build guide*
 
 The three-channel derivative ``dpd_h3`` is the same design with three hidden channels, built as a block of its own. Its integration notes give what differs from revision B, and its own pin list and list of spare cells are written from its layout.
 

@@ -21,7 +21,7 @@ What changed and why
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Every target of the specification holds on the derivative in both modes at SS, TT and FF. Setup is +21.5 ps at SS, hold at FF +15.4 ps in both modes. The power at TT on the whole workload run is 102.2 mW against the goal of 104.4 mW, revision B's figure, and 95.3 mW at SS and 114.7 mW at FF. The static IR drop is at most 2.20% (VDD at SS). Insertion is at most 270.7 ps on clk_core and 265.0 ps on clk_div4, and the worst skew pair is 52.2 ps. SLVT is 9.7% of cells. The die is revision B's, 40,731 um² against the goal of 40,732 um². The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 8 samples and 368.73 Msample/s, coverage of 98.9% of lines and 98.0% of branches, and 96.7% of mutants caught (90.0% in the control logic). The first synthesis gave 48,936 cells, against about 48,000 expected, and the signed-off netlist 49,017.
+Every target of the specification holds on the derivative in both modes at SS, TT and FF. Setup is +21.5 ps at SS, hold at FF +15.4 ps in both modes. Setup at TT and FF is +84.1 ps and +119.1 ps, and functional hold at SS and TT +26.3 ps and +19.6 ps. The power at TT on the whole workload run is 102.2 mW against the goal of 104.4 mW, revision B's figure, and 95.3 mW at SS and 114.7 mW at FF. The static IR drop is at most 2.20% (VDD at SS). On VDD and VSS it is 2.08% and 1.78% at TT, 2.20% and 1.94% at SS, and 2.18% and 1.88% at FF. Insertion is at most 270.7 ps on clk_core and 265.0 ps on clk_div4, and the worst skew pair is 52.2 ps. SLVT is 9.7% of cells. The die is revision B's, 40,731 um² against the goal of 40,732 um². The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 8 samples and 368.73 Msample/s, coverage of 98.9% of lines and 98.0% of branches, and 96.7% of mutants caught (90.0% in the control logic). The first synthesis gave 48,936 cells, against about 48,000 expected, and the signed-off netlist 49,017.
 
 ``runs/power-3.1-dpd_m10.txt`` gives each class against revision B. The capture macros' clock pins draw 0.19 mW against 0.75 mW, because each macro is clocked once in eight slots, and leakage falls from 2.95 to 1.38 mW, because the kit gives a 256x256 macro the leakage of a 256x64 and there are 4 capture macros against 16. The closure record (``runs/closure-record-3.1-dpd_m10.txt``) compares each class with revision B and gives the reason for each class that lost margin. The 1,024 capture data inputs keep +18.4 ps of hold at FF there, at the hold ECO's aim.
 
@@ -93,7 +93,7 @@ What changed and why
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Every target of the specification holds on the grade in both modes at SS, TT and FF, in its absolute figures at the new clocks. Setup is +22.4 ps at SS, hold at FF +14.5 ps (functional) and +14.9 ps (scan shift). The power at TT on the grade's whole workload run is 139.0 mW against the goal of 150 mW, and 129.4 mW at SS and 156.4 mW at FF. The static IR drop is at most 1.77% (VDD at FF). Insertion is at most 269.3 ps on clk_core and 262.0 ps on clk_div4, and the worst skew pair is 52.5 ps. SLVT is 4.1% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 10 samples and 492.13 Msample/s (the testbench rounds the core period to 0.508 ns), coverage of 99.2% of lines and 99.2% of branches, and 93.3% of mutants caught (85.0% in the control logic). The first synthesis gave 52,446 cells, against about 55,000 expected, and the signed-off netlist 53,733.
+Every target of the specification holds on the grade in both modes at SS, TT and FF, in its absolute figures at the new clocks. Setup is +22.4 ps at SS, hold at FF +14.5 ps (functional) and +14.9 ps (scan shift). Setup at TT and FF is +71.3 ps and +90.6 ps, and functional hold at SS and TT +31.8 ps and +22.6 ps. The power at TT on the grade's whole workload run is 139.0 mW against the goal of 150 mW, and 129.4 mW at SS and 156.4 mW at FF. The static IR drop is at most 1.77% (VDD at FF). On VDD and VSS it is 1.65% and 1.42% at TT, 1.71% and 1.52% at SS, and 1.77% and 1.46% at FF. Insertion is at most 269.3 ps on clk_core and 262.0 ps on clk_div4, and the worst skew pair is 52.5 ps. SLVT is 4.1% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 10 samples and 492.13 Msample/s (the testbench rounds the core period to 0.508 ns), coverage of 99.2% of lines and 99.2% of branches, and 93.3% of mutants caught (85.0% in the control logic). The first synthesis gave 52,446 cells, against about 55,000 expected, and the signed-off netlist 53,733.
 
 ``runs/power-3.0-dpd_491.txt`` gives each class against revision B: 16.0 mW are the larger fixed macro figures, and the rest follows the four-thirds clock rate, with 559 more registers. The closure record (``runs/closure-record-3.0-dpd_491.txt``) compares each class with revision B and gives the reason for each class that lost margin.
 
@@ -189,7 +189,7 @@ What changed and why
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Every target of the specification holds on the derivative in both modes at SS, TT and FF. Setup is +36.9 ps at SS, hold at FF +16.6 ps in both modes. The power at TT on the derivative's whole workload run is 85.7 mW against the goal of 95 mW (revision B: 104.4 mW), and 82.4 mW at SS and 92.1 mW at FF. The static IR drop is at most 2.41% (VSS at SS). Insertion is at most 237.5 ps on clk_core and 255.3 ps on clk_div4, and the worst skew pair is 45.1 ps. SLVT is 13.6% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 8 samples and 368.73 Msample/s, coverage of 99.1% of lines and 99.2% of branches, and 90.0% of mutants caught (85.0% in the control logic).
+Every target of the specification holds on the derivative in both modes at SS, TT and FF. Setup is +36.9 ps at SS, hold at FF +16.6 ps in both modes. Setup at TT and FF is +94.2 ps and +124.3 ps, and functional hold at SS and TT +37.8 ps and +22.9 ps. The power at TT on the derivative's whole workload run is 85.7 mW against the goal of 95 mW (revision B: 104.4 mW), and 82.4 mW at SS and 92.1 mW at FF. The static IR drop is at most 2.41% (VSS at SS). On VDD and VSS it is 1.91% and 1.97% at TT, 2.34% and 2.41% at SS, and 1.61% and 1.65% at FF. Insertion is at most 237.5 ps on clk_core and 255.3 ps on clk_div4, and the worst skew pair is 45.1 ps. SLVT is 13.6% of cells. The testbench passes all 12 runs on the RTL, the synthesized and the routed netlist, with latency 8 samples and 368.73 Msample/s, coverage of 99.1% of lines and 99.2% of branches, and 90.0% of mutants caught (85.0% in the control logic).
 
 ``runs/power-2.1-dpd_h3.txt`` gives each class against revision B. Registers fall by 10.3 mW, other logic by 7.1 mW and the clock tree by 2.4 mW, and the macro clock pins do not move. The coefficient macros' other power rises by 1.1 mW, because the derivative's workload words carry random padding in every unused lane, which a real coefficient image would leave at zero. The closure record (``runs/closure-record-2.1-dpd_h3.txt``) compares each class with revision B and gives the reason for each class that lost margin. The transfer of layer 3's result into the output registers keeps +93.9 ps of setup against revision B's +209.1 ps, because synthesis builds the output word's select as four OR3 cells at three channels.
 
@@ -278,7 +278,7 @@ What changed and why
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Every target of the specification holds in both modes at SS and FF. Setup is +44.3 ps at SS, hold at FF +11.7 ps (functional) and +16.8 ps (scan shift). The power at TT on the workload run is 104.4 mW against the goal of 112 mW (release 1.2: 134.4 mW), and 97.9 mW at SS and 116.8 mW at FF. ``runs/power-2.0.txt`` gives each class against release 1.2: the macro clock pins fall from 39.7 to 11.7 mW, the shadow banks' share to zero and the capture macros' from 15.9 to 0.7 mW, the hclk registers from 0.20 to 0.04 mW, and the clock tree from 6.4 to 5.8 mW, while leakage rises by 0.03 mW with the gates. The fixed macro figures (48.0 mW) do not move.
+Every target of the specification holds in both modes at SS and FF. Setup is +44.3 ps at SS, hold at FF +11.7 ps (functional) and +16.8 ps (scan shift). Setup at TT and FF is +99.3 ps and +130.8 ps, and functional hold at SS and TT +35.3 ps and +24.7 ps. The static IR drop on VDD and VSS is 2.19% and 1.96% at TT, 2.33% and 2.07% at SS, and 2.29% and 2.08% at FF. The power at TT on the workload run is 104.4 mW against the goal of 112 mW (release 1.2: 134.4 mW), and 97.9 mW at SS and 116.8 mW at FF. ``runs/power-2.0.txt`` gives each class against release 1.2: the macro clock pins fall from 39.7 to 11.7 mW, the shadow banks' share to zero and the capture macros' from 15.9 to 0.7 mW, the hclk registers from 0.20 to 0.04 mW, and the clock tree from 6.4 to 5.8 mW, while leakage rises by 0.03 mW with the gates. The fixed macro figures (48.0 mW) do not move.
 
 The closure record (``runs/closure-record-2.0.txt``) compares each class with release 1.1 on its router database and gives the reason for each class that lost margin. The accumulator-to-result path, release 1.1's tightest at +26.8 ps, is +46.9 ps. The macro clocks still arrive 9 to 14 ps before the mean clk_core register at SS (release 1.1: 13 to 16 ps), and the weight read path that this serves keeps +163.3 ps (release 1.1: +174.9 ps). The coefficient read word, release 1.1's worst SRAM path at +88.6 ps, is +72.5 ps, because its registers now sit behind their own gate, whose branch the tree builder made early. The gate enables keep +69.6 ps of setup at SS and +90.0 ps of hold at FF or more. The clock table (``runs/clock-table-2.0.txt``) gives insertion up to 261.4 ps on clk_core and a worst skew pair of 41.9 ps.
 
