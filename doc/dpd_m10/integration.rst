@@ -3,7 +3,7 @@ Campobasso-DPD ten-macro derivative: integration notes
 
 The derivative ``dpd_m10`` is revision B of Campobasso-DPD with each capture record held in two 256x256 SRAM macros instead of eight 256x64 macros. It has 10 macros against revision B's 22, so a chip of eight blocks carries 96 fewer SRAM instances, each with its test collar and repair and test entry. Function, ports, registers, address map, interface version, clocks, latency and network are revision B's, and so are the outline, the pins and the pin order, so your floorplan can take the derivative in place of revision B. It is a hard block of its own, built from the same RTL with the capture parameter ``PAIRS_PER_WORD`` at 8.
 
-Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, macros, the record map and what a read returns around a core reset, clock arrivals, port margins, power and IR drop. The figures come from run 38, the whole sign-off of the derivative's layout (``signoff run signoff/dpd_m10.toml --record``, commit 45ad149), and from the records written from the same layout. Revision B's figures are those of its release 2.0 (run 25).
+Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, macros, the record map and what a read returns around a core reset, clock arrivals, port margins, power and IR drop. The figures come from run 42, the whole sign-off of the derivative's layout of release 3.2 (``signoff run signoff/dpd_m10.toml --record``, commit 705bca6), and from the records written from the same layout. Revision B's figures are those of its release 2.0 (run 25).
 
 What differs from revision B
 ----------------------------
@@ -31,10 +31,10 @@ What differs from revision B
      - the same, every pin on release 2.0's rectangle
    * - views
      - ``views/2.0/``
-     - ``views/3.1/``
+     - ``views/3.2/``
    * - power at TT, workload run
      - 104.4 mW
-     - 102.2 mW
+     - 102.3 mW
 
 The ports, port names, clocks, modes, registers, their reset values, interface version 2, the commands and the AHB-Lite wait states are revision B's. INFO reads 0x0000_0206 on both, so software cannot tell the two blocks apart by INFO and needs no change.
 
@@ -53,7 +53,7 @@ Your memory test and repair plan lists four fakeram7_256x256 instances in place 
 Netlist and views
 ~~~~~~~~~~~~~~~~~
 
-The hand-off netlist is flat, with the one module ``dpd_m10``, so a library that holds several of the blocks has one definition per module name. ``make views LEVEL=dpd_m10`` checks this against revision B's, ``dpd_h3``'s and ``dpd_491``'s netlists. The abstract, the four timing models and the manifest are committed in ``views/3.1/``, held equal to the built ones by the sign-off. ``make check-abstract LEVEL=dpd_m10`` compares the abstract's outline, pin order and every pin's direction, use, layer and rectangle with release 2.0's abstract and finds no difference.
+The hand-off netlist is flat, with the one module ``dpd_m10``, so a library that holds several of the blocks has one definition per module name. ``make views LEVEL=dpd_m10`` checks this against revision B's, ``dpd_h3``'s and ``dpd_491``'s netlists. The abstract, the four timing models and the manifest are committed in ``views/3.2/``, held equal to the built ones by the sign-off. ``make check-abstract LEVEL=dpd_m10`` compares the abstract's outline, pin order and every pin's direction, use, layer and rectangle with release 2.0's abstract and finds no difference.
 
 Outline and pins
 ----------------
@@ -80,41 +80,36 @@ The clocks, periods, uncertainties and derates are revision B's. The port budget
      - At FF (ps)
      - Revision B at SS (ps)
    * - clk_core
-     - 231.8
-     - 177.9
-     - 149.0
+     - 233.5
+     - 179.4
+     - 150.4
      - 233.3
-   * - clk_div2
-     - 229.9
-     - 173.9
-     - 143.5
-     - 231.9
    * - clk_div4
-     - 235.9
-     - 175.6
-     - 142.7
+     - 236.4
+     - 176.1
+     - 143.1
      - 229.2
    * - hclk
      - 223.7
-     - 168.2
-     - 138.1
+     - 168.3
+     - 138.2
      - 231.7
    * - scan_clk, scan shift
-     - 378.2
-     - 268.6
-     - 207.8
+     - 254.7
+     - 191.5
+     - 157.5
      - 268.1
 
-These are the sign-off's means over each clock's port registers (run 38). scan_clk arrives later than on revision B because timing repair put two inverters on the scan_clk input net ahead of the clock mux. It clocks only scan shift, at 100 MHz, and its port budgets are met.
+These are the sign-off's means over each clock's port registers (run 42). clk_div2 drives no port, so the sign-off gives it no mean, and the clock table below gives its insertion. scan_clk reaches its muxes through one buffer, as on revision B. In release 3.1 timing repair had put two inverters on that net, and scan_clk arrived at 378.2 ps at SS. It clocks only scan shift, at 100 MHz, and its port budgets are met. ``make scan-clock LEVEL=dpd_m10`` gives its insertion at SS as 217.2 to 293.6 ps (129.2 to 179.7 ps at FF).
 
-The clock table of the routed layout (``make clock-table LEVEL=dpd_m10``, ``runs/clock-table-3.1-dpd_m10.txt``) gives the latest arrival with derates at SS as 270.7 ps on clk_core, 254.1 ps on clk_div2 and 265.0 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 261.4, 250.2 and 261.1 ps). The worst skew with derates between two registers that a path joins is 52.2 ps, from a coefficient macro's clock into its read-word register within clk_core at SS, against the limit of 60 ps (revision B: 41.9 ps).
+The clock table of the routed layout (``make clock-table LEVEL=dpd_m10``, ``runs/clock-table-3.2-dpd_m10.txt``) gives the latest arrival with derates at SS as 271.0 ps on clk_core, 255.0 ps on clk_div2 and 265.4 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 261.4, 250.2 and 261.1 ps). The worst skew with derates between two registers that a path joins is 52.4 ps, from a coefficient macro's clock into its read-word register within clk_core at SS, against the limit of 60 ps (revision B: 41.9 ps).
 
-The forwarded clock ``clk_div4_out`` is built as in revision B. Its edge at the pin lies 21.1 ps (early) to 109.6 ps (late) after the clk_div4 register mean at SS, and 18.4 to 67.8 ps at FF, from section 2a of the closure record.
+The forwarded clock ``clk_div4_out`` is built as in revision B. Its edge at the pin lies 20.7 ps (early) to 109.2 ps (late) after the clk_div4 register mean at SS, and 18.2 to 67.5 ps at FF, from section 2a of the closure record.
 
 Margins at the ports
 --------------------
 
-Sign-off closed the derivative in functional mode with a worst setup slack of +21.5 ps at SS (+84.1 ps at TT, +119.1 ps at FF) and a worst hold slack of +15.4 ps at FF (+26.3 ps at SS, +19.6 ps at TT). In scan shift the worst hold slack is +15.4 ps at FF. The closure record (``runs/closure-record-3.1-dpd_m10.txt``) gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
+Sign-off closed the derivative in functional mode with a worst setup slack of +30.8 ps at SS (+92.0 ps at TT, +125.4 ps at FF) and a worst hold slack of +16.1 ps at FF (+20.6 ps at SS, +20.2 ps at TT). In scan shift the worst hold slack is +16.4 ps at FF. The closure record (``runs/closure-record-3.2-dpd_m10.txt``) gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
 
 .. list-table::
    :header-rows: 1
@@ -124,46 +119,46 @@ Sign-off closed the derivative in functional mode with a worst setup slack of +2
      - Where
      - Revision B
    * - input setup, functional, SS
-     - +618.7 ps
+     - +619.5 ps
      - ``hresetn``
      - +532.6 ps
    * - input hold, functional, FF
-     - +24.3 ps
-     - AHB-Lite inputs
+     - +23.9 ps
+     - ``tx_in_data``
      - +17.6 ps
    * - output setup, functional, SS
-     - +743.5 ps
+     - +751.0 ps
      - AHB-Lite outputs
      - +817.8 ps
    * - output hold, functional, SS and FF
-     - +168.1 ps and +75.1 ps
+     - +170.0 ps and +76.3 ps
      - AHB-Lite outputs
      - +92.4 ps and +42.2 ps
    * - ``rst_core_n`` to its synchronizer, SS
-     - +519.0 ps
+     - +526.4 ps
      - core reset synchronizer
      - +536.9 ps
    * - input hold, scan shift, FF
-     - +21.9 ps
+     - +19.6 ps
      - ``scan_in``
      - +21.4 ps
    * - output setup, scan shift, SS
-     - +1,767.8 ps
+     - +1,780.0 ps
      - ``clk_div4_out``
      - +1,782.9 ps
    * - output hold, scan shift, SS and FF
-     - +27.6 ps and +11.2 ps
+     - +34.3 ps and +13.7 ps
      - ``clk_div4_out``
      - +35.2 ps and +15.6 ps
 
-``fb_in_data`` now loads the eight staging lanes of the feedback record (256 endpoints against 32), with +934.5 ps of setup at SS and +25.1 ps of hold at FF. ``clk_div4_out`` in scan shift keeps +11.2 ps of hold at FF, 4.4 ps less than on revision B. Time that hold at the chip level with the block's models.
+``fb_in_data`` now loads the eight staging lanes of the feedback record (256 endpoints against 32), with +939.5 ps of setup at SS and +25.5 ps of hold at FF. ``clk_div4_out`` in scan shift keeps +13.7 ps of hold at FF, 1.9 ps less than on revision B. Time that hold at the chip level with the block's models.
 
 Power
 -----
 
-Sign-off gives 102.2 mW at TT on the derivative's workload run, the whole run with no window, against the project's goal of 104.4 mW, revision B's figure. At SS it is 95.3 mW and at FF 114.7 mW (``make ir-corners LEVEL=dpd_m10``). As for revision B, the total holds the specification's fixed macro figures on top of the macros' Liberty power, so it counts the macros twice. The derivative's figures are 4.0 mW for each coefficient macro and 6.0 mW for each capture macro, 48.0 mW in all as on revision B.
+Sign-off gives 102.3 mW at TT on the derivative's workload run, the whole run with no window, against the project's goal of 104.4 mW, revision B's figure. At SS it is 95.3 mW and at FF 114.7 mW (``make ir-corners LEVEL=dpd_m10``). As for revision B, the total holds the specification's fixed macro figures on top of the macros' Liberty power, so it counts the macros twice. The derivative's figures are 4.0 mW for each coefficient macro and 6.0 mW for each capture macro, 48.0 mW in all as on revision B.
 
-``runs/power-3.1-dpd_m10.txt`` (``flow/power_classes.py``) gives each class against revision B.
+``runs/power-3.1-dpd_m10.txt`` (``flow/power_classes.py``) gives each class of release 3.1 against revision B, and ``runs/power-3.2-dpd_m10.txt`` each class of run 42 against release 3.1. The table gives run 42's.
 
 .. list-table::
    :header-rows: 1
@@ -177,27 +172,27 @@ Sign-off gives 102.2 mW at TT on the derivative's workload run, the whole run wi
      - 11.68
      - The coefficient macros are revision B's (10.94 mW). The four capture macros draw 0.19 mW against the sixteen 256x64 macros' 0.75 mW, since each is clocked once in eight slots while a capture runs.
    * - macros' other power, fixed figures included
-     - 48.86
+     - 48.87
      - 48.96
      - 48.0 mW are the fixed figures in both.
    * - registers
-     - 20.60
+     - 20.59
      - 20.58
      - 9,392 registers against 9,003. The 512 staging flops replace revision B's sample and feedback registers and load once in eight slots behind their lane gates.
    * - clock-tree cells
-     - 5.76
+     - 5.75
      - 5.83
-     - 427 tree cells against 406.
+     - 425 tree cells against 406.
    * - other cells
-     - 14.52
+     - 14.55
      - 14.41
-     - Within 0.8% of revision B.
+     - Within 1.0% of revision B.
    * - leakage
      - 1.38
      - 2.95
      - Almost all the macros'. The kit gives a 256x256 macro the leakage of a 256x64, and the derivative has 4 capture macros against 16.
    * - total
-     - 102.24
+     - 102.26
      - 104.41
      -
 
@@ -214,15 +209,15 @@ The static drop stays within 3% on each rail at every corner.
      - VSS
      - Revision B, VDD and VSS
    * - TT (sign-off)
-     - 2.08%
+     - 2.15%
      - 1.78%
      - 2.19% and 1.96%
    * - SS
-     - 2.20%
-     - 1.94%
+     - 2.26%
+     - 1.96%
      - 2.33% and 2.07%
    * - FF
-     - 2.18%
+     - 2.25%
      - 1.88%
      - 2.29% and 2.08%
 
