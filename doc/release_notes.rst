@@ -1,6 +1,80 @@
 Campobasso-DPD release notes
 ============================
 
+Release 3.2
+-----------
+
+Release 3.2 is a hand-off clean-up of release 3.1. It changes no architecture, no RTL and no limit. The ten-macro derivative ``dpd_m10`` has a new layout from the clock tree stage on, because its scan_clk root is now kept out of timing repair, and revision B (release 2.0), ``dpd_h3`` (release 2.1) and ``dpd_491`` (release 3.0) are unchanged. The derivative's figures come from run 42, ``signoff run signoff/dpd_m10.toml --record`` on commit 705bca6, which gave SIGNOFF PASS with 30 checks passed. Release 3.2 is commit 91de591. ``make release`` on it, from an empty build folder in a clean clone (run 45), built all four levels in 67 minutes and gave SIGNOFF PASS for ``dpd``, ``dpd_h3``, ``dpd_491`` and ``dpd_m10``, each with the release bars and nothing open (30 checks passed each; the lock check found no lock beside the clone and did not apply, and the main checkout compared it equal). It rebuilt the routed databases of revision B (MD5 81533e56861ba7cdd060b326566019ff), ``dpd_h3`` (d72ef6e222f688c262e0d621c273feca) and ``dpd_491`` (26d3a7d9d06a6f516506587f82360e12) byte for byte as their releases', and printed that ``dpd_m10``'s (5753508810c12af278430be55815e0a3) differs from release 3.1's (103bee3262e87991fb6c4555039995fa), as it must. CI took 17.5 minutes alone on the machine (run 44, ``.ci/run`` with an empty HOME on a clean clone of the same commit).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **scan_clk's root on dpd_m10.** In release 3.1 the scan_clk port drove a BUFx2 and two INVx1 in series ahead of the two clock muxes, and scan_clk reached its registers about 110 ps later than on revision B. The clock tree stage's setup repair had put them there (run 41). The tree builder moves the clock muxes about 90 um into the core, and in functional mode, the only mode that the stage reads, scan_clk is no clock, so repair took its root for an untimed data net. No slew, capacitance or fanout limit was broken, on either level, and its sizing for area chose the inverters on ``dpd_m10`` and a BUFx4 on revision B. The flow now holds the nets from the clock ports to the clock mux inputs as don't-touch during the repairs of the clock tree and routing stages (``flow/clock_roots.tcl``), and clears the flag before it writes the database. The root is now one BUFx8, and scan_clk's mean arrival at its port registers is 254.7 ps at SS against 378.2 ps (revision B 268.1 ps). Revision B's, ``dpd_h3``'s and ``dpd_491``'s routed databases stay byte for byte their releases'.
+- **Forwarded clock in scan shift.** The hold of ``clk_div4_out`` at FF in scan shift counts from the mean register arrival, which moved with the root, so it changed little: +13.7 ps in the closure record against +11.2 ps, and +24.8 ps in the sign-off against +25.6 ps.
+- **make's dry run.** Each stage's checksum list now has a stamp that depends on the stage's inputs, and the check runs in a dry run too. After a complete build ``make -n`` lists nothing, and after a changed input it lists that stage (run 43). A stage still reruns only when the content of an input changes.
+- **README.** The README is a third of its former length. The commands, what CI runs, the levels' build folders and how to rebuild a release moved into the *Campobasso-DPD build guide*, and the figures that left its table are in these notes.
+- **Records.** ``make release`` compares ``dpd_m10``'s routed database with release 3.1's as well and prints that it differs. ``make scan-clock`` times scan_clk in scan shift. The reasons in ``dpd_m10``'s closure record against revision B were rewritten for the new layout.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds on the derivative in both modes at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (run 38)
+     - Release 3.2 (run 42)
+   * - setup at SS / TT / FF, functional
+     - +21.5 / +84.1 / +119.1 ps
+     - +30.8 / +92.0 / +125.4 ps
+   * - hold at SS / TT / FF, functional
+     - +26.3 / +19.6 / +15.4 ps
+     - +20.6 / +20.2 / +16.1 ps
+   * - hold at FF, scan shift
+     - +15.4 ps
+     - +16.4 ps
+   * - insertion at SS, clk_core / clk_div2 / clk_div4
+     - 270.7 / 254.1 / 265.0 ps
+     - 271.0 / 255.0 / 265.4 ps
+   * - worst skew pair with derates
+     - 52.2 ps
+     - 52.4 ps
+   * - scan_clk mean arrival at SS, scan shift
+     - 378.2 ps
+     - 254.7 ps
+   * - power at TT / SS / FF, workload run
+     - 102.2 / 95.3 / 114.7 mW
+     - 102.3 / 95.3 / 114.7 mW
+   * - IR drop VDD and VSS, TT / SS / FF
+     - 2.08 and 1.78% / 2.20 and 1.94% / 2.18 and 1.88%
+     - 2.15 and 1.78% / 2.26 and 1.96% / 2.25 and 1.88%
+   * - SLVT share of cells
+     - 9.7%
+     - 10.0%
+
+The die, the synthesized netlist (49,017 cells), the testbench results, coverage (98.9% of lines and 98.0% of branches) and the mutants (96.7% and 90.0%) are release 3.1's. ``runs/power-3.2-dpd_m10.txt`` gives each power class against release 3.1, ``runs/clock-table-3.2-dpd_m10.txt`` the clock table and ``runs/closure-record-3.2-dpd_m10.txt`` the closure record.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The RTL and the sign-off's draw are release 3.1's, and run 42 left the same survivors on the derivative: 5, 105 and 111, each with the cause and the test given under release 3.1.
+
+Views
+~~~~~
+
+The derivative's views of release 3.2 are in ``views/3.2/``, held equal to the rebuilt ones by the sign-off. Its abstract still has release 2.0's outline, pins and pin order (``make check-abstract LEVEL=dpd_m10``), and its models pass the Liberty check (``runs/liberty-check-3.2-dpd_m10.txt``). The other levels' views are unchanged.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 3.1's limitations hold, except the scan_clk root. These are new:
+
+- **scan_clk's spread** within its tree is 76.4 ps at SS against revision B's 62.4 ps (``make scan-clock``). Scan shift checks no spread, and its hold is met.
+- **A dry run writes files.** ``make -n`` writes the stamps and, where a sum changed, the checksum list. A later stage whose input an earlier stage will rebuild is named, not listed, since it reruns only if that output changes. ``make -n views`` still prints the command of its check.
+- **Not run.** Chip-level timing with the derivative's views of release 3.2, in which the forwarded clock's hold at the neighbours should be checked again.
+
 Release 3.1
 -----------
 

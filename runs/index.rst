@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41 and 43 to 45 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +416,53 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 8,283, 4,685, 9,182 and 8,729
      - ten-macro derivative
+   * - 41
+     - 3688be1 with the clock roots held (trial worktree)
+     - the four levels from their placed databases through finishing, with the clock root nets held out of repair
+     - +44.3, +36.9, +22.4 (the releases' databases, byte for byte); +27.2 on ``dpd_m10`` (router)
+     - 0
+     - +18.0 (FF, router, ``dpd_m10``)
+     - 0
+     - 0
+     - as runs 25, 28 and 34; 8,730 (``dpd_m10``)
+     - release 3.2
+   * - 42
+     - 705bca6
+     - ten-macro derivative rebuilt from the clock tree stage with the scan_clk root held, sign-off with ``--record``
+     - +30.8
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0
+     - 8,730
+     - release 3.2
+   * - 43
+     - 1a1e219
+     - make's dry run on revision B's build folder, and the hold ECO's aim raised to 19 ps and back
+     - +44.3 (release 2.0's database again)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - 8,283
+     - release 3.2
+   * - 44
+     - 91de591
+     - CI alone: the four levels side by side on 3 threads each
+     - +44.3, +36.9, +22.4 and +30.8 (the releases' and run 42's databases)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as runs 25, 28, 34 and 42
+     - release 3.2
+   * - 45
+     - 91de591
+     - release of all four levels, from an empty build folder
+     - +44.3, +36.9, +22.4 and +30.8
+     - 0
+     - +11.7, +16.6, +14.5 and +16.1 (FF)
+     - 0
+     - 0
+     - 8,283, 4,685, 9,182 and 8,730
+     - release 3.2

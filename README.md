@@ -7,23 +7,23 @@ The repository builds four levels from one RTL:
 - **`dpd`, revision B** (release 2.0): six hidden channels, 46,527 cells ([layout](doc/layout_route.png)).
 - **`dpd_h3`, the three-channel derivative** (release 2.1): for a PA that needs less model depth, 26,131 cells, die 6.1% smaller ([layout](doc/dpd_h3/layout_route.png)).
 - **`dpd_491`, the 491.52 Msample/s grade** (release 3.0): for carriers up to 200 MHz, clk_core at 1966.08 MHz, latency 10 slots against 8, die 7.3% larger ([layout](doc/dpd_491/layout_route.png)).
-- **`dpd_m10`, the ten-macro derivative** (release 3.1): each capture record in two 256x256 macros, 10 macros against 22, in revision B's outline and pins ([layout](doc/dpd_m10/layout_route.png)).
+- **`dpd_m10`, the ten-macro derivative** (releases 3.1 and 3.2): each capture record in two 256x256 macros, 10 macros against 22, in revision B's outline and pins ([layout](doc/dpd_m10/layout_route.png)).
 
 <img src="doc/layout_route.png" alt="Revision B, routed" width="320">
 
 ## Targets and results
 
-| Target | Limit | Revision B, run 25 | Derivative, run 28 | Grade, run 34 | Ten-macro, run 38 |
+| Target | Limit | Revision B, run 25 | Derivative, run 28 | Grade, run 34 | Ten-macro, run 42 |
 |---|---|---|---|---|---|
 | clk_core period (ps) | 1474.56 MHz; grade 1966.08 MHz | 678.168 | 678.168 | 508.626 | 678.168 |
-| Setup at SS, functional (ps) | 0; 20 ps uncertainty | +44.3 | +36.9 | +22.4 | +21.5 |
-| Hold at FF, functional / scan shift (ps) | 0; 10 ps uncertainty | +11.7 / +16.8 | +16.6 / +16.6 | +14.5 / +14.9 | +15.4 / +15.4 |
+| Setup at SS, functional (ps) | 0; 20 ps uncertainty | +44.3 | +36.9 | +22.4 | +30.8 |
+| Hold at FF, functional / scan shift (ps) | 0; 10 ps uncertainty | +11.7 / +16.8 | +16.6 / +16.6 | +14.5 / +14.9 | +16.1 / +16.4 |
 | Port budgets, both modes | specification | met | met | met | met |
-| Insertion at SS, clk_core / clk_div2 / clk_div4 (ps) | 380 / 450 / 450 | 261.4 / 250.2 / 261.1 | 237.5 / 232.6 / 255.3 | 269.3 / 255.6 / 262.0 | 270.7 / 254.1 / 265.0 |
-| Worst skew pair, with derates (ps) | 60 | 41.9 | 45.1 | 52.5 | 52.2 |
-| SLVT share of cells | 25% | 13.8% | 13.6% | 4.1% | 9.7% |
-| Static IR drop at TT, VDD / VSS | 3% | 2.19% / 1.96% | 1.91% / 1.97% | 1.65% / 1.42% | 2.08% / 1.78% |
-| Power at TT, whole workload run (mW) | goal in brackets | 104.4 (112) | 85.7 (95) | 139.0 (150) | 102.2 (104.4) |
+| Insertion at SS, clk_core / clk_div2 / clk_div4 (ps) | 380 / 450 / 450 | 261.4 / 250.2 / 261.1 | 237.5 / 232.6 / 255.3 | 269.3 / 255.6 / 262.0 | 271.0 / 255.0 / 265.4 |
+| Worst skew pair, with derates (ps) | 60 | 41.9 | 45.1 | 52.5 | 52.4 |
+| SLVT share of cells | 25% | 13.8% | 13.6% | 4.1% | 10.0% |
+| Static IR drop at TT, VDD / VSS | 3% | 2.19% / 1.96% | 1.91% / 1.97% | 1.65% / 1.42% | 2.15% / 1.78% |
+| Power at TT, whole workload run (mW) | goal in brackets | 104.4 (112) | 85.7 (95) | 139.0 (150) | 102.3 (104.4) |
 | Latency (samples, spread 0); Msample/s | 11; 368.64 or 491.52 | 8; 368.73 | 8; 368.73 | 10; 492.13 | 8; 368.73 |
 | Die area (um²) | 46,733; goal in brackets | 40,731 (40,732) | 38,236.5 (38,237) | 43,697 (43,698) | 40,731 (40,732) |
 | Lines / branches; mutants all / control | 90% / 90%; 85% / 70% | 99.1 / 99.2; 93.3 / 85.0 | 99.1 / 99.2; 90.0 / 85.0 | 99.2 / 99.2; 93.3 / 85.0 | 98.9 / 98.0; 96.7 / 90.0 |
@@ -33,7 +33,7 @@ Each run is the level's whole sign-off with `--record` (SIGNOFF PASS, 30 checks 
 
 ## Status
 
-Release 3.1 is commit `d6e12bc`. Run 40 built it with `make release` from an empty build folder and gave SIGNOFF PASS for all four levels with the release bars and nothing open. Later commits change only documents and records.
+Release 3.2 is commit `91de591`. Run 45 built it with `make release` from an empty build folder and gave SIGNOFF PASS for all four levels with the release bars and nothing open. Later commits change only documents and records.
 
 ## Closed and open
 
@@ -43,6 +43,7 @@ Closed on every level: the documents, the reference model, the RTL and constrain
 
 | Release | Commit | What it is |
 |---|---|---|
+| 3.2 | `91de591` (run 45) | the ten-macro derivative's scan_clk root kept out of timing repair, an honest dry run of make and a short README, with revision B, the derivative and the grade unchanged |
 | 3.1 | `d6e12bc` (run 40) | the ten-macro derivative `dpd_m10`, with revision B, the derivative and the grade unchanged |
 | 3.0 | `9b2e0cd` (run 35) | the grade `dpd_491`, with revision B and the derivative unchanged |
 | 2.1 | `732ffcc` (run 29) | the three-channel derivative `dpd_h3`, with revision B unchanged |
