@@ -285,6 +285,8 @@ The block has two modes, functional and scan shift. You select scan shift with `
 
 In scan shift all flops shift on scan_clk through 16 chains. The chains are stitched after global placement, each within one clock tree or joined to the next by a lockup latch, and no chain ends on the first stage of a synchronizer. The clock muxes are built from kit cells so that synthesis keeps them as drawn.
 
+In scan shift scan_clk is the only clock, and every flop and lockup latch that it reaches is in its domain. The 60 ps skew limit of Targets therefore holds, at SS and at FF, on every pair of clock pins that a path timed in scan shift joins: chain neighbours through SI, each flop and the lockup latch that it feeds, each lockup latch and the flop that it feeds, and every other pair of registers that the shift constraints time through a functional data input, among them the pairs between the core and hclk trees. A lockup latch is open while its clock is low, so a pair into it counts at the latch's rising (closing) edge, and a pair out of it from the latch's falling (opening) edge, less half the scan_clk period. The spread from the earliest to the latest scan_clk pin is reported and not limited, because no timed path joins those two pins. The spare flops, whose clocks are tied off, and the macros, whose clock gates stay closed, receive no scan_clk. ``make clock-table`` gives these figures beside those of the functional mode.
+
 When ``scan_mode`` falls, both internal resets are released through their synchronizers, so leaving scan shift acts as a reset of both sides. The core leaves reset on a phase-0 edge, as after ``rst_core_n``. A counter value left by the shift only decides which clk_core edge becomes phase 0, because every value is a legal phase. The divider phase after reset and after scan shift is shown in simulation by ``tests/divider_phase_tb.sv``, on the RTL and on the routed netlist.
 
 Clock gating

@@ -47,25 +47,10 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
-# Collect every register and macro clock pin with its clock and derated arrivals
-# The divider gates are no registers here. Their enables are timed by clock-gating checks, and the
-# gate sits near the root by design, so counting it would show the tree's depth and not its skew.
-set sinks [dict create]
-set unclocked 0
-foreach pin [all_registers -clock_pins] {
-  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {[llength $clocks] == 0} {
-    incr unclocked
-    continue
-  }
-  dict set sinks [get_full_name $pin] [dict create pin $pin clocks $clocks \
-    late [get_property $pin arrival_max_rise] early [get_property $pin arrival_min_rise]]
-}
-puts "Clock pins $corner: [dict size $sinks] clocked, $unclocked without a clock"
-
 # Find the clock tree above a pin, as the list of driver pins from the root down
-# A driver's clock input is the one input that carries a clock. Every mux and gate has exactly one
-# in this mode, because scan_clk is not defined and the test inputs are held.
+# A driver's clock input is the one input that carries a clock. Every mux and gate has exactly one:
+# in the functional mode scan_clk is not defined and the test inputs are held, and in scan shift
+# scan_clk is the only clock.
 set chains [dict create]
 proc tree_above {pin} {
   global chains
@@ -118,6 +103,28 @@ proc crpr {launch capture} {
   dict set crpr_memo $key $value
   return $value
 }
+
+# Scan shift has a table of its own
+if {[info exists ::env(CLOCK_TABLE_MODE)] && $::env(CLOCK_TABLE_MODE) eq "scan_shift"} {
+  source [file join [file dirname [info script]] clock_table_scan.tcl]
+  exit [expr {$failures > 0}]
+}
+
+# Collect every register and macro clock pin with its clock and derated arrivals
+# The divider gates are no registers here. Their enables are timed by clock-gating checks, and the
+# gate sits near the root by design, so counting it would show the tree's depth and not its skew.
+set sinks [dict create]
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] == 0} {
+    incr unclocked
+    continue
+  }
+  dict set sinks [get_full_name $pin] [dict create pin $pin clocks $clocks \
+    late [get_property $pin arrival_max_rise] early [get_property $pin arrival_min_rise]]
+}
+puts "Clock pins $corner: [dict size $sinks] clocked, $unclocked without a clock"
 
 # Pair the launch and capture registers of every path
 # Only register clock pins count as launch points. Paths that reach only an SI pin belong to a scan chain.

@@ -112,6 +112,11 @@ set setup_before [get_property [lindex [find_timing_paths -path_delay max -scene
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Balance the hclk tree against the core tree in scan shift, on the levels that ask for it
+if {[info exists ::env(SCAN_BALANCE)] && $::env(SCAN_BALANCE) eq "1"} {
+  source [file join [file dirname [info script]] scan_balance.tcl]
+}
+
 set report [open $layout_dir/reports/5_3_eco.rpt w]
 puts $report "# endpoint, hold slack at FF (ps), setup slack (ps), then the cell, its load distance (um) and name, or why it was left"
 set left [dict create]
