@@ -224,7 +224,11 @@ LAYOUT_INPUTS_route = flow/route.tcl flow/clock_roots.tcl $(LAYOUT_CORNER_INPUTS
 # The grade follows the hold ECO with a threshold recovery of its own
 # and the ten-macro derivative with a setup recovery on its crossing paths
 ECO_SCRIPTS = $(if $(filter dpd_491,$(LEVEL)),flow/eco_491.tcl flow/eco.tcl,$(if $(filter dpd_m10,$(LEVEL)),flow/eco_m10.tcl flow/eco.tcl,flow/eco.tcl))
-LAYOUT_INPUTS_eco = $(ECO_SCRIPTS) $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/5_route.odb
+LAYOUT_INPUTS_eco = $(ECO_SCRIPTS) flow/scan_balance.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/5_route.odb
+# The derivative and the ten-macro derivative choose their hclk tree's delay cell again on the
+# routed layout, by the skew of the pairs between the trees in scan shift (flow/scan_balance.tcl).
+# Revision B and the grade keep the trees of their releases, which are within the skew limit.
+SCAN_BALANCE = $(if $(filter dpd_h3 dpd_m10,$(LEVEL)),1,0)
 LAYOUT_INPUTS_finish = flow/finish.tcl flow/corners.tcl $(LAYOUT_DIR)/5_3_eco.odb
 LAYOUT_INPUTS_gds = flow/gds.py $(LAYOUT_DIR)/6_final.def
 LAYOUT_INPUTS_report_final = flow/report_final.tcl flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) \
@@ -262,9 +266,10 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.md5
 
 # Lift hold margins on the routed layout with delay cells
 $(LAYOUT_DIR)/5_3_eco.odb: export SCAN_SDC_FILE := $(LAYOUT_SCAN_SDC)
+$(LAYOUT_DIR)/5_3_eco.odb: export SCAN_BALANCE := $(SCAN_BALANCE)
 $(LAYOUT_DIR)/5_3_eco.odb: $(LAYOUT_DIR)/eco.md5
 	$(call run_laypnr,eco,$(ROUTE_THREADS),$(firstword $(ECO_SCRIPTS)))
-	@grep -aE '^(ECO( (before|after|detailed route)|:)|Threshold recovery|Setup recovery)' $(LAYOUT_LOGS)/eco.log
+	@grep -aE '^(ECO( (before|after|detailed route)|:)|Threshold recovery|Setup recovery|Scan balance: (before|chosen|routed))' $(LAYOUT_LOGS)/eco.log
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/finish.md5
 	$(call run_laypnr,finish,$(ROUTE_THREADS))
@@ -337,14 +342,15 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	@cat $(LAYOUT_LOGS)/report_final_ss.log $(LAYOUT_LOGS)/report_final_ff.log \
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
-# Tabulate insertion and skew of the routed trees, one corner a session
-LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_h3,$(LEVEL)),2.1,$(if $(filter dpd_491,$(LEVEL)),3.0,3.2)))
-CLOCK_TABLE ?= runs/clock-table-$(LEVEL_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
+# Tabulate insertion and skew of the routed trees in both modes, one mode and corner a session
+LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_491,$(LEVEL)),3.0,3.3))
+CLOCK_TABLE_RELEASE = 3.3
+CLOCK_TABLE ?= runs/clock-table-$(CLOCK_TABLE_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
 clock-table: $(CLOCK_TABLE)
-$(CLOCK_TABLE): flow/clock_table.tcl flow/clock_table.py $(LAYOUT_CORNER_INPUTS) \
-  $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
+$(CLOCK_TABLE): flow/clock_table.tcl flow/clock_table_scan.tcl flow/clock_table.py $(LAYOUT_CORNER_INPUTS) \
+  $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
 	@mkdir -p $(CLOCK_TABLE_DIR)
 	@status=0; for corner in ss ff; do \
 	  $(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/6_final.odb SPEF_FILE=$(LAYOUT_DIR)/6_final_$$corner.spef CORNERS=$$corner \
@@ -352,10 +358,45 @@ $(CLOCK_TABLE): flow/clock_table.tcl flow/clock_table.py $(LAYOUT_CORNER_INPUTS)
 	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/clock_table.tcl > $(CLOCK_TABLE_DIR)/clock_table_$$corner.log 2>&1 \
 	    || status=1; \
 	  grep -aE '^(Insertion|Skew|Clocks|FAIL|Error)' $(CLOCK_TABLE_DIR)/clock_table_$$corner.log; \
+	  $(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/6_final.odb SPEF_FILE=$(LAYOUT_DIR)/6_final_$$corner.spef CORNERS=$$corner \
+	    SDC_FILE=$(LAYOUT_SCAN_SDC) CLOCK_TABLE_MODE=scan_shift CLOCK_TABLE_FILE=$(CLOCK_TABLE_DIR)/scan_clocks_$$corner.tsv \
+	    $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/clock_table.tcl > $(CLOCK_TABLE_DIR)/scan_clock_table_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -aE '^(Clock pins|Insertion|Lockup|Skew|Clocks|FAIL|Error)' $(CLOCK_TABLE_DIR)/scan_clock_table_$$corner.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "Layout: clock table failed, logs in $(CLOCK_TABLE_DIR)"; exit 1; fi
 	$(PYTHON) flow/clock_table.py --command "make clock-table" -o $@ \
-	  $(CLOCK_TABLE_DIR)/clocks_ss.tsv $(CLOCK_TABLE_DIR)/clocks_ff.tsv
+	  $(CLOCK_TABLE_DIR)/clocks_ss.tsv $(CLOCK_TABLE_DIR)/clocks_ff.tsv \
+	  --scan $(CLOCK_TABLE_DIR)/scan_clocks_ss.tsv $(CLOCK_TABLE_DIR)/scan_clocks_ff.tsv
+
+# Show that the scan shift table fails on a bad input: a copy of the routed layout with three
+# delay cells ahead of one chain flop's clock pin must fail at both corners, on a chain pair that
+# names that flop
+CLOCK_FAULT_DIR ?= $(LAYOUT_DIR)/clocks_fault
+.PHONY: check-clock-table-fault
+check-clock-table-fault: flow/clock_table_fault.tcl flow/clock_table.tcl flow/clock_table_scan.tcl $(LAYOUT_DIR)/6_final.odb \
+  $(LAYOUT_DIR)/6_final_ss.spef $(LAYOUT_DIR)/6_final_ff.spef
+	@rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
+	@$(LAYOUT_ENV) LAYOUT_DB=$(LAYOUT_DIR)/6_final.odb FAULT_DB=$(CLOCK_FAULT_DIR)/6_final_fault.odb \
+	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/clock_table_fault.tcl > $(CLOCK_FAULT_DIR)/fault.log 2>&1 \
+	  || { tail -5 $(CLOCK_FAULT_DIR)/fault.log; exit 1; }
+	@grep -a '^Clock table fault' $(CLOCK_FAULT_DIR)/fault.log
+	@victim=$$(sed -n 's/^Clock table fault: .* ahead of \(.*\)$$/\1/p' $(CLOCK_FAULT_DIR)/fault.log); \
+	if [ -z "$$victim" ]; then echo "Clock table fault: no flop named in $(CLOCK_FAULT_DIR)/fault.log"; exit 1; fi; \
+	for corner in ss ff; do \
+	  log=$(CLOCK_FAULT_DIR)/scan_clock_table_$$corner.log; \
+	  if $(LAYOUT_ENV) LAYOUT_DB=$(CLOCK_FAULT_DIR)/6_final_fault.odb SPEF_FILE=$(LAYOUT_DIR)/6_final_$$corner.spef \
+	      CORNERS=$$corner SDC_FILE=$(LAYOUT_SCAN_SDC) CLOCK_TABLE_MODE=scan_shift \
+	      CLOCK_TABLE_FILE=$(CLOCK_FAULT_DIR)/scan_clocks_$$corner.tsv \
+	      $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/clock_table.tcl > $$log 2>&1; then \
+	    echo "Clock table fault: the table passed the bad layout at $$corner"; exit 1; fi; \
+	  grep -a '^Skew scan_clk chain' $$log; \
+	  if ! grep -aF "FAIL: skew scan_clk chain neighbours" $$log | grep -qF "$$victim"; then \
+	    echo "Clock table fault: no chain failure naming $$victim at $$corner, see $$log"; exit 1; fi; \
+	  if ! grep -aqE "^Clocks $$corner scan shift: [0-9]+ FAIL" $$log; then \
+	    echo "Clock table fault: the table did not end with its verdict at $$corner, see $$log"; exit 1; fi; \
+	  echo "Clock table fault: $$corner fails on the chain pair of $$victim, as it should"; \
+	done
 
 # Time scan_clk in scan shift, one corner a session
 SCAN_CLOCK_DIR ?= $(LAYOUT_DIR)/scan_clock
