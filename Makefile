@@ -193,14 +193,12 @@ signoff: views check-liberty
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
-# Revision B's routed database of release 2.0, which a shared change must not move
-RELEASE_2_0_ODB_MD5 = 81533e56861ba7cdd060b326566019ff
-# The derivative's routed database of release 2.1
-RELEASE_2_1_ODB_MD5 = d72ef6e222f688c262e0d621c273feca
-# The grade's routed database of release 3.0
-RELEASE_3_0_ODB_MD5 = 26d3a7d9d06a6f516506587f82360e12
-# The ten-macro derivative's routed database of release 3.1
-RELEASE_3_1_ODB_MD5 = 103bee3262e87991fb6c4555039995fa
+# Each level's routed database in release 3.2, against which the release compares its own
+RELEASE_3_2_ODB_MD5_dpd = 81533e56861ba7cdd060b326566019ff
+RELEASE_3_2_ODB_MD5_dpd_h3 = d72ef6e222f688c262e0d621c273feca
+RELEASE_3_2_ODB_MD5_dpd_491 = 26d3a7d9d06a6f516506587f82360e12
+RELEASE_3_2_ODB_MD5_dpd_m10 = 5753508810c12af278430be55815e0a3
+RELEASE_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 
 release:
 	@if [ -n "$$(ls -A build/ 2>/dev/null)" ]; then echo "Release: build/ must start empty, run make distclean"; exit 1; fi
@@ -208,18 +206,16 @@ release:
 	$(MAKE) LEVEL=dpd_h3 synth layout views check-liberty closure clock-table
 	$(MAKE) LEVEL=dpd_491 synth layout views check-liberty closure clock-table
 	$(MAKE) LEVEL=dpd_m10 synth layout views check-liberty closure clock-table
-	@sum=$$(md5sum < build/layout/6_final.odb | cut -d' ' -f1); \
-	if [ "$$sum" = "$(RELEASE_2_0_ODB_MD5)" ]; then echo "Release: revision B's routed database $$sum equals release 2.0's"; \
-	else echo "Release: revision B's routed database $$sum differs from release 2.0's $(RELEASE_2_0_ODB_MD5)"; fi
-	@sum=$$(md5sum < build/dpd_h3/layout/6_final.odb | cut -d' ' -f1); \
-	if [ "$$sum" = "$(RELEASE_2_1_ODB_MD5)" ]; then echo "Release: dpd_h3's routed database $$sum equals release 2.1's"; \
-	else echo "Release: dpd_h3's routed database $$sum differs from release 2.1's $(RELEASE_2_1_ODB_MD5)"; fi
-	@sum=$$(md5sum < build/dpd_491/layout/6_final.odb | cut -d' ' -f1); \
-	if [ "$$sum" = "$(RELEASE_3_0_ODB_MD5)" ]; then echo "Release: dpd_491's routed database $$sum equals release 3.0's"; \
-	else echo "Release: dpd_491's routed database $$sum differs from release 3.0's $(RELEASE_3_0_ODB_MD5)"; fi
-	@sum=$$(md5sum < build/dpd_m10/layout/6_final.odb | cut -d' ' -f1); \
-	if [ "$$sum" = "$(RELEASE_3_1_ODB_MD5)" ]; then echo "Release: dpd_m10's routed database $$sum equals release 3.1's"; \
-	else echo "Release: dpd_m10's routed database $$sum differs from release 3.1's $(RELEASE_3_1_ODB_MD5)"; fi
+	@for level in $(RELEASE_LEVELS); do \
+	  folder=$$([ $$level = dpd ] && echo build || echo build/$$level); \
+	  sum=$$(md5sum < $$folder/layout/6_final.odb | cut -d' ' -f1); \
+	  case $$level in dpd) was=$(RELEASE_3_2_ODB_MD5_dpd);; dpd_h3) was=$(RELEASE_3_2_ODB_MD5_dpd_h3);; \
+	    dpd_491) was=$(RELEASE_3_2_ODB_MD5_dpd_491);; dpd_m10) was=$(RELEASE_3_2_ODB_MD5_dpd_m10);; esac; \
+	  if [ "$$sum" = "$$was" ]; then echo "Release: $$level's routed database $$sum equals release 3.2's"; \
+	  else echo "Release: $$level's routed database $$sum differs from release 3.2's $$was"; fi; \
+	done
+	@for table in runs/clock-table-3.3.txt runs/clock-table-3.3-dpd_h3.txt runs/clock-table-3.3-dpd_491.txt \
+	  runs/clock-table-3.3-dpd_m10.txt; do echo "Release: $$table"; cat $$table; done
 	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/dpd_491.toml --release $(SIGNOFF_ARGS)
