@@ -121,7 +121,7 @@ $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_LARGE) flow/views_manifest.py
 	$(PYTHON) flow/views_manifest.py --command "make views" -o $@ $(VIEW_LARGE)
 
 # Copy the abstract, the models and the manifest into views/RELEASE for commit
-VIEWS_COMMIT ?= views/$(LEVEL_RELEASE)
+VIEWS_COMMIT ?= $(LEVEL_VIEWS)
 .PHONY: views-release
 views-release: views
 	@mkdir -p $(VIEWS_COMMIT)
@@ -188,8 +188,10 @@ ci-level: $(CI_LEVEL)
 # Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt
 # and faults checks
 SIGNOFF_ARGS ?=
+# The run starts without make's flags, since a fault's own make command would otherwise take this
+# one's LEVEL from the command line
 signoff: views check-liberty
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
