@@ -344,6 +344,8 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 
 # Tabulate insertion and skew of the routed trees in both modes, one mode and corner a session
 LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_491,$(LEVEL)),3.0,3.3))
+# Release 3.3 holds two levels' views, each in a folder of its own
+LEVEL_VIEWS = views/$(LEVEL_RELEASE)$(if $(filter 3.3,$(LEVEL_RELEASE)),/$(LEVEL))
 CLOCK_TABLE_RELEASE = 3.3
 CLOCK_TABLE ?= runs/clock-table-$(CLOCK_TABLE_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
@@ -496,7 +498,7 @@ $(VIEWS_DIR)/$(VIEW_CELL).gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
 
 # Check the models against the flat routed timing, one mode and corner a session
-LIBERTY_MODELS ?= views/$(LEVEL_RELEASE)
+LIBERTY_MODELS ?= $(LEVEL_VIEWS)
 LIBERTY_CHECK_DIR = $(LAYOUT_DIR)/liberty
 LIBERTY_FLAT = $(LIBERTY_CHECK_DIR)/flat_func_ss.txt $(LIBERTY_CHECK_DIR)/flat_func_tt.txt \
   $(LIBERTY_CHECK_DIR)/flat_func_ff.txt $(LIBERTY_CHECK_DIR)/flat_scan_shift_ss.txt
