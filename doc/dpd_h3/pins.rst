@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 04039afce33eb8f49718efe9b02d9e3a62f231fb6544c44ef197db4a1d740080
-.. 6_final.v SHA-256 3bb2ebb7ff256022781de4de696e30b6ba43073ad56ea4532b48d58b6e420a5a
+.. 6_final.def SHA-256 0535a2deca6dda47c9d320ed1f357309a0aa185638d7fff4ed23c6851c8b1a29
+.. 6_final.v SHA-256 553596105c3ba27c8cba1874d64f8f67c3ca76cfb288797f314e3a0a1a5bdb3b
 
 Campobasso-DPD pin list
 =======================

@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 6988c5b38b36e782d16c7c571797a1d3c68723274d2e701c2924711b2ff528ff
-.. 6_final.v SHA-256 df0071efbd198ce9ef42858d5c5587eb9623b86814264fb921385d85bfd18985
+.. 6_final.def SHA-256 376eabb0c0de31c14be036b9a3dc4dfe9a4d910af79a9ae27941267604a384a5
+.. 6_final.v SHA-256 5f7c2a344a38e192850df1bc79bc96ff3cf5e17b76a4fe45d61282e3854f409f
 
 Campobasso-DPD pin list
 =======================
