@@ -188,10 +188,10 @@ ci-level: $(CI_LEVEL)
 # Whole sign-off; the views and the Liberty check's flat timing must exist for its rebuilt
 # and faults checks
 SIGNOFF_ARGS ?=
-# The run starts without make's flags, since a fault's own make command would otherwise take this
-# one's LEVEL from the command line
+# The run starts without make's flags and without LEVEL, which make exports from its command line,
+# since a fault's own make command would otherwise take this one's level
 signoff: views check-liberty
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u LEVEL $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
