@@ -9,14 +9,15 @@
 # a timed path joins, among them the pairs between the two trees: the functional crossings, which
 # the shift constraints time, and the lockup latches, which launch on the falling edge. Those
 # pairs join registers at the ends of both trees, not at their means. On the four routed levels
-# the least worst skew over them that any delay at the hclk root could give was 51 to 52 ps at SS,
-# while the delay that gives it moved by up to 13 ps between the placement estimates and the
-# routed trees, so the choice is made here, on the extracted wires.
+# the least worst skew over them that any delay at the hclk root could give was 50.6 to 52.4 ps
+# at SS, while the delay that gives it moved by up to 13 ps between the placement estimates and
+# the routed trees, so the choice is made here, on the extracted wires.
 #
-# The last delay cell of the chain is tried as HB1xp67 to HB4xp67 in each threshold flavour, twelve
-# delays in steps of a few ps to tens of ps at SS, and the master with the least worst skew over the crossing
-# pairs at SS and FF is kept; the stage's own master stays unless another is better by 0.05 ps. The skew is that of the clock table: the late capture arrival less the
-# early launch arrival, and the late launch arrival less the early capture arrival, each less the
+# The last delay cell of the chain is tried as HB1xp67 to HB4xp67 in each threshold flavour,
+# twelve delays in steps of a few ps to tens of ps at SS, and the master with the least worst skew
+# over the crossing pairs at SS and FF is kept; the stage's own master stays unless another is
+# better by 0.05 ps. The skew is that of the clock table: the late capture arrival less the early
+# launch arrival, and the late launch arrival less the early capture arrival, each less the
 # pessimism of the path that both share, which ends at the driver of both mux inputs. A latch's
 # launch arrival is its falling one less half the period.
 
