@@ -49,7 +49,7 @@ dpd_eco,timed_endpoints,41315
 dpd_eco,wire_length_um,556841
 dpd_h3,bench_latency_samples,8
 dpd_h3,bench_throughput_msps,368.73
-dpd_h3,cell_area_um2,4684.6
+dpd_h3,cell_area_um2,4684.29
 dpd_h3,core_area_um2,24717
 dpd_h3,die_area_um2,38236.5
 dpd_h3,excepted_endpoints,4295
@@ -58,11 +58,11 @@ dpd_h3,hold_slack_ns,0.016555
 dpd_h3,latency_spread_samples,0
 dpd_h3,max_delays_ns,5.89084
 dpd_h3,period_ns,0.678168
-dpd_h3,power_mw,85.6874
+dpd_h3,power_mw,85.6875
 dpd_h3,setup_slack_ns,0.036874
 dpd_h3,synth_cells,26131
 dpd_h3,timed_endpoints,22969
-dpd_h3,wire_length_um,447819
+dpd_h3,wire_length_um,447816
 dpd_m10,bench_latency_samples,8
 dpd_m10,bench_throughput_msps,368.73
 dpd_m10,cell_area_um2,8729.75
@@ -74,7 +74,7 @@ dpd_m10,hold_slack_ns,0.016105
 dpd_m10,latency_spread_samples,0
 dpd_m10,max_delays_ns,5.89084
 dpd_m10,period_ns,0.678168
-dpd_m10,power_mw,102.26
+dpd_m10,power_mw,102.261
 dpd_m10,setup_slack_ns,0.03084
 dpd_m10,synth_cells,49017
 dpd_m10,timed_endpoints,40057
