@@ -138,7 +138,9 @@ Each command below builds revision B, and with ``LEVEL=dpd_h3``, ``LEVEL=dpd_491
    * - ``make views``, ``make views-release``
      - the hand-off views, and the copy of the abstract, models and manifest into the level's committed views folder
    * - ``make closure``, ``make clock-table``, ``make check-liberty``
-     - the closure record against the baseline (release 1.1 for revision B, revision B for the other levels), the clock table and the Liberty check
+     - the closure record against the baseline (release 1.1 for revision B, revision B for the other levels), the clock table of both modes (``runs/clock-table-3.3*.txt``: insertion and skew of every clock in the functional mode, and scan_clk's insertion and the skew of every pair that scan shift times) and the Liberty check
+   * - ``make check-clock-table-fault``
+     - the scan shift clock table on a copy of the routed layout with three delay cells ahead of one chain flop's clock pin, which it must fail at SS and FF
    * - ``make check-vt``
      - the SLVT share of the routed netlist
    * - ``make scan-clock``
@@ -154,7 +156,7 @@ Each command below builds revision B, and with ``LEVEL=dpd_h3``, ``LEVEL=dpd_491
    * - ``make signoff``
      - the views and the Liberty check, then the sign-off run of ``signoff/LEVEL.toml`` (add ``SIGNOFF_ARGS=--record`` to record its figures)
    * - ``make release``
-     - from an empty build folder (``make distclean`` first), all four levels and everything that their sign-off reads, the MD5 comparison of revision B's, the derivative's, the grade's and the ten-macro derivative's routed databases with releases 2.0, 2.1, 3.0 and 3.1, then the four sign-off runs with their release bars
+     - from an empty build folder (``make distclean`` first), all four levels and everything that their sign-off reads, the MD5 comparison of each level's routed database with release 3.2's, the four clock tables, then the four sign-off runs with their release bars
    * - ``make sim-scan-exit-1.2``
      - revision B's scan exit test on release 1.2's routed netlist, which needs a build of release 1.2 at its own commit (not in CI)
 
@@ -190,8 +192,8 @@ The repository holds no tags. The *Campobasso-DPD release notes* give the commit
 
     make distclean && make release
 
-``make release`` stops at once unless ``build/`` is empty. It builds every level of that commit and then runs the sign-off of each level with its release bars. The committed views of each release are in ``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` (the derivative), ``views/3.0/`` (the grade), and ``views/3.1/`` and ``views/3.2/`` (the ten-macro derivative).
+``make release`` stops at once unless ``build/`` is empty. It builds every level of that commit and then runs the sign-off of each level with its release bars. The committed views of each release are in ``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` (the derivative), ``views/3.0/`` (the grade), ``views/3.1/`` and ``views/3.2/`` (the ten-macro derivative), and ``views/3.3/dpd_h3/`` and ``views/3.3/dpd_m10/``.
 
-On main, revision B, the derivative and the grade are built to the routed databases of releases 2.0, 2.1 and 3.0 byte for byte. Their RTL has pipeline and capture-word parameters whose defaults elaborate them unchanged. ``make release`` compares the three databases with the releases' by MD5 and prints whether each is equal. It compares the ten-macro derivative's with release 3.1's too, which release 3.2 changed on purpose, so it prints that they differ.
+On main, revision B and the grade are built to the routed databases of releases 2.0 and 3.0 byte for byte. Their RTL has pipeline and capture-word parameters whose defaults elaborate them unchanged. The derivative and the ten-macro derivative choose their hclk tree's delay cell again in the ECO stage since release 3.3 (``SCAN_BALANCE``), so their databases differ from release 3.2's on purpose. ``make release`` compares each level's database with release 3.2's by MD5 and prints whether it is equal.
 
 Note that the sign-off's lock check always compares the checkout with the current lock, not with the lock of the release's time. At an older commit it therefore reports the later lock's changes as failed items.

@@ -124,6 +124,8 @@ These arrivals come from the sign-off (run 25). Release 1.2 kept release 1.1's c
 
 The clock table of the routed layout (``make clock-table``, ``runs/clock-table-2.0.txt``) gives the latest arrival with derates at SS as 261.4 ps on clk_core and 261.1 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 162.9 ps and 157.5 ps at FF (release 1.2, run 20: 245.6 ps and 240.3 ps at SS). The worst skew with derates between two registers that a path joins is 41.9 ps, from clk_div4 to clk_core at SS, against the limit of 60 ps (release 1.2: 39.8 ps). Sign-off gives a clock skew of 28.4 ps.
 
+In scan shift, where scan_clk clocks every flop through both clock muxes, the clock table of release 3.3 (run 46, ``runs/clock-table-3.3.txt``, on the same layout) gives scan_clk's insertion with derates as 233.9 to 296.3 ps at SS and 134.7 to 175.5 ps at FF. The worst skew with derates over the pairs that scan shift times is 52.5 ps at SS, from the lockup latch ``scan_lockup_6_0``, which launches on its falling edge, into the core tree, and 36.6 ps at FF, against the same limit of 60 ps. The specification (Scan shift) lists the pairs that the limit covers in that mode.
+
 Clock gates
 ~~~~~~~~~~~
 

@@ -1,6 +1,140 @@
 Campobasso-DPD release notes
 ============================
 
+Release 3.3
+-----------
+
+Release 3.3 measures scan_clk's skew in scan shift against the specification's 60 ps skew limit on all four levels, and closes it. It changes no architecture, no RTL and no limit. Revision B (release 2.0) and ``dpd_491`` (release 3.0) are unchanged. ``dpd_h3`` and ``dpd_m10`` have new layouts from the ECO stage on, because the pairs between their core and hclk trees were over the limit at SS in scan shift. Their figures come from runs 49 and 50, ``signoff run signoff/dpd_h3.toml --record`` on commit 0d698be and ``signoff run signoff/dpd_m10.toml --record`` on commit f1d2f57, which gave SIGNOFF PASS with 30 checks passed each. Release 3.3 is commit 3091528. CI passed on a clean clone of commit 47bc415, which differs from it only in ``runs/signoff.csv``, in 1,543 s (25.7 minutes, run 51), and rebuilt revision B's (81533e56…) and ``dpd_491``'s (26d3a7d9…) routed databases byte for byte as their releases' and ``dpd_h3``'s (9021c0e7…) and ``dpd_m10``'s (834bc128…) as run 48's. ``make release`` from an empty build folder, with the release bars, was not run for release 3.3 and is open.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **scan_clk's skew is measured.** ``make clock-table`` times scan shift too, at SS and FF, and writes both modes into one table per level (``runs/clock-table-3.3*.txt``). It gives scan_clk's insertion (earliest, mean and latest) to every clocked register and lockup latch, and the skew with derates and plain over four groups of pairs: chain neighbours through SI, flop to lockup latch (at the latch's rising, closing edge), lockup latch to flop (from the latch's falling, opening edge, less half the period), and every other pair that the shift constraints time, through D or SE. The limit holds on each group. The specification now states this under Scan shift. The spread from the earliest to the latest pin is reported and not judged, since no timed path joins those pins. ``make check-clock-table-fault`` puts three delay cells ahead of one chain flop's clock on a copy of the routed layout, and the table must fail at both corners on that flop's chain pair (run 47).
+- **Two levels were over the limit** on release 3.2's layouts (run 46): ``dpd_h3`` at 60.7 ps at SS, from its lockup latch on the hclk tree, launching on its falling edge, into a core flop, and ``dpd_m10`` at 66.6 ps at SS, from a coefficient read register at the late end of the core tree into a line-buffer word at the early end of the hclk tree. Revision B reached 52.5 ps and ``dpd_491`` 59.7 ps.
+- **The hclk tree's delay is chosen again on the routed layout.** The clock tree stage delays the hclk tree by whole HB4xp67 cells until the mean arrivals of clk_core and hclk meet, in the functional constraints and on placement estimates. Pairs between the two trees in scan shift join registers at the ends of both trees, and the delay that would serve them best moved by up to 13 ps between the placement estimates and the routed trees, more than the 8 to 9 ps that the limit leaves above the 51 ps that each level could reach. On ``dpd_h3`` and ``dpd_m10`` the ECO stage (``flow/scan_balance.tcl``) now tries the hclk root's delay cell as HB1xp67 to HB4xp67 in each threshold flavour on the extracted wires, keeps the one with the least worst skew over the pairs between the trees at SS and FF, and reroutes it before the hold rounds. It chose HB3xp67 (SLVT) on ``dpd_h3`` and HB4xp67 (LVT) on ``dpd_m10``, which gives 53.7 and 55.4 ps at SS. In the functional mode only hclk moved, 12.6 ps earlier on ``dpd_h3`` and 14.2 ps later on ``dpd_m10``, and the clock table's other figures are line for line those of the earlier releases. Revision B and ``dpd_491`` do not run the step, since their layouts are within the limit, and stay byte for byte.
+- **Views.** ``dpd_h3``'s and ``dpd_m10``'s views of release 3.3 are in ``views/3.3/dpd_h3`` and ``views/3.3/dpd_m10``, a folder each, since both manifests are named ``MANIFEST.txt``. Their abstracts are those of releases 2.1 and 3.2 byte for byte.
+- **make signoff** starts the sign-off without make's flags. With ``make LEVEL=dpd_m10 signoff``, a planted fault's own ``make sim-units`` took ``LEVEL=dpd_m10`` from them, the unit benches lacked revision B's 256x64 wrapper, and the fault could not run (run 50's first attempt).
+- **make release** compares each level's routed database with release 3.2's and prints the four clock tables.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Every target of the specification holds on all four levels in both modes at SS, TT and FF. scan_clk's worst skew with derates in scan shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS / FF (ps)
+     - Revision B (run 46)
+     - ``dpd_h3`` (run 48)
+     - ``dpd_491`` (run 46)
+     - ``dpd_m10`` (run 48)
+   * - chain neighbours
+     - 41.5 / 29.3
+     - 52.0 / 37.3
+     - 40.6 / 33.2
+     - 49.4 / 36.7
+   * - flop to lockup latch
+     - 7.4 / 4.6
+     - 10.4 / 6.2
+     - 6.3 / 4.0
+     - 18.3 / 10.2
+   * - lockup latch to flop
+     - 52.5 / 25.9
+     - 42.8 / 22.9
+     - 41.5 / 33.1
+     - 55.4 / 23.3
+   * - other pairs
+     - 52.4 / 36.6
+     - 53.7 / 37.5
+     - 59.7 / 41.0
+     - 54.7 / 42.6
+   * - scan_clk insertion at SS, earliest / mean of late / latest
+     - 233.9 / 285.3 / 296.3
+     - 204.0 / 251.8 / 276.1
+     - 228.9 / 282.9 / 295.9
+     - 228.8 / 274.9 / 293.6
+   * - spread at SS, derated (not judged)
+     - 62.4
+     - 72.1
+     - 67.0
+     - 64.9
+
+The figures of the two rebuilt levels against their earlier releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dpd_h3``, release 2.1 (run 28)
+     - ``dpd_h3``, run 49
+     - ``dpd_m10``, release 3.2 (run 42)
+     - ``dpd_m10``, run 50
+   * - setup at SS / TT / FF, functional
+     - +36.9 / +94.2 / +124.3 ps
+     - +36.9 / +93.9 / +124.3 ps
+     - +30.8 / +92.0 / +125.4 ps
+     - +30.8 / +92.0 / +125.4 ps
+   * - hold at SS / TT / FF, functional
+     - +37.8 / +22.9 / +16.6 ps
+     - +37.8 / +22.9 / +16.6 ps
+     - +20.6 / +20.2 / +16.1 ps
+     - +20.6 / +20.2 / +16.1 ps
+   * - hold at FF, scan shift
+     - +16.6 ps
+     - +16.6 ps
+     - +16.4 ps
+     - +16.4 ps
+   * - hclk mean arrival at its port registers, SS
+     - 216.5 ps
+     - 204.7 ps
+     - 223.7 ps
+     - 236.9 ps
+   * - scan_clk's worst skew pair in scan shift, SS / FF
+     - 60.7 / 37.5 ps
+     - 53.7 / 37.5 ps
+     - 66.6 / 47.0 ps
+     - 55.4 / 42.6 ps
+   * - insertion at SS, clk_core / clk_div2 / clk_div4; worst functional skew pair
+     - 237.5 / 232.6 / 255.3 ps; 45.1 ps
+     - the same
+     - 271.0 / 255.0 / 265.4 ps; 52.4 ps
+     - the same
+   * - power at TT / SS / FF, workload run
+     - 85.7 / 82.4 / 92.1 mW
+     - 85.7 / 82.4 / 92.1 mW
+     - 102.3 / 95.3 / 114.7 mW
+     - 102.3 / 95.3 / 114.7 mW
+   * - IR drop VDD and VSS at TT
+     - 1.91% and 1.97%
+     - 1.91% and 1.97%
+     - 2.15% and 1.78%
+     - 2.15% and 1.78%
+   * - SLVT share of cells
+     - 13.6%
+     - 13.6%
+     - 10.0%
+     - 10.0%
+
+The synthesized netlists, the testbench results, coverage and mutants are those of the earlier releases. The views of both levels pass the Liberty check (``runs/liberty-check-3.3-dpd_h3.txt``, ``runs/liberty-check-3.3-dpd_m10.txt``), and their closure records (``runs/closure-record-3.3-*.txt``) moved by a few tenths of a ps at most; ``dpd_m10``'s ``clk_div4_out`` hold in scan shift at FF is +13.5 ps there against +13.7 ps.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The RTL is unchanged. Run 50 left ``dpd_m10``'s survivors of run 42 (5, 105 and 111), whose causes and tests are given under release 3.1. Run 49 left six on ``dpd_h3`` (4, 26, 28, 102, 105 and 109; 90.0% and 85.0% caught, as in run 28). The draw follows the RTL's lines, so these numbers are not release 2.1's; mutant 28 is traced under release 3.1, and the list was not compared mutant by mutant with release 3.2's run, which no record itemizes.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 3.2's limitations hold, except scan_clk's spread, which is now reported beside the skew of the pairs that scan shift times. These are new:
+
+- **dpd_491 at the limit.** Its other pairs reach 59.7 ps at SS in scan shift, 0.3 ps within the limit, across the core and hclk trees. It was not rebalanced, since it passes and its layout is release 3.0's.
+- **The balance is per level.** Only ``dpd_h3`` and ``dpd_m10`` run the hclk delay choice, so a change that moves revision B's or ``dpd_491``'s trees must be judged again by the scan shift table.
+- **The choice is on one cell.** The ECO tries twelve masters for the last cell of the hclk root's chain and adds none. If no master brings a level within the limit, the table fails and the layout needs another cause found.
+- **dpd_h3's spread grew** from 64.8 to 72.1 ps at SS (derated), since the hclk tree now ends earlier. The spread is not a limit.
+- **Not run.** ``make release`` of release 3.3 from an empty build folder with the release bars. Chip-level timing with ``dpd_h3``'s and ``dpd_m10``'s views of release 3.3, whose hclk arrivals moved by 12.6 and 14.2 ps.
+- **CI is slower.** It took 25.7 minutes alone against 17.5 in release 3.2, since ``dpd_h3`` and ``dpd_m10`` now run the delay choice and a further incremental detailed route in their ECO stage; ``dpd_491`` was the last level at 24 minutes.
+
 Release 3.2
 -----------
 

@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41 and 43 to 45 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41, 43 to 46, 48 and 51 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +466,63 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 8,283, 4,685, 9,182 and 8,730
      - release 3.2
+   * - 46
+     - f810146
+     - scan shift timed by the clock table on the four routed databases of release 3.2
+     - +44.3, +36.9, +22.4 and +30.8 (the releases' databases)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as runs 25, 28, 34 and 42
+     - release 3.3
+   * - 47
+     - f810146
+     - the scan shift clock table on a copy of revision B's routed database with three delay cells ahead of one chain flop's clock, which it fails
+     - not judged
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 8,283
+     - release 3.3
+   * - 48
+     - f810146
+     - ``dpd_h3`` and ``dpd_m10`` rebuilt from the ECO stage with the hclk tree's delay cell chosen for scan shift's skew; revision B and ``dpd_491`` rebuilt from the ECO stage unchanged
+     - +38.7 and +27.2 (router)
+     - 0
+     - +16.8 and +18.0 (FF, router)
+     - 0
+     - 0
+     - 4,684 and 8,730
+     - release 3.3
+   * - 49
+     - 0d698be
+     - ``dpd_h3`` sign-off with ``--record``
+     - +36.9
+     - 0
+     - +16.6 (FF)
+     - 0
+     - 0
+     - 4,684
+     - release 3.3
+   * - 50
+     - f1d2f57
+     - ``dpd_m10`` sign-off with ``--record``
+     - +30.8
+     - 0
+     - +16.1 (FF)
+     - 0
+     - 0
+     - 8,730
+     - release 3.3
+   * - 51
+     - 47bc415
+     - CI alone: the four levels side by side on 3 threads each
+     - +44.3, +38.7, +22.4 and +27.2 (revision B's and the grade's releases' databases, run 48's for the others)
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as runs 25, 49, 34 and 50
+     - release 3.3

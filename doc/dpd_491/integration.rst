@@ -103,6 +103,8 @@ The port budgets are the specification's absolute figures, as on revision B, and
 
 These are the sign-off's means over each clock's port registers (run 34). The clock table of the routed layout (``make clock-table LEVEL=dpd_491``, ``runs/clock-table-3.0-dpd_491.txt``) gives the latest arrival with derates at SS as 269.3 ps on clk_core, 255.6 ps on clk_div2 and 262.0 ps on clk_div4, against the specification's limits of 380 ps and 450 ps. The worst skew with derates between two registers that a path joins is 52.5 ps, from a capture corner's hold copy into a capture macro (clk_core into clk_div4) at SS, against the limit of 60 ps (revision B: 41.9 ps).
 
+In scan shift the clock table of release 3.3 (run 46, ``runs/clock-table-3.3-dpd_491.txt``, on the same layout) gives scan_clk's insertion with derates as 228.9 to 295.9 ps at SS and 131.0 to 178.3 ps at FF. The worst skew with derates over the pairs that scan shift times is 59.7 ps at SS, from a coefficient read register at the late end of the core tree into a line-buffer word on the hclk tree, and 41.0 ps at FF (revision B: 52.5 and 36.6 ps). That is 0.3 ps within the limit of 60 ps. The grade keeps release 3.0's layout, since it passes.
+
 The forwarded clock ``clk_div4_out`` is built as in revision B. Its edge at the pin lies 35.2 ps (early) to 121.7 ps (late) after the clk_div4 register mean at SS, and 20.2 to 69.7 ps at FF, from section 2a of the closure record.
 
 Margins at the ports

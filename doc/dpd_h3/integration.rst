@@ -3,7 +3,7 @@ Campobasso-DPD three-channel derivative: integration notes
 
 The derivative ``dpd_h3`` is revision B of Campobasso-DPD with three hidden channels in place of six. Its network has the same three layers, kernel and formats, so it predistorts with less model depth, and it takes 26,131 cells against revision B's 46,527. It is a hard block of its own, built from the same RTL with the hidden channel count at 3. A chip can hold revision B, the derivative or both.
 
-Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, INFO, outline, pins and abstract, clock arrivals, port margins, power and IR drop. The figures come from run 28, the whole sign-off of the derivative's layout (``signoff run signoff/dpd_h3.toml --record``, commit 28d5f69), and from the records written from the same layout. Revision B's figures are those of its release 2.0 (run 25).
+Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, INFO, outline, pins and abstract, clock arrivals, port margins, power and IR drop. The figures come from run 49, the whole sign-off of the derivative's layout of release 3.3 (``signoff run signoff/dpd_h3.toml --record``, commit 0d698be), and from the records written from the same layout. That layout is release 2.1's except the delay cell at the root of the hclk tree, which the ECO stage now chooses for the skew of scan shift (see Clocks). Revision B's figures are those of its release 2.0 (run 25).
 
 What differs from revision B
 ----------------------------
@@ -88,26 +88,28 @@ The clocks, periods, uncertainties and derates are revision B's. The port budget
      - 139.8
      - 229.2
    * - hclk
-     - 216.5
-     - 160.9
-     - 131.0
+     - 204.7
+     - 152.2
+     - 123.7
      - 231.7
    * - scan_clk, scan shift
-     - 236.1
-     - 173.2
-     - 139.0
+     - 235.1
+     - 172.5
+     - 138.4
      - 268.1
 
-These are the sign-off's means over each clock's port registers (run 28). At SS the core clocks arrive 5 to 21 ps earlier than on revision B, hclk 15 ps and scan_clk 32 ps earlier.
+These are the sign-off's means over each clock's port registers (run 49). At SS the core clocks arrive 5 to 21 ps earlier than on revision B, hclk 27 ps and scan_clk 33 ps earlier. hclk arrives 11.8 ps earlier than in release 2.1 (216.5 ps at SS), because its root's delay cell is now an HB3xp67 instead of an HB4xp67. The core clocks did not move.
 
-The clock table of the routed layout (``make clock-table LEVEL=dpd_h3``, ``runs/clock-table-2.1-dpd_h3.txt``) gives the latest arrival with derates at SS as 237.5 ps on clk_core, 232.6 ps on clk_div2 and 255.3 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 261.4, 250.2 and 261.1 ps). The worst skew with derates between two registers that a path joins is 45.1 ps, within clk_div4 at SS, against the limit of 60 ps (revision B: 41.9 ps).
+The clock table of the routed layout (``make clock-table LEVEL=dpd_h3``, ``runs/clock-table-3.3-dpd_h3.txt``) gives the latest arrival with derates at SS as 237.5 ps on clk_core, 232.6 ps on clk_div2 and 255.3 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 261.4, 250.2 and 261.1 ps). The worst skew with derates between two registers that a path joins is 45.1 ps, within clk_div4 at SS, against the limit of 60 ps (revision B: 41.9 ps).
+
+In scan shift, where scan_clk clocks every flop through both clock muxes, the same table gives scan_clk's insertion with derates as 204.0 to 276.1 ps at SS and 115.7 to 166.3 ps at FF. The worst skew with derates over the pairs that scan shift times is 53.7 ps at SS and 37.5 ps at FF, between the hclk tree and a core synchronizer (revision B: 52.5 and 36.6 ps). On release 2.1's layout it was 60.7 ps at SS, from the lockup latch into the core tree, over the limit, which is why the hclk tree's delay changed.
 
 The forwarded clock ``clk_div4_out`` is built as in revision B. Its edge at the pin lies 72.2 ps after the clk_div4 register mean at SS, 51.5 ps at TT and 40.3 ps at FF (revision B: 72.5, 53.0 and 41.4 ps), from section 2a of the closure record.
 
 Margins at the ports
 --------------------
 
-Sign-off closed the derivative in functional mode with a worst setup slack of +36.9 ps at SS (+94.2 ps at TT, +124.3 ps at FF) and a worst hold slack of +16.6 ps at FF (+37.8 ps at SS, +22.9 ps at TT). In scan shift the worst hold slack is +16.6 ps at FF. The closure record (``runs/closure-record-2.1-dpd_h3.txt``) gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
+Sign-off closed the derivative in functional mode with a worst setup slack of +36.9 ps at SS (+93.9 ps at TT, +124.3 ps at FF) and a worst hold slack of +16.6 ps at FF (+37.8 ps at SS, +22.9 ps at TT). In scan shift the worst hold slack is +16.6 ps at FF. The closure record (``runs/closure-record-3.3-dpd_h3.txt``) gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +123,11 @@ Sign-off closed the derivative in functional mode with a worst setup slack of +3
      - ``hresetn``
      - +532.6 ps
    * - input hold, functional, FF
-     - +19.6 ps
+     - +19.4 ps
      - AHB-Lite inputs
      - +17.6 ps
    * - output setup, functional, SS
-     - +824.1 ps
+     - +824.9 ps
      - AHB-Lite outputs
      - +817.8 ps
    * - output hold, functional, SS and FF
@@ -137,15 +139,15 @@ Sign-off closed the derivative in functional mode with a worst setup slack of +3
      - core reset synchronizer
      - +536.9 ps
    * - input hold, scan shift, FF
-     - +19.4 ps
+     - +19.0 ps
      - ``scan_in``
      - +21.4 ps
    * - output setup, scan shift, SS
-     - +1,774.4 ps
+     - +1,773.4 ps
      - ``clk_div4_out``
      - +1,782.9 ps
    * - output hold, scan shift, SS and FF
-     - +48.5 ps and +24.6 ps
+     - +49.5 ps and +25.2 ps
      - ``clk_div4_out``
      - +35.2 ps and +15.6 ps
 
@@ -156,7 +158,7 @@ Power
 
 Sign-off gives 85.7 mW at TT on the derivative's workload run, the whole run with no window, against the project's goal of 95 mW and revision B's 104.4 mW. At SS it is 82.4 mW and at FF 92.1 mW (``make ir-corners LEVEL=dpd_h3``). As for revision B, the total holds the specification's fixed macro figures (48.0 mW) on top of the macros' Liberty power, so it counts the macros twice.
 
-``runs/power-2.1-dpd_h3.txt`` (``flow/power_classes.py``) gives each class against revision B.
+``runs/power-2.1-dpd_h3.txt`` (``flow/power_classes.py``) gives each class against revision B, and ``runs/power-3.3-dpd_h3.txt`` each class of run 49 against release 2.1, every one of which is the same to 0.001 mW. The table gives run 49's.
 
 .. list-table::
    :header-rows: 1

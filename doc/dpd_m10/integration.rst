@@ -3,7 +3,7 @@ Campobasso-DPD ten-macro derivative: integration notes
 
 The derivative ``dpd_m10`` is revision B of Campobasso-DPD with each capture record held in two 256x256 SRAM macros instead of eight 256x64 macros. It has 10 macros against revision B's 22, so a chip of eight blocks carries 96 fewer SRAM instances, each with its test collar and repair and test entry. Function, ports, registers, address map, interface version, clocks, latency and network are revision B's, and so are the outline, the pins and the pin order, so your floorplan can take the derivative in place of revision B. It is a hard block of its own, built from the same RTL with the capture parameter ``PAIRS_PER_WORD`` at 8.
 
-Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, macros, the record map and what a read returns around a core reset, clock arrivals, port margins, power and IR drop. The figures come from run 42, the whole sign-off of the derivative's layout of release 3.2 (``signoff run signoff/dpd_m10.toml --record``, commit 705bca6), and from the records written from the same layout. Revision B's figures are those of its release 2.0 (run 25).
+Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, macros, the record map and what a read returns around a core reset, clock arrivals, port margins, power and IR drop. The figures come from run 50, the whole sign-off of the derivative's layout of release 3.3 (``signoff run signoff/dpd_m10.toml --record``, commit f1d2f57), and from the records written from the same layout. That layout is release 3.2's except the delay cell at the root of the hclk tree, which the ECO stage now chooses for the skew of scan shift (see Clocks). Revision B's figures are those of its release 2.0 (run 25).
 
 What differs from revision B
 ----------------------------
@@ -90,26 +90,28 @@ The clocks, periods, uncertainties and derates are revision B's. The port budget
      - 143.1
      - 229.2
    * - hclk
-     - 223.7
-     - 168.3
-     - 138.2
+     - 236.9
+     - 176.1
+     - 143.0
      - 231.7
    * - scan_clk, scan shift
-     - 254.7
-     - 191.5
-     - 157.5
+     - 255.3
+     - 191.8
+     - 157.7
      - 268.1
 
-These are the sign-off's means over each clock's port registers (run 42). clk_div2 drives no port, so the sign-off gives it no mean, and the clock table below gives its insertion. scan_clk reaches its muxes through one buffer, as on revision B. In release 3.1 timing repair had put two inverters on that net, and scan_clk arrived at 378.2 ps at SS. It clocks only scan shift, at 100 MHz, and its port budgets are met. ``make scan-clock LEVEL=dpd_m10`` gives its insertion at SS as 217.2 to 293.6 ps (129.2 to 179.7 ps at FF).
+These are the sign-off's means over each clock's port registers (run 50). hclk arrives 13.2 ps later than in release 3.2 (223.7 ps at SS), because its root's delay cell is now an LVT HB4xp67 instead of an SLVT one. The core clocks did not move. clk_div2 drives no port, so the sign-off gives it no mean, and the clock table below gives its insertion. scan_clk reaches its muxes through one buffer, as on revision B. In release 3.1 timing repair had put two inverters on that net, and scan_clk arrived at 378.2 ps at SS. It clocks only scan shift, at 100 MHz, and its port budgets are met. The clock table below gives its insertion.
 
-The clock table of the routed layout (``make clock-table LEVEL=dpd_m10``, ``runs/clock-table-3.2-dpd_m10.txt``) gives the latest arrival with derates at SS as 271.0 ps on clk_core, 255.0 ps on clk_div2 and 265.4 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 261.4, 250.2 and 261.1 ps). The worst skew with derates between two registers that a path joins is 52.4 ps, from a coefficient macro's clock into its read-word register within clk_core at SS, against the limit of 60 ps (revision B: 41.9 ps).
+The clock table of the routed layout (``make clock-table LEVEL=dpd_m10``, ``runs/clock-table-3.3-dpd_m10.txt``) gives the latest arrival with derates at SS as 271.0 ps on clk_core, 255.0 ps on clk_div2 and 265.4 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 261.4, 250.2 and 261.1 ps). The worst skew with derates between two registers that a path joins is 52.4 ps, from a coefficient macro's clock into its read-word register within clk_core at SS, against the limit of 60 ps (revision B: 41.9 ps).
+
+In scan shift, where scan_clk clocks every flop through both clock muxes, the same table gives scan_clk's insertion with derates as 228.8 to 293.6 ps at SS and 133.6 to 179.7 ps at FF. The worst skew with derates over the pairs that scan shift times is 55.4 ps at SS, from the lockup latch ``scan_lockup_6_0``, which launches on its falling edge, into the core tree, and 42.6 ps at FF (revision B: 52.5 and 36.6 ps). On release 3.2's layout it was 66.6 ps at SS, from a coefficient read register at the late end of the core tree into a line-buffer word at the early end of the hclk tree, over the limit, which is why the hclk tree's delay changed.
 
 The forwarded clock ``clk_div4_out`` is built as in revision B. Its edge at the pin lies 20.7 ps (early) to 109.2 ps (late) after the clk_div4 register mean at SS, and 18.2 to 67.5 ps at FF, from section 2a of the closure record.
 
 Margins at the ports
 --------------------
 
-Sign-off closed the derivative in functional mode with a worst setup slack of +30.8 ps at SS (+92.0 ps at TT, +125.4 ps at FF) and a worst hold slack of +16.1 ps at FF (+20.6 ps at SS, +20.2 ps at TT). In scan shift the worst hold slack is +16.4 ps at FF. The closure record (``runs/closure-record-3.2-dpd_m10.txt``) gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
+Sign-off closed the derivative in functional mode with a worst setup slack of +30.8 ps at SS (+92.0 ps at TT, +125.4 ps at FF) and a worst hold slack of +16.1 ps at FF (+20.6 ps at SS, +20.2 ps at TT). In scan shift the worst hold slack is +16.4 ps at FF. The closure record (``runs/closure-record-3.3-dpd_m10.txt``) gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +121,7 @@ Sign-off closed the derivative in functional mode with a worst setup slack of +3
      - Where
      - Revision B
    * - input setup, functional, SS
-     - +619.5 ps
+     - +619.0 ps
      - ``hresetn``
      - +532.6 ps
    * - input hold, functional, FF
@@ -127,11 +129,11 @@ Sign-off closed the derivative in functional mode with a worst setup slack of +3
      - ``tx_in_data``
      - +17.6 ps
    * - output setup, functional, SS
-     - +751.0 ps
+     - +749.9 ps
      - AHB-Lite outputs
      - +817.8 ps
    * - output hold, functional, SS and FF
-     - +170.0 ps and +76.3 ps
+     - +168.9 ps and +75.9 ps
      - AHB-Lite outputs
      - +92.4 ps and +42.2 ps
    * - ``rst_core_n`` to its synchronizer, SS
@@ -139,26 +141,26 @@ Sign-off closed the derivative in functional mode with a worst setup slack of +3
      - core reset synchronizer
      - +536.9 ps
    * - input hold, scan shift, FF
-     - +19.6 ps
+     - +19.8 ps
      - ``scan_in``
      - +21.4 ps
    * - output setup, scan shift, SS
-     - +1,780.0 ps
+     - +1,780.5 ps
      - ``clk_div4_out``
      - +1,782.9 ps
    * - output hold, scan shift, SS and FF
-     - +34.3 ps and +13.7 ps
+     - +33.7 ps and +13.5 ps
      - ``clk_div4_out``
      - +35.2 ps and +15.6 ps
 
-``fb_in_data`` now loads the eight staging lanes of the feedback record (256 endpoints against 32), with +939.5 ps of setup at SS and +25.5 ps of hold at FF. ``clk_div4_out`` in scan shift keeps +13.7 ps of hold at FF, 1.9 ps less than on revision B. Time that hold at the chip level with the block's models.
+``fb_in_data`` now loads the eight staging lanes of the feedback record (256 endpoints against 32), with +939.5 ps of setup at SS and +25.5 ps of hold at FF. ``clk_div4_out`` in scan shift keeps +13.5 ps of hold at FF, 2.1 ps less than on revision B. Time that hold at the chip level with the block's models.
 
 Power
 -----
 
 Sign-off gives 102.3 mW at TT on the derivative's workload run, the whole run with no window, against the project's goal of 104.4 mW, revision B's figure. At SS it is 95.3 mW and at FF 114.7 mW (``make ir-corners LEVEL=dpd_m10``). As for revision B, the total holds the specification's fixed macro figures on top of the macros' Liberty power, so it counts the macros twice. The derivative's figures are 4.0 mW for each coefficient macro and 6.0 mW for each capture macro, 48.0 mW in all as on revision B.
 
-``runs/power-3.1-dpd_m10.txt`` (``flow/power_classes.py``) gives each class of release 3.1 against revision B, and ``runs/power-3.2-dpd_m10.txt`` each class of run 42 against release 3.1. The table gives run 42's.
+``runs/power-3.1-dpd_m10.txt`` (``flow/power_classes.py``) gives each class of release 3.1 against revision B, ``runs/power-3.2-dpd_m10.txt`` each class of run 42 against release 3.1, and ``runs/power-3.3-dpd_m10.txt`` each class of run 50 against release 3.2, every one of which is the same to 0.001 mW. The table gives run 50's.
 
 .. list-table::
    :header-rows: 1

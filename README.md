@@ -5,15 +5,15 @@ Campobasso-DPD is the neural-network digital predistortion engine of a radio tra
 The repository builds four levels from one RTL:
 
 - **`dpd`, revision B** (release 2.0): six hidden channels, 46,527 cells ([layout](doc/layout_route.png)).
-- **`dpd_h3`, the three-channel derivative** (release 2.1): for a PA that needs less model depth, 26,131 cells, die 6.1% smaller ([layout](doc/dpd_h3/layout_route.png)).
+- **`dpd_h3`, the three-channel derivative** (releases 2.1 and 3.3): for a PA that needs less model depth, 26,131 cells, die 6.1% smaller ([layout](doc/dpd_h3/layout_route.png)).
 - **`dpd_491`, the 491.52 Msample/s grade** (release 3.0): for carriers up to 200 MHz, clk_core at 1966.08 MHz, latency 10 slots against 8, die 7.3% larger ([layout](doc/dpd_491/layout_route.png)).
-- **`dpd_m10`, the ten-macro derivative** (releases 3.1 and 3.2): each capture record in two 256x256 macros, 10 macros against 22, in revision B's outline and pins ([layout](doc/dpd_m10/layout_route.png)).
+- **`dpd_m10`, the ten-macro derivative** (releases 3.1 to 3.3): each capture record in two 256x256 macros, 10 macros against 22, in revision B's outline and pins ([layout](doc/dpd_m10/layout_route.png)).
 
 <img src="doc/layout_route.png" alt="Revision B, routed" width="320">
 
 ## Targets and results
 
-| Target | Limit | Revision B, run 25 | Derivative, run 28 | Grade, run 34 | Ten-macro, run 42 |
+| Target | Limit | Revision B, run 25 | Derivative, run 49 | Grade, run 34 | Ten-macro, run 50 |
 |---|---|---|---|---|---|
 | clk_core period (ps) | 1474.56 MHz; grade 1966.08 MHz | 678.168 | 678.168 | 508.626 | 678.168 |
 | Setup at SS, functional (ps) | 0; 20 ps uncertainty | +44.3 | +36.9 | +22.4 | +30.8 |
@@ -21,6 +21,7 @@ The repository builds four levels from one RTL:
 | Port budgets, both modes | specification | met | met | met | met |
 | Insertion at SS, clk_core / clk_div2 / clk_div4 (ps) | 380 / 450 / 450 | 261.4 / 250.2 / 261.1 | 237.5 / 232.6 / 255.3 | 269.3 / 255.6 / 262.0 | 271.0 / 255.0 / 265.4 |
 | Worst skew pair, with derates (ps) | 60 | 41.9 | 45.1 | 52.5 | 52.4 |
+| scan_clk skew in scan shift, worst pair with derates, SS / FF (ps) | 60 | 52.5 / 36.6 (run 46) | 53.7 / 37.5 | 59.7 / 41.0 (run 46) | 55.4 / 42.6 |
 | SLVT share of cells | 25% | 13.8% | 13.6% | 4.1% | 10.0% |
 | Static IR drop at TT, VDD / VSS | 3% | 2.19% / 1.96% | 1.91% / 1.97% | 1.65% / 1.42% | 2.15% / 1.78% |
 | Power at TT, whole workload run (mW) | goal in brackets | 104.4 (112) | 85.7 (95) | 139.0 (150) | 102.3 (104.4) |
@@ -29,20 +30,21 @@ The repository builds four levels from one RTL:
 | Lines / branches; mutants all / control | 90% / 90%; 85% / 70% | 99.1 / 99.2; 93.3 / 85.0 | 99.1 / 99.2; 90.0 / 85.0 | 99.2 / 99.2; 93.3 / 85.0 | 98.9 / 98.0; 96.7 / 90.0 |
 | Router / DRC violations (judged rules) | 0 | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
 
-Each run is the level's whole sign-off with `--record` (SIGNOFF PASS, 30 checks passed). Insertion and skew come from its clock table, and the *Campobasso-DPD release notes* give the other corners.
+Each run is the level's whole sign-off with `--record` (SIGNOFF PASS, 30 checks passed). Insertion and skew come from the clock table of the run's layout. The scan_clk row covers every pair that scan shift times, lockup latches included; for revision B and the grade it comes from run 46, which timed scan shift on the layouts of runs 25 and 34. The *Campobasso-DPD release notes* give the other corners.
 
 ## Status
 
-Release 3.2 is commit `91de591`. Run 45 built it with `make release` from an empty build folder and gave SIGNOFF PASS for all four levels with the release bars and nothing open. Later commits change only documents and records.
+Release 3.3 is commit `3091528`, signed off level by level and not yet built by `make release`: `dpd_h3` and `dpd_m10` gave SIGNOFF PASS with `--record` (runs 49 and 50), revision B and the grade keep the layouts of their signed-off releases byte for byte, and CI passed on a clean clone (run 51). The release run from an empty build folder, with the release bars, was not run and is open. Release 3.3 measures scan_clk's skew in scan shift on every level; `dpd_h3` and `dpd_m10` were over the 60 ps limit at SS and now choose their hclk tree's delay cell on the routed layout, and revision B and the grade are unchanged. Later commits change only documents and records.
 
 ## Closed and open
 
-Closed on every level: the documents, the reference model, the RTL and constraints, the testbenches on the RTL and both netlists, the gating, four-state, scan exit, divider and capture map tests, synthesis, layout and views, the routed netlists proved equal to the RTL, and the whole sign-off. Open: power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes in the GDS, DRC is judged on sampled windows, a few test gaps remain and some RTL mutants survive. The *Campobasso-DPD release notes* give every open item and surviving mutant, and the integration notes the chip team's view.
+Closed on every level: the documents, the reference model, the RTL and constraints, the testbenches on the RTL and both netlists, the gating, four-state, scan exit, divider and capture map tests, synthesis, layout and views, the routed netlists proved equal to the RTL, the skew of both modes against the specification's limit, and the whole sign-off. Open: power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes in the GDS, DRC is judged on sampled windows, a few test gaps remain and some RTL mutants survive. The *Campobasso-DPD release notes* give every open item and surviving mutant, and the integration notes the chip team's view.
 
 ## Releases
 
 | Release | Commit | What it is |
 |---|---|---|
+| 3.3 | `3091528` (runs 49 to 51; `make release` not run) | scan_clk's skew in scan shift measured on every level and within 60 ps, with `dpd_h3`'s and `dpd_m10`'s hclk tree delay chosen again on the routed layout, and revision B and the grade unchanged |
 | 3.2 | `91de591` (run 45) | the ten-macro derivative's scan_clk root kept out of timing repair, an honest dry run of make and a short README, with revision B, the derivative and the grade unchanged |
 | 3.1 | `d6e12bc` (run 40) | the ten-macro derivative `dpd_m10`, with revision B, the derivative and the grade unchanged |
 | 3.0 | `9b2e0cd` (run 35) | the grade `dpd_491`, with revision B and the derivative unchanged |
