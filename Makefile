@@ -4,6 +4,11 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Cores for each sign-off run, pinned so that a run repeats; CI gives each level its own share, since
+# four levels' benches and mutants at the default of every core oversubscribed the machine, and one
+# mutant run then failed to start ("Text file busy" from the sign-off's own script)
+SIGNOFF_THREADS ?= 8
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_THREADS)
 
 .PHONY: all ci cases check-cases test-model bench early check-floorplan check-vt power-sources pin-list ir-corners signoff clean
 
@@ -78,11 +83,11 @@ test-model:
 
 # Sign-off: lock, design and bench on the RTL, with coverage and mutants
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_BUILD)/signoff-bench
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_BUILD)/signoff-bench
 
 # Sign-off: constraints and taps on the placed design
 early: $(LAYOUT_DIR)/3_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(LEVEL_BUILD)/signoff-early
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/3_place.def --out $(LEVEL_BUILD)/signoff-early
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/2_1_floorplan.def
@@ -137,7 +142,7 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 	@for corner in SS FF; do \
 	  cp signoff/$(IR_CONFIG).toml $(IR_DIR)/$(IR_CONFIG)_ir_$$corner.toml; \
 	  printf '\n[power]\ncorner = "%s"\n' $$corner >> $(IR_DIR)/$(IR_CONFIG)_ir_$$corner.toml; \
-	  $(SIGNOFF) run $(IR_DIR)/$(IR_CONFIG)_ir_$$corner.toml --only power,ir --out $(IR_DIR)/$$corner || exit 1; \
+	  $(SIGNOFF_RUN) $(IR_DIR)/$(IR_CONFIG)_ir_$$corner.toml --only power,ir --out $(IR_DIR)/$$corner || exit 1; \
 	done
 
 # SLVT share of the netlist
@@ -167,7 +172,7 @@ ci-levels:
 	  echo "ci: $$level on $(CI_THREADS) threads, log $(CI_LOGS)/$$level.log"; \
 	  { $(MAKE) --no-print-directory LEVEL=$$level PLACE_THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_THREADS) \
 	      STAGE_THREADS=$(CI_THREADS) SIM_THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS) \
-	      EQUIVALENCE_THREADS=$(CI_THREADS) VIEWS_OTHER_NETLIST= sim-divider sim-bench ci-level \
+	      EQUIVALENCE_THREADS=$(CI_THREADS) SIGNOFF_THREADS=$(CI_THREADS) VIEWS_OTHER_NETLIST= sim-divider sim-bench ci-level \
 	      > $(CI_LOGS)/$$level.log 2>&1; result=$$?; echo $$result > $(CI_LOGS)/$$level.status; \
 	    echo "ci: $$level ended with status $$result after $$(( ($$(date +%s) - start) / 60 )) minutes"; } & \
 	done; \
@@ -191,7 +196,7 @@ SIGNOFF_ARGS ?=
 # The run starts without make's flags and without LEVEL, which make exports from its command line,
 # since a fault's own make command would otherwise take this one's level
 signoff: views check-liberty
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u LEVEL $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u LEVEL $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
@@ -218,10 +223,10 @@ release:
 	done
 	@for table in runs/clock-table-3.3.txt runs/clock-table-3.3-dpd_h3.txt runs/clock-table-3.3-dpd_491.txt \
 	  runs/clock-table-3.3-dpd_m10.txt; do echo "Release: $$table"; cat $$table; done
-	$(SIGNOFF) run signoff/dpd.toml --release $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/dpd_491.toml --release $(SIGNOFF_ARGS)
-	$(SIGNOFF) run signoff/dpd_m10.toml --release $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/dpd.toml --release $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/dpd_491.toml --release $(SIGNOFF_ARGS)
+	$(SIGNOFF_RUN) signoff/dpd_m10.toml --release $(SIGNOFF_ARGS)
 
 distclean:
 	find build/ -mindepth 1 -maxdepth 1 -exec rm -rf {} +
