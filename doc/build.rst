@@ -77,7 +77,7 @@ It first runs the checks that do not depend on the level, once.
    * - ``sim-units``, ``sim-units-boundary-fault``
      - the unit testbenches, and the ReLU6 boundary faults, which must fail
 
-It then runs the four levels side by side, each in its own build folder on 3 threads for every tool (``CI_THREADS``), with its log in ``build/ci/``. The netlists and routed databases do not depend on the thread count. Each level runs these targets in order.
+It then runs the four levels side by side, each in its own build folder on 3 threads for every tool (``CI_THREADS``), the sign-off runs included, with its log in ``build/ci/``. The netlists and routed databases do not depend on the thread count. Each level runs these targets in order.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ Each command below builds revision B, and with ``LEVEL=dpd_h3``, ``LEVEL=dpd_491
    * - ``make prove-scale``, ``make prove-bias``, ``make prove-start``
      - the proofs, which do not depend on the level
    * - ``make signoff``
-     - the views and the Liberty check, then the sign-off run of ``signoff/LEVEL.toml`` (add ``SIGNOFF_ARGS=--record`` to record its figures)
+     - the views and the Liberty check, then the sign-off run of ``signoff/LEVEL.toml`` (add ``SIGNOFF_ARGS=--record`` to record its figures); every sign-off run takes ``SIGNOFF_THREADS`` cores, 8 unless set
    * - ``make release``
      - from an empty build folder (``make distclean`` first), all four levels and everything that their sign-off reads, the MD5 comparison of each level's routed database with release 3.2's, the four clock tables, then the four sign-off runs with their release bars
    * - ``make sim-scan-exit-1.2``

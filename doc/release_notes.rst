@@ -4,7 +4,7 @@ Campobasso-DPD release notes
 Release 3.3
 -----------
 
-Release 3.3 measures scan_clk's skew in scan shift against the specification's 60 ps skew limit on all four levels, and closes it. It changes no architecture, no RTL and no limit. Revision B (release 2.0) and ``dpd_491`` (release 3.0) are unchanged. ``dpd_h3`` and ``dpd_m10`` have new layouts from the ECO stage on, because the pairs between their core and hclk trees were over the limit at SS in scan shift. Their figures come from runs 49 and 50, ``signoff run signoff/dpd_h3.toml --record`` on commit 0d698be and ``signoff run signoff/dpd_m10.toml --record`` on commit f1d2f57, which gave SIGNOFF PASS with 30 checks passed each. Release 3.3 is commit 3091528. CI passed on a clean clone of commit 47bc415, which differs from it only in ``runs/signoff.csv``, in 1,543 s (25.7 minutes, run 51), and rebuilt revision B's (81533e56…) and ``dpd_491``'s (26d3a7d9…) routed databases byte for byte as their releases' and ``dpd_h3``'s (9021c0e7…) and ``dpd_m10``'s (834bc128…) as run 48's. ``make release`` from an empty build folder, with the release bars, was not run for release 3.3 and is open.
+Release 3.3 measures scan_clk's skew in scan shift against the specification's 60 ps skew limit on all four levels, and closes it. It changes no architecture, no RTL and no limit. Revision B (release 2.0) and ``dpd_491`` (release 3.0) are unchanged. ``dpd_h3`` and ``dpd_m10`` have new layouts from the ECO stage on, because the pairs between their core and hclk trees were over the limit at SS in scan shift. Their figures come from runs 49 and 50, ``signoff run signoff/dpd_h3.toml --record`` on commit 0d698be and ``signoff run signoff/dpd_m10.toml --record`` on commit f1d2f57, which gave SIGNOFF PASS with 30 checks passed each. Release 3.3 is commit d10da17, which adds records, documents, a script's header comment and a pinned core count for the sign-off runs to the commits that runs 49 and 50 signed off. ``make release`` on a clean clone of it, from an empty build folder, gave SIGNOFF PASS with the release bars on all four levels, 31 checks passed each, in 89 minutes (run 52). It rebuilt revision B's (81533e56…) and ``dpd_491``'s (26d3a7d9…) routed databases byte for byte as release 3.2's, and ``dpd_h3``'s (9021c0e7…) and ``dpd_m10``'s (834bc128…) as run 48's. CI passed on a clean clone of commit 47bc415 in 1,543 s (25.7 minutes, run 51) and of commit d10da17 in 1,293 s (21.6 minutes, run 53).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -15,6 +15,7 @@ What changed and why
 - **Views.** ``dpd_h3``'s and ``dpd_m10``'s views of release 3.3 are in ``views/3.3/dpd_h3`` and ``views/3.3/dpd_m10``, a folder each, since both manifests are named ``MANIFEST.txt``. Their abstracts are those of releases 2.1 and 3.2 byte for byte.
 - **make signoff** starts the sign-off without make's flags. With ``make LEVEL=dpd_m10 signoff``, a planted fault's own ``make sim-units`` took ``LEVEL=dpd_m10`` from them, the unit benches lacked revision B's 256x64 wrapper, and the fault could not run (run 50's first attempt).
 - **make release** compares each level's routed database with release 3.2's and prints the four clock tables.
+- **Sign-off runs take a pinned core count**, ``SIGNOFF_THREADS``: 8, and in CI 3 for each of the four levels that run side by side. CI of commit 99517bf failed when the sign-off's mutant run on ``dpd_m10`` could not start one bench script ("Text file busy"), while four sign-off runs each took every core beside three levels' layout (run 53).
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
@@ -132,8 +133,9 @@ Release 3.2's limitations hold, except scan_clk's spread, which is now reported 
 - **The balance is per level.** Only ``dpd_h3`` and ``dpd_m10`` run the hclk delay choice, so a change that moves revision B's or ``dpd_491``'s trees must be judged again by the scan shift table.
 - **The choice is on one cell.** The ECO tries twelve masters for the last cell of the hclk root's chain and adds none. If no master brings a level within the limit, the table fails and the layout needs another cause found.
 - **dpd_h3's spread grew** from 64.8 to 72.1 ps at SS (derated), since the hclk tree now ends earlier. The spread is not a limit.
-- **Not run.** ``make release`` of release 3.3 from an empty build folder with the release bars. Chip-level timing with ``dpd_h3``'s and ``dpd_m10``'s views of release 3.3, whose hclk arrivals moved by 12.6 and 14.2 ps.
-- **CI is slower.** It took 25.7 minutes alone against 17.5 in release 3.2, since ``dpd_h3`` and ``dpd_m10`` now run the delay choice and a further incremental detailed route in their ECO stage; ``dpd_491`` was the last level at 24 minutes.
+- **The sign-off's mutant run can fail to start a bench.** Once, in CI on a loaded machine, it found its own bench script still open for writing ("Text file busy") and failed the mutants check without running a bench (run 53). The fault is in the sign-off command; the pinned core count makes it less likely and does not rule it out. It is not on the pending list, since no check of the design fails on it; a repeat shows as a failed CI run.
+- **Not run.** Chip-level timing with ``dpd_h3``'s and ``dpd_m10``'s views of release 3.3, whose hclk arrivals moved by 12.6 and 14.2 ps.
+- **CI is slower.** It took 25.7 minutes alone in run 51 and 21.6 minutes in run 53, with pinned sign-off cores, against 17.5 in release 3.2, since ``dpd_h3`` and ``dpd_m10`` now run the delay choice and a further incremental detailed route in their ECO stage; ``dpd_491`` was the last level, at 24 and 20 minutes.
 
 Release 3.2
 -----------

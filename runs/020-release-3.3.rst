@@ -1,7 +1,7 @@
-Runs 46 to 51: release 3.3
+Runs 46 to 53: release 3.3
 ==========================
 
-Release 3.3 measures scan_clk's skew in scan shift against the specification's 60 ps limit on all four levels, and closes it. Run 46 timed scan shift on the four routed databases of release 3.2 and found ``dpd_h3`` and ``dpd_m10`` over the limit at SS, run 47 showed the new check failing on a bad layout, run 48 rebuilt those two levels from the ECO stage with the hclk tree's delay chosen again, runs 49 and 50 signed them off and run 51 was the timed CI run. The release run of all four levels from an empty build folder was not run.
+Release 3.3 measures scan_clk's skew in scan shift against the specification's 60 ps limit on all four levels, and closes it. Run 46 timed scan shift on the four routed databases of release 3.2 and found ``dpd_h3`` and ``dpd_m10`` over the limit at SS, run 47 showed the new check failing on a bad layout, run 48 rebuilt those two levels from the ECO stage with the hclk tree's delay chosen again, runs 49 and 50 signed them off and run 51 was the timed CI run. Run 52 built all four levels from an empty build folder with ``make release`` and signed each off with the release bars, and run 53 was CI again, after every sign-off run was given a pinned core count.
 
 Run 46: scan shift on the four routed databases
 -----------------------------------------------
@@ -232,7 +232,47 @@ Run 51: CI alone
 
 The routed databases at 3 threads were revision B's and ``dpd_491``'s releases' (81533e56…, 26d3a7d9…) and run 48's for ``dpd_h3`` and ``dpd_m10`` (9021c0e7…, 834bc128…), after the scan balance's header comment had changed, so the delay choice repeats. CI took 8 minutes longer than in release 3.2 (17.5 minutes), from the delay choice and its incremental routing in the ECO stages of ``dpd_h3`` and ``dpd_m10``, and from the level that finished last.
 
+Run 52: ``make release``
+------------------------
+
+``make release`` on a clean clone of commit d10da17, whose build folder was empty, ran from 02:55 to 04:24 UTC (89 minutes) and ended with status 0. It built the four levels one after another, synthesis through views, Liberty check, closure record and clock table, with 8 threads for placement, routing and ECO, printed the routed databases' MD5 against release 3.2's and both modes' clock tables, and signed each level off with ``--release`` on 8 cores::
+
+    Release: dpd's routed database 81533e56861ba7cdd060b326566019ff equals release 3.2's
+    Release: dpd_h3's routed database 9021c0e73fd4efa6f516efea781b72a9 differs from release 3.2's d72ef6e222f688c262e0d621c273feca
+    Release: dpd_491's routed database 26d3a7d9d06a6f516506587f82360e12 equals release 3.2's
+    Release: dpd_m10's routed database 834bc128ae2459d229046bca81335d66 differs from release 3.2's 5753508810c12af278430be55815e0a3
+    ...
+    SIGNOFF PASS dpd: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS dpd_h3: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS dpd_491: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS dpd_m10: 31 passed; not applicable: frozen, antenna, levels
+
+The two changed databases are run 48's, and the two others their releases'. Each sign-off counts 31 checks where runs 49 and 50 counted 30, since ``--release`` runs the record check, which ``--record`` leaves out; none was pending. The figures equal those of runs 25, 49, 34 and 50: setup at SS +44.3, +36.9, +22.4 and +30.8 ps, hold at FF +11.7, +16.6, +14.5 and +16.1 ps, and 104.41, 85.69, 139.03 and 102.26 mW. Mutants caught, all and control: revision B 96.7% and 85.0% (survivors 5, 102, 105 and 109), ``dpd_h3`` 90.0% and 85.0% (4, 26, 28, 102, 105 and 109, as run 49), ``dpd_491`` 93.3% and 85.0% (5, 21, 92, 103 and 107, the counts of run 34) and ``dpd_m10`` 96.7% and 90.0% (5, 105 and 111, as run 50). Revision B's figure is not run 25's 93.3%: the draw follows the RTL's text, and the shared RTL changed in release 3.0 after run 25. Its survivors were not compared mutant by mutant with run 25's. The builds of the four levels took 20 minutes (02:55 to 03:15) and the sign-offs 18.4, 13.2, 18.5 and 18.6 minutes, from the first file in each sign-off's log folder to its report.
+
+The clock tables that ``make clock-table`` wrote equal the committed ones line for line, except that the tables of revision B and ``dpd_h3`` had kept an earlier first line, which did not yet say that both modes are in them; those two are now committed as run 52 wrote them. Every scan shift figure is as in runs 46 and 48.
+
+Run 53: CI with pinned sign-off cores
+-------------------------------------
+
+CI of commit 99517bf, on a clean checkout elsewhere, failed after 1,339 s in ``dpd_m10``'s bench, coverage and mutants run, two minutes into CI's levels; the other three levels passed::
+
+    ERROR mutants      0 of 1 items passed, 98 s
+            error run: the bench did not start: prlimit: failed to execute .../build/dpd_m10/signoff-bench/mutants/bench0/test=trigger_resets.sh: Text file busy
+
+The sign-off had written that script and could not start it, since a file was still open for writing when it was started. No bench ran and no mutant was judged. In CI the four levels' sign-off runs each took every core, beside three other levels' synthesis, layout and simulation, so the machine was loaded several times over. Every sign-off run now takes a pinned core count, ``SIGNOFF_THREADS`` (8, or CI's 3 for each level). The fault lies in the sign-off command, which is not the project's; a pinned, lower count makes it less likely and does not rule it out. ``make LEVEL=dpd_m10 bench SIGNOFF_THREADS=3`` alone took 5.0 minutes and gave the verdicts of run 50 (survivors 5, 105 and 111).
+
+``.ci/run`` on a clean clone of commit d10da17, with an empty HOME and nothing else running on the machine, then passed in 1,293 s (21.6 minutes)::
+
+    ci: dpd_h3 ended with status 0 after 12 minutes
+    ci: dpd ended with status 0 after 16 minutes
+    ci: dpd_m10 ended with status 0 after 19 minutes
+    ci: dpd_491 ended with status 0 after 20 minutes
+    ci: four levels in 20 minutes
+    exit 0 after 1293 s
+
+The routed databases were run 52's (81533e56…, 9021c0e7…, 26d3a7d9…, 834bc128…). CI took 4.1 minutes less than in run 51, with the four sign-off runs no longer each taking every core. One clean run does not show that the fault is gone.
+
 Not run
 -------
 
-``make release`` of release 3.3 from an empty build folder with the release bars. Chip-level timing with the views of ``dpd_h3`` and ``dpd_m10`` of release 3.3; the hclk mean arrival that a neighbour sees moved by 12 and 14 ps. The scan shift table of revision B and ``dpd_491`` was not rebuilt with the hclk delay chosen again, since both are within the limit.
+Chip-level timing with the views of ``dpd_h3`` and ``dpd_m10`` of release 3.3; the hclk mean arrival that a neighbour sees moved by 12 and 14 ps. The scan shift table of revision B and ``dpd_491`` was not rebuilt with the hclk delay chosen again, since both are within the limit.

@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41, 43 to 46, 48 and 51 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41, 43 to 46, 48 and 51 to 53 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -525,4 +525,24 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 0
      - as runs 25, 49, 34 and 50
+     - release 3.3
+   * - 52
+     - d10da17
+     - ``make release``: the four levels from an empty build folder, signed off with the release bars
+     - +44.3, +36.9, +22.4 and +30.8 (revision B, ``dpd_h3``, ``dpd_491``, ``dpd_m10``)
+     - 0
+     - +11.7, +16.6, +14.5 and +16.1 (FF)
+     - 0
+     - 0
+     - as runs 25, 49, 34 and 50
+     - release 3.3
+   * - 53
+     - d10da17
+     - CI alone, with each level's sign-off runs on 3 cores
+     - as run 52
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as run 52
      - release 3.3

@@ -34,17 +34,17 @@ Each run is the level's whole sign-off with `--record` (SIGNOFF PASS, 30 checks 
 
 ## Status
 
-Release 3.3 is commit `3091528`, signed off level by level and not yet built by `make release`: `dpd_h3` and `dpd_m10` gave SIGNOFF PASS with `--record` (runs 49 and 50), revision B and the grade keep the layouts of their signed-off releases byte for byte, and CI passed on a clean clone (run 51). The release run from an empty build folder, with the release bars, was not run and is open. Release 3.3 measures scan_clk's skew in scan shift on every level; `dpd_h3` and `dpd_m10` were over the 60 ps limit at SS and now choose their hclk tree's delay cell on the routed layout, and revision B and the grade are unchanged. Later commits change only documents and records.
+Release 3.3 is commit `d10da17`: `make release` from an empty build folder gave SIGNOFF PASS with the release bars on all four levels (run 52), with revision B's and the grade's routed databases byte for byte as release 3.2's, and CI passed on a clean clone of it in 21.6 minutes (run 53). Release 3.3 measures scan_clk's skew in scan shift on every level; `dpd_h3` and `dpd_m10` were over the 60 ps limit at SS and now choose their hclk tree's delay cell on the routed layout, and revision B and the grade are unchanged. Later commits change only documents and records.
 
 ## Closed and open
 
-Closed on every level: the documents, the reference model, the RTL and constraints, the testbenches on the RTL and both netlists, the gating, four-state, scan exit, divider and capture map tests, synthesis, layout and views, the routed netlists proved equal to the RTL, the skew of both modes against the specification's limit, and the whole sign-off. Open: power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes in the GDS, DRC is judged on sampled windows, a few test gaps remain and some RTL mutants survive. The *Campobasso-DPD release notes* give every open item and surviving mutant, and the integration notes the chip team's view.
+Closed on every level: the documents, the reference model, the RTL and constraints, the testbenches on the RTL and both netlists, the gating, four-state, scan exit, divider and capture map tests, synthesis, layout and views, the routed netlists proved equal to the RTL, the skew of both modes against the specification's limit, and the whole sign-off. Open: power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes in the GDS, DRC is judged on sampled windows, a few test gaps remain, some RTL mutants survive, and the sign-off's mutant run once failed to start a bench on a loaded CI machine. The *Campobasso-DPD release notes* give every open item and surviving mutant, and the integration notes the chip team's view.
 
 ## Releases
 
 | Release | Commit | What it is |
 |---|---|---|
-| 3.3 | `3091528` (runs 49 to 51; `make release` not run) | scan_clk's skew in scan shift measured on every level and within 60 ps, with `dpd_h3`'s and `dpd_m10`'s hclk tree delay chosen again on the routed layout, and revision B and the grade unchanged |
+| 3.3 | `d10da17` (run 52) | scan_clk's skew in scan shift measured on every level and within 60 ps, with `dpd_h3`'s and `dpd_m10`'s hclk tree delay chosen again on the routed layout, and revision B and the grade unchanged |
 | 3.2 | `91de591` (run 45) | the ten-macro derivative's scan_clk root kept out of timing repair, an honest dry run of make and a short README, with revision B, the derivative and the grade unchanged |
 | 3.1 | `d6e12bc` (run 40) | the ten-macro derivative `dpd_m10`, with revision B, the derivative and the grade unchanged |
 | 3.0 | `9b2e0cd` (run 35) | the grade `dpd_491`, with revision B and the derivative unchanged |
