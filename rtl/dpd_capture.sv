@@ -7,7 +7,6 @@ module dpd_capture #(
   input  logic        clk_div4,
   input  logic        rst_div4,
   input  logic        sram_hold,
-  input  logic        core_reset_request,
   input  logic        core_reset_next,
   input  logic        scan_mode,
   input  logic        scan_en,
@@ -26,6 +25,7 @@ module dpd_capture #(
   output logic        capture_armed,
   output logic        capture_running,
   output logic        capture_done,
+  output logic        capture_arm_blocked,
   output logic [15:0] capture_slot
 );
 
@@ -62,6 +62,8 @@ module dpd_capture #(
   logic [63:0]       output_rd [MACROS];
   logic [63:0]       feedback_rd [MACROS];
   logic [63:0]       read_word;
+  logic              output_hold;
+  logic              feedback_hold;
 
   // Register the inputs
   always_ff @(posedge clk_div4) begin
@@ -95,17 +97,33 @@ module dpd_capture #(
 
   assign strobe_rise = strobe_sync & ~strobe_last;
 
+  // Block an arm request that a core reset met
+  // The hclk side clears its arm request once it sees the core reset, which a
+  // short reset can end before. An arm request that is high on the last edge
+  // of the reset is therefore not taken until it has been seen low, and the
+  // hclk side, which sees the block, clears it. A request raised after the
+  // reset arms as usual.
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      capture_arm_blocked <= arm_sync;
+    end else if (~arm_sync) begin
+      capture_arm_blocked <= 1'b0;
+    end
+  end
+
   // Arm, start and count
   // Pair n is taken at the edge c + n and a word is written after every
   // odd pair. The start registers the slot of the next edge, which is c.
   // An armed capture starts on a rising strobe or while the synchronized
-  // trigger request is high.
+  // trigger request is high, but not while the SRAM hold is on: the divided
+  // reset takes a core reset only on the next clk_div4 edge, and a capture
+  // that started on this one would clear the kept trigger request.
   // The state and count change only in reset, while running, on the start and
   // when the arm request is taken, so their gate is open on exactly those
   // edges: its enable is the group's whole next-state condition, reset
   // included. scan_en opens it in scan shift.
-  assign start = capture_armed & (strobe_rise | trigger_sync);
-  assign state_load = rst_div4 | capture_running | start | (arm_sync & ~capture_armed);
+  assign start = capture_armed & (strobe_rise | trigger_sync) & ~output_hold;
+  assign state_load = rst_div4 | capture_running | start | (arm_sync & ~capture_arm_blocked & ~capture_armed);
 
   dpd_clk_gate u_gate_state (
     .clk         (clk_div4),
@@ -130,7 +148,7 @@ module dpd_capture #(
       capture_armed <= 1'b0;
       capture_running <= 1'b1;
       count <= 12'd0;
-    end else if (arm_sync & ~capture_armed) begin
+    end else if (arm_sync & ~capture_arm_blocked & ~capture_armed) begin
       capture_armed <= 1'b1;
       capture_done <= 1'b0;
     end
@@ -151,21 +169,18 @@ module dpd_capture #(
   end
 
   // Hold each capture corner's macros in the core reset
-  // The fast grade takes the hold from a copy of the reset request in each corner, since the
-  // shared hold reaches the far corners' address and enable pins with no margin in one
-  // clk_core period. Each copy is a non-scan flop set by the synchronized reset request, which
-  // asserts at once and releases on a clk_core edge, and loaded from the same next-reset term
-  // as rst_core, so it holds the macros exactly while sram_hold does, the first edge after
-  // scan exit included, and keeps no shifted bit.
-  logic output_hold;
-  logic feedback_hold;
-
+  // The fast grade takes the hold from a copy in each corner, since the shared hold reaches the
+  // far corners' address and enable pins with no margin in one clk_core period. Each copy is a
+  // flop on clk_core that loads the next-reset term, as rst_core does, and that scan_mode sets,
+  // as the shared hold's scan exit flop is set; it has no scan twin and stays out of the chains.
+  // It therefore holds the macros exactly while sram_hold does, the first edge after scan exit
+  // included, and reaches the macro pins only from a flop, never from rst_core_n through logic.
   if (PIPELINE != 0) begin : g_hold_copies
     logic output_copy;
     logic feedback_copy;
 
-    always_ff @(posedge clk_core or posedge core_reset_request) begin
-      if (core_reset_request) begin
+    always_ff @(posedge clk_core or posedge scan_mode) begin
+      if (scan_mode) begin
         output_copy <= 1'b1;
         feedback_copy <= 1'b1;
       end else begin

@@ -14,13 +14,14 @@ module dpd_clock_reset (
   output logic [1:0] phase,
   output logic       rst_core,
   output logic       sram_hold,
+  output logic       slot_reloaded,
   output logic       rst_div2,
   output logic       rst_div4,
   output logic       rst_hclk,
-  output logic       core_reset_request,
   output logic       core_reset_next
 );
 
+  logic core_reset_request;
   logic core_reset_async;
   logic core_reset_last;
   logic phase_load;
@@ -29,6 +30,7 @@ module dpd_clock_reset (
   logic div2_enable;
   logic div4_enable;
   logic hclk_scan_reset;
+  logic scan_exit_hold;
 
   // Select the scan clock
   dpd_clk_mux u_core_clock_mux (
@@ -117,11 +119,37 @@ module dpd_clock_reset (
     rst_core <= core_reset_next;
   end
 
-  // Hold the SRAMs off from the reset request on
-  // rst_core and the divided resets are scan flops, which hold shifted bits until
-  // the first edge after scan exit. The request is asserted at once by scan_mode,
-  // so the hold covers that edge too.
-  assign sram_hold = core_reset_next | rst_core;
+  // Hold the SRAMs off while rst_core is high
+  // The hold reaches the macros' clock-gate enables and chip enables only from
+  // flops on clk_core: rst_core, which takes the reset request on the first
+  // clk_core edge after rst_core_n falls, and scan_exit_hold. rst_core is a scan
+  // flop and holds a shifted bit until the first edge after scan exit, so
+  // scan_exit_hold, a flop that scan_mode sets and that loads 0, covers that
+  // edge; by the next one rst_core holds the request, which scan_mode keeps
+  // high for two more edges. scan_exit_hold has an asynchronous set and so no
+  // scan twin, and stays out of the chains.
+  always_ff @(posedge clk_core_tree or posedge scan_mode) begin
+    if (scan_mode) begin
+      scan_exit_hold <= 1'b1;
+    end else begin
+      scan_exit_hold <= 1'b0;
+    end
+  end
+
+  assign sram_hold = rst_core | scan_exit_hold;
+
+  // Mark the slot that a counter load lengthens
+  // A request that rises and falls between two clk_core edges reaches phase_load
+  // before the first clk_div4 edge after rst_core_n falls, when the divided
+  // resets have not yet taken it. The slot that ends on that clk_div4 edge then
+  // ran through a broken phase sequence, and the output stage drops its sample.
+  always_ff @(posedge clk_core_tree) begin
+    if (phase_load) begin
+      slot_reloaded <= 1'b1;
+    end else if (phase_last) begin
+      slot_reloaded <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_div2) begin
     rst_div2 <= core_reset_next;

@@ -24,10 +24,12 @@ module dpd_command (
   localparam logic [1:0] OP_READ = 2'd2;
   localparam logic [1:0] OP_ACTIVATE = 2'd3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     READY,
     READING,
-    ACTIVATING
+    ACTIVATING,
+    WRITE_ENABLE,
+    WRITE_MACRO
   } state_t;
 
   state_t     state;
@@ -62,6 +64,11 @@ module dpd_command (
   // Execute and acknowledge
   // In reset the acknowledge follows the request and the result is an
   // error, so a command that reaches a core in reset is never executed.
+  // A write line is acknowledged on the edge on which its macro writes: the
+  // layer registers the bank enable on the edge after coef_write and the
+  // macro writes on the edge after that, held off by sram_hold, which is
+  // rst_core outside scan. rst_core is this machine's reset too, so the
+  // write and the OKAY happen on the same edge or neither does.
   always_ff @(posedge clk_core) begin
     coef_write <= 1'b0;
     coef_read <= 1'b0;
@@ -81,8 +88,7 @@ module dpd_command (
             command_error <= 1'b1;
           end else if (start & (op == OP_WRITE)) begin
             coef_write <= 1'b1;
-            command_ack <= 1'b1;
-            command_error <= 1'b0;
+            state <= WRITE_ENABLE;
           end else if (start & (op == OP_READ)) begin
             coef_read <= 1'b1;
             state <= READING;
@@ -92,6 +98,16 @@ module dpd_command (
           end else if (command_ack & ~request_sync) begin
             command_ack <= 1'b0;
           end
+        end
+
+        WRITE_ENABLE: begin
+          state <= WRITE_MACRO;
+        end
+
+        WRITE_MACRO: begin
+          command_ack <= 1'b1;
+          command_error <= 1'b0;
+          state <= READY;
         end
 
         READING: begin

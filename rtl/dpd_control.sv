@@ -42,6 +42,7 @@ module dpd_control #(
   input  logic         capture_armed,
   input  logic         capture_running,
   input  logic         capture_done,
+  input  logic         capture_arm_blocked,
   input  logic [15:0]  capture_slot
 );
 
@@ -77,6 +78,10 @@ module dpd_control #(
   logic                armed_sync;
   logic                running_sync;
   logic                done_sync;
+  logic                arm_blocked_sync;
+  logic                command_ack_last;
+  logic                command_done;
+  logic                command_issue;
 
   logic                accept;
   logic                register_page;
@@ -116,13 +121,15 @@ module dpd_control #(
 
   // Synchronize core status
   dpd_sync #(
-    .WIDTH (13)
+    .WIDTH (14)
   ) u_status_sync (
     .clk (hclk),
     .d   ({core_reset, activation_pending, active_valid, active_bank, active_set,
-           command_ack, capture_ack, capture_armed, capture_running, capture_done}),
+           command_ack, capture_ack, capture_armed, capture_running, capture_done,
+           capture_arm_blocked}),
     .q   ({core_reset_sync, pending_sync, active_sync,
-           command_ack_sync, capture_ack_sync, armed_sync, running_sync, done_sync})
+           command_ack_sync, capture_ack_sync, armed_sync, running_sync, done_sync,
+           arm_blocked_sync})
   );
 
   // Filter the active bank and set
@@ -143,9 +150,9 @@ module dpd_control #(
   end
 
   // Track handshakes in flight
-  // hresetn clears a request that the core may still pick up, so the
-  // request is delayed here past the core's round trip and the delay line
-  // is left out of the reset.
+  // hresetn clears a capture read request that the core may still pick up,
+  // so each request is delayed here past the core's round trip and the delay
+  // line is left out of the reset.
   always_ff @(posedge hclk) begin
     command_flight <= {command_flight[FLIGHT-2:0], command_request};
     capture_flight <= {capture_flight[FLIGHT-2:0], capture_request};
@@ -179,7 +186,7 @@ module dpd_control #(
   assign status_word = {21'd0,
                         done_sync & ~capture_arm,
                         running_sync,
-                        armed_sync | capture_arm,
+                        (armed_sync | capture_arm) & ~running_sync,
                         active_status[3:0] & {4{~core_reset_sync}},
                         active_status[4] & ~core_reset_sync,
                         active_status[5] & ~core_reset_sync,
@@ -223,7 +230,6 @@ module dpd_control #(
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
-      command_request <= 1'b0;
       capture_request <= 1'b0;
     end else begin
       case (state)
@@ -242,7 +248,6 @@ module dpd_control #(
           end else if (wait_command) begin
             state <= ACCESS;
           end else if (select_command & write) begin
-            command_request <= 1'b1;
             state <= COMMAND_WAIT;
           end else if (select_window & ~capture_busy) begin
             capture_request <= 1'b1;
@@ -260,7 +265,6 @@ module dpd_control #(
 
         COMMAND_WAIT: begin
           if (command_ack_sync) begin
-            command_request <= 1'b0;
             ahb_hresp <= command_failed;
             ahb_hreadyout <= ~command_failed;
             if (command_failed) begin
@@ -290,6 +294,34 @@ module dpd_control #(
       endcase
     end
   end
+
+  // Raise and clear the command request
+  // The request and the core's acknowledge make a four-phase handshake that
+  // hresetn does not cut: the request falls only once the acknowledge is seen,
+  // so the acknowledge lasts until this side has seen it, and a command in
+  // flight at an hclk reset finishes its handshake. A request that the bus no
+  // longer waits for is dropped while the core is in reset, where the core
+  // answers with an error and carries out nothing; this also gives the request
+  // a value at power-up and after scan exit.
+  assign command_issue = ~rst_hclk & (state == ACCESS) & ~fault & ~wait_command & select_command & write;
+
+  always_ff @(posedge hclk) begin
+    if (command_ack_sync) begin
+      command_request <= 1'b0;
+    end else if (command_issue) begin
+      command_request <= 1'b1;
+    end else if (core_reset_sync & (state != COMMAND_WAIT)) begin
+      command_request <= 1'b0;
+    end
+  end
+
+  // Take each command's result once, on the acknowledge's first synchronized edge
+  // The register has no reset, so an hclk reset does not hide an acknowledge.
+  always_ff @(posedge hclk) begin
+    command_ack_last <= command_ack_sync;
+  end
+
+  assign command_done = command_ack_sync & ~command_ack_last & ~command_failed;
 
   // Gated register groups
   // Each group below loads under one enable and has no reset, so its gate's
@@ -336,7 +368,7 @@ module dpd_control #(
   // Hold the command
   // COMMAND and the line buffer have no reset, so that a command in flight
   // at an hclk reset still sees stable fields.
-  assign command_load = ~rst_hclk & (state == ACCESS) & ~fault & ~wait_command & select_command & write;
+  assign command_load = command_issue;
 
   dpd_clk_gate u_gate_command (
     .clk         (hclk),
@@ -355,8 +387,7 @@ module dpd_control #(
 
   // Write the line buffer
   assign line_write = ~rst_hclk & (state == ACCESS) & ~fault & ~wait_command & select_line & write;
-  assign line_load = ~rst_hclk & (state == COMMAND_WAIT) & command_ack_sync & ~command_failed
-                   & (command[1:0] == 2'd2);
+  assign line_load = command_done & (command[1:0] == 2'd2);
 
   // Each word of the line buffer has a gate of its own
   for (genvar k = 0; k < 8; k++) begin : g_line
@@ -382,8 +413,7 @@ module dpd_control #(
   end
 
   // Keep the last boundary slot
-  assign swap_load = ~rst_hclk & (state == COMMAND_WAIT) & command_ack_sync & ~command_failed
-                   & (command[1:0] == 2'd3);
+  assign swap_load = command_done & (command[1:0] == 2'd3);
 
   dpd_clk_gate u_gate_swap_slot (
     .clk         (hclk),
@@ -422,7 +452,7 @@ module dpd_control #(
       capture_arm <= 1'b0;
     end else if (arm_write & ~running_sync) begin
       capture_arm <= 1'b1;
-    end else if (core_reset_sync | ((armed_sync | running_sync) & ~done_sync)) begin
+    end else if (core_reset_sync | arm_blocked_sync | ((armed_sync | running_sync) & ~done_sync)) begin
       capture_arm <= 1'b0;
     end
   end

@@ -11,6 +11,7 @@ module dpd_datapath #(
   input  logic         sram_hold,
   input  logic         rst_div2,
   input  logic         rst_div4,
+  input  logic         slot_reloaded,
   input  logic [1:0]   phase,
   input  logic         scan_mode,
   input  logic         scan_en,
@@ -306,6 +307,7 @@ module dpd_datapath #(
   dpd_output_stage u_output_stage (
     .clk_div4        (clk_div4),
     .rst_div4        (rst_div4),
+    .slot_reloaded   (slot_reloaded),
     .layer_result    (layer3_result),
     .result_valid    (valid_delay[VALID_STAGES]),
     .network_enabled (network_enabled),

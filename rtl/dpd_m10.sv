@@ -45,10 +45,10 @@ module dpd_m10 #(
   logic [1:0]   phase;
   logic         rst_core;
   logic         sram_hold;
+  logic         slot_reloaded;
   logic         rst_div2;
   logic         rst_div4;
   logic         rst_hclk;
-  logic         core_reset_request;
   logic         core_reset_next;
   logic         capture_trigger;
 
@@ -84,6 +84,7 @@ module dpd_m10 #(
   logic         capture_armed;
   logic         capture_running;
   logic         capture_done;
+  logic         capture_arm_blocked;
   logic [15:0]  capture_slot;
 
   // Make the clocks and resets
@@ -102,10 +103,10 @@ module dpd_m10 #(
     .phase         (phase),
     .rst_core      (rst_core),
     .sram_hold     (sram_hold),
+    .slot_reloaded (slot_reloaded),
     .rst_div2      (rst_div2),
     .rst_div4      (rst_div4),
     .rst_hclk      (rst_hclk),
-    .core_reset_request (core_reset_request),
     .core_reset_next    (core_reset_next)
   );
 
@@ -123,6 +124,7 @@ module dpd_m10 #(
     .sram_hold          (sram_hold),
     .rst_div2           (rst_div2),
     .rst_div4           (rst_div4),
+    .slot_reloaded      (slot_reloaded),
     .phase              (phase),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
@@ -189,6 +191,7 @@ module dpd_m10 #(
     .capture_armed      (capture_armed),
     .capture_running    (capture_running),
     .capture_done       (capture_done),
+    .capture_arm_blocked (capture_arm_blocked),
     .capture_slot       (capture_slot)
   );
 
@@ -223,7 +226,6 @@ module dpd_m10 #(
     .clk_div4         (clk_div4),
     .rst_div4         (rst_div4),
     .sram_hold        (sram_hold),
-    .core_reset_request (core_reset_request),
     .core_reset_next  (core_reset_next),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
@@ -242,6 +244,7 @@ module dpd_m10 #(
     .capture_armed   (capture_armed),
     .capture_running (capture_running),
     .capture_done    (capture_done),
+    .capture_arm_blocked (capture_arm_blocked),
     .capture_slot    (capture_slot)
   );
 

@@ -3,6 +3,7 @@
 module dpd_output_stage (
   input  logic             clk_div4,
   input  logic             rst_div4,
+  input  logic             slot_reloaded,
   input  logic [1:0][31:0] layer_result,
   input  logic             result_valid,
   input  logic             network_enabled,
@@ -30,8 +31,10 @@ module dpd_output_stage (
   end
 
   // Port registers, with zero data outside valid slots and before the first activation
+  // A slot that the divider counter's load lengthened after a short core reset
+  // request ends with an invalid, zero sample, as in reset.
   always_ff @(posedge clk_div4) begin
-    if (rst_div4) begin
+    if (rst_div4 | slot_reloaded) begin
       tx_out_valid <= 1'b0;
       tx_out_data <= 32'd0;
     end else begin

@@ -43,7 +43,7 @@ module start_phase_proof #(
     .clk_core (clk), .hclk (clk), .scan_clk (clk), .scan_mode (scan_mode), .scan_en (scan_mode),
     .rst_core_n (rst_core_n), .hresetn (1'b1), .clk_core_tree (clk_core_tree), .hclk_tree (hclk_tree),
     .clk_div2 (clk_div2), .clk_div4 (clk_div4), .phase (phase), .rst_core (rst_core), .sram_hold (sram_hold),
-    .rst_div2 (rst_div2), .rst_div4 (rst_div4), .rst_hclk (rst_hclk), .core_reset_request (), .core_reset_next ()
+    .rst_div2 (rst_div2), .rst_div4 (rst_div4), .rst_hclk (rst_hclk), .slot_reloaded (), .core_reset_next ()
   );
 
   // Give one copy the start in phase 0 alone and the other in every phase

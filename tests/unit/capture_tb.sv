@@ -35,7 +35,6 @@ module capture_tb;
     .rst_div4        (rst_div4),
     .sram_hold       (rst_div4),
     .clk_core        (1'b0),
-    .core_reset_request (1'b0),
     .core_reset_next (1'b0),
     .scan_mode       (scan_mode),
     .scan_en         (1'b0),
@@ -54,6 +53,7 @@ module capture_tb;
     .capture_armed   (capture_armed),
     .capture_running (capture_running),
     .capture_done    (capture_done),
+    .capture_arm_blocked (),
     .capture_slot    (capture_slot)
   );
 

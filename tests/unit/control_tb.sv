@@ -100,6 +100,7 @@ module control_tb;
     .capture_armed      (capture_armed),
     .capture_running    (capture_running),
     .capture_done       (capture_done),
+    .capture_arm_blocked (1'b0),
     .capture_slot       (capture_slot)
   );
 
@@ -418,11 +419,11 @@ module control_tb;
       hresetn = 1'b0;
       tick();
       hresetn = 1'b1;
-      writes_before = writes;
       expect_write(16'h0008, command_word(1, 0, 0, 32 + delay, 0), 1'b0,
                    $sformatf("hresetn after %0d cycles: next command OKAY", delay));
-      check((writes == writes_before + 1) && (coef_memory[0][0][32 + delay] === new_word),
-            $sformatf("hresetn after %0d cycles: next command carried out", delay));
+      check((writes == writes_start + 1 + int'(coef_memory[0][0][delay] === new_word))
+            && (coef_memory[0][0][32 + delay] === new_word),
+            $sformatf("hresetn after %0d cycles: next command carried out once", delay));
       fill_line(32'h5555_0000 + 32'(delay));
       wait_idle();
       repeat (20) @(posedge clk_core);

@@ -14,6 +14,7 @@ module datapath_tb;
   wire          sram_hold = rst_core;
   logic         rst_div2 = 1'b1;
   logic         rst_div4 = 1'b1;
+  wire          slot_reloaded = 1'b0;
   logic [1:0]   phase = 2'd0;
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
