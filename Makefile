@@ -149,20 +149,62 @@ ir-corners: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 check-vt: $(LAYOUT_DIR)/6_final.v $(SYNTH_NETLIST)
 	$(PYTHON) flow/count_vt.py $(LAYOUT_DIR)/6_final.v
 
+# Paths from the raw core reset
+# rst_core_n may reach the SRAM clock-gate enables and the macro pins only through a flop's data pin.
+# The fault moves one macro gate's enable onto the reset synchronizer's set net and must fail on that pin.
+RESET_PATHS_NETLIST ?= $(SYNTH_NETLIST)
+RESET_PATHS_FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+RESET_PATHS_FAULT_DIR ?= $(LEVEL_BUILD)/reset-paths-fault
+RESET_PATHS_FAULT_GATE ?= u_datapath.u_layer2.u_bank_b.u_clock_gate.u_cell
+.PHONY: check-reset-paths check-reset-paths-final check-reset-paths-fault
+check-reset-paths: $(RESET_PATHS_NETLIST)
+	$(PYTHON) tests/reset_paths.py $<
+
+check-reset-paths-final: $(RESET_PATHS_FINAL_NETLIST)
+	$(PYTHON) tests/reset_paths.py $<
+
+check-reset-paths-fault: $(RESET_PATHS_NETLIST)
+	@rm -rf $(RESET_PATHS_FAULT_DIR) && mkdir -p $(RESET_PATHS_FAULT_DIR)
+	@$(PYTHON) tests/faults/netlist_reset_reaches_macro.py $< $(RESET_PATHS_FAULT_DIR)/fault.v --gate '$(RESET_PATHS_FAULT_GATE)'
+	@if $(PYTHON) tests/reset_paths.py $(RESET_PATHS_FAULT_DIR)/fault.v > $(RESET_PATHS_FAULT_DIR)/check.log 2>&1; then \
+	  cat $(RESET_PATHS_FAULT_DIR)/check.log; echo "fault: netlist_reset_reaches_macro passed the check"; exit 1; fi
+	@grep -A1 -F 'FAIL rst_core_n reaches $(RESET_PATHS_FAULT_GATE)/ENA (' $(RESET_PATHS_FAULT_DIR)/check.log \
+	  || { tail -20 $(RESET_PATHS_FAULT_DIR)/check.log; echo "fault: netlist_reset_reaches_macro failed on another item"; exit 1; }
+	@tail -1 $(RESET_PATHS_FAULT_DIR)/check.log
+	@echo "fault: netlist_reset_reaches_macro fails as it must"
+
+# Clocks of the hand-off constraints against the grade's own
+# A sample of the grade's functional view must pass, and the same view with revision B's periods must
+# fail on clk_core.
+VIEW_CLOCKS_FAULT_DIR ?= $(LEVEL_BUILD)/view-clocks-fault
+.PHONY: check-view-clocks-fault
+check-view-clocks-fault:
+	@mkdir -p $(VIEW_CLOCKS_FAULT_DIR)
+	$(PYTHON) flow/check_view_clocks.py tests/views/dpd_491_func.sdc constraints/dpd_491_func.sdc
+	@if $(PYTHON) flow/check_view_clocks.py tests/faults/view_491_func_rev_b.sdc constraints/dpd_491_func.sdc \
+	  > $(VIEW_CLOCKS_FAULT_DIR)/check.log 2>&1; then \
+	  cat $(VIEW_CLOCKS_FAULT_DIR)/check.log; echo "fault: view_491_func_rev_b passed the check"; exit 1; fi
+	@grep -F 'FAIL clock clk_core period 678.1680 in the view, 508.6260 in dpd_491_func.sdc' $(VIEW_CLOCKS_FAULT_DIR)/check.log \
+	  || { cat $(VIEW_CLOCKS_FAULT_DIR)/check.log; echo "fault: view_491_func_rev_b failed on another item"; exit 1; }
+	@tail -1 $(VIEW_CLOCKS_FAULT_DIR)/check.log
+	@echo "fault: view_491_func_rev_b fails as it must"
+
 # Everything CI runs, for the four levels side by side
 # The model, the generated files, the proof and the unit tests do not depend on the level and run once.
 # Each level then runs in its own build folder with CI_THREADS threads for every tool, so that the four
 # stay within the machine's cores; the netlists and routed databases do not depend on the thread
 # count. The views of the later levels are checked against the earlier levels' netlists once all
 # four have ended, since each level's run builds only its own views.
-CI_LEVEL = bench gating-check gating-check-fault synth layout check-floorplan spare-list early equivalence \
+CI_LEVEL = bench sim-reset-races gating-check gating-check-fault synth check-reset-paths check-reset-paths-fault layout \
+  check-reset-paths-final check-floorplan spare-list early equivalence \
   equivalence-final sim-scan verify check-vt views check-liberty closure gating-check-netlist gating-check-netlist-fault \
   capture-test capture-test-fault $(if $(filter dpd dpd_m10,$(LEVEL)),check-abstract check-abstract-fault)
 CI_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 CI_THREADS ?= 3
 CI_LOGS = build/ci
 .PHONY: ci-level ci-levels
-ci: test-model check-cases check-generated prove-scale prove-bias prove-start sim-units sim-units-boundary-fault
+ci: test-model check-cases check-generated prove-scale prove-bias prove-start sim-units sim-units-boundary-fault \
+  check-view-clocks-fault
 	$(MAKE) ci-levels
 
 ci-levels:
