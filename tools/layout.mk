@@ -433,6 +433,8 @@ VIEWS_OTHER_NETLIST = $(if $(filter dpd_h3,$(LEVEL)),build/layout/views/dpd.v) \
 .PHONY: views
 views: $(LAYOUT_VIEWS) $(VIEWS_OTHER_NETLIST)
 	$(PYTHON) flow/check_views.py $(VIEWS_DIR) --top $(VIEW_CELL) $(addprefix --other ,$(VIEWS_OTHER_NETLIST))
+	$(PYTHON) flow/check_view_clocks.py $(VIEWS_DIR)/$(VIEW_CELL)_func.sdc $(LAYOUT_SDC)
+	$(PYTHON) flow/check_view_clocks.py $(VIEWS_DIR)/$(VIEW_CELL)_scan_shift.sdc $(LAYOUT_SCAN_SDC)
 
 $(VIEWS_DIR)/$(VIEW_CELL).lef: $(LAYOUT_DIR)/6_final.odb flow/abstract.tcl flow/lef_pin_order.py flow/view_title.py
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
@@ -478,12 +480,23 @@ $(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(LAYOUT_DIR)/6_final_%.spef
 	cp $< $@
 
 # Write each mode's constraints from the timer, so that the port budgets name their registers
-$(VIEWS_DIR)/$(VIEW_CELL)_%.sdc: constraints/dpd_%.sdc $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef \
-  flow/write_constraints.tcl flow/corners.tcl flow/parasitics.tcl
+# The functional view takes the level's own constraints, since the grade's clock periods are not revision B's.
+VIEW_SDC_INPUTS = $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final_ss.spef flow/write_constraints.tcl flow/corners.tcl \
+  flow/parasitics.tcl
+
+# Write one mode's constraints: mode, constraints
+define write_view_constraints
 	@mkdir -p $(@D) $(LAYOUT_LOGS)
-	@$(LAYOUT_ENV) SDC_FILE=$< CORNERS=ss VIEW_FILE=$@ VIEW_MODE=$* \
-	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/write_constraints.tcl > $(LAYOUT_LOGS)/views_sdc_$*.log 2>&1 \
-	  || { tail -20 $(LAYOUT_LOGS)/views_sdc_$*.log; exit 1; }
+	@$(LAYOUT_ENV) SDC_FILE=$(2) CORNERS=ss VIEW_FILE=$@ VIEW_MODE=$(1) \
+	  $(LAYPNR) -threads $(STAGE_THREADS) -exit flow/write_constraints.tcl > $(LAYOUT_LOGS)/views_sdc_$(1).log 2>&1 \
+	  || { tail -20 $(LAYOUT_LOGS)/views_sdc_$(1).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/$(VIEW_CELL)_func.sdc: $(LAYOUT_SDC) $(VIEW_SDC_INPUTS)
+	$(call write_view_constraints,func,$(LAYOUT_SDC))
+
+$(VIEWS_DIR)/$(VIEW_CELL)_scan_shift.sdc: $(LAYOUT_SCAN_SDC) $(VIEW_SDC_INPUTS)
+	$(call write_view_constraints,scan_shift,$(LAYOUT_SCAN_SDC))
 
 $(VIEWS_DIR)/$(VIEW_CELL).v: $(LAYOUT_DIR)/6_final.v
 	@mkdir -p $(@D)

@@ -136,3 +136,12 @@ sim-four-state-netlist:
 	$(call run_poppy,four_state_netlist,four_state_tb,$(LEVEL_DEFINES) $(FOUR_STATE_MORE_MODELS) $(FOUR_STATE_SIM_NETLIST) \
 	  tests/four_state_tb.sv,)
 	@grep -qE '^[0-9]+ passed, 0 failed$$' $(FOUR_STATE_DIR)/four_state_netlist.log || { echo "sim: four_state_netlist did not pass"; exit 1; }
+
+# Reset and handshake races on the RTL, or on another copy of it named by RACES_RTL
+RACES_RTL ?= $(SIM_RTL)
+
+.PHONY: sim-reset-races
+
+sim-reset-races:
+	$(call run_poppy,reset_races,reset_races_tb,$(LEVEL_DEFINES) $(RACES_RTL) tests/reset_races_tb.sv,)
+	@grep -qx "RACES PASS" $(SIM_DIR)/reset_races.log || { echo "sim: reset_races did not pass"; exit 1; }
