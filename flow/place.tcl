@@ -45,6 +45,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Keep a group's row clear of the macros and their halos
+# A slice's centre can fall on a macro or its halo, and the legalizer then splits the row to both
+# sides of it, further apart than a spare group may spread.
+set macro_boxes {}
+set macro_halo_x [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set macro_halo_y [expr {round(2.2 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $macro_halo_x}] [expr {[$box yMin] - $macro_halo_y}] \
+      [expr {[$box xMax] + $macro_halo_x}] [expr {[$box yMax] + $macro_halo_y}]]
+  }
+}
+
+proc clear_of_macros {x y width height macro_boxes} {
+  for {set step 0} {$step < 10} {incr step} {
+    set moved 0
+    foreach box $macro_boxes {
+      lassign $box left bottom right top
+      if {$x + $width <= $left || $x >= $right || $y + $height <= $bottom || $y >= $top} {
+        continue
+      }
+      set moves [list [list [expr {$left - $width - $x}] 0] [list [expr {$right - $x}] 0] \
+        [list 0 [expr {$bottom - $height - $y}]] [list 0 [expr {$top - $y}]]]
+      set best [lindex [lsort -integer -index 2 [lmap move $moves {
+        list {*}$move [expr {abs([lindex $move 0]) + abs([lindex $move 1])}]
+      }]] 0]
+      incr x [lindex $best 0]
+      incr y [lindex $best 1]
+      set moved 1
+    }
+    if {!$moved} {
+      return [list $x $y]
+    }
+  }
+  error "no place clear of the macros near ($x, $y)"
+}
+
 dict for {region members} $spare_groups {
   set groups [dict create]
   foreach {group inst} $members {
@@ -60,6 +98,9 @@ dict for {region members} $spare_groups {
     set slice [lrange $points [expr {$index * [llength $points] / $count}] [expr {($index + 1) * [llength $points] / $count - 1}]]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $slice {lindex $point 0}]] / double([llength $slice]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $slice {lindex $point 1}]] / double([llength $slice]))}]
+    set width [tcl::mathop::+ {*}[lmap inst [dict get $groups $group] {[$inst getMaster] getWidth}]]
+    set height [[[lindex [dict get $groups $group] 0] getMaster] getHeight]
+    lassign [clear_of_macros $x $y $width $height $macro_boxes] x y
     foreach inst [dict get $groups $group] {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
