@@ -243,7 +243,7 @@ The other ports carry no budget in this mode.
    * - ``clk_div4_out``
      - generated clock, a copy of clk_div4
    * - ``rst_core_n``
-     - asynchronous, at most 678.168 ps from the pin to the reset synchronizer inside the block, no hold check
+     - asynchronous, at most 678.168 ps from the pin to the reset synchronizer inside the block, no hold check; the pin reaches only the synchronizer's set pins
    * - ``slot_strobe``
      - asynchronous, at most 2,712.672 ps from the pin to its synchronizer inside the block, no hold check
    * - ``scan_mode``, ``scan_en``
@@ -366,7 +366,7 @@ Core reset
    * - Event
      - Inside the block
    * - ``rst_core_n`` falls
-     - The reset synchronizer on clk_core asserts at once, and from then on every SRAM's chip enable is held off. The domain reset registers of clk_core, clk_div2 and clk_div4 assert at their next edges, and ``tx_out_valid`` is low from the second clk_div4 edge. The divider counter keeps running, so every domain keeps its clock.
+     - The reset synchronizer on clk_core asserts at once. The domain reset registers of clk_core, clk_div2 and clk_div4 assert at their next edges, and from the first clk_core edge on every SRAM's chip enable is held off. ``tx_out_valid`` falls just after the first or the second clk_div4 edge. The divider counter keeps running, so every domain keeps its clock.
    * - ``rst_core_n`` rises
      - The release leaves the synchronizer after two clk_core edges.
    * - next clk_core edge
@@ -407,7 +407,7 @@ Leaving scan shift acts as a reset of both sides. The core leaves reset as after
 SRAM contents
 ~~~~~~~~~~~~~
 
-Revision B keeps the contents of every SRAM through a scan test. The shift leaves arbitrary bits in the registers that drive the chip and write enables, and in ``rst_core`` itself, so without a guard the first clk_core edge after ``scan_mode`` falls could write words before the core reset clears them. ``sram_hold`` guards that edge. It holds every chip enable off from the core reset request, which ``scan_mode`` asserts at once, until ``rst_core`` falls (*Campobasso-DPD design review*, row 57). Coefficients loaded before a scan test are therefore still in the banks after it, and the test program need not load them again. The scan exit test of the routed netlist (``make sim-scan-exit``) counts every SRAM write from the shift on and must find none.
+Revision B keeps the contents of every SRAM through a scan test. The shift leaves arbitrary bits in the registers that drive the chip and write enables, and in ``rst_core`` itself, so without a guard the first clk_core edge after ``scan_mode`` falls could write words before the core reset clears them. ``sram_hold`` guards that edge. It holds every chip enable off while ``rst_core`` is high, and on the first edge after scan exit through a flop that ``scan_mode`` sets (*Campobasso-DPD design review*, row 57). Coefficients loaded before a scan test are therefore still in the banks after it, and the test program need not load them again. The scan exit test of the routed netlist (``make sim-scan-exit``) counts every SRAM write from the shift on and must find none.
 
 Releases 1.0 to 1.2 drive the same enables without the hold, and on release 1.2's routed netlist the first edges after scan exit write words of the coefficient and capture memories (see Erratum of release 1.2).
 

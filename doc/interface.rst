@@ -48,7 +48,7 @@ Ports
      - in
      - 1
      -
-     - AHB-Lite clock, 400 MHz
+     - AHB-Lite clock, at most 400 MHz
    * - ``hresetn``
      - in
      - 1
@@ -272,7 +272,7 @@ STATUS fields:
      - the active set
    * - 8
      - CAPTURE_ARMED
-     - the capture is armed and waits for its start
+     - the capture is armed and waits for its start; never 1 together with CAPTURE_RUNNING
    * - 9
      - CAPTURE_RUNNING
      - the capture is recording
@@ -280,7 +280,7 @@ STATUS fields:
      - CAPTURE_DONE
      - a record of 4,096 pairs is complete
 
-Bits 1 to 10 are taken from the core clock domains through synchronizers, so they follow the core a few hclk cycles late.
+Bits 1 to 10 are taken from the core clock domains through synchronizers, so they follow the core a few hclk cycles late. BUSY can read 1 for up to five hclk cycles after a command's response, and for up to three after an activation stops pending. STATUS shows an accepted activation's bank and set within a few hclk cycles of its OKAY, while BUSY is still 1. ACTIVE_BANK and ACTIVE_SET read 0 while ACTIVE_VALID is 0.
 
 This document describes interface version 2, which INFO bits 15:8 report. Version 1 (releases 1.0 and 1.1) lacks TRIGGER. There, CAPTURE bit 1 reads 0 and ignores writes, and a capture starts only on a rising ``slot_strobe``. Software that must run on both tells them apart by the version field. Release 1.2 (revision A with its metal-only change) and release 2.0 (revision B) both implement version 2 with the same registers, reset values and transfer timing, and release 1.2's testbench passes on revision B unchanged. Software cannot tell the two revisions apart and needs no change for revision B.
 
@@ -310,6 +310,8 @@ A write to COMMAND issues one command. The data phase of that write is held with
    * - 19:16
      - SET
      - coefficient set, for activate
+
+Fields that a command does not use, and bits not listed, are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -344,11 +346,11 @@ Writing 1 to CAPTURE.ARM arms the capture and clears CAPTURE_DONE. An armed capt
 - the output record holds ``tx_out_data`` as the neighbour captures it on that edge (zero where ``tx_out_valid`` is low), which is network output c + n - 8,
 - the feedback record holds ``fb_in_data`` captured on that edge, or zero where ``fb_in_valid`` is low.
 
-After a start by ``slot_strobe``, c lies 2 to 4 slots after the clk_div4 edge on which ``slot_strobe`` is first seen high. After a start by TRIGGER, c lies 2 to 5 slots after the last clk_div4 edge before the end of the CAPTURE write that completed the request, which is the write that set the later of ARM and TRIGGER. The RTL takes 2 slots for a TRIGGER written to an armed capture, and 3 when ARM is written with TRIGGER or after it, because the capture must be armed first. When the last pair is stored, CAPTURE_RUNNING falls and CAPTURE_DONE rises.
+After a start by ``slot_strobe``, c lies 2 to 4 slots after the clk_div4 edge on which ``slot_strobe`` is first seen high. After a start by TRIGGER, c lies 3 to 5 slots after the last clk_div4 edge before the end of the first cycle of the data phase of the CAPTURE write that completed the request, which is the write that set the later of ARM and TRIGGER. The RTL takes 3 slots for a TRIGGER written to an armed capture, and 4 when ARM is written with TRIGGER or after it, because the capture must be armed first. When the last pair is stored, CAPTURE_RUNNING falls and CAPTURE_DONE rises.
 
 To take a record, write 0x3 (ARM and TRIGGER) to CAPTURE, wait until STATUS.CAPTURE_DONE reads 1, and then read the capture windows. Do not wait for CAPTURE_RUNNING instead. It is high for only 4,096 slots (11.1 us), so software that reads STATUS every 30 us would never see it. To start on the strobe, write 0x1 and wait for CAPTURE_DONE in the same way.
 
-ARM clears once the hclk side sees the capture armed, and TRIGGER once it sees the capture running. A TRIGGER written while no capture is armed stays set until ARM is written. ``slot_strobe`` is ignored while the capture is not armed or is running, and ARM and TRIGGER writes while the capture is running are ignored.
+ARM clears once the hclk side sees the capture armed, and TRIGGER once it sees the capture running. A TRIGGER written while no capture is armed stays set until ARM is written. ``slot_strobe`` is ignored while the capture is not armed or is running, and ARM and TRIGGER writes while the capture is running are ignored. A write that ends within four hclk cycles after edge c + 4,096 can still be ignored in this way.
 
 A read of a capture window returns the pair stored at that moment. The read crosses into clk_div4 and back, so it takes wait states.
 
@@ -366,17 +368,17 @@ Resets
    * - Event
      - Outcome
    * - ``rst_core_n`` low, alone
-     - The stream ports, layers, capture and command execution are reset, and ``tx_out_valid`` is low from the second clk_div4 edge after ``rst_core_n`` falls. The dividers keep running. No bank is active afterwards, a pending activation is dropped, a running capture stops (CAPTURE_DONE stays 0), the arm is cleared and TRIGGER is kept. The SRAM contents are kept. The AHB side keeps running, and commands and capture reads end with ERROR while the core is in reset.
+     - The stream ports, layers, capture and command execution are reset. ``tx_out_valid`` falls just after the first or the second clk_div4 edge after ``rst_core_n`` falls, so the neighbour's capture on the second edge is the last that can be valid, and a valid capture carries its slot's network output. The dividers keep running. No bank is active afterwards, a pending activation is dropped, a running capture stops, the arm is cleared and TRIGGER is kept. A core reset clears CAPTURE_DONE, but a complete record stays readable. CAPTURE_SLOT keeps its value until the next capture starts. The SRAM contents are kept. The AHB side keeps running, and commands and capture reads end with ERROR while the core is in reset. ``rst_core_n`` must be low for at least 41 ps at the set pins of the reset synchronizer's two flops (DFFASRHQNx1_ASAP7_75t_L at the slow corner, with a transition of up to 10 ps at the pin), and every outcome in this table holds for any longer pulse.
    * - ``rst_core_n`` rising
      - The core leaves reset on a phase-0 edge (edge 0) at most 12 clk_core cycles after ``rst_core_n`` rises. The divider counter loads phase 0 on the edge after the synchronized request falls, so clk_div2 and clk_div4 can show one irregular (shortened or lengthened) period then, while the core is still held in reset. The sample captured at edge 0 is slot 0, the first one accepted.
    * - ``hresetn`` low, alone
-     - The AHB slave, the ARM and TRIGGER requests and the command handshake on the hclk side are reset, so CAPTURE reads 0. The datapath keeps running with its active bank and set, and a running capture goes on. A command in flight is carried out whole or not at all, and until the core has finished it, BUSY reads 1 and accesses to COMMAND and LINE wait. The line buffer and COMMAND keep their contents.
+     - The AHB slave and the ARM and TRIGGER requests are reset, so CAPTURE reads 0. The datapath keeps running with its active bank and set, and a running capture goes on. A command in flight is carried out whole or not at all, and its handshake with the core is not cut. Until the core has finished it, BUSY reads 1 and accesses to COMMAND and LINE wait. The line buffer, COMMAND, SWAP_SLOT and CAPTURE_SLOT keep their contents, and an armed capture stays armed. A read line or an activation that the core carries out still loads LINE0 to LINE7 or SWAP_SLOT.
    * - ``hresetn`` rising
      - The AHB slave is out of reset at the first hclk edge that samples ``hresetn`` high, and accepts the address phase that ends on that edge.
    * - ``scan_mode`` high
      - Both internal resets are held asserted, which clears ARM and TRIGGER as ``hresetn`` does, and every SRAM's chip enable is held off, so a shift writes no SRAM.
    * - ``scan_mode`` falling
-     - The core leaves reset as after ``rst_core_n``, on a phase-0 edge, whatever state the shift left in the dividers. The hclk side leaves reset two hclk edges after scan_mode falls.
+     - The core leaves reset as after ``rst_core_n``, on a phase-0 edge, whatever state the shift left in the dividers. The hclk side leaves reset two hclk edges after scan_mode falls. The first address phase that the slave serves ends on the third hclk edge after ``scan_mode`` falls. Issue none before it. The neighbour's captures on the first two clk_div4 edges after ``scan_mode`` falls show what the shift left. From the third, ``tx_out_valid`` is 0 until slot 0's output.
 
 Change ``scan_mode`` and ``scan_en`` only while ``clk_core`` and ``scan_clk`` are low, as a tester does. The clock muxes at the roots of the core and hclk trees are plain logic, so a mode change while a selected clock is high moves or adds a clock edge. When ``scan_en`` falls, the divider gates change from open to counted, so ``clk_div4_out`` can show one irregular period. Both happen while the core is held in reset. With the mode changed this way, every ``clk_div4_out`` rising edge after ``scan_mode`` falls lands on a ``clk_core`` rising edge.
 
@@ -397,9 +399,9 @@ Requests that meet
    * - write line or read line to the active bank, or activate naming it
      - ERROR, nothing done
    * - command and core reset
-     - ERROR if the core is in reset when the command reaches it. A command that the core has not finished when the core reset begins ends with ERROR, and may or may not have been carried out. A command that the core finished before then keeps its answer, even if the bus response comes after the reset has begun: an activation ends with OKAY and SWAP_SLOT holds its B, and the reset then drops the activation like any pending one.
+     - ERROR if the core is in reset when the command reaches it. The core reset begins on the first clk_core edge after ``rst_core_n`` falls. A command that the core has not finished on that edge ends with ERROR, and may or may not have been carried out, except a write line, which has then written nothing. A command that the core finished on that edge or before keeps its answer, even if the bus response comes after the reset has begun. A write line with OKAY has written its word. An activation ends with OKAY and SWAP_SLOT holds its B, and the reset then drops the activation like any pending one.
    * - command and ``hresetn``
-     - carried out whole or not at all
+     - carried out whole or not at all, and LINE0 to LINE7 or SWAP_SLOT are loaded when a read line or an activation is carried out
    * - capture write and capture read of one SRAM in one clk_div4 cycle
      - the write goes first, and the read is served in the next cycle without a write; it returns the pair stored then
    * - capture read during a running capture on ``dpd_m10``
@@ -407,7 +409,7 @@ Requests that meet
    * - capture read and core reset
      - ERROR
    * - running capture and core reset
-     - The capture stops. If c + k (k = 1 to 4,096) is the first clk_div4 edge after ``rst_core_n`` falls, the record keeps pairs 0 to m - 1, where m is the largest multiple of 2 (of 8 on ``dpd_m10``) not above k - 1. Pairs m to 4,095 read what the macros held before, the previous record's pairs or the content from power-up. Of the pairs taken before edge c + k, up to two are lost on revision B and up to eight on ``dpd_m10``.
+     - The capture stops. If c + k (k = 1 to 4,096) is the first clk_div4 edge after the first clk_core edge that follows the fall of ``rst_core_n``, the record keeps pairs 0 to m - 1, where m is the largest multiple of 2 (of 8 on ``dpd_m10``) not above k - 1. Pairs m to 4,095 read what the macros held before, the previous record's pairs or the content from power-up. Of the pairs taken before edge c + k, up to two are lost on revision B and up to eight on ``dpd_m10``.
    * - ARM and TRIGGER in one write (0x3)
      - the capture is armed and starts without ``slot_strobe``
    * - TRIGGER while no capture is armed
@@ -415,7 +417,7 @@ Requests that meet
    * - ARM or TRIGGER and a running capture
      - ignored, and the request is cleared at once
    * - TRIGGER and core reset
-     - TRIGGER is kept. The core reset clears the arm, and an ARM written while STATUS.CORE_RESET reads 1 is dropped. A write of 0x3 that a core reset meets before the capture starts therefore leaves CAPTURE at 0x2, and the first ARM after the reset starts a capture without ``slot_strobe``.
+     - TRIGGER is kept. The core reset clears the arm, however short it is, and an ARM written while STATUS.CORE_RESET reads 1 is dropped. A write of 0x3 that a core reset meets before the capture starts therefore leaves CAPTURE at 0x2, and the first ARM after the reset starts a capture without ``slot_strobe``.
    * - TRIGGER write and ``hresetn`` in the next hclk cycle, while TRIGGER crosses
      - TRIGGER may or may not reach the core before ``hresetn`` clears it, so an armed capture may or may not start. The same holds for ARM in a write of 0x3, so the capture may start, wait armed for ``slot_strobe``, or stay unarmed. Every outcome is allowed.
    * - TRIGGER and ``slot_strobe`` resting high

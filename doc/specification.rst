@@ -233,7 +233,7 @@ Paths between hclk and the core clocks, and from the asynchronous inputs, pass t
      - port, clk_core
      - reset synchronizer
 
-The four-phase handshake returns request and acknowledge to zero before the next command. A reset of one side alone can therefore not make the other side see a new request, and a command is carried out at most once.
+The four-phase handshake returns request and acknowledge to zero before the next command. A reset of one side alone can therefore not make the other side see a new request, and a command is carried out at most once. ``hresetn`` does not withdraw a command request, so the hclk side sees the acknowledge of every command that the core finishes and loads LINE or SWAP_SLOT from it whatever state the bus is in. The core acknowledges a write line on the edge on which its macro writes, so that the core reset blocks the write and the OKAY together or neither.
 
 Resets
 ~~~~~~
@@ -241,10 +241,10 @@ Resets
 ``rst_core_n`` resets the logic on clk_core, clk_div2 and clk_div4. It runs through these steps:
 
 1. When ``rst_core_n`` falls, the reset synchronizer on clk_core asserts at once, and the three domain reset registers (``rst_core``, ``rst_div2`` and ``rst_div4``) assert at their next edges. The divider counter keeps running, so every domain keeps its clock and its synchronous reset takes effect. The *Campobasso-DPD interface* gives the edge from which the output valid is low.
-2. When ``rst_core_n`` rises, the request leaves the synchronizer after two clk_core edges. The release then waits for the next phase-0 edge, whatever value the counter holds.
+2. When ``rst_core_n`` rises, the request leaves the synchronizer after two clk_core edges. The divider counter loads phase 0 on the next clk_core edge, and the release waits for the second phase-0 edge after that load.
 3. On that phase-0 edge the three domain reset registers release together. It is edge 0 of the slot count in the *Campobasso-DPD interface*.
 
-After a core reset no bank is active, and every output before B + 4 is zero, where B is the boundary slot of the first activation. A core reset leaves the SRAM contents and the hclk side as they are, except that the capture's arm request is cleared. The trigger request is kept.
+After a core reset no bank is active, and every output before B + 4 is zero, where B is the boundary slot of the first activation. A core reset leaves the SRAM contents and the hclk side as they are, except that the capture's arm request is cleared. The trigger request is kept. The capture takes no arm request that was high on the last clk_div4 edge of the reset until it has seen the request low, and the hclk side clears a request that the capture blocks this way, so a reset too short for the hclk side to see still clears the arm. A request that rises and falls between two clk_core edges reaches the counter load before the first clk_div4 edge after ``rst_core_n`` falls, which lengthens the slot that ends on that edge, and the output stage then drops that slot's sample.
 
 ``hresetn`` resets the hclk logic. The fabric releases it synchronously to hclk, so it is used directly as the synchronous reset of the hclk flops, without a synchronizer. The AHB slave then serves an access in the first cycle after ``hresetn`` rises. The command fields and the line buffer are not cleared by ``hresetn``, which keeps a command in flight whole. The capture's arm and trigger requests are cleared.
 
@@ -306,7 +306,7 @@ Each macro's gate sits in its wrapper, ahead of the macro's clock pin, and its e
    * - capture macro pair k
      - on the edges at which a running capture writes a word of pairs 512k to 512k + 511, and on the edge of an AHB read of its window
 
-The coefficient chip enable is registered on clk_core, so the gate's enable is an ordinary register-to-gate path. After a core reset no bank is active, and both gates of a layer stay closed until a command or the first activation. The capture's chip enable is decoded from its count and its read handshake on clk_div4. In scan shift the chip enables are held off, so every macro gate is closed. From the core reset request on, until ``rst_core`` falls, ``sram_hold`` holds every chip enable off too. It covers the first edge after scan exit, when the enable registers and ``rst_core`` itself still hold shifted bits, so that no shifted enable can write a word.
+The coefficient chip enable is registered on clk_core, so the gate's enable is an ordinary register-to-gate path. After a core reset no bank is active, and both gates of a layer stay closed until a command or the first activation. The capture's chip enable is decoded from its count and its read handshake on clk_div4. In scan shift the chip enables are held off, so every macro gate is closed. While ``rst_core`` is high, ``sram_hold`` holds every chip enable off too. It is the OR of ``rst_core`` and a flop that ``scan_mode`` sets and that loads 0, which covers the first edge after scan exit, when the enable registers and ``rst_core`` itself still hold shifted bits, so that no shifted enable can write a word. Both are flops on clk_core, so the asynchronous fall of ``rst_core_n`` reaches no gate enable or macro pin through logic, and a word whose write falls on the first clk_core edge after ``rst_core_n`` falls is written. ``make check-reset-paths`` shows on the synthesized netlist that no path without a flop runs from ``rst_core_n`` to a clock-gate enable or a macro pin.
 
 A register group's gate has ``scan_en`` as its test enable, so every flop shifts in scan shift. Its enable is the group's whole next-state condition, the load and every synchronous reset and hardware clear, so a gate never blocks a reset. Registers that load on every cycle are not gated. These are the datapath's operand, weight and accumulator registers, and the capture's sample and feedback registers, which take pair 0 on the start edge itself.
 
@@ -942,7 +942,7 @@ The grade's functional constraints are revision B's at the new periods. No excep
 SRAM hold in the capture corners
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The SRAM hold reaches the capture macros' enable and address pins in one clk_core period, from the reset synchronizer at the south middle to both south corners, and on the grade's layout it kept only +1.8 ps there. Each capture corner therefore takes its hold from a copy of its own (``u_capture.g_hold_copies.output_copy`` and ``feedback_copy``). A copy is a flop outside the scan chains, set by the synchronized reset request, which asserts at once with ``rst_core_n`` low or ``scan_mode`` high and releases on a clk_core edge, and loaded on clk_core from the same next-reset term as ``rst_core``. The raw reset therefore still reaches only the synchronizer, and the release of the set is timed as a recovery check on clk_core. It is therefore 1 exactly while ``sram_hold`` is, the first edge after scan exit included, and it never holds a shifted bit. The coefficient macros keep the shared ``sram_hold``.
+The SRAM hold reaches the capture macros' enable and address pins in one clk_core period, from the reset synchronizer at the south middle to both south corners, and on the grade's layout it kept only +1.8 ps there. Each capture corner therefore takes its hold from a copy of its own (``u_capture.g_hold_copies.output_copy`` and ``feedback_copy``). A copy is a flop outside the scan chains, set by ``scan_mode`` and loaded on clk_core from the same next-reset term as ``rst_core``, so the raw reset reaches it only at its D pin. It is 1 exactly while ``sram_hold`` is, the first edge after scan exit included, and it never holds a shifted bit. The coefficient macros keep the shared ``sram_hold``.
 
 Threshold recovery
 ^^^^^^^^^^^^^^^^^^
@@ -978,7 +978,7 @@ The derivative ``dpd_m10`` is revision B with each capture record held in two fa
      - 2
      - 512 words of eight 32-bit samples
 
-Each capture macro sits behind the wrapper ``dpd_sram_256x256``, which holds its chip enable off in scan shift and clocks the macro through a gate of its own, as the other wrappers do. ``sram_hold`` keeps the capture's writes off from the core reset request on, as on revision B. The kit ships no usable simulation model of this macro either, so a behavioural model is provided.
+Each capture macro sits behind the wrapper ``dpd_sram_256x256``, which holds its chip enable off in scan shift and clocks the macro through a gate of its own, as the other wrappers do. ``sram_hold`` keeps the capture's writes off while ``rst_core`` is high, as on revision B. The kit ships no usable simulation model of this macro either, so a behavioural model is provided.
 
 Record map
 ^^^^^^^^^^
@@ -1014,7 +1014,7 @@ A capture read still waits out the slots in which revision B writes (a running c
 Core reset during a capture
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A core reset that stops a running capture blocks the write on the first clk_div4 edge after ``rst_core_n`` falls, through ``sram_hold``, on both levels. The record ends with the last word written before that edge, and the staged pairs of the unfinished word are lost. On the derivative that is up to eight of the pairs taken before that edge (a whole word when that edge would have written it), against up to two on revision B. Their addresses return what the macro word held before, the previous record's pairs or the content from power-up. The *Campobasso-DPD interface* gives the exact outcome under Requests that meet.
+A core reset that stops a running capture blocks the write on the first clk_div4 edge after the first clk_core edge that follows the fall of ``rst_core_n``, through ``sram_hold``, on both levels. The record ends with the last word written before that edge, and the staged pairs of the unfinished word are lost. On the derivative that is up to eight of the pairs taken before that edge (a whole word when that edge would have written it), against up to two on revision B. Their addresses return what the macro word held before, the previous record's pairs or the content from power-up. The *Campobasso-DPD interface* gives the exact outcome under Requests that meet.
 
 Capture gates
 ^^^^^^^^^^^^^
