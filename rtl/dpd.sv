@@ -48,6 +48,7 @@ module dpd #(
   logic         rst_div2;
   logic         rst_div4;
   logic         rst_hclk;
+  logic         hclk_scan_reset;
   logic         core_reset_next;
   logic         capture_trigger;
 
@@ -106,6 +107,7 @@ module dpd #(
     .rst_div2      (rst_div2),
     .rst_div4      (rst_div4),
     .rst_hclk      (rst_hclk),
+    .hclk_scan_reset (hclk_scan_reset),
     .core_reset_next    (core_reset_next)
   );
 
@@ -157,6 +159,7 @@ module dpd #(
   ) u_control (
     .hclk               (hclk_tree),
     .rst_hclk           (rst_hclk),
+    .scan_reset         (hclk_scan_reset),
     .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),

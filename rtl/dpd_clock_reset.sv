@@ -18,6 +18,7 @@ module dpd_clock_reset (
   output logic       rst_div2,
   output logic       rst_div4,
   output logic       rst_hclk,
+  output logic       hclk_scan_reset,
   output logic       core_reset_next
 );
 
@@ -29,7 +30,6 @@ module dpd_clock_reset (
   logic phase_last;
   logic div2_enable;
   logic div4_enable;
-  logic hclk_scan_reset;
   logic scan_exit_hold;
 
   // Select the scan clock

@@ -5,6 +5,7 @@ module dpd_control #(
 ) (
   input  logic         hclk,
   input  logic         rst_hclk,
+  input  logic         scan_reset,
   input  logic         scan_en,
 
   input  logic         ahb_hsel,
@@ -301,12 +302,12 @@ module dpd_control #(
   // so the acknowledge lasts until this side has seen it, and a command in
   // flight at an hclk reset finishes its handshake. A request that the bus no
   // longer waits for is dropped while the core is in reset, where the core
-  // answers with an error and carries out nothing; this also gives the request
-  // a value at power-up and after scan exit.
+  // answers with an error and carries out nothing, which also gives the request
+  // a value at power-up. The scan reset clears it, since a shift leaves a bit in it.
   assign command_issue = ~rst_hclk & (state == ACCESS) & ~fault & ~wait_command & select_command & write;
 
   always_ff @(posedge hclk) begin
-    if (command_ack_sync) begin
+    if (command_ack_sync | scan_reset) begin
       command_request <= 1'b0;
     end else if (command_issue) begin
       command_request <= 1'b1;

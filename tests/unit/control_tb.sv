@@ -101,6 +101,7 @@ module control_tb;
     .capture_running    (capture_running),
     .capture_done       (capture_done),
     .capture_arm_blocked (1'b0),
+    .scan_reset         (1'b0),
     .capture_slot       (capture_slot)
   );
 
@@ -304,6 +305,7 @@ module control_tb;
   logic [255:0] expected_line;
   int           writes_before;
   int           activations_before;
+  logic [15:0]  swap_before;
 
   initial begin
     $display("control: start");
@@ -342,6 +344,12 @@ module control_tb;
     check(protocol_ok && response_error, "unaligned read ERROR");
     bus_read(16'h0020, 3'd1);
     check(protocol_ok && response_error, "halfword read ERROR");
+
+    // Keep the read data through an ERROR response
+    expect_read(16'h0000, 32'h0000_0206, "INFO before a refused read");
+    bus_read(16'h0004, 3'd1);
+    check(protocol_ok && response_error && (read_data === 32'h0000_0206),
+          $sformatf("HRDATA kept through the ERROR of a halfword STATUS read (read %h)", read_data));
     bus_write(16'h0024, 32'hdead_beef, 3'd0);
     check(protocol_ok && response_error, "byte write ERROR");
     expect_read(16'h0024, 32'hc0de_0000 ^ 32'h01010101, "LINE1 kept after failed write");
@@ -403,6 +411,26 @@ module control_tb;
     check(active_valid === 1'b0 && activations <= activations_before + 1,
           "no activation after the core reset");
     $display("control: core reset done");
+
+    // Core reset between the boundary and the acknowledge of an activation
+    bus_read(16'h0010);
+    swap_before = read_data[15:0];
+    fork
+      expect_write(16'h0008, command_word(3, 0, 1, 0, 3), 1'b1, "activation cut by a core reset ends with ERROR");
+      begin
+        @(posedge clk_core iff activate === 1'b1);
+        #0.05;
+        rst_core = 1'b1;
+        repeat (200) @(posedge clk_core);
+        #0.05;
+        rst_core = 1'b0;
+      end
+    join
+    repeat (20) @(posedge hclk);
+    #0.1;
+    check(boundary_slot !== swap_before, "activation cut by a core reset fixed a new boundary");
+    expect_read(16'h0010, {16'd0, swap_before}, "SWAP_SLOT kept after an activation cut by a core reset");
+    $display("control: activation cut by a core reset done");
 
     // hclk reset in the middle of a command
     for (int delay = 0; delay < 12; delay++) begin
