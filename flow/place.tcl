@@ -47,7 +47,8 @@ foreach inst [$block getInsts] {
 }
 # Keep a group's row clear of the macros and their halos
 # A slice's centre can fall on a macro or its halo, and the legalizer then splits the row to both
-# sides of it, further apart than a spare group may spread.
+# sides of it, further apart than a spare group may spread. Where no clear row lies within ten
+# moves, as in a channel narrower than a row, the group stays at the centre.
 set macro_boxes {}
 set macro_halo_x [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 set macro_halo_y [expr {round(2.2 * [$block getDbUnitsPerMicron])}]
@@ -60,6 +61,7 @@ foreach inst [$block getInsts] {
 }
 
 proc clear_of_macros {x y width height macro_boxes} {
+  set start [list $x $y]
   for {set step 0} {$step < 10} {incr step} {
     set moved 0
     foreach box $macro_boxes {
@@ -80,7 +82,8 @@ proc clear_of_macros {x y width height macro_boxes} {
       return [list $x $y]
     }
   }
-  error "no place clear of the macros near ($x, $y)"
+  puts "Spares: no row clear of the macros near $start, the group stays there"
+  return $start
 }
 
 dict for {region members} $spare_groups {
