@@ -145,3 +145,47 @@ RACES_RTL ?= $(SIM_RTL)
 sim-reset-races:
 	$(call run_poppy,reset_races,reset_races_tb,$(LEVEL_DEFINES) $(RACES_RTL) tests/reset_races_tb.sv,)
 	@grep -qx "RACES PASS" $(SIM_DIR)/reset_races.log || { echo "sim: reset_races did not pass"; exit 1; }
+
+# Project benches on copies of the RTL with one planted mutant each
+# A fault counts as caught only when the bench ends with its fail verdict and reports the
+# check named for the fault, so a crash, a time-out or a compile error is never a catch.
+RTL_FAULT_DIR ?= $(LEVEL_BUILD)/rtl-fault
+
+.PHONY: sim-rtl-faults sim-reset-races-faults sim-four-state-faults sim-units-control-faults
+
+sim-rtl-faults: sim-reset-races-faults sim-four-state-faults sim-units-control-faults
+
+# Run a bench on a faulty RTL copy: fault, top, options, bench, failed check, verdict
+define expect_rtl_fault
+	@echo "sim: fault $(1) on $(2)"
+	@rm -rf $(RTL_FAULT_DIR)/$(1) && mkdir -p $(RTL_FAULT_DIR)/$(1) && cp --parents $(SIM_RTL) $(RTL_FAULT_DIR)/$(1)/ \
+	  && patch -s -p1 -d $(RTL_FAULT_DIR)/$(1) < tests/faults/$(1).patch \
+	  || { echo "sim: fault $(1) does not apply"; exit 1; }
+	@$(PYTHON) tests/register_groups.py $(REGISTER_GROUPS_ARGS) --out $(RTL_FAULT_DIR)/$(1)/register_groups.svh \
+	  > $(RTL_FAULT_DIR)/$(1)/groups.log || { cat $(RTL_FAULT_DIR)/$(1)/groups.log; exit 1; }
+	@if $(POPPY) sim --threads 1 --build-threads $(SIM_THREADS) --top $(2) --seed 1 --timescale 1ns/1ps \
+	  $(SIM_KIT_MODELS) $(SIM_MACRO_MODELS) $(3) -I $(RTL_FAULT_DIR)/$(1) $(addprefix $(RTL_FAULT_DIR)/$(1)/,$(SIM_RTL)) \
+	  $(4) > $(RTL_FAULT_DIR)/$(1)/run.log 2>&1; then \
+	  tail -3 $(RTL_FAULT_DIR)/$(1)/run.log; echo "sim: $(2) missed fault $(1)"; exit 1; fi
+	@! grep -qE 'watchdog|time-out' $(RTL_FAULT_DIR)/$(1)/run.log && grep -qF -- '$(6)' $(RTL_FAULT_DIR)/$(1)/run.log \
+	  && grep -F -- '$(5)' $(RTL_FAULT_DIR)/$(1)/run.log | grep -m 1 'FAIL' \
+	  || { tail -20 $(RTL_FAULT_DIR)/$(1)/run.log; echo "sim: $(2) stopped on $(1) without the failed check"; exit 1; }
+	@echo "sim: $(2) caught fault $(1)"
+endef
+
+# Arm block that never clears after a short core reset
+sim-reset-races-faults:
+	$(call expect_rtl_fault,rtl_arm_block_never_clears,reset_races_tb,$(LEVEL_DEFINES),tests/reset_races_tb.sv,\
+	  STATUS bit 9 never read 1 (capture started by ARM with TRIGGER kept),RACES FAIL)
+
+# Command request kept in reset, unknown from power-up
+sim-four-state-faults:
+	$(call expect_rtl_fault,rtl_command_request_kept_in_reset,four_state_tb,$(LEVEL_DEFINES),tests/four_state_tb.sv,\
+	  read of STATUS returns 0000000X,four-state reset check failed)
+
+# SWAP_SLOT load inverted, read data loaded on ERROR
+sim-units-control-faults:
+	$(call expect_rtl_fault,rtl_swap_slot_load_inverted,control_tb,,tests/unit/control_tb.sv,\
+	  SWAP_SLOT kept after an activation cut by a core reset,control bench failed)
+	$(call expect_rtl_fault,rtl_read_data_loads_on_fault,control_tb,,tests/unit/control_tb.sv,\
+	  HRDATA kept through the ERROR of a halfword STATUS read,control bench failed)
