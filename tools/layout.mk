@@ -343,10 +343,10 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
 # Tabulate insertion and skew of the routed trees in both modes, one mode and corner a session
-LEVEL_RELEASE = $(if $(filter dpd,$(LEVEL)),2.0,$(if $(filter dpd_491,$(LEVEL)),3.0,3.3))
-# Release 3.3 holds two levels' views, each in a folder of its own
-LEVEL_VIEWS = views/$(LEVEL_RELEASE)$(if $(filter 3.3,$(LEVEL_RELEASE)),/$(LEVEL))
-CLOCK_TABLE_RELEASE = 3.3
+LEVEL_RELEASE = 3.4
+# Release 3.4 holds the four levels' views, each in a folder of its own
+LEVEL_VIEWS = views/$(LEVEL_RELEASE)/$(LEVEL)
+CLOCK_TABLE_RELEASE = 3.4
 CLOCK_TABLE ?= runs/clock-table-$(CLOCK_TABLE_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
