@@ -204,7 +204,7 @@ CI_THREADS ?= 3
 CI_LOGS = build/ci
 .PHONY: ci-level ci-levels
 ci: test-model check-cases check-generated prove-scale prove-bias prove-start sim-units sim-units-boundary-fault \
-  check-view-clocks-fault
+  sim-rtl-faults check-view-clocks-fault
 	$(MAKE) ci-levels
 
 ci-levels:
@@ -242,11 +242,12 @@ signoff: views check-liberty
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
-# Each level's routed database in release 3.2, against which the release compares its own
-RELEASE_3_2_ODB_MD5_dpd = 81533e56861ba7cdd060b326566019ff
-RELEASE_3_2_ODB_MD5_dpd_h3 = d72ef6e222f688c262e0d621c273feca
-RELEASE_3_2_ODB_MD5_dpd_491 = 26d3a7d9d06a6f516506587f82360e12
-RELEASE_3_2_ODB_MD5_dpd_m10 = 5753508810c12af278430be55815e0a3
+# Each level's routed database of release 3.4, as CI built it on commit c8e287b's tree (run 55),
+# against which the release compares its own
+RELEASE_ODB_MD5_dpd = a9b7b342f4ffef45efbdb394609cd395
+RELEASE_ODB_MD5_dpd_h3 = e9f3acb931c24ae821a2c466864bb91d
+RELEASE_ODB_MD5_dpd_491 = 143ecc17b7d510bf698b91c7703c14ca
+RELEASE_ODB_MD5_dpd_m10 = dfbd7f921af8d577053804ceca485247
 RELEASE_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 
 release:
@@ -258,13 +259,13 @@ release:
 	@for level in $(RELEASE_LEVELS); do \
 	  folder=$$([ $$level = dpd ] && echo build || echo build/$$level); \
 	  sum=$$(md5sum < $$folder/layout/6_final.odb | cut -d' ' -f1); \
-	  case $$level in dpd) was=$(RELEASE_3_2_ODB_MD5_dpd);; dpd_h3) was=$(RELEASE_3_2_ODB_MD5_dpd_h3);; \
-	    dpd_491) was=$(RELEASE_3_2_ODB_MD5_dpd_491);; dpd_m10) was=$(RELEASE_3_2_ODB_MD5_dpd_m10);; esac; \
-	  if [ "$$sum" = "$$was" ]; then echo "Release: $$level's routed database $$sum equals release 3.2's"; \
-	  else echo "Release: $$level's routed database $$sum differs from release 3.2's $$was"; fi; \
+	  case $$level in dpd) was=$(RELEASE_ODB_MD5_dpd);; dpd_h3) was=$(RELEASE_ODB_MD5_dpd_h3);; \
+	    dpd_491) was=$(RELEASE_ODB_MD5_dpd_491);; dpd_m10) was=$(RELEASE_ODB_MD5_dpd_m10);; esac; \
+	  if [ "$$sum" = "$$was" ]; then echo "Release: $$level's routed database $$sum equals release 3.4's"; \
+	  else echo "Release: $$level's routed database $$sum differs from release 3.4's $$was"; fi; \
 	done
-	@for table in runs/clock-table-3.3.txt runs/clock-table-3.3-dpd_h3.txt runs/clock-table-3.3-dpd_491.txt \
-	  runs/clock-table-3.3-dpd_m10.txt; do echo "Release: $$table"; cat $$table; done
+	@for table in runs/clock-table-3.4.txt runs/clock-table-3.4-dpd_h3.txt runs/clock-table-3.4-dpd_491.txt \
+	  runs/clock-table-3.4-dpd_m10.txt; do echo "Release: $$table"; cat $$table; done
 	$(SIGNOFF_RUN) signoff/dpd.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF_RUN) signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF_RUN) signoff/dpd_491.toml --release $(SIGNOFF_ARGS)

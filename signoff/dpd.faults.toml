@@ -140,6 +140,6 @@ fails = "bench:run/test=core_reset_activate"
 # models with the flat timing that make check-liberty stored.
 [[fault]]
 name = "liberty_arc_changed"
-build = "python3 tests/faults/liberty_arc_changed.py views/2.0/dpd_ss.lib"
-command = "python3 flow/check_liberty.py views/2.0 build/layout/liberty"
+build = "python3 tests/faults/liberty_arc_changed.py views/3.4/dpd/dpd_ss.lib"
+command = "python3 flow/check_liberty.py views/3.4/dpd build/layout/liberty"
 says = "FAIL func ss: tx_in_data[5] setup rise"

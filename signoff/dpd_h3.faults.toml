@@ -142,6 +142,6 @@ fails = "bench:run/test=core_reset_activate"
 # models with the flat timing that make check-liberty stored.
 [[fault]]
 name = "liberty_arc_changed"
-build = "python3 tests/faults/liberty_arc_changed.py views/3.3/dpd_h3/dpd_h3_ss.lib"
-command = "python3 flow/check_liberty.py views/3.3/dpd_h3 build/dpd_h3/layout/liberty --cell dpd_h3"
+build = "python3 tests/faults/liberty_arc_changed.py views/3.4/dpd_h3/dpd_h3_ss.lib"
+command = "python3 flow/check_liberty.py views/3.4/dpd_h3 build/dpd_h3/layout/liberty --cell dpd_h3"
 says = "FAIL func ss: tx_in_data[5] setup rise"

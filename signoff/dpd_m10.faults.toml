@@ -146,8 +146,8 @@ fails = "bench:run/test=core_reset_activate"
 # models with the flat timing that make check-liberty stored.
 [[fault]]
 name = "liberty_arc_changed"
-build = "python3 tests/faults/liberty_arc_changed.py views/3.3/dpd_m10/dpd_m10_ss.lib"
-command = "python3 flow/check_liberty.py views/3.3/dpd_m10 build/dpd_m10/layout/liberty --cell dpd_m10"
+build = "python3 tests/faults/liberty_arc_changed.py views/3.4/dpd_m10/dpd_m10_ss.lib"
+command = "python3 flow/check_liberty.py views/3.4/dpd_m10 build/dpd_m10/layout/liberty --cell dpd_m10"
 says = "FAIL func ss: tx_in_data[5] setup rise"
 
 # Clock gates of the wide capture
@@ -192,6 +192,6 @@ needs = ["build/dpd_m10/layout/6_final.v"]
 # pin moved by an M5 pitch must fail the abstract check.
 [[fault]]
 name = "lef_pin_moved"
-build = "python3 tests/faults/lef_pin_moved.py views/3.3/dpd_m10/dpd_m10.lef views/3.3/dpd_m10/dpd_m10.lef"
-command = "python3 flow/check_abstract.py views/3.3/dpd_m10/dpd_m10.lef views/2.0/dpd.lef"
+build = "python3 tests/faults/lef_pin_moved.py views/3.4/dpd_m10/dpd_m10.lef views/3.4/dpd_m10/dpd_m10.lef"
+command = "python3 flow/check_abstract.py views/3.4/dpd_m10/dpd_m10.lef views/2.0/dpd.lef"
 says = "FAIL pin ahb_haddr[3] shapes"
