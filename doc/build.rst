@@ -28,28 +28,28 @@ Every command builds revision B unless you set ``LEVEL``. Revision B keeps the b
      - ``build/``
      - ``design.json``
      - ``signoff/dpd.toml``
-     - ``views/2.0/``
+     - ``views/3.4/dpd/``
      - ``doc/``
    * - three-channel derivative
      - ``LEVEL=dpd_h3``
      - ``build/dpd_h3/``
      - ``design_dpd_h3.json``
      - ``signoff/dpd_h3.toml``
-     - ``views/2.1/``
+     - ``views/3.4/dpd_h3/``
      - ``doc/dpd_h3/``
    * - 491.52 Msample/s grade
      - ``LEVEL=dpd_491``
      - ``build/dpd_491/``
      - ``design_dpd_491.json``
      - ``signoff/dpd_491.toml``
-     - ``views/3.0/``
+     - ``views/3.4/dpd_491/``
      - ``doc/dpd_491/``
    * - ten-macro derivative
      - ``LEVEL=dpd_m10``
      - ``build/dpd_m10/``
      - ``design_dpd_m10.json``
      - ``signoff/dpd_m10.toml``
-     - ``views/3.2/``
+     - ``views/3.4/dpd_m10/``
      - ``doc/dpd_m10/``
 
 Each stage of synthesis and layout reruns only when the content of one of its inputs changes, never for a date alone. After a complete build ``make -n`` lists nothing. After you change a stage's input, it lists that stage and names the later stages that are checked once it has rerun, since those rerun only if its output changes. Run one make at a time in a build folder, because two runs race on the stages' checksum files.
@@ -76,6 +76,10 @@ It first runs the checks that do not depend on the level, once.
      - the scale, bias and start proofs, each with a task that must fail
    * - ``sim-units``, ``sim-units-boundary-fault``
      - the unit testbenches, and the ReLU6 boundary faults, which must fail
+   * - ``sim-rtl-faults``
+     - the mutants that the locked testbench leaves alive, as patches, each of which the project's own benches must catch
+   * - ``check-view-clocks-fault``
+     - the hand-off SDC clock check on a sample of the grade's view, and on the same view with revision B's periods, which must fail
 
 It then runs the four levels side by side, each in its own build folder on 3 threads for every tool (``CI_THREADS``), the sign-off runs included, with its log in ``build/ci/``. The netlists and routed databases do not depend on the thread count. Each level runs these targets in order.
 
@@ -90,10 +94,14 @@ It then runs the four levels side by side, each in its own build folder on 3 thr
      - every run of the testbench in the simulator
    * - ``bench``
      - the sign-off bench with coverage and mutants
+   * - ``sim-reset-races``
+     - the reset and handshake races (write line and core reset, commands and ``hresetn``, STATUS at a capture start, a short core reset before a capture and at the output)
    * - ``gating-check``, ``gating-check-fault``
      - the gating check on the workload run, with its planted faults
-   * - ``synth``, ``layout``
-     - synthesis, and the flow at full size through GDS
+   * - ``synth``, ``check-reset-paths``, ``check-reset-paths-fault``
+     - synthesis, and the check that ``rst_core_n`` reaches no clock-gate enable or macro pin without a flop, with its planted fault
+   * - ``layout``, ``check-reset-paths-final``
+     - the flow at full size through GDS, and the same reset path check on the routed netlist
    * - ``check-floorplan``, ``spare-list``
      - the floorplan and spare checks
    * - ``early``
@@ -136,9 +144,9 @@ Each command below builds revision B, and with ``LEVEL=dpd_h3``, ``LEVEL=dpd_491
    * - ``make verify``
      - four-state after reset and scan exit, scan exit without a port reset and the divider phase on the netlists, with their planted faults
    * - ``make views``, ``make views-release``
-     - the hand-off views, and the copy of the abstract, models and manifest into the level's committed views folder
+     - the hand-off views with the clock check of both written constraints, and the copy of the abstract, models and manifest into the level's committed views folder
    * - ``make closure``, ``make clock-table``, ``make check-liberty``
-     - the closure record against the baseline (release 1.1 for revision B, revision B for the other levels), the clock table of both modes (``runs/clock-table-3.3*.txt``: insertion and skew of every clock in the functional mode, and scan_clk's insertion and the skew of every pair that scan shift times) and the Liberty check
+     - the closure record against the baseline (release 1.1 for revision B, revision B for the other levels), the clock table of both modes (``runs/clock-table-3.4*.txt``: insertion and skew of every clock in the functional mode, and scan_clk's insertion and the skew of every pair that scan shift times) and the Liberty check
    * - ``make check-clock-table-fault``
      - the scan shift clock table on a copy of the routed layout with three delay cells ahead of one chain flop's clock pin, which it must fail at SS and FF
    * - ``make check-vt``
@@ -156,7 +164,7 @@ Each command below builds revision B, and with ``LEVEL=dpd_h3``, ``LEVEL=dpd_491
    * - ``make signoff``
      - the views and the Liberty check, then the sign-off run of ``signoff/LEVEL.toml`` (add ``SIGNOFF_ARGS=--record`` to record its figures); every sign-off run takes ``SIGNOFF_THREADS`` cores, 8 unless set
    * - ``make release``
-     - from an empty build folder (``make distclean`` first), all four levels and everything that their sign-off reads, the MD5 comparison of each level's routed database with release 3.2's, the four clock tables, then the four sign-off runs with their release bars
+     - from an empty build folder (``make distclean`` first), all four levels and everything that their sign-off reads, the MD5 comparison of each level's routed database with release 3.4's, the four clock tables, then the four sign-off runs with their release bars
    * - ``make sim-scan-exit-1.2``
      - revision B's scan exit test on release 1.2's routed netlist, which needs a build of release 1.2 at its own commit (not in CI)
 
@@ -192,7 +200,7 @@ The repository holds no tags. The *Campobasso-DPD release notes* give the commit
 
     make distclean && make release
 
-``make release`` stops at once unless ``build/`` is empty. It builds every level of that commit and then runs the sign-off of each level with its release bars. The committed views of each release are in ``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` (the derivative), ``views/3.0/`` (the grade), ``views/3.1/`` and ``views/3.2/`` (the ten-macro derivative), and ``views/3.3/dpd_h3/`` and ``views/3.3/dpd_m10/``.
+``make release`` stops at once unless ``build/`` is empty. It builds every level of that commit and then runs the sign-off of each level with its release bars. The committed views of each release are in ``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` (the derivative), ``views/3.0/`` (the grade), ``views/3.1/`` and ``views/3.2/`` (the ten-macro derivative), ``views/3.3/dpd_h3/`` and ``views/3.3/dpd_m10/``, and one folder for each level in ``views/3.4/``.
 
 On main, revision B and the grade are built to the routed databases of releases 2.0 and 3.0 byte for byte. Their RTL has pipeline and capture-word parameters whose defaults elaborate them unchanged. The derivative and the ten-macro derivative choose their hclk tree's delay cell again in the ECO stage since release 3.3 (``SCAN_BALANCE``), so their databases differ from release 3.2's on purpose. ``make release`` compares each level's database with release 3.2's by MD5 and prints whether it is equal.
 

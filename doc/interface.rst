@@ -399,7 +399,7 @@ Requests that meet
    * - write line or read line to the active bank, or activate naming it
      - ERROR, nothing done
    * - command and core reset
-     - ERROR if the core is in reset when the command reaches it. The core reset begins on the first clk_core edge after ``rst_core_n`` falls. A command that the core has not finished on that edge ends with ERROR, and may or may not have been carried out, except a write line, which has then written nothing. A command that the core finished on that edge or before keeps its answer, even if the bus response comes after the reset has begun. A write line with OKAY has written its word. An activation ends with OKAY and SWAP_SLOT holds its B, and the reset then drops the activation like any pending one.
+     - ERROR if the core is in reset when the command reaches it. The core reset begins on the first clk_core edge after ``rst_core_n`` falls. A command that the core has not finished on that edge ends with ERROR, and may or may not have been carried out, except a write line, which has then written nothing. A command that the core finished on that edge or before keeps its answer, even if the bus response comes after the reset has begun. An activation that ends with ERROR leaves SWAP_SLOT as it was. A write line with OKAY has written its word. An activation ends with OKAY and SWAP_SLOT holds its B, and the reset then drops the activation like any pending one.
    * - command and ``hresetn``
      - carried out whole or not at all, and LINE0 to LINE7 or SWAP_SLOT are loaded when a read line or an activation is carried out
    * - capture write and capture read of one SRAM in one clk_div4 cycle

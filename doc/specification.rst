@@ -324,7 +324,7 @@ A register group's gate has ``scan_en`` as its test enable, so every flop shifts
    * - ``u_control.u_gate_rdata``
      - hclk
      - ``ahb_hrdata`` (32)
-     - a register read in ACCESS, or the capture's acknowledge in CAPTURE_WAIT
+     - a register access without a fault in ACCESS, other than a COMMAND write or a wait, or the capture's acknowledge in CAPTURE_WAIT
    * - ``u_control.u_gate_command``
      - hclk
      - COMMAND fields (15)
