@@ -64,8 +64,8 @@ reason = "the slot strobe comes from outside, unrelated to any clock, and is hel
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.capture_ack", "u_capture.capture_armed", "u_capture.capture_done", "u_capture.capture_running", "u_clock_reset.rst_core", "u_command.command_ack", "u_control.capture_arm", "u_control.capture_request", "u_control.capture_trigger", "u_control.command_request", "u_datapath.activation_pending", "u_datapath.active_bank", "u_datapath.active_set", "u_datapath.active_valid"]
-reason = "handshake requests and acknowledges, the arm and trigger requests, status flags and the core reset flag between hclk and the core clocks; the active bank and set change only while BUSY, and are taken after two equal samples"
+from = ["u_capture.capture_ack", "u_capture.capture_arm_blocked", "u_capture.capture_armed", "u_capture.capture_done", "u_capture.capture_running", "u_clock_reset.rst_core", "u_command.command_ack", "u_control.capture_arm", "u_control.capture_request", "u_control.capture_trigger", "u_control.command_request", "u_datapath.activation_pending", "u_datapath.active_bank", "u_datapath.active_set", "u_datapath.active_valid"]
+reason = "handshake requests and acknowledges, the arm and trigger requests, the arm block, status flags and the core reset flag between hclk and the core clocks; the active bank and set change only while BUSY, and are taken after two equal samples"
 
 [[crossing]]
 scheme = "qualified"
