@@ -225,10 +225,11 @@ LAYOUT_INPUTS_route = flow/route.tcl flow/clock_roots.tcl $(LAYOUT_CORNER_INPUTS
 # and the ten-macro derivative with a setup recovery on its crossing paths
 ECO_SCRIPTS = $(if $(filter dpd_491,$(LEVEL)),flow/eco_491.tcl flow/eco.tcl,$(if $(filter dpd_m10,$(LEVEL)),flow/eco_m10.tcl flow/eco.tcl,flow/eco.tcl))
 LAYOUT_INPUTS_eco = $(ECO_SCRIPTS) flow/scan_balance.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) $(LAYOUT_DIR)/5_route.odb
-# The derivative and the ten-macro derivative choose their hclk tree's delay cell again on the
-# routed layout, by the skew of the pairs between the trees in scan shift (flow/scan_balance.tcl).
-# Revision B and the grade keep the trees of their releases, which are within the skew limit.
-SCAN_BALANCE = $(if $(filter dpd_h3 dpd_m10,$(LEVEL)),1,0)
+# The derivative, the grade and the ten-macro derivative choose their hclk tree's delay cell again
+# on the routed layout, by the skew of the pairs between the trees in scan shift
+# (flow/scan_balance.tcl). Revision B's tree is within the skew limit without it.
+SCAN_BALANCE = $(if $(filter dpd_h3 dpd_491 dpd_m10,$(LEVEL)),1,0)
+LAYOUT_SETTINGS_eco = SCAN_BALANCE=$(SCAN_BALANCE)
 LAYOUT_INPUTS_finish = flow/finish.tcl flow/corners.tcl $(LAYOUT_DIR)/5_3_eco.odb
 LAYOUT_INPUTS_gds = flow/gds.py $(LAYOUT_DIR)/6_final.def
 LAYOUT_INPUTS_report_final = flow/report_final.tcl flow/report_clocks.tcl $(LAYOUT_CORNER_INPUTS) $(LAYOUT_SCAN_SDC) \
