@@ -242,11 +242,12 @@ signoff: views check-liberty
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
-# Each level's routed database of release 3.4, as CI built it on commit c8e287b's tree (run 55),
-# against which the release compares its own
+# Each level's routed database of release 3.4, against which the release compares its own: revision B,
+# dpd_h3 and dpd_m10 as CI built them on commit c8e287b's tree (run 55), the grade from its hclk delay
+# choice on (run 59)
 RELEASE_ODB_MD5_dpd = a9b7b342f4ffef45efbdb394609cd395
 RELEASE_ODB_MD5_dpd_h3 = e9f3acb931c24ae821a2c466864bb91d
-RELEASE_ODB_MD5_dpd_491 = 143ecc17b7d510bf698b91c7703c14ca
+RELEASE_ODB_MD5_dpd_491 = d10119712cd25363b5f8877340d8eab1
 RELEASE_ODB_MD5_dpd_m10 = dfbd7f921af8d577053804ceca485247
 RELEASE_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 
