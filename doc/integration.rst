@@ -3,6 +3,8 @@ Campobasso-DPD integration notes
 
 Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what you need to place, connect, time and test the block from its hand-off views. The ports and registers are described in the *Campobasso-DPD interface*, and the block's structure in the *Campobasso-DPD specification*.
 
+Release 3.4 has a new layout of every level, built from the RTL with the reset and handshake mends of that release, and its views are in ``views/3.4/LEVEL/``. The abstracts, outlines and pins are unchanged. The figures in these notes are those of the release and run that each names, and were not redone for release 3.4. The README and the *Campobasso-DPD release notes* (Release 3.4) give release 3.4's figures and the reset behaviour that changed. Time the block with the release 3.4 models.
+
 These notes describe release 2.0, revision B of the block, laid out from commit 2f929e6. Its figures come from run 25, the whole sign-off of that layout on commit 4e53b6e, and from the records written from the same layout: the clock table, the closure record, the power by class, the Liberty check and the pin list. Release 1.2 is revision A with its metal-only change, and where a column or a bracket names it, its figures come from its sign-off and release runs (runs 20 and 21). A figure of release 1.1 is named with run 15, its sign-off run. The *Campobasso-DPD release notes* give the build of each release.
 
 What changed in release 2.0

@@ -3,6 +3,8 @@ Campobasso-DPD 491.52 Msample/s grade: integration notes
 
 The speed grade ``dpd_491`` is revision B of Campobasso-DPD run at 491.52 Msample/s, for carriers up to 200 MHz wide. It computes the same network with the same six hidden channels, registers, macros and ports, from a clk_core of 1966.08 MHz instead of 1474.56 MHz. Each convolution layer holds one more clk_core cycle, so the latency is 10 slots instead of 8. It is a hard block of its own, built from the same RTL with the pipeline parameter at 1. A chip can hold revision B, the derivative ``dpd_h3``, the grade, or any mix of them.
 
+Release 3.4 has a new layout of every level, built from the RTL with the reset and handshake mends of that release, and its views are in ``views/3.4/LEVEL/``. The abstracts, outlines and pins are unchanged. The figures in these notes are those of the release and run that each names, and were not redone for release 3.4. The README and the *Campobasso-DPD release notes* (Release 3.4) give release 3.4's figures and the reset behaviour that changed. Time the block with the release 3.4 models.
+
 Everything that the *Campobasso-DPD integration notes* say of revision B holds for the grade, with the differences below: module name, clocks, latency, INFO, outline, pins and abstract, clock arrivals, port margins, power and IR drop. The figures come from run 34, the whole sign-off of the grade's layout (``signoff run signoff/dpd_491.toml --record``, commit 43719a7), and from the records written from the same layout. Revision B's figures are those of its release 2.0 (run 25).
 
 What differs from revision B

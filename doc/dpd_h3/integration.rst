@@ -3,6 +3,8 @@ Campobasso-DPD three-channel derivative: integration notes
 
 The derivative ``dpd_h3`` is revision B of Campobasso-DPD with three hidden channels in place of six. Its network has the same three layers, kernel and formats, so it predistorts with less model depth, and it takes 26,131 cells against revision B's 46,527. It is a hard block of its own, built from the same RTL with the hidden channel count at 3. A chip can hold revision B, the derivative or both.
 
+Release 3.4 has a new layout of every level, built from the RTL with the reset and handshake mends of that release, and its views are in ``views/3.4/LEVEL/``. The abstracts, outlines and pins are unchanged. The figures in these notes are those of the release and run that each names, and were not redone for release 3.4. The README and the *Campobasso-DPD release notes* (Release 3.4) give release 3.4's figures and the reset behaviour that changed. Time the block with the release 3.4 models.
+
 Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, INFO, outline, pins and abstract, clock arrivals, port margins, power and IR drop. The figures come from run 49, the whole sign-off of the derivative's layout of release 3.3 (``signoff run signoff/dpd_h3.toml --record``, commit 0d698be), and from the records written from the same layout. That layout is release 2.1's except the delay cell at the root of the hclk tree, which the ECO stage now chooses for the skew of scan shift (see Clocks). Revision B's figures are those of its release 2.0 (run 25).
 
 What differs from revision B

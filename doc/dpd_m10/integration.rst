@@ -3,6 +3,8 @@ Campobasso-DPD ten-macro derivative: integration notes
 
 The derivative ``dpd_m10`` is revision B of Campobasso-DPD with each capture record held in two 256x256 SRAM macros instead of eight 256x64 macros. It has 10 macros against revision B's 22, so a chip of eight blocks carries 96 fewer SRAM instances, each with its test collar and repair and test entry. Function, ports, registers, address map, interface version, clocks, latency and network are revision B's, and so are the outline, the pins and the pin order, so your floorplan can take the derivative in place of revision B. It is a hard block of its own, built from the same RTL with the capture parameter ``PAIRS_PER_WORD`` at 8.
 
+Release 3.4 has a new layout of every level, built from the RTL with the reset and handshake mends of that release, and its views are in ``views/3.4/LEVEL/``. The abstracts, outlines and pins are unchanged. The figures in these notes are those of the release and run that each names, and were not redone for release 3.4. The README and the *Campobasso-DPD release notes* (Release 3.4) give release 3.4's figures and the reset behaviour that changed. Time the block with the release 3.4 models.
+
 Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, macros, the record map and what a read returns around a core reset, clock arrivals, port margins, power and IR drop. The figures come from run 50, the whole sign-off of the derivative's layout of release 3.3 (``signoff run signoff/dpd_m10.toml --record``, commit f1d2f57), and from the records written from the same layout. That layout is release 3.2's except the delay cell at the root of the hclk tree, which the ECO stage now chooses for the skew of scan shift (see Clocks). Revision B's figures are those of its release 2.0 (run 25).
 
 What differs from revision B
