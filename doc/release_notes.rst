@@ -1,6 +1,90 @@
 Campobasso-DPD release notes
 ============================
 
+Release 3.4
+-----------
+
+Release 3.4 mends six defects in the reset and handshake paths of the RTL that the four levels share, and writes the grade's functional hand-off constraints from its own clocks. Every level has a new layout from synthesis on and new views in ``views/3.4/<level>/``, with two changes to the flow: spare groups kept clear of the macros, and the grade's hclk delay chosen on the routed trees. The interface, registers and timing of normal operation are unchanged, and so are the architecture, the floorplans, the abstracts and every limit. Release 3.4 is commit ddb8433. ``make release`` on a clean clone built revision B and ``dpd_h3`` byte for byte as CI did and stopped at the grade's scan shift skew (run 58). The same commands then built the grade and ``dpd_m10`` in that build folder, and the four sign-offs with the release bars ran on it (run 60).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Write line and core reset.** The core acknowledged a write line on the edge that issued it, two edges before the macro wrote, so a core reset between the two could end the command with OKAY and the word unwritten. The acknowledge now comes on the edge on which the macro writes, and the SRAM hold is ``rst_core`` itself, so the write and the OKAY happen on the same edge or neither does.
+- **Commands and hresetn.** ``hresetn`` withdrew the command request, the core's acknowledge of a withdrawn request lasted one clk_core cycle, and SWAP_SLOT and LINE loaded only in the bus state that ``hresetn`` resets. An activation cut by ``hresetn`` could therefore be carried out with SWAP_SLOT still holding the boundary before it. The request is now a four-phase handshake that ``hresetn`` does not cut, and SWAP_SLOT and LINE load on the acknowledge's first synchronized edge in any bus state. The scan reset and a core reset with no bus transfer waiting still clear the request.
+- **CAPTURE_ARMED with CAPTURE_RUNNING.** STATUS could read both for one hclk cycle at a start by TRIGGER. ARMED is now masked by the synchronized running bit.
+- **Arm after a short core reset.** A core reset shorter than the hclk side's view of it left the arm request high, and the capture armed from it after the reset, so the kept TRIGGER started a record with no new ARM. An arm request that is high on the last clk_div4 edge of a reset is now blocked until it is seen low, and the hclk side clears a blocked request. The capture also does not start while the SRAM hold is on.
+- **Output after a short core reset.** A pulse of ``rst_core_n`` between two clk_core edges made the divider counter load before the first clk_div4 edge after the fall, and the output register took a valid sample from the lengthened slot with wrong data. The output stage now drops the sample of a slot that the load lengthened.
+- **SRAM hold.** The asynchronous fall of ``rst_core_n`` reached every SRAM clock-gate enable and chip enable through logic, so a fall inside a gate latch's window could give a macro a runt clock. ``sram_hold`` is now ``rst_core`` or a flop that ``scan_mode`` sets, which covers the first edge after scan exit, and the grade's capture hold copies are set by ``scan_mode``. ``make check-reset-paths`` walks the synthesized and routed netlists from ``rst_core_n`` and fails on any path without a flop to a clock-gate enable or a macro pin. On release 3.3's RTL it listed 188 such pins on revision B and on the grade. A write whose macro edge is the first clk_core edge after ``rst_core_n`` falls is now carried out, and the *Campobasso-DPD interface* says so.
+- **The grade's hclk tree delay is chosen on the routed layout.** On the grade's new layout, scan_clk's worst pair in scan shift at SS was 94.9 ps, from the lockup latch of chain 7 on the hclk tree into layer 1's weight_select[7], and 64.8 ps over the other pairs (run 58). The ECO stage's hclk delay choice (``flow/scan_balance.tcl``), which release 3.3 gave ``dpd_h3`` and ``dpd_m10``, now also runs on the grade. It kept HB1xp67 (RVT) as the chain's last cell, for 56.4 ps at SS on the routed trees. The eco stage records the setting, so a change of it reruns the stage.
+- **The grade's functional hand-off constraints** were written from revision B's constraints, with clk_core at 678.168 ps. Each level's functional view now comes from its own constraints, and ``make views`` checks every clock period of both written views against them. Release 3.0's ``dpd_491_func.sdc`` was wrong in this way.
+- **Documents.** The *Campobasso-DPD interface* and the *Campobasso-DPD specification* give the TRIGGER start window from the first data cycle of the CAPTURE write (3 to 5 slots), the release on the second phase-0 edge after the counter load, hclk at most 400 MHz, BUSY's tail, the registers that a reset keeps, the first address phase after scan exit, the least low time of ``rst_core_n``, and the outcomes of the mended paths.
+- **Tests.** ``tests/reset_races_tb.sv`` (``make sim-reset-races``) drives the five simulated races on each level and fails every case on release 3.3's RTL. The control unit bench checks SWAP_SLOT after an activation that a core reset cuts and HRDATA through an ERROR. ``make sim-rtl-faults`` plants the four mutants that the locked testbench leaves alive in the mended lines and requires the project's benches to catch each. The locked testbench passes unchanged on the mended RTL, with no test changed.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the run that each column names: run 60, ``signoff run signoff/LEVEL.toml --release`` on the layout of release 3.4 built from an empty build folder in a clean clone (runs 58 and 60), or for revision B run 56, the record run of the same layout. The grade's and ``dpd_m10``'s sign-offs of run 60 had not finished when this was written. The clock figures are in ``runs/clock-table-3.4*.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B, run 56
+     - ``dpd_h3``, run 60
+     - ``dpd_491``, not finished
+     - ``dpd_m10``, not finished
+   * - setup at SS / TT / FF, functional (ps)
+     - +37.2 / +131.4 / +186.0
+     - +36.4 / +115.3 / +141.7
+     - n/a / n/a / n/a
+     - n/a / n/a / n/a
+   * - hold at SS / TT / FF, functional (ps)
+     - +28.2 / +17.1 / +9.7
+     - +36.6 / +22.8 / +13.6
+     - n/a / n/a / n/a
+     - n/a / n/a / n/a
+   * - hold at FF, scan shift (ps)
+     - +9.7
+     - +13.2
+     - n/a
+     - n/a
+   * - cells after synthesis
+     - 47,735
+     - 26,350
+     - n/a
+     - n/a
+   * - power at TT (mW)
+     - 104.4
+     - 85.7
+     - n/a
+     - n/a
+   * - static IR drop at TT, VDD / VSS
+     - 2.24% / 1.96%
+     - 1.91% / 1.96%
+     - n/a
+     - n/a
+   * - lines / branches; mutants all / control (%)
+     - 99.2 / 99.2; 96.7 / 80.0
+     - 99.2 / 99.2; 86.7 / 80.0
+     - n/a / n/a; n/a / n/a
+     - n/a / n/a; n/a / n/a
+   * - verdict with the release bars
+     - FAIL
+     - FAIL
+     - not finished
+     - not finished
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- **The grade's scan_clk skew in scan shift** is 62.9 ps at SS on one pair, from chain 7's lockup latch on the hclk tree into layer 1's weight_select[7], against the specification's 60 ps (run 59). The hclk root delay that the ECO stage chooses cannot bring that pair and the pairs from the core tree into the hclk tree within the limit together, and the choosing step's estimate of the pair is 6.4 ps lower than the clock table's, which was not traced. ``make clock-table LEVEL=dpd_491`` fails on it, so ``make release`` stops at the grade, and run 60 went on by hand. Functional timing and every other pair of every level are within their limits.
+- **The domain reset registers sample the asynchronous request.** ``rst_core``, the divided resets and the grade's capture hold copies take the next-reset term on a clock edge while the raw reset can change it at any time, as in every earlier release. A fall of ``rst_core_n`` inside a flop's window can leave it metastable for part of a cycle. The write line rule rests on one flop, ``rst_core``, which both the command machine and the SRAM hold read. On the grade the capture macros take their hold from copies, so at that one edge a capture write may or may not be blocked. No failure rate was computed.
+- **Capture reads and hresetn.** ``hresetn`` still withdraws a capture read request, since a read changes nothing, and the read's acknowledge can then be too short for the hclk side to see.
+- **Not signed off.** The record sign-offs of release 3.4 failed on the unlisted arm block crossing (run 56), so ``runs/signoff.csv`` keeps release 3.3's figures, and the sign-offs with the release bars (run 60) then fail the record check, which holds each figure to the recorded one. Every other check passed where run 60 finished. A record run of each level and a new release run are the next step.
+- **Mutants.** The sign-off's mutant run, which uses the locked testbench only, leaves alive mutants in release 3.4's lines (``swap_load`` inverted and the arm block's clear stuck on every level, and two in the command request and read data load on ``dpd_h3``). ``make sim-rtl-faults`` shows each caught by a project bench. The other survivors are those of release 3.3.
+- **The integration notes** keep the figures of the releases that they name. Chip-level timing with release 3.4's models was not run.
+- **BUSY after power-up and scan exit.** The command request, which ``hresetn`` no longer clears, takes a value at power-up only once the core reset has reached the hclk side, so hold ``rst_core_n`` low at power-up as the integration notes' power-up sequence does.
+
 Release 3.3
 -----------
 

@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41, 43 to 46, 48 and 51 to 53 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41, 43 to 46, 48, 51 to 58 and 60 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -546,3 +546,73 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - as run 52
      - release 3.3
+   * - 54
+     - 480ba76 and a93565a to c8e287b
+     - the reset race bench and the reset path check on release 3.3's and the mended RTL, and two CI runs that stopped on the layout (``dpd_m10``'s spare spread, the grade's placement, ``dpd_h3``'s four-state check)
+     - not judged
+     - 0
+     - not judged
+     - 0
+     - 0
+     - n/a
+     - release 3.4
+   * - 55
+     - c8e287b
+     - CI: the four levels from synthesis, the release's layouts
+     - as runs 56 and 60
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as runs 56 and 60
+     - release 3.4
+   * - 56
+     - 0329c93
+     - record sign-offs of the four levels, failed on one unlisted crossing
+     - +37.2 and +36.4 (revision B and ``dpd_h3``; the other two stopped)
+     - 0
+     - +9.7 and +13.6 (FF)
+     - 0
+     - 0
+     - 8,387 and 4,696
+     - release 3.4
+   * - 57
+     - 0ec81d5
+     - CI on a clean clone, beside run 58
+     - as run 55
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as run 55
+     - release 3.4
+   * - 58
+     - 0ec81d5
+     - ``make release``: revision B and ``dpd_h3`` built, stopped at the grade's scan shift skew (94.9 ps)
+     - not judged
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as run 55
+     - release 3.4
+   * - 59
+     - 976e582
+     - the grade from its ECO stage with the hclk delay chosen on the routed trees; scan shift skew 62.9 ps at SS
+     - +11.9 (ECO session, router's parasitics)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - as run 55
+     - release 3.4
+   * - 60
+     - ddb8433
+     - the release finished in run 58's build folder: the grade and ``dpd_m10`` built, the four sign-offs with the release bars
+     - +36.4 (``dpd_h3``; the other three not finished)
+     - 0
+     - +13.6 (FF, ``dpd_h3``)
+     - 0
+     - 0
+     - 4,696 (``dpd_h3``)
+     - release 3.4
