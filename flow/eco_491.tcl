@@ -8,11 +8,22 @@ source [file join [file dirname [info script]] eco.tcl]
 # 45% of the cells SLVT, against the specification's 25%, while most of them sat on paths
 # with over 60 ps of slack. The swap keeps each cell's footprint and pins, so the routing
 # stands. Cells are swapped in steps of falling slack, and a swap is taken back when a
-# path through it falls under the floor. The clock tree keeps its SLVT buffers, which
-# hold its insertion delay.
+# path through it falls under the floor. Every cell that drives a clock keeps its
+# threshold: the tree's buffers, which hold its insertion delay, and the clock muxes and
+# gates, whose delay the scan balance above has already counted. A clock mux swapped after
+# the balance moves the hclk tree against the core tree in scan shift.
 set recover_floor 25.0
 set recover_steps {200 120 80 60 45 35}
 set tree_names {^(clkbuf|clkload|hclk_delay|clk_div4_out_delay)}
+set clock_drivers [dict create]
+foreach inst [get_cells *] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      dict set clock_drivers [get_full_name $inst] 1
+    }
+  }
+}
+puts "Threshold recovery: [dict size $clock_drivers] cells drive a clock and keep their threshold"
 
 proc count_slvt {} {
   set cells 0
@@ -54,7 +65,8 @@ foreach step $recover_steps {
   set swapped [dict create]
   foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
-    if {![string match *_SL $master] || [string match FILLER* $master] || [regexp $tree_names [get_name $inst]]} {
+    if {![string match *_SL $master] || [string match FILLER* $master] || [regexp $tree_names [get_name $inst]]
+        || [dict exists $clock_drivers [get_full_name $inst]]} {
       continue
     }
     set twin [get_lib_cells -quiet */[string range $master 0 end-2]L]
