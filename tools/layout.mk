@@ -344,10 +344,11 @@ $(LAYOUT_DIR)/reports/6_final.rpt: $(LAYOUT_DIR)/report_final.md5
 	  $(LAYOUT_LOGS)/report_final_scan_ss.log $(LAYOUT_LOGS)/report_final_scan_ff.log > $@
 
 # Tabulate insertion and skew of the routed trees in both modes, one mode and corner a session
-LEVEL_RELEASE = 3.4
-# Release 3.4 holds the four levels' views, each in a folder of its own
+# Release 3.5 holds the grade's views; revision B, dpd_h3 and dpd_m10 are release 3.4's. Each
+# level's views stand in a folder of their own.
+LEVEL_RELEASE = $(if $(filter dpd_491,$(LEVEL)),3.5,3.4)
 LEVEL_VIEWS = views/$(LEVEL_RELEASE)/$(LEVEL)
-CLOCK_TABLE_RELEASE = 3.4
+CLOCK_TABLE_RELEASE = $(LEVEL_RELEASE)
 CLOCK_TABLE ?= runs/clock-table-$(CLOCK_TABLE_RELEASE)$(if $(filter dpd,$(LEVEL)),,-$(LEVEL)).txt
 CLOCK_TABLE_DIR ?= $(LAYOUT_DIR)/clocks
 .PHONY: clock-table
