@@ -242,12 +242,12 @@ signoff: views check-liberty
 
 # Release: everything from an empty build folder, then the sign-off with its release bars
 .PHONY: release distclean
-# Each level's routed database of release 3.4, against which the release compares its own: revision B,
-# dpd_h3 and dpd_m10 as CI built them on commit c8e287b's tree (run 55), the grade from its hclk delay
-# choice on (run 59)
+# Each level's released routed database, against which the release compares its own: revision B,
+# dpd_h3 and dpd_m10 of release 3.4, as CI built them on commit c8e287b's tree (run 55), and the grade
+# of release 3.5, whose threshold recovery keeps the cells that drive a clock (run 62)
 RELEASE_ODB_MD5_dpd = a9b7b342f4ffef45efbdb394609cd395
 RELEASE_ODB_MD5_dpd_h3 = e9f3acb931c24ae821a2c466864bb91d
-RELEASE_ODB_MD5_dpd_491 = d10119712cd25363b5f8877340d8eab1
+RELEASE_ODB_MD5_dpd_491 = a3a230bc264c7e9610c849225d79b9a6
 RELEASE_ODB_MD5_dpd_m10 = dfbd7f921af8d577053804ceca485247
 RELEASE_LEVELS = dpd dpd_h3 dpd_491 dpd_m10
 
@@ -262,10 +262,10 @@ release:
 	  sum=$$(md5sum < $$folder/layout/6_final.odb | cut -d' ' -f1); \
 	  case $$level in dpd) was=$(RELEASE_ODB_MD5_dpd);; dpd_h3) was=$(RELEASE_ODB_MD5_dpd_h3);; \
 	    dpd_491) was=$(RELEASE_ODB_MD5_dpd_491);; dpd_m10) was=$(RELEASE_ODB_MD5_dpd_m10);; esac; \
-	  if [ "$$sum" = "$$was" ]; then echo "Release: $$level's routed database $$sum equals release 3.4's"; \
-	  else echo "Release: $$level's routed database $$sum differs from release 3.4's $$was"; fi; \
+	  if [ "$$sum" = "$$was" ]; then echo "Release: $$level's routed database $$sum equals the released one"; \
+	  else echo "Release: $$level's routed database $$sum differs from the released $$was"; fi; \
 	done
-	@for table in runs/clock-table-3.4.txt runs/clock-table-3.4-dpd_h3.txt runs/clock-table-3.4-dpd_491.txt \
+	@for table in runs/clock-table-3.4.txt runs/clock-table-3.4-dpd_h3.txt runs/clock-table-3.5-dpd_491.txt \
 	  runs/clock-table-3.4-dpd_m10.txt; do echo "Release: $$table"; cat $$table; done
 	$(SIGNOFF_RUN) signoff/dpd.toml --release $(SIGNOFF_ARGS)
 	$(SIGNOFF_RUN) signoff/dpd_h3.toml --release $(SIGNOFF_ARGS)

@@ -141,6 +141,6 @@ fails = "bench:run/test=core_reset_activate"
 # models with the flat timing that make check-liberty stored.
 [[fault]]
 name = "liberty_arc_changed"
-build = "python3 tests/faults/liberty_arc_changed.py views/3.4/dpd_491/dpd_491_ss.lib"
-command = "python3 flow/check_liberty.py views/3.4/dpd_491 build/dpd_491/layout/liberty --cell dpd_491"
+build = "python3 tests/faults/liberty_arc_changed.py views/3.5/dpd_491/dpd_491_ss.lib"
+command = "python3 flow/check_liberty.py views/3.5/dpd_491 build/dpd_491/layout/liberty --cell dpd_491"
 says = "FAIL func ss: tx_in_data[5] setup rise"
