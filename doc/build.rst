@@ -42,7 +42,7 @@ Every command builds revision B unless you set ``LEVEL``. Revision B keeps the b
      - ``build/dpd_491/``
      - ``design_dpd_491.json``
      - ``signoff/dpd_491.toml``
-     - ``views/3.4/dpd_491/``
+     - ``views/3.5/dpd_491/``
      - ``doc/dpd_491/``
    * - ten-macro derivative
      - ``LEVEL=dpd_m10``
@@ -146,7 +146,7 @@ Each command below builds revision B, and with ``LEVEL=dpd_h3``, ``LEVEL=dpd_491
    * - ``make views``, ``make views-release``
      - the hand-off views with the clock check of both written constraints, and the copy of the abstract, models and manifest into the level's committed views folder
    * - ``make closure``, ``make clock-table``, ``make check-liberty``
-     - the closure record against the baseline (release 1.1 for revision B, revision B for the other levels), the clock table of both modes (``runs/clock-table-3.4*.txt``: insertion and skew of every clock in the functional mode, and scan_clk's insertion and the skew of every pair that scan shift times) and the Liberty check
+     - the closure record against the baseline (release 1.1 for revision B, revision B for the other levels), the clock table of both modes (``runs/clock-table-3.4*.txt``, the grade's ``runs/clock-table-3.5-dpd_491.txt``: insertion and skew of every clock in the functional mode, and scan_clk's insertion and the skew of every pair that scan shift times) and the Liberty check
    * - ``make check-clock-table-fault``
      - the scan shift clock table on a copy of the routed layout with three delay cells ahead of one chain flop's clock pin, which it must fail at SS and FF
    * - ``make check-vt``
@@ -164,7 +164,7 @@ Each command below builds revision B, and with ``LEVEL=dpd_h3``, ``LEVEL=dpd_491
    * - ``make signoff``
      - the views and the Liberty check, then the sign-off run of ``signoff/LEVEL.toml`` (add ``SIGNOFF_ARGS=--record`` to record its figures); every sign-off run takes ``SIGNOFF_THREADS`` cores, 8 unless set
    * - ``make release``
-     - from an empty build folder (``make distclean`` first), all four levels and everything that their sign-off reads, the MD5 comparison of each level's routed database with release 3.4's, the four clock tables, then the four sign-off runs with their release bars
+     - from an empty build folder (``make distclean`` first), all four levels and everything that their sign-off reads, the MD5 comparison of each level's routed database with the released one (release 3.4's, the grade's of release 3.5), the four clock tables, then the four sign-off runs with their release bars
    * - ``make sim-scan-exit-1.2``
      - revision B's scan exit test on release 1.2's routed netlist, which needs a build of release 1.2 at its own commit (not in CI)
 
@@ -200,7 +200,7 @@ The repository holds no tags. The *Campobasso-DPD release notes* give the commit
 
     make distclean && make release
 
-``make release`` stops at once unless ``build/`` is empty. It builds every level of that commit and then runs the sign-off of each level with its release bars. The committed views of each release are in ``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` (the derivative), ``views/3.0/`` (the grade), ``views/3.1/`` and ``views/3.2/`` (the ten-macro derivative), ``views/3.3/dpd_h3/`` and ``views/3.3/dpd_m10/``, and one folder for each level in ``views/3.4/``.
+``make release`` stops at once unless ``build/`` is empty. It builds every level of that commit and then runs the sign-off of each level with its release bars. The committed views of each release are in ``views/1.1/``, ``views/1.2/``, ``views/2.0/``, ``views/2.1/`` (the derivative), ``views/3.0/`` (the grade), ``views/3.1/`` and ``views/3.2/`` (the ten-macro derivative), ``views/3.3/dpd_h3/`` and ``views/3.3/dpd_m10/``, one folder for each level in ``views/3.4/``, and the grade's release 3.5 views in ``views/3.5/dpd_491/``.
 
 On main, revision B and the grade are built to the routed databases of releases 2.0 and 3.0 byte for byte. Their RTL has pipeline and capture-word parameters whose defaults elaborate them unchanged. The derivative and the ten-macro derivative choose their hclk tree's delay cell again in the ECO stage since release 3.3 (``SCAN_BALANCE``), so their databases differ from release 3.2's on purpose. ``make release`` compares each level's database with release 3.2's by MD5 and prints whether it is equal.
 

@@ -1,6 +1,96 @@
 Campobasso-DPD release notes
 ============================
 
+Release 3.5
+-----------
+
+Release 3.5 brings the grade's scan_clk skew in scan shift within the specification's 60 ps and signs off all four levels. The grade ``dpd_491`` has a new layout from its ECO stage on and new views in ``views/3.5/dpd_491/``. Revision B, ``dpd_h3`` and ``dpd_m10`` keep release 3.4's layouts and views in ``views/3.4/<level>/``. The RTL, the constraints, the floorplans, the abstracts and every limit are release 3.4's. Release 3.5 is commit 24640b0, and its figures come from run 63, ``make signoff SIGNOFF_ARGS=--record`` on each level, which gave SIGNOFF PASS with 30 checks passed on every level.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **The grade's threshold recovery keeps the clock muxes.** The grade's ECO stage returns SLVT cells to LVT where setup allows, after the hclk delay choice and the hold rounds. It kept the clock tree's buffers but swapped the hclk mux and the forwarded clock's output buffer to LVT, which delayed the hclk tree by about 7 ps at SS against the core tree that the delay choice had balanced it with. Chain 7's lockup latch pair then read 62.9 ps in scan shift at SS where the choice had estimated 56.5 ps. Every cell that drives a clock now keeps its threshold, and the pair reads 56.3 ps. The worst pair of scan shift at SS is 56.4 ps, from a coefficient read register into a line buffer word, and 41.3 ps at FF.
+- **Sign-off record.** ``runs/signoff.csv`` holds the four levels' figures of run 63 in place of release 3.3's, so the sign-offs with the release bars compare against the current layouts.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from run 63, the record sign-off of each level. The clock figures are in ``runs/clock-table-3.4.txt``, ``runs/clock-table-3.4-dpd_h3.txt``, ``runs/clock-table-3.5-dpd_491.txt`` and ``runs/clock-table-3.4-dpd_m10.txt``, and the SLVT shares come from ``make check-vt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B
+     - ``dpd_h3``
+     - ``dpd_491``
+     - ``dpd_m10``
+   * - setup at SS / TT / FF, functional (ps)
+     - +37.2 / +131.4 / +186.0
+     - +36.4 / +115.3 / +141.7
+     - +15.5 / +81.8 / +108.7
+     - +35.4 / +118.4 / +142.0
+   * - hold at SS / TT / FF, functional (ps)
+     - +28.2 / +17.1 / +9.7
+     - +36.6 / +22.8 / +13.6
+     - +36.3 / +22.9 / +12.6
+     - +29.3 / +22.7 / +13.7
+   * - hold at FF, scan shift (ps)
+     - +9.7
+     - +13.2
+     - +12.6
+     - +13.7
+   * - worst skew pair at SS, functional / scan shift (ps, limit 60)
+     - 54.5 / 57.8
+     - 40.7 / 49.8
+     - 50.1 / 56.4
+     - 41.3 / 46.6
+   * - clk_core insertion at SS, derated latest (ps, limit 380)
+     - 267.2
+     - 268.6
+     - 288.9
+     - 250.0
+   * - cells after synthesis
+     - 47,735
+     - 26,350
+     - 53,685
+     - 49,807
+   * - SLVT share of cells (limit 25%)
+     - 10.4%
+     - 11.7%
+     - 5.5%
+     - 10.7%
+   * - power at TT (mW)
+     - 104.4
+     - 85.7
+     - 138.9
+     - 102.7
+   * - static IR drop at TT, VDD / VSS
+     - 2.24% / 1.96%
+     - 1.91% / 1.96%
+     - 1.52% / 1.42%
+     - 2.18% / 1.75%
+   * - lines / branches; mutants all / control (%)
+     - 99.2 / 99.2; 96.7 / 80.0
+     - 99.2 / 99.2; 86.7 / 80.0
+     - 99.2 / 99.2; 93.3 / 80.0
+     - 99.0 / 98.1; 96.7 / 85.0
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 3.4's limitations hold, except the grade's scan shift skew and the missing sign-off. In short:
+
+- **Margins.** The grade's worst scan shift pair is 3.6 ps within the limit at SS, and revision B's is 2.2 ps within it. Revision B's hold at FF is +9.7 ps, on the synchronizer stages that the hold ECO leaves alone. A change that moves either level's trees must be judged again by ``make clock-table``.
+- **The domain reset registers sample the asynchronous request**, and **hresetn withdraws a capture read request**, as release 3.4 describes.
+- **Mutants.** The survivors are those of release 3.4, listed in the run record of run 63. ``make sim-rtl-faults`` shows the project's benches catching the four in release 3.4's lines.
+- **Not run.** Chip-level timing with the release 3.4 and 3.5 models, and ``make ir-corners`` (power and IR drop at SS and FF) on the release 3.4 and 3.5 layouts.
+
 Release 3.4
 -----------
 

@@ -1,7 +1,7 @@
-Runs 54 to 61: release 3.4
+Runs 54 to 60: release 3.4
 ==========================
 
-Release 3.4 mends six defects in the reset and handshake paths of the shared RTL (commits a93565a and efa0cec) and writes the grade's functional hand-off constraints from its own clocks (5d1bb9c). Run 54 showed the defects on release 3.3's RTL and the mends in simulation and on the synthesized netlists, and covers two CI runs that stopped on the layout. Run 55 was the CI run that built the four layouts of the release, runs 56 to 59 signed each level off with ``--record``, run 60 rebuilt everything from an empty build folder with ``make release`` and run 61 was CI on a clean clone.
+Release 3.4 mends six defects in the reset and handshake paths of the shared RTL (commits a93565a and efa0cec) and writes the grade's functional hand-off constraints from its own clocks (5d1bb9c). Run 54 showed the defects on release 3.3's RTL and the mends in simulation and on the synthesized netlists, and covers two CI runs that stopped on the layout. Run 55 was the CI run that built the four layouts of the release and run 56 the record sign-offs, which failed on an unlisted crossing. Run 57 was CI on a clean clone, run 58 ``make release`` on a clean clone, which stopped at the grade's scan shift skew, run 59 the grade's hclk delay choice and run 60 the rest of the release in run 58's build folder. Release 3.5 (runs 61 to 65) closed the grade's skew and signed off the four levels.
 
 Run 54: the defects on release 3.3's RTL and the first builds of the mended RTL
 --------------------------------------------------------------------------------

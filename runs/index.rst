@@ -1,7 +1,7 @@
 Campobasso-DPD runs
 ===================
 
-Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41, 43 to 46, 48, 51 to 58 and 60 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
+Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up to run 26, of the derivative ``dpd_h3`` (``HIDDEN`` = 3) in runs 27 to 29, where run 29 also covers revision B, of the 491.52 Msample/s grade ``dpd_491`` in runs 30 to 34, and of the ten-macro derivative ``dpd_m10`` from run 36. Runs 39 to 41, 43 to 46, 48, 51 to 58, 60, 61 and 63 to 65 cover more than one level. Slack is the worst setup slack at SS (0.63 V, 100 C) with 5% derates and the specification's uncertainties, over all clocks. Until the clock tree is built, clocks are ideal and hold is not judged. A record follows each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -616,3 +616,33 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 4,696 (``dpd_h3``)
      - release 3.4
+   * - 61
+     - fc0090f
+     - CI of release 3.4's last commit, passed
+     - as run 55
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as run 55
+     - release 3.5
+   * - 62
+     - cca217b
+     - the grade from its ECO stage with the clock-driving cells kept at their threshold; scan shift skew 56.4 ps at SS
+     - +12.0 (ECO session, router's parasitics)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - as run 55
+     - release 3.5
+   * - 63
+     - 1215f45
+     - record sign-offs of the four levels on the trees of commits fc0090f to 1215f45, SIGNOFF PASS on each, figures in commit 24640b0
+     - +37.2, +36.4, +15.5 and +35.4 (revision B, ``dpd_h3``, ``dpd_491``, ``dpd_m10``)
+     - 0
+     - +9.7, +13.2, +12.6 and +13.7 (FF, both modes)
+     - 0
+     - 0
+     - 8,387, 4,696, 9,190 and 8,753
+     - release 3.5
