@@ -3,9 +3,9 @@ Campobasso-DPD integration notes
 
 Campobasso-DPD is placed eight times on the transmit ASIC, once per transmit chain. Each copy is a flat hard block with its own clock divider, its own AHB-Lite slave and its own capture memory. These notes give what you need to place, connect, time and test the block from its hand-off views. The ports and registers are described in the *Campobasso-DPD interface*, and the block's structure in the *Campobasso-DPD specification*.
 
-Release 3.4 has a new layout of every level, built from the RTL with the reset and handshake mends of that release, and its views are in ``views/3.4/LEVEL/``. The abstracts, outlines and pins are unchanged. The figures in these notes are those of the release and run that each names, and were not redone for release 3.4. The README and the *Campobasso-DPD release notes* (Release 3.4) give release 3.4's figures and the reset behaviour that changed. Time the block with the release 3.4 models.
+Revision B, ``dpd_h3`` and ``dpd_m10`` are at release 3.4, with their views in ``views/3.4/LEVEL/``, and the grade ``dpd_491`` is at release 3.5, with its views in ``views/3.5/dpd_491/``. The abstracts, outlines and pins are those of the earlier releases. The figures in these notes come from the current layouts, through their record sign-offs (run 63), clock tables and closure records, except those that name an earlier run. Power and IR drop at SS and FF were not redone for release 3.4 and are those of release 2.0's layout (run 25). Time the block with the release 3.4 models. The *Campobasso-DPD release notes* (Release 3.4) give the reset behaviour that changed.
 
-These notes describe release 2.0, revision B of the block, laid out from commit 2f929e6. Its figures come from run 25, the whole sign-off of that layout on commit 4e53b6e, and from the records written from the same layout: the clock table, the closure record, the power by class, the Liberty check and the pin list. Release 1.2 is revision A with its metal-only change, and where a column or a bracket names it, its figures come from its sign-off and release runs (runs 20 and 21). A figure of release 1.1 is named with run 15, its sign-off run. The *Campobasso-DPD release notes* give the build of each release.
+These notes describe revision B of the block in its release 3.4 layout, which run 55 built from synthesis on. Its figures come from run 63, the record sign-off of that layout (``make signoff SIGNOFF_ARGS=--record``), and from the records written from the same layout: the clock table, the closure record, the power by class, the Liberty check and the chain map. Release 2.0 is revision B's first layout, and where a column or a bracket names it, its figures come from run 25, the sign-off of that layout. Release 1.2 is revision A with its metal-only change, and its figures come from its sign-off and release runs (runs 20 and 21). A figure of release 1.1 is named with run 15, its sign-off run. The *Campobasso-DPD release notes* give the build of each release.
 
 What changed in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -14,10 +14,10 @@ Revision B is a new layout of the block. Its RTL holds release 1.2's capture tri
 
 - **Pins, outline and abstract.** The ports, pins, supply straps and outline (254.826 x 159.840 um) are those of releases 1.1 and 1.2. The abstract LEF in ``views/2.0/`` is the same file as release 1.1's, and the sign-off holds the two equal.
 - **Interface.** The registers, their reset values and interface version 2 are those of release 1.2, and INFO bits 15:8 read 2 on both revisions. Software cannot tell revision A from revision B, and release 1.2's testbench passes on revision B unchanged.
-- **Power.** Sign-off gives 104.4 mW at TT on the workload run, against 134.4 mW for release 1.2 (run 21), and 97.9 mW at SS and 116.8 mW at FF. Most of the saving is on the macros' clock pins (see Power).
+- **Power.** Sign-off of release 2.0 (run 25) gave 104.4 mW at TT on the workload run, against 134.4 mW for release 1.2 (run 21), and 97.9 mW at SS and 116.8 mW at FF. Most of the saving is on the macros' clock pins (see Power).
 - **Clock gates inside the block.** Each of the 22 SRAM macros is clocked through a gate that opens only on the edges at which its chip enable is 1, and 18 register groups that load under one enable are gated as well. The clock pins, clocks and port budgets are unchanged, and clock insertion and skew stay within the specification's limits (see Clocks).
 - **Scan test.** In scan shift the macro gates are closed, so no clock reaches the macros, and the register gates are open, so every flop shifts. The SRAMs keep their contents through a scan test, and the chains are stitched anew (see Scan test).
-- **Timing models.** The models in ``views/2.0/`` are written from revision B's layout. The clock arrivals that the port budgets count from are later than release 1.2's (see Clocks), so balance your trees again and time the block with these models.
+- **Timing models.** The models in ``views/2.0/`` were written from release 2.0's layout. The clock arrivals that the port budgets count from are later than release 1.2's (see Clocks), so balance your trees again and time the block with the models of its current release.
 - **Layout.** The cells are placed anew, so every layer of the GDS is new. The 43 spare groups are placed anew too, and none is used (see Spare cells).
 
 Release 1.1 reduced the outline of release 1.0 (263.844 x 177.120 um), moved the pins along their edges and cut the M9 straps from 24 to 23 a rail. Releases 1.2 and 2.0 keep all of that, so a chip planned around release 1.0 must take the pin list, straps and feed points given here.
@@ -97,36 +97,36 @@ The port budgets in the next section count from the mean arrival of each clock a
      - At FF (ps)
      - At SS in release 1.1, run 15 (ps)
    * - clk_core
-     - 233.3
-     - 177.6
-     - 147.7
+     - 245.4
+     - 187.3
+     - 156.1
      - 214.1
    * - clk_div2
-     - 231.9
-     - 173.8
-     - 142.4
+     - 245.5
+     - 184.0
+     - 150.8
      - 218.9
    * - clk_div4
-     - 229.2
-     - 172.6
-     - 142.2
+     - 240.3
+     - 181.0
+     - 149.0
      - 211.3
    * - hclk
-     - 231.7
-     - 173.2
-     - 141.7
+     - 229.0
+     - 171.1
+     - 139.9
      - 190.2
    * - scan_clk, scan shift
-     - 268.1
-     - 197.9
-     - 160.2
+     - 260.3
+     - 194.4
+     - 159.4
      - 248.7
 
-These arrivals come from the sign-off (run 25). Release 1.2 kept release 1.1's clock trees, so its arrivals are those of run 15 to within a few ps. At SS revision B's core clocks and scan_clk arrive 13 to 19 ps later than in run 15, and hclk 42 ps later, within 2 ps of clk_core. The closure record takes its own means over the same registers, which differ from these by up to 3 ps.
+These arrivals come from the sign-off (run 63). Release 1.2 kept release 1.1's clock trees, so its arrivals are those of run 15 to within a few ps. At SS revision B's core clocks arrive 27 to 31 ps later than in run 15, scan_clk 12 ps later and hclk 39 ps later, 16 ps earlier than clk_core. The closure record takes its own means over the same registers, which differ from these by up to 4.5 ps.
 
-The clock table of the routed layout (``make clock-table``, ``runs/clock-table-2.0.txt``) gives the latest arrival with derates at SS as 261.4 ps on clk_core and 261.1 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 162.9 ps and 157.5 ps at FF (release 1.2, run 20: 245.6 ps and 240.3 ps at SS). The worst skew with derates between two registers that a path joins is 41.9 ps, from clk_div4 to clk_core at SS, against the limit of 60 ps (release 1.2: 39.8 ps). Sign-off gives a clock skew of 28.4 ps.
+The clock table of the routed layout (``make clock-table``, ``runs/clock-table-3.4.txt``) gives the latest arrival with derates at SS as 267.2 ps on clk_core and 262.9 ps on clk_div4, against the specification's limits of 380 ps and 450 ps, and 167.9 ps and 162.7 ps at FF (release 1.2, run 20: 245.6 ps and 240.3 ps at SS). The worst skew with derates between two registers that a path joins is 54.5 ps at SS, from the scan exit flop ``u_clock_reset.scan_exit_hold`` on clk_core into the clock pin of a capture macro on clk_div4, against the limit of 60 ps (release 1.2: 39.8 ps). Sign-off (run 63) gives a clock skew of 26.1 ps.
 
-In scan shift, where scan_clk clocks every flop through both clock muxes, the clock table of release 3.3 (run 46, ``runs/clock-table-3.3.txt``, on the same layout) gives scan_clk's insertion with derates as 233.9 to 296.3 ps at SS and 134.7 to 175.5 ps at FF. The worst skew with derates over the pairs that scan shift times is 52.5 ps at SS, from the lockup latch ``scan_lockup_6_0``, which launches on its falling edge, into the core tree, and 36.6 ps at FF, against the same limit of 60 ps. The specification (Scan shift) lists the pairs that the limit covers in that mode.
+In scan shift, where scan_clk clocks every flop through both clock muxes, the same table gives scan_clk's insertion with derates as 216.0 to 285.4 ps at SS and 129.0 to 173.5 ps at FF. The worst skew with derates over the pairs that scan shift times is 57.8 ps at SS, from a coefficient read register on the core tree into a line-buffer word on the hclk tree, and 41.8 ps at FF, against the same limit of 60 ps. The lockup latch ``scan_lockup_7_0``, which launches on its falling edge, gives 41.2 ps into the core tree at SS. The specification (Scan shift) lists the pairs that the limit covers in that mode.
 
 Clock gates
 ~~~~~~~~~~~
@@ -155,7 +155,7 @@ Besides the two divider gates, the block holds 40 integrated clock gates. Each m
      - clk_core
      - 2
 
-The gates need nothing from you. They take no pin of their own, and the insertion and skew figures above include them. The closure record times their enables at +69.6 ps of setup at SS (a capture macro's gate) and +90.0 ps of hold at FF (a register gate).
+The gates need nothing from you. They take no pin of their own, and the insertion and skew figures above include them. The closure record times their enables at +102.7 ps of setup at SS (a capture macro's gate) and +96.7 ps of hold at FF (a register gate).
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
@@ -166,18 +166,25 @@ Neighbours that exchange stream data with the block must clock those transfers f
    :header-rows: 1
 
    * - Corner
-     - ``clk_div4_out`` after the clk_div4 mean, release 2.0, run 25 (ps)
-     - The same, release 1.2, run 20 (ps)
+     - Early edge at the pin after the late mean, release 3.4 (ps)
+     - Late edge at the pin after the early mean, release 3.4 (ps)
+     - Early and late, release 1.2, run 20 (ps)
    * - SS
-     - 72.5
-     - 47.6
+     - 23.9
+     - 108.7
+     - 8.6 and 86.6
+   * - TT
+     - 17.4
+     - 78.7
+     - 9.2 and 65.7
    * - FF
-     - 41.4
-     - 31.9
+     - 13.8
+     - 62.0
+     - 9.3 and 54.5
 
-The figures come from the closure record of the routed block (``make closure``, section 2a), which times the 98 clk_div4 registers of the stream ports with extracted wires. Each is the middle of the early and late edge at the pin less the middle of the early and late mean register arrival. At TT the offset is 53.0 ps. On the routed layout the early edge at the pin trails the late mean by 30.9 ps at SS and 17.6 ps at FF, more than the 10 ps that the stage aims for (release 1.2: 8.6 ps and 9.3 ps).
+The figures come from the closure record of the release's layout (``make closure``, section 2a), which times the 98 clk_div4 registers of the stream ports with extracted wires. The early figure is the pin's early edge less the late mean arrival at those registers, and the late figure is the pin's late edge less their early mean. At every corner the early edge trails the late mean by more than the 10 ps that the stage aims for (release 1.2: 8.6 ps at SS and 9.3 ps at FF).
 
-The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF the closure record, counting from that mean with a minimum output delay of 0 and 10 ps of hold uncertainty, gives an output hold slack of +42.2 ps on ``tx_out_*``, so the data at the pins changes no earlier than about 52 ps after the mean. ``clk_div4_out`` reaches its pin about 41 ps after the mean, which leaves about 11 ps for your wires, your clock insertion after the pin and the hold time of your flops (release 1.2: about 18 ps). Time this hold at the chip level with the block's models, and add delay on your side of ``tx_out_*`` where it fails. Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
+The offset takes from the hold margin of the outputs and from the setup budget of the inputs. The block launches ``tx_out_*`` from registers clocked at about the clk_div4 mean. At FF the closure record, counting from that mean with a minimum output delay of 0 and 10 ps of hold uncertainty, gives an output hold slack of +43.4 ps on ``tx_out_*``, so the data at the pins changes no earlier than about 53 ps after the mean. ``clk_div4_out`` reaches its pin about 38 ps after the mean, halfway between its early and late edge, which leaves about 15 ps for your wires, your clock insertion after the pin and the hold time of your flops (release 1.2: about 18 ps). Time this hold at the chip level with the block's models, and add delay on your side of ``tx_out_*`` where it fails. Your drivers of ``tx_in_*`` and ``fb_in_*`` are clocked from ``clk_div4_out``, so its offset and your own insertion come out of the input budgets below.
 
 ``clk_div4_out`` can show one irregular period at the end of every core reset and when ``scan_en`` falls (see Resets and Scan test). Every rising edge of ``clk_div4_out`` lands on a rising edge of ``clk_core``. In scan shift the divider gates are held open, so ``clk_div4_out`` follows ``scan_clk``.
 
@@ -292,51 +299,51 @@ Scan shift mode
 Margins at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off (run 25) closed the block in functional mode with a worst setup slack of +44.3 ps at SS (+99.3 ps at TT, +130.8 ps at FF) and a worst hold slack of +11.7 ps at FF (+35.3 ps at SS, +24.7 ps at TT). In scan shift the worst hold slack is +16.8 ps at FF. Release 1.2 gave +33.7 ps of setup at SS and +13.6 ps of hold at FF in both modes (run 20).
+Sign-off (run 63) closed the block in functional mode with a worst setup slack of +37.2 ps at SS (+131.4 ps at TT, +186.0 ps at FF) and a worst hold slack of +9.7 ps at FF (+28.2 ps at SS, +17.1 ps at TT). In scan shift the worst hold slack is +9.7 ps at FF. Release 1.2 gave +33.7 ps of setup at SS and +13.6 ps of hold at FF in both modes (run 20).
 
-The closure record gives the worst figures at the ports below. It times each port from the mean clock arrival, as the budgets above are written. Sign-off times an output against the register that its budget names (``-reference_pin``), whose edge comes earlier than the mean, so the record's output hold is the one to plan with.
+The closure record of the release's layout (``make closure``) gives the worst figures at the ports below. It times each port from the mean clock arrival, as the budgets above are written. Sign-off times an output against the register that its budget names (``-reference_pin``), whose edge comes earlier than the mean, so the record's output hold is the one to plan with.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Worst slack, release 2.0
+     - Worst slack, release 3.4
      - Where
      - Release 1.2, run 20
    * - input setup, functional, SS
-     - +532.6 ps
+     - +616.1 ps
      - ``hresetn``
      - +576.1 ps
    * - input hold, functional, FF
-     - +17.6 ps
+     - +18.6 ps
      - AHB-Lite inputs
      - +14.4 ps
    * - output setup, functional, SS
-     - +817.8 ps
+     - +779.5 ps
      - AHB-Lite outputs
      - +776.6 ps
    * - output hold, functional, SS and FF
-     - +92.4 ps and +42.2 ps
+     - +107.1 ps and +43.4 ps
      - ``tx_out_*``
      - +99.2 ps and +39.7 ps
    * - ``rst_core_n`` to its synchronizer, SS
-     - +536.9 ps
+     - +550.7 ps
      - core reset synchronizer
      - +525.2 ps
    * - input hold, scan shift, FF
-     - +21.4 ps
+     - +18.2 ps
      - ``scan_in``
      - +19.5 ps
    * - output setup, scan shift, SS
-     - +1,782.9 ps
+     - +1,793.5 ps
      - ``clk_div4_out``
      - +1,810.9 ps
    * - output hold, scan shift, SS and FF
-     - +35.2 ps and +15.6 ps
+     - +27.9 ps and +10.1 ps
      - ``clk_div4_out``
      - +13.1 ps and +8.5 ps
 
-Note that the hold of ``scan_in`` in scan shift at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (160.2 ps after the pin at FF). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
+Note that the hold of ``scan_in`` in scan shift at FF rests on ``scan_in`` changing no earlier than the mean scan_clk arrival at the block (159.4 ps after the pin at FF, run 63). Launch ``scan_in`` from a flop whose clock arrives no earlier than that, or delay it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -498,20 +505,25 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched by 
      - Lockup latches
      - Output
      - Clock tree
-   * - 0 to 5 and 7 to 15
+   * - 0, 2, 4, 5, 8, 10, 12, 13 and 15
      - 557
      - 0
      - inverted
      - core
-   * - 6
+   * - 1, 3, 6, 9, 11 and 14
+     - 558
+     - 0
+     - not inverted
+     - core
+   * - 7
      - 557
      - 1
      - inverted
      - hclk, then core
 
-The 16 chains hold 8,912 flops, and the 86 spare flops are on no chain. Chain 6 is the only one that crosses between the trees. It starts with the 414 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_6_0`` (DLLx1), and ends with 143 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from the stitching of run 25's layout.
+The 16 chains hold 8,918 flops, and the 86 spare flops are on no chain. Chain 7 is the only one that crosses between the trees. It starts with the 417 flops of the hclk tree (``u_control``), passes the lockup latch ``scan_lockup_7_0`` (DLLx1), and ends with 140 flops of the core tree. The latch is clocked from the hclk side and is open while that clock is low, so it holds the bit through the high phase and the core tree's edge takes the old bit even where the edges of the two trees do not line up. The chain lengths and the lockup come from the stitching of release 3.4's layout.
 
-In scan shift the block was timed at 100 MHz with the budgets of the previous section. Sign-off (run 25) gave a worst setup slack of +1.80 ns at SS and a worst hold slack of +16.8 ps at FF.
+In scan shift the block was timed at 100 MHz with the budgets of the previous section. Sign-off (run 63) gave a worst setup slack of +1.81 ns at SS and a worst hold slack of +9.7 ps at FF.
 
 Power
 -----
@@ -534,64 +546,75 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its supply pins ar
      - 63.5
      - 82.4
      - 126.9 (release 1.1, run 15)
-     - ``make ir-corners``
+     - ``make ir-corners``, release 2.0, run 25
    * - TT, 25 C
      - 0.70 V
      - 104.4
-     - 63.5
-     - 88.9
+     - 63.4
+     - 89.0
      - 134.4 (release 1.2, run 21)
-     - sign-off
+     - sign-off, release 3.4, run 63
    * - FF, 0 C
      - 0.77 V
      - 116.8
      - 63.5
      - 101.4
      - 147.3 (release 1.1, run 15)
-     - ``make ir-corners``
+     - ``make ir-corners``, release 2.0, run 25
 
-``make ir-corners`` runs the sign-off command's power and IR-drop checks at SS and FF, and it ran them on run 25's layout. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The sign-off command takes each macro's power from its typical-only Liberty view and adds the specification's macro power to it (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), as its help says it does with the macro powers that the limits give. Its macro figure of 63.5 mW is therefore the macros' Liberty power (15.5 mW) and the specification's 48 mW together, and the macros are counted twice. The column with the macros counted once takes the specification's figure alone, which is the sign-off power less the macros' Liberty power. Eight copies draw about 0.71 W at TT and 0.81 W at FF by that count, and 0.84 W and 0.93 W by sign-off's. Every power figure is an estimate, and the IR drop below rests on sign-off's higher figure.
+``make ir-corners`` runs the sign-off command's power and IR-drop checks at SS and FF. It ran them on release 2.0's layout (run 25) and was not run again on release 3.4's, so the SS and FF rows are release 2.0's. The activity comes from the testbench's sustained workload run (``+test=workload``, 14.8 us of traffic), simulated without cell delays, so glitch power is left out. The sign-off command takes each macro's power from its typical-only Liberty view and adds the specification's macro power to it (4 mW for each coefficient macro and 1.5 mW for each capture macro, 48 mW in all), as its help says it does with the macro powers that the limits give. Its macro figure at TT of 63.4 mW (run 63) is therefore the macros' Liberty power (15.4 mW) and the specification's 48 mW together, and the macros are counted twice. The column with the macros counted once takes the specification's figure alone, which is the sign-off power less the macros' Liberty power. Eight copies draw about 0.71 W at TT (run 63) and 0.81 W at FF (run 25) by that count, and 0.84 W and 0.93 W by sign-off's. Every power figure is an estimate, and the IR drop below rests on sign-off's higher figure.
 
-``runs/power-2.0.txt`` breaks the sign-off power at TT into classes and sets each beside release 1.2's.
+``runs/power-3.4.txt`` (``flow/power_classes.py``) breaks run 63's power at TT into classes and sets each beside release 2.0's, and ``runs/power-2.0.txt`` sets release 2.0's beside release 1.2's.
 
 .. list-table:: Power at TT on the workload run, by class
    :header-rows: 1
 
    * - Class
+     - Release 3.4, run 63 (mW)
      - Release 2.0, run 25 (mW)
      - Release 1.2, run 21 (mW)
    * - coefficient macro clock pins, chip enable on
      - 10.9
      - 10.9
+     - 10.9
    * - coefficient macro clock pins, chip enable off
+     - 0.0
      - 0.0
      - 12.9
    * - capture macro clock pins
      - 0.7
+     - 0.7
      - 15.9
    * - macros' other Liberty power
+     - 0.9
      - 1.0
      - 1.2
    * - specification's macro figures, added by the sign-off
      - 48.0
      - 48.0
+     - 48.0
    * - registers
+     - 20.6
      - 20.6
      - 21.4
    * - clock-tree cells, the gates among them
      - 5.8
+     - 5.8
      - 6.4
    * - other cells
+     - 14.6
      - 14.4
      - 14.8
    * - leakage
+     - 2.9
      - 3.0
      - 2.9
    * - total
      - 104.4
+     - 104.4
      - 134.4
 
-Of the 30.0 mW saved at TT, 28.0 mW comes off the macros' clock pins, because the shadow coefficient banks and the capture macros that a capture is not writing no longer see a clock. The registers, clock-tree cells and other logic give up about 1.8 mW more. The macros' clock-pin power comes only from their typical-only Liberty. The count with the macros once puts the specification's fixed figures in its place, so by that count revision B draws 88.9 mW at TT against 90.6 mW for release 1.2.
+Release 3.4's layout draws within 0.01 mW of release 2.0's in total. Its other cells take 0.18 mW more and its clock-tree cells 0.07 mW less. Of the 29.9 mW that revision B saves against release 1.2 at TT, 28.0 mW comes off the macros' clock pins, because the shadow coefficient banks and the capture macros that a capture is not writing no longer see a clock. The registers, clock-tree cells and other logic give up about 1.6 mW more. The macros' clock-pin power comes only from their typical-only Liberty. The count with the macros once puts the specification's fixed figures in its place, so by that count revision B draws 89.0 mW at TT against 90.6 mW for release 1.2.
 
 IR drop
 ~~~~~~~
@@ -616,23 +639,23 @@ The analysis assumes a flip-chip bump array over the block with a 50 um pitch, V
      - 2.07%, 13.0 mV
      - 4.2 mV and 5.9 mV
      - 2.81% and 2.42% (release 1.1, run 15)
-     - ``make ir-corners``
+     - ``make ir-corners``, release 2.0, run 25
    * - TT
      - 21.0
-     - 2.19%, 15.4 mV
-     - 1.96%, 13.7 mV
-     - 5.6 mV and 7.3 mV
+     - 2.24%, 15.7 mV
+     - 1.96%, 13.8 mV
+     - 5.3 mV and 7.2 mV
      - 2.52% and 2.24% (release 1.2, run 20)
-     - sign-off
+     - sign-off, release 3.4, run 63
    * - FF
      - 23.1
      - 2.29%, 17.6 mV
      - 2.08%, 16.0 mV
      - 5.5 mV and 7.1 mV
      - 2.58% and 2.35% (release 1.1, run 15)
-     - ``make ir-corners``
+     - ``make ir-corners``, release 2.0, run 25
 
-The slow corner binds. Your grid from each VDD bump to the block's straps may drop at most 4.2 mV at SS, which at about 16 mA for each VDD bump means about 270 mOhm. A narrower block, with 8 bumps of each rail over it, failed the 3% limit at SS in run 14. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
+The SS and FF rows were not redone for release 3.4 and are those of release 2.0's layout. The slow corner binds in those figures. Your grid from each VDD bump to the block's straps may drop at most 4.2 mV at SS, which at about 16 mA for each VDD bump means about 270 mOhm. A narrower block, with 8 bumps of each rail over it, failed the 3% limit at SS in run 14. If your bumps sit elsewhere, or your grid cannot hold its share, the block's drop must be analysed again with the real bump positions, since it depends strongly on them.
 
 Routing over the block
 ----------------------
@@ -671,7 +694,7 @@ The block carries 43 groups of spare cells for fixes that change only metal and 
 
 Revision B's groups are placed anew on its own layout, and none of their cells is used. Release 1.2's spare connections belong to revision A's layout and do not apply here.
 
-The list below is written by ``make spare-list`` (``flow/spare_report.tcl`` and ``flow/spare_list.py``) from the routed layout, and it is also the *Campobasso-DPD spare cells*. The same command checks in both modes that every group is complete and placed within 20 um, that every spare input is on its group's tie net and every spare output open, that each tie net reaches only its group, and that the only register clock pins without a clock are the spare flops' and, in scan shift, the macros' behind their closed gates.
+The list below is written by ``make spare-list`` (``flow/spare_report.tcl`` and ``flow/spare_list.py``) from the routed layout, and it is also the *Campobasso-DPD spare cells*. The same command checks in both modes that every group is complete and placed within 20 um, that every spare input is on its group's tie net and every spare output open, that each tie net reaches only its group, and that the only register clock pins without a clock are the spare flops' and, in scan shift, the macros' behind their closed gates. The list below is that of release 3.4's layout, whose groups are kept clear of the macros, so many of them stand elsewhere than in release 2.0.
 
 .. include:: spares.rst
    :start-line: 4
@@ -681,7 +704,7 @@ A metal-only fix on revision B can follow the procedure by which release 1.2 add
 Hand-off views
 --------------
 
-``make views`` writes revision B's views from its routed layout into ``build/layout/views/`` and lists the size and SHA-256 of the larger views in ``MANIFEST.txt`` there. ``make views-release`` copies the abstract, the four Liberty models and the manifest into ``views/2.0/``. The sign-off holds each committed file equal to the one that ``make views`` writes, and ``views/2.0/dpd.lef`` equal to ``views/1.1/dpd.lef``. ``make pin-list`` writes the pin list into ``doc/``. Release 1.1's views stay in ``views/1.1/`` and release 1.2's in ``views/1.2/``, and each is rebuilt from its own release commit.
+``make views`` writes revision B's views from its routed layout into ``build/layout/views/`` and lists the size and SHA-256 of the larger views in ``MANIFEST.txt`` there. ``make views-release`` copies the abstract, the four Liberty models and the manifest into ``views/3.4/dpd/``. The sign-off holds each committed file equal to the one that ``make views`` writes, and the abstract equal to release 1.1's ``views/1.1/dpd.lef``. ``make pin-list`` writes the pin list into ``doc/``. Release 1.1's views stay in ``views/1.1/``, release 1.2's in ``views/1.2/`` and release 2.0's in ``views/2.0/``, and each is rebuilt from its own release commit.
 
 .. list-table::
    :header-rows: 1
@@ -725,20 +748,20 @@ Hand-off views
 
 Each Liberty model was written in a session that held one corner, because with several corners loaded every model received the slow corner's delays. The models were timed from the constraints without their ``set_driving_cell`` lines, since a boundary driver would otherwise be counted into every arc. Your own drivers and loads are therefore timed at the chip level. The setup and hold constraints of the inputs include the block's 5% derates (10% on the SRAM macros), while the clock-to-output delays, the forwarded clock's arc and the clock insertion are written without derates, so apply your own derates to those at the chip level. The models leave out the latency-free maximum delays on ``rst_core_n`` and ``slot_strobe`` and give recovery and setup arcs against ``clk_core`` instead, which are stricter.
 
-``make check-liberty`` compares every port group's arcs with the flat routed timing of the block at each corner and writes ``runs/liberty-check-2.0.txt``. Revision B's four models pass it, within 0.5 ps on setup, hold and insertion and 2.0 ps on the delays to the outputs. Release 1.2's record is ``runs/liberty-check-1.2.txt`` and release 1.1's ``runs/liberty-check.txt``. The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
+``make check-liberty`` compares every port group's arcs with the flat routed timing of the block at each corner and writes ``runs/liberty-check-3.4.txt``. Release 3.4's four models pass it, within 0.5 ps on setup, hold and insertion and 2.0 ps on the delays to the outputs. Release 2.0's record is ``runs/liberty-check-2.0.txt``, release 1.2's ``runs/liberty-check-1.2.txt`` and release 1.1's ``runs/liberty-check.txt``. The hand-off SDC files are written by the timer from the routed block, so each port budget names the register whose clock arrival lies nearest the mean arrival of that clock's registers (``-reference_pin``), and the files need no other script. Timed on the routed block, they give the same slack as the project's constraints. At the chip level you time the block through its Liberty models.
 
 Open items
 ----------
 
-These points are open or rest on estimates at release 2.0.
+These points are open or rest on estimates at release 3.4.
 
 - Power and IR drop are estimates. They rest on the macros' typical-only Liberty and the specification's macro powers, and glitch power is left out. Sign-off adds the specification's 48 mW of macro figures to the macros' Liberty power, so it counts the macros twice (see Power), and its power and the IR drop are pessimistic.
-- Revision B's saving rests on the macros' clock-pin energy in that typical-only Liberty, which falls from 39.7 mW to 11.7 mW at TT. Real macros can draw a different share on their clock pins.
-- The forwarded clock leaves about 11 ps of hold margin at FF to a neighbour on ``tx_out_*`` (release 1.2: about 18 ps), and its own scan-shift hold at FF is +15.6 ps counted from the mean (see Forwarded clock and Margins at the ports).
+- Revision B's saving rests on the macros' clock-pin energy in that typical-only Liberty, which falls from 39.7 mW (run 21) to 11.7 mW (run 63) at TT. Real macros can draw a different share on their clock pins.
+- The forwarded clock leaves about 15 ps of hold margin at FF to a neighbour on ``tx_out_*`` (release 1.2: about 18 ps), and its own scan-shift hold at FF is +10.1 ps counted from the mean (see Forwarded clock and Margins at the ports).
 - The IR-drop analysis assumes the 50 um checkerboard of bumps described above. Real bump positions need the analysis again.
-- DRC is judged on a sample of windows of the die. The 65,175 markers of rules that stock blocks also break are not judged (run 25).
-- Five mutants of the RTL survive the testbench. In run 25 the sign-off caught 93.3% of its mutants and 85.0% of those in the control logic, against the specification's 85% and 70%. The *Campobasso-DPD release notes* (Release 2.0, Surviving mutants) give each survivor's cause and the test that covers it; none changes the function at the ports, and the two on the macros' chip enables are caught by the gating check or by the layer's own assertion.
-- The design has 46,527 cells after synthesis (run 25) against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
+- DRC is judged on a sample of windows of the die. The 65,135 markers of rules that stock blocks also break are not judged (run 63).
+- Five mutants of the RTL survive the locked testbench. In run 63 the sign-off caught 96.7% of its mutants and 80.0% of those in the control logic, against the specification's 85% and 70%, and the run record *Runs 61 to 65: release 3.5* (Run 63) lists the survivors. Two lie in the lines that release 3.4 mended (``swap_load`` inverted and the arm block's clear stuck at 0), and ``make sim-rtl-faults`` shows the project's benches catching both. The other three are in the command acknowledge, layer 2's bank A read and the capture read select, where release 2.0's survivors lay as well (*Campobasso-DPD release notes*, Release 2.0, Surviving mutants).
+- The design has 47,735 cells after synthesis (run 63) against the planned 81,000, because layers 2 and 3 take narrower operands and the multipliers keep carry-save sums. Nothing was added to reach the count.
 - The block's GDS holds the SRAM macros as black boxes (see Memories).
 - Timing at the chip level with the block's Liberty models was not run.
 - The Liberty models give the clock-to-output delays, the forwarded clock's arc and the clock insertion without derates (see Hand-off views).

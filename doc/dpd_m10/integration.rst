@@ -3,9 +3,9 @@ Campobasso-DPD ten-macro derivative: integration notes
 
 The derivative ``dpd_m10`` is revision B of Campobasso-DPD with each capture record held in two 256x256 SRAM macros instead of eight 256x64 macros. It has 10 macros against revision B's 22, so a chip of eight blocks carries 96 fewer SRAM instances, each with its test collar and repair and test entry. Function, ports, registers, address map, interface version, clocks, latency and network are revision B's, and so are the outline, the pins and the pin order, so your floorplan can take the derivative in place of revision B. It is a hard block of its own, built from the same RTL with the capture parameter ``PAIRS_PER_WORD`` at 8.
 
-Release 3.4 has a new layout of every level, built from the RTL with the reset and handshake mends of that release, and its views are in ``views/3.4/LEVEL/``. The abstracts, outlines and pins are unchanged. The figures in these notes are those of the release and run that each names, and were not redone for release 3.4. The README and the *Campobasso-DPD release notes* (Release 3.4) give release 3.4's figures and the reset behaviour that changed. Time the block with the release 3.4 models.
+Revision B, ``dpd_h3`` and ``dpd_m10`` are at release 3.4, with their views in ``views/3.4/LEVEL/``, and the grade ``dpd_491`` is at release 3.5, with its views in ``views/3.5/dpd_491/``. The abstracts, outlines and pins are those of the earlier releases. The figures in these notes come from the current layouts, through their record sign-offs (run 63), clock tables and closure records, except those that name an earlier run. Power and IR drop at SS and FF were not redone for release 3.4, and the derivative's figures there are release 3.3's (run 50). Time the block with the release 3.4 models. The *Campobasso-DPD release notes* (Release 3.4) give the reset behaviour that changed.
 
-Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, macros, the record map and what a read returns around a core reset, clock arrivals, port margins, power and IR drop. The figures come from run 50, the whole sign-off of the derivative's layout of release 3.3 (``signoff run signoff/dpd_m10.toml --record``, commit f1d2f57), and from the records written from the same layout. That layout is release 3.2's except the delay cell at the root of the hclk tree, which the ECO stage now chooses for the skew of scan shift (see Clocks). Revision B's figures are those of its release 2.0 (run 25).
+Everything that the *Campobasso-DPD integration notes* say of revision B holds for the derivative, with the differences below: module name, macros, the record map and what a read returns around a core reset, clock arrivals, port margins, power and IR drop. The figures come from run 63, the record sign-off of the derivative's release 3.4 layout (``make LEVEL=dpd_m10 signoff SIGNOFF_ARGS=--record``), and from the records written from the same layout. That layout is new from synthesis on, and its ECO stage chooses the delay at the root of the hclk tree for the skew of scan shift (see Clocks). Revision B's figures are those of its release 3.4 layout, from the same run and records.
 
 What differs from revision B
 ----------------------------
@@ -25,18 +25,18 @@ What differs from revision B
    * - capture record
      - 8 macros of 512 pairs, two pairs to a 64-bit word
      - 2 macros of 2,048 pairs, eight pairs to a 256-bit word
-   * - cells after synthesis
-     - 46,527
-     - 49,017
+   * - cells after synthesis, run 63
+     - 47,735
+     - 49,807
    * - die, pins and pin order
      - 254.826 x 159.840 um (40,731 um²)
      - the same, every pin on release 2.0's rectangle
    * - views
-     - ``views/2.0/``
-     - ``views/3.2/``
+     - ``views/3.4/dpd/``
+     - ``views/3.4/dpd_m10/``
    * - power at TT, workload run
      - 104.4 mW
-     - 102.3 mW
+     - 102.7 mW
 
 The ports, port names, clocks, modes, registers, their reset values, interface version 2, the commands and the AHB-Lite wait states are revision B's. INFO reads 0x0000_0206 on both, so software cannot tell the two blocks apart by INFO and needs no change.
 
@@ -55,7 +55,7 @@ Your memory test and repair plan lists four fakeram7_256x256 instances in place 
 Netlist and views
 ~~~~~~~~~~~~~~~~~
 
-The hand-off netlist is flat, with the one module ``dpd_m10``, so a library that holds several of the blocks has one definition per module name. ``make views LEVEL=dpd_m10`` checks this against revision B's, ``dpd_h3``'s and ``dpd_491``'s netlists. The abstract, the four timing models and the manifest are committed in ``views/3.2/``, held equal to the built ones by the sign-off. ``make check-abstract LEVEL=dpd_m10`` compares the abstract's outline, pin order and every pin's direction, use, layer and rectangle with release 2.0's abstract and finds no difference.
+The hand-off netlist is flat, with the one module ``dpd_m10``, so a library that holds several of the blocks has one definition per module name. ``make views LEVEL=dpd_m10`` checks this against revision B's, ``dpd_h3``'s and ``dpd_491``'s netlists. The abstract, the four timing models and the manifest are committed in ``views/3.4/dpd_m10/``, held equal to the built ones by the sign-off. ``make check-abstract LEVEL=dpd_m10`` compares the abstract's outline, pin order and every pin's direction, use, layer and rectangle with release 2.0's abstract and finds no difference.
 
 Outline and pins
 ----------------
@@ -82,38 +82,38 @@ The clocks, periods, uncertainties and derates are revision B's. The port budget
      - At FF (ps)
      - Revision B at SS (ps)
    * - clk_core
-     - 233.5
-     - 179.4
-     - 150.4
-     - 233.3
+     - 223.2
+     - 169.6
+     - 140.7
+     - 245.4
    * - clk_div4
-     - 236.4
-     - 176.1
-     - 143.1
-     - 229.2
+     - 228.6
+     - 169.9
+     - 137.7
+     - 240.3
    * - hclk
-     - 236.9
-     - 176.1
-     - 143.0
-     - 231.7
+     - 228.0
+     - 167.3
+     - 134.5
+     - 229.0
    * - scan_clk, scan shift
-     - 255.3
-     - 191.8
-     - 157.7
-     - 268.1
+     - 242.1
+     - 183.2
+     - 151.3
+     - 260.3
 
-These are the sign-off's means over each clock's port registers (run 50). hclk arrives 13.2 ps later than in release 3.2 (223.7 ps at SS), because its root's delay cell is now an LVT HB4xp67 instead of an SLVT one. The core clocks did not move. clk_div2 drives no port, so the sign-off gives it no mean, and the clock table below gives its insertion. scan_clk reaches its muxes through one buffer, as on revision B. In release 3.1 timing repair had put two inverters on that net, and scan_clk arrived at 378.2 ps at SS. It clocks only scan shift, at 100 MHz, and its port budgets are met. The clock table below gives its insertion.
+These are the sign-off's means over each clock's port registers (run 63). clk_div2 drives no port, so no budget counts from it. scan_clk reaches its muxes through one buffer, as on revision B. In release 3.1 timing repair had put two inverters on that net, and scan_clk arrived at 378.2 ps at SS. It clocks only scan shift, at 100 MHz, and its port budgets are met. The clock table below gives the insertion of clk_div2 and scan_clk.
 
-The clock table of the routed layout (``make clock-table LEVEL=dpd_m10``, ``runs/clock-table-3.3-dpd_m10.txt``) gives the latest arrival with derates at SS as 271.0 ps on clk_core, 255.0 ps on clk_div2 and 265.4 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 261.4, 250.2 and 261.1 ps). The worst skew with derates between two registers that a path joins is 52.4 ps, from a coefficient macro's clock into its read-word register within clk_core at SS, against the limit of 60 ps (revision B: 41.9 ps).
+The clock table of the routed layout (``make clock-table LEVEL=dpd_m10``, ``runs/clock-table-3.4-dpd_m10.txt``) gives the latest arrival with derates at SS as 250.0 ps on clk_core, 243.1 ps on clk_div2 and 254.5 ps on clk_div4, against the specification's limits of 380 ps and 450 ps (revision B: 267.2, 260.8 and 262.9 ps). The worst skew with derates between two registers that a path joins is 41.3 ps at SS, from an output staging lane of the capture (clk_div4) into a layer 2 accumulator register (clk_core), against the limit of 60 ps (revision B: 54.5 ps).
 
-In scan shift, where scan_clk clocks every flop through both clock muxes, the same table gives scan_clk's insertion with derates as 228.8 to 293.6 ps at SS and 133.6 to 179.7 ps at FF. The worst skew with derates over the pairs that scan shift times is 55.4 ps at SS, from the lockup latch ``scan_lockup_6_0``, which launches on its falling edge, into the core tree, and 42.6 ps at FF (revision B: 52.5 and 36.6 ps). On release 3.2's layout it was 66.6 ps at SS, from a coefficient read register at the late end of the core tree into a line-buffer word at the early end of the hclk tree, over the limit, which is why the hclk tree's delay changed.
+In scan shift, where scan_clk clocks every flop through both clock muxes, the same table gives scan_clk's insertion with derates as 216.4 to 274.3 ps at SS and 125.4 to 167.8 ps at FF. The worst skew with derates over the pairs that scan shift times is 46.6 ps at SS, from the capture's armed flag on the core tree into a status synchronizer stage on the hclk tree, and 36.8 ps at FF (revision B: 57.8 and 41.8 ps). The lockup latch ``scan_lockup_6_0``, which launches on its falling edge, gives 46.2 ps into the core tree at SS. The ECO stage sets the delay at the root of the hclk tree against these pairs, as it has on the derivative since release 3.3.
 
-The forwarded clock ``clk_div4_out`` is built as in revision B. Its edge at the pin lies 20.7 ps (early) to 109.2 ps (late) after the clk_div4 register mean at SS, and 18.2 to 67.5 ps at FF, from section 2a of the closure record.
+The forwarded clock ``clk_div4_out`` is built as in revision B. Its edge at the pin lies 20.4 ps (early) to 106.5 ps (late) after the clk_div4 register mean at SS, 18.8 to 80.5 ps at TT and 17.7 to 65.5 ps at FF (revision B: 23.9 to 108.7, 17.4 to 78.7 and 13.8 to 62.0 ps), from section 2a of the closure record of the release's layout (``make closure LEVEL=dpd_m10``).
 
 Margins at the ports
 --------------------
 
-Sign-off closed the derivative in functional mode with a worst setup slack of +30.8 ps at SS (+92.0 ps at TT, +125.4 ps at FF) and a worst hold slack of +16.1 ps at FF (+20.6 ps at SS, +20.2 ps at TT). In scan shift the worst hold slack is +16.4 ps at FF. The closure record (``runs/closure-record-3.3-dpd_m10.txt``) gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
+Sign-off (run 63) closed the derivative in functional mode with a worst setup slack of +35.4 ps at SS (+118.4 ps at TT, +142.0 ps at FF) and a worst hold slack of +13.7 ps at FF (+29.3 ps at SS, +22.7 ps at TT). In scan shift the worst hold slack is +13.7 ps at FF. The closure record of the release's layout gives the worst figures at the ports below, timed from the mean clock arrival as the budgets are written.
 
 .. list-table::
    :header-rows: 1
@@ -123,46 +123,46 @@ Sign-off closed the derivative in functional mode with a worst setup slack of +3
      - Where
      - Revision B
    * - input setup, functional, SS
-     - +619.0 ps
+     - +628.1 ps
      - ``hresetn``
-     - +532.6 ps
+     - +616.1 ps
    * - input hold, functional, FF
-     - +23.9 ps
-     - ``tx_in_data``
-     - +17.6 ps
+     - +19.5 ps
+     - ``fb_in_*``
+     - +18.6 ps
    * - output setup, functional, SS
-     - +749.9 ps
+     - +738.1 ps
      - AHB-Lite outputs
-     - +817.8 ps
+     - +779.5 ps
    * - output hold, functional, SS and FF
-     - +168.9 ps and +75.9 ps
+     - +171.3 ps and +77.4 ps
      - AHB-Lite outputs
-     - +92.4 ps and +42.2 ps
+     - +107.1 ps and +43.4 ps
    * - ``rst_core_n`` to its synchronizer, SS
-     - +526.4 ps
+     - +526.6 ps
      - core reset synchronizer
-     - +536.9 ps
+     - +550.7 ps
    * - input hold, scan shift, FF
-     - +19.8 ps
-     - ``scan_in``
-     - +21.4 ps
+     - +20.0 ps
+     - ``slot_strobe``
+     - +18.2 ps
    * - output setup, scan shift, SS
-     - +1,780.5 ps
+     - +1,784.9 ps
      - ``clk_div4_out``
-     - +1,782.9 ps
+     - +1,793.5 ps
    * - output hold, scan shift, SS and FF
-     - +33.7 ps and +13.5 ps
+     - +33.4 ps and +15.1 ps
      - ``clk_div4_out``
-     - +35.2 ps and +15.6 ps
+     - +27.9 ps and +10.1 ps
 
-``fb_in_data`` now loads the eight staging lanes of the feedback record (256 endpoints against 32), with +939.5 ps of setup at SS and +25.5 ps of hold at FF. ``clk_div4_out`` in scan shift keeps +13.5 ps of hold at FF, 2.1 ps less than on revision B. Time that hold at the chip level with the block's models.
+``fb_in_*`` loads the eight staging lanes of the feedback record (256 endpoints against 32), with +949.5 ps of setup at SS, and its +19.5 ps of hold at FF is the worst input hold of the derivative. ``clk_div4_out`` in scan shift keeps +15.1 ps of hold at FF, 5.0 ps more than on revision B. Time both holds at the chip level with the block's models.
 
 Power
 -----
 
-Sign-off gives 102.3 mW at TT on the derivative's workload run, the whole run with no window, against the project's goal of 104.4 mW, revision B's figure. At SS it is 95.3 mW and at FF 114.7 mW (``make ir-corners LEVEL=dpd_m10``). As for revision B, the total holds the specification's fixed macro figures on top of the macros' Liberty power, so it counts the macros twice. The derivative's figures are 4.0 mW for each coefficient macro and 6.0 mW for each capture macro, 48.0 mW in all as on revision B.
+Sign-off (run 63) gives 102.7 mW at TT on the derivative's workload run, the whole run with no window, against the project's goal of 104.4 mW. At SS it was 95.3 mW and at FF 114.7 mW on release 3.3's layout (``make ir-corners LEVEL=dpd_m10``, run 50), and these two were not redone for release 3.4. As for revision B, the total holds the specification's fixed macro figures on top of the macros' Liberty power, so it counts the macros twice. The derivative's figures are 4.0 mW for each coefficient macro and 6.0 mW for each capture macro, 48.0 mW in all as on revision B.
 
-``runs/power-3.1-dpd_m10.txt`` (``flow/power_classes.py``) gives each class of release 3.1 against revision B, ``runs/power-3.2-dpd_m10.txt`` each class of run 42 against release 3.1, and ``runs/power-3.3-dpd_m10.txt`` each class of run 50 against release 3.2, every one of which is the same to 0.001 mW. The table gives run 50's.
+``runs/power-3.4-dpd_m10.txt`` (``flow/power_classes.py``) gives each class of run 63 against release 3.3 (run 50), and ``runs/power-3.4.txt`` gives revision B's classes of the same run. The table sets the two side by side.
 
 .. list-table::
    :header-rows: 1
@@ -172,31 +172,31 @@ Sign-off gives 102.3 mW at TT on the derivative's workload run, the whole run wi
      - Revision B (mW)
      - Cause
    * - macro clock pins
-     - 11.12
-     - 11.68
-     - The coefficient macros are revision B's (10.94 mW). The four capture macros draw 0.19 mW against the sixteen 256x64 macros' 0.75 mW, since each is clocked once in eight slots while a capture runs.
+     - 11.10
+     - 11.66
+     - The coefficient macros are revision B's (10.91 mW). The four capture macros draw 0.19 mW against the sixteen 256x64 macros' 0.74 mW, since each is clocked once in eight slots while a capture runs.
    * - macros' other power, fixed figures included
-     - 48.87
-     - 48.96
+     - 48.86
+     - 48.91
      - 48.0 mW are the fixed figures in both.
    * - registers
-     - 20.59
-     - 20.58
-     - 9,392 registers against 9,003. The 512 staging flops replace revision B's sample and feedback registers and load once in eight slots behind their lane gates.
+     - 20.33
+     - 20.57
+     - 9,399 registers against 9,010. The 512 staging flops replace revision B's sample and feedback registers and load once in eight slots behind their lane gates.
    * - clock-tree cells
-     - 5.75
-     - 5.83
-     - 425 tree cells against 406.
+     - 6.07
+     - 5.76
+     - 498 tree cells against 429.
    * - other cells
-     - 14.55
-     - 14.41
-     - Within 1.0% of revision B.
+     - 14.90
+     - 14.59
+     - 0.31 mW more than revision B.
    * - leakage
-     - 1.38
-     - 2.95
+     - 1.39
+     - 2.93
      - Almost all the macros'. The kit gives a 256x256 macro the leakage of a 256x64, and the derivative has 4 capture macros against 16.
    * - total
-     - 102.26
+     - 102.65
      - 104.41
      -
 
@@ -212,15 +212,15 @@ The static drop stays within 3% on each rail at every corner.
      - VDD
      - VSS
      - Revision B, VDD and VSS
-   * - TT (sign-off)
-     - 2.15%
-     - 1.78%
-     - 2.19% and 1.96%
-   * - SS
+   * - TT (sign-off, run 63)
+     - 2.18%
+     - 1.75%
+     - 2.24% and 1.96%
+   * - SS (``make ir-corners``, derivative run 50, revision B run 25)
      - 2.26%
      - 1.96%
      - 2.33% and 2.07%
-   * - FF
+   * - FF (``make ir-corners``, derivative run 50, revision B run 25)
      - 2.25%
      - 1.88%
      - 2.29% and 2.08%
