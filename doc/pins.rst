@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 ea38ac5bf4c1e6ecba1a99b0ff3a0e0c4be0b940aa20afe98b6554c997d2d881
-.. 6_final.v SHA-256 91d1346098e25a5d48ad712062aac7774947a16f7b35f38ec251a0a7b9ffce99
+.. 6_final.def SHA-256 1accd7e61a8537590bf8c15b87a7d57c3b1f9553a3e627298571b940bbe120af
+.. 6_final.v SHA-256 c6c6ceee5db48978d8b960145d07cc92ffe9020e7c16dfcec81cc012926d6c18
 
 Campobasso-DPD pin list
 =======================

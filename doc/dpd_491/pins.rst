@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 2ddfc075c2e63fb0452e897894fd91896e82c2a0a3befd15f26da2faf1762f22
-.. 6_final.v SHA-256 104df3d5b07ddbe4e7e4031c70bd86991b3da5108694f4908ce83fe8e83569a8
+.. 6_final.def SHA-256 95dd8c0e137a91a222cbfe9c11116c5f2a38975f262cbbe7871952e26669d55f
+.. 6_final.v SHA-256 452954d2cc11a15ef6e74ae66349c07b4384133f58365e396388644628820349
 
 Campobasso-DPD pin list
 =======================

@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 0535a2deca6dda47c9d320ed1f357309a0aa185638d7fff4ed23c6851c8b1a29
-.. 6_final.v SHA-256 553596105c3ba27c8cba1874d64f8f67c3ca76cfb288797f314e3a0a1a5bdb3b
+.. 6_final.def SHA-256 f47d22b45f738ebcfd2f4dc16ef8419cc37838af407452627581010173a1a373
+.. 6_final.v SHA-256 21dba83d399c535dd4d84424b319d0b6d4fb986ec6ca3bf17fbf5e91d734d528
 
 Campobasso-DPD pin list
 =======================

@@ -1,6 +1,6 @@
 .. Written by make pin-list (flow/pin_list.py) from the routed layout; do not edit.
-.. 6_final.def SHA-256 376eabb0c0de31c14be036b9a3dc4dfe9a4d910af79a9ae27941267604a384a5
-.. 6_final.v SHA-256 5f7c2a344a38e192850df1bc79bc96ff3cf5e17b76a4fe45d61282e3854f409f
+.. 6_final.def SHA-256 c13bf7fdd726c2e7462b8308737b752a2c78f047338574281420734bd34baf62
+.. 6_final.v SHA-256 5a1dfce10dcdb8ee46722c2f2b1cb036b527326a1f4aafd633101cc53e371e75
 
 Campobasso-DPD pin list
 =======================
