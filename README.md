@@ -64,7 +64,7 @@ The *Campobasso-DPD release notes* give every open item and surviving mutant, an
 | 1.1 | `7880d23` (run 17) | the frozen RTL in a 254.826 x 159.840 um outline, with spare cells |
 | 1.0 | `dfd55c8` (run 11) | the first sign-off, 263.844 x 177.120 um |
 
-To rebuild a release, check out its commit and run `make distclean && make release`.
+To rebuild a release, check out its commit and run `make distclean && make release`. Release 1.2's metal-only change (its RTL and testbench patches, spare cell connections and ECO stages) is not on the main line, since revision B carries the same function in its RTL, and it runs at commit `ffe8ac9`. The current layouts need no ECO beyond the hold and threshold stages of their own flow.
 
 ## Building and testing
 
