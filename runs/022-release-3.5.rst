@@ -128,4 +128,4 @@ Not finished when this record was written.
 Run 65: CI on a clean clone of commit 24640b0
 ---------------------------------------------
 
-Not finished when this record was written.
+``.ci/run`` with an empty HOME passed in 3,231 s (53.9 minutes), beside run 64 on the same machine. The four levels ran side by side on 3 threads each and ended after 28 (``dpd_h3``), 36 (revision B), 43 (``dpd_m10``) and 51 minutes (the grade).

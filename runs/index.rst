@@ -646,3 +646,23 @@ Each row is one run of the flow at full size, of revision B (``HIDDEN`` = 6) up 
      - 0
      - 8,387, 4,696, 9,190 and 8,753
      - release 3.5
+   * - 64
+     - 24640b0
+     - ``make release`` on a clean clone: the four levels built byte for byte, revision B's release sign-off, then the other three release sign-offs side by side
+     - as run 63
+     - 0
+     - as run 63
+     - 0
+     - 0
+     - as run 63
+     - release 3.5
+   * - 65
+     - 24640b0
+     - CI on a clean clone, beside run 64, passed in 3,231 s
+     - as run 63
+     - 0
+     - not judged
+     - 0
+     - 0
+     - as run 63
+     - release 3.5
