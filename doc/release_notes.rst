@@ -4,7 +4,7 @@ Campobasso-DPD release notes
 Release 3.5
 -----------
 
-Release 3.5 brings the grade's scan_clk skew in scan shift within the specification's 60 ps and signs off all four levels. The grade ``dpd_491`` has a new layout from its ECO stage on and new views in ``views/3.5/dpd_491/``. Revision B, ``dpd_h3`` and ``dpd_m10`` keep release 3.4's layouts and views in ``views/3.4/<level>/``. The RTL, the constraints, the floorplans, the abstracts and every limit are release 3.4's. Release 3.5 is commit 24640b0, and its figures come from run 63, ``make signoff SIGNOFF_ARGS=--record`` on each level, which gave SIGNOFF PASS with 30 checks passed on every level.
+Release 3.5 brings the grade's scan_clk skew in scan shift within the specification's 60 ps and signs off all four levels. The grade ``dpd_491`` has a new layout from its ECO stage on and new views in ``views/3.5/dpd_491/``. Revision B, ``dpd_h3`` and ``dpd_m10`` keep release 3.4's layouts and views in ``views/3.4/<level>/``. The RTL, the constraints, the floorplans, the abstracts and every limit are release 3.4's. Release 3.5 is commit 24640b0, and its figures come from run 63, ``make signoff SIGNOFF_ARGS=--record`` on each level, which gave SIGNOFF PASS with 30 checks passed on every level. ``make release`` on a clean clone of that commit rebuilt the four routed databases byte for byte and the clock tables unchanged, and its sign-offs with the release bars gave SIGNOFF PASS on revision B and ``dpd_h3``; the grade's and ``dpd_m10``'s had passed 25 checks each, with none failed, when this was written (run 64). CI passed on a clean clone of it in 3,231 s (run 65).
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

@@ -123,7 +123,15 @@ The surviving mutants are those of the release 3.4 runs: ``activation_pending`` 
 Run 64: make release on a clean clone of commit 24640b0
 -------------------------------------------------------
 
-Not finished when this record was written.
+``make release`` from an empty build folder, beside run 65, built the four levels in about an hour. Each routed database equals the released one (revision B a9b7b342…, ``dpd_h3`` e9f3acb9…, the grade a3a230bc…, ``dpd_m10`` dfbd7f92…), and the four clock tables came out equal to the committed ones, with every pair within its limit. Revision B's sign-off with the release bars gave::
+
+    SIGNOFF PASS dpd: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The lock check found no lock beside the clone and did not apply, and the record check passed against run 63's figures. Revision B's sign-off took about 45 minutes beside the other runs, so ``make release`` was stopped early in its second sign-off (``dpd_h3``), since its three sequential sign-offs would have ended too late for this record. The same command, ``signoff run signoff/LEVEL.toml --release``, had been started while revision B's was running, on the same clone and build folder for the other three levels, side by side on 2 threads each with an output folder of its own (``--out build/signoff-parallel/LEVEL``). ``dpd_h3``'s took about 105 minutes::
+
+    SIGNOFF PASS dpd_h3: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The grade's and ``dpd_m10``'s release sign-offs had passed 25 checks each, with none failed, when this record was written, and had the DRC, mutant, fault and record checks still to run. Those levels are signed off by run 63 (SIGNOFF PASS with the record written). Their release runs are not finished.
 
 Run 65: CI on a clean clone of commit 24640b0
 ---------------------------------------------

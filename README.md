@@ -40,7 +40,7 @@ Release 3.5 is commit `24640b0`, and all four levels are signed off (SIGNOFF PAS
 
 Closed on every level: the documents, the reference model, the RTL and constraints, the testbenches on the RTL and both netlists, the reset race bench, the gating, four-state, scan exit, divider and capture map tests, the reset path check of both netlists, synthesis, layout and views, the routed netlists proved equal to the RTL, the functional and scan shift skew against the specification's limit, and the sign-off. Open:
 
-- `make release` on a clean clone of release 3.5 (run 64) and CI on a clean clone of it (run 65) had not finished when this was written.
+- `make release` on a clean clone of release 3.5 (run 64) rebuilt all four routed databases byte for byte and their clock tables unchanged, and its sign-offs with the release bars gave SIGNOFF PASS on revision B and `dpd_h3`. Those of the grade and `dpd_m10` had passed 25 checks each, with none failed, and were still running when this was written. CI passed on a clean clone of the same commit in 3,231 s (run 65).
 - The grade's worst scan shift pair is 3.6 ps within the limit at SS and revision B's 2.2 ps, so a change that moves either tree must be judged again by `make clock-table`.
 - Chip-level timing with the release 3.4 and 3.5 models was not run, and power and IR drop at SS and FF (`make ir-corners`) were not redone on these layouts.
 - Power and IR drop are estimates that count the macros twice, the SRAM macros are black boxes in the GDS, DRC is judged on sampled windows, a few test gaps remain, and some RTL mutants survive the locked testbench, each caught by a project bench where it touches release 3.4's lines.
